@@ -1,0 +1,375 @@
+Llucmajor-SLC specification
+===========================
+
+Llucmajor-SLC cancels the TX-to-RX spillover of a 60 GHz FMCW radar with two
+transmitters and four receivers. For each receiver it subtracts an estimate
+made by an 8-tap complex FIR filter on the delayed transmit replica, and it
+adapts the taps of each channel by recursive least squares (RLS). The block
+``slc`` is hardened flat on IHP SG13G2 at 133 MHz with about 32,000 standard
+cells and six SRAM macros. Ports, streams, registers and resets are given in
+the interface document of this design (Llucmajor-SLC interface).
+
+Main figures
+------------
+
+===============================  ===========================================
+Item                             Value
+===============================  ===========================================
+``core_clk``                     133 MHz, 7.52 ns
+``hclk``                         100 MHz, asynchronous to ``core_clk``
+channels                         4, each 8 complex taps
+FIR lanes ``LANES``              1, 2 or 4 (2 at plan); 3 fails elaboration
+sample-set interval T            32 / ``LANES`` cycles
+latency, RX beat to output       at most T + 12 cycles
+update rate                      each channel once every 64 sets
+tap application delay E          8 x ``LANES`` sets (256 cycles at full rate)
+commit point                     192 cycles after the RX beat of the snapshot
+profiles                         4
+===============================  ===========================================
+
+Notation
+--------
+
+All arithmetic is two's complement on integers. A value in Qa.b has a integer
+bits, sign included, and b fraction bits. Complex values have I and Q parts
+of the same format and every operation acts on both parts.
+
+Two narrowing operations are used:
+
+* rnd(v, s) = floor((v + 2^(s-1)) / 2^s), rounding half up, for s >= 1;
+* satN(v) clamps v to [-2^(N-1), 2^(N-1) - 1].
+
+Every narrowing rounds half up and then saturates. Sums of products are kept
+exact until their one narrowing.
+
+Cancellation
+------------
+
+Replica samples are numbered k = 0, 1, 2, ... in the order of the replica
+sample beats since the last ``core_clk`` reset, and r(k) is sample k.
+R(j) is r(j) for j >= 0 and zero for j < 0. The tap line gives each set k a
+window x_k[0..7] of Q1.15 samples:
+
+* x_k[0] = R(k - D), where D is the delay in effect (D = 0 uses the sample of
+  the set itself);
+* x_k[i] = x_(k-1)[i-1] for i = 1 to 7;
+* after a ``core_clk`` reset every entry of the line is zero.
+
+When a chirp-start beat changes D, the line is reloaded for the next sample s
+(s = the number of replica sample beats so far): x_s[i] = R(s - D - i) if
+D + i <= 256, and zero otherwise, for i = 1 to 7. The delay memory holds only
+the last 256 samples, so older samples read as zero. Without a change of D the
+line runs on across chirps.
+
+Channel c has active taps a_c[0..7] in Q2.14. For the RX sample d (Q1.15) of
+channel c in set k, the estimate and the cancelled output are
+
+* y = sum over i of a_c[i] x_k[i], exact, in Q6.29
+  (I: a_I x_I - a_Q x_Q, Q: a_I x_Q + a_Q x_I);
+* out = sat16(rnd(d x 2^14 - y, 14)), in Q1.15.
+
+Each output sample is also the a priori error e of that set, which the
+adaptation uses.
+
+Taps are stored in Q2.22 (24 bits) and applied in Q2.14. The conversion is
+a = sat16(rnd(w, 8)).
+
+Adaptation
+----------
+
+Sets are counted from n = 0 at the first replica sample beat after a
+chirp-start beat. Channel c takes an update snapshot at the sets where
+n mod 64 = 16c + 15, when all of these hold for set n:
+
+* a chirp-start beat has been seen since the last ``core_clk`` reset;
+* the channel and its adaptation are enabled in the settings of set n;
+* the RX beat of channel c for set n was accepted.
+
+Otherwise the slot is skipped and the adaptation state is left untouched. The
+snapshot holds the window x = x_n[0..7], the error e = out of that beat, the
+profile p of the chirp, the forgetting shift m of set n, the taps w[0..7]
+(Q2.22) of tap words p x 32 + c x 8 + i, and the matrix P of channel c and
+profile p.
+
+P is the Hermitian 8 by 8 inverse correlation matrix. Its upper triangle is
+stored in Q4.20 as 36 entries. Entry e(i, j) for i <= j is
+e = 8i - i(i-1)/2 + (j - i), so row 0 holds entries 0 to 7, row 1 entries 8 to
+14, and so on to entry 35 for (7, 7). Below the diagonal P(i, j) = conj P(j, i).
+The diagonal is real: the Q part of a diagonal entry is read as zero.
+
+The forgetting factor is set by lambda^-1 = 1 + 2^-m. The scaling by
+lambda^-1 is L(v) = sat24(v + rnd(v, m)) for m >= 1, and L(v) = v for m = 0.
+
+An update computes, with every product exact before its narrowing:
+
+1. u_i = sat24(rnd(sum over j of P(i, j) x_j, 15)), Q4.20, for i = 0 to 7.
+   A product P x is (P_I x_I - P_Q x_Q) + j(P_I x_Q + P_Q x_I), and a product
+   conj(P) x is (P_I x_I + P_Q x_Q) + j(P_I x_Q - P_Q x_I).
+2. alpha = min(max(rnd(sum over i of (x_I,i u_I,i + x_Q,i u_Q,i), 11), 0),
+   2^32 - 1), unsigned Q8.24.
+3. g = 2^24 + alpha + rnd(alpha, m) for m >= 1, and g = 2^24 + alpha for
+   m = 0. g is unsigned Q10.24 of 34 bits.
+4. r = floor((2^47 - 1) / g), the reciprocal in Q1.23. Because g >= 2^24,
+   r <= 2^23 - 1 and fits a signed 24-bit operand.
+5. k_i = L(sat24(rnd(r u_i, 23))), Q4.20, on each part.
+6. Taps: w'_i = sat24(w_i + rnd(conj(k_i) e, 13)), Q2.22, where
+   conj(k) e = (k_I e_I + k_Q e_Q) + j(k_I e_Q - k_Q e_I).
+7. Matrix, for i < j: P'(i, j) = L(sat24(P(i, j) - rnd(k_i conj(u_j), 20))),
+   where k conj(u) = (k_I u_I + k_Q u_Q) + j(k_Q u_I - k_I u_Q). For i = j:
+   the I part is L(sat24(P_I(i, i) - rnd(k_I,i u_I,i + k_Q,i u_Q,i, 20))) and
+   the Q part is zero.
+
+The model of this design (model/) computes exactly these steps.
+
+Update timing
+-------------
+
+Let t be the cycle in which the RX beat of the snapshot was on the port. The
+commit point is cycle t + 192. If a chirp-start beat is on the port in any
+cycle before t + 192, the update is discarded: it writes nothing and counts in
+``UPDATES`` as discarded. Otherwise it commits: it writes w' to the tap memory
+and P' to the matrix memory of channel c, and counts as committed. A core
+reset discards every update in flight without counting it.
+
+The taps of a committed update of set n are applied to channel c, rounded to
+Q2.14, from the job of set n + E on, where E = 8 x ``LANES``. Jobs of sets up
+to n + E - 1 use the taps that were active before. If a chirp-start beat comes
+before set n + E, the taps are not applied to the old chirp, but the tap
+memory holds them for the next load.
+
+The commit point and E are fixed so that the outputs are exact whatever the
+engine's internal schedule. At full rate the tap commit ends near cycle
+t + 202, while the job of set n + E starts no earlier than 256 - T + 1 cycles
+after t, which leaves at least 23 cycles at ``LANES`` = 1. The next update of
+channel c reads P no earlier than 64 T cycles after t, long after the matrix
+commit ends.
+
+Chirp boundary
+--------------
+
+At a chirp-start beat the handoff waits for any tap commit in progress (at
+most 12 cycles), then reads the 32 tap words of the next profile into the
+shadow bank, rounding each to Q2.14. This takes 32 reads plus two cycles of
+read latency and at most two bus slots, about 40 cycles. The old chirp's last
+job has left the FIR array by then, because its RX beats came before the
+chirp-start beat and leave within T + 12 cycles. The swap therefore lands
+40 to 60 cycles after the chirp-start beat, inside the bound of 34 to 120
+cycles that the interface gives and well inside the 128 cycles that the chirp
+sequencer guarantees. The worst case pairs a commit that started one
+cycle before the chirp-start beat with two bus slots.
+
+A sample beat that comes before the swap is accepted, sets ``STATUS.early``,
+and its jobs use the bank that is active when they start. The reference model
+gives both candidate outputs for such sets.
+
+Throughput and latency
+----------------------
+
+A channel's job is its 8 complex products for one set, spread over the lanes,
+so it takes 8 / ``LANES`` cycles. Jobs run in the order of their RX beats,
+lower channel first on a tie. With four RX beats in one cycle the last job
+ends T cycles later. The pipeline after the job (two-stage multiply, lane sum,
+subtract, round and saturate, output register) takes at most 12 cycles, so
+each output leaves at most T + 12 cycles after its RX beat.
+
+Every job carries the tag of its set and reads the tap line at offset 0 or 1.
+The line holds the window of the newest set and one older sample, so a job
+that starts after the next replica beat has shifted the line still reads its
+own set's samples. A job starts at most T - 1 + 12 cycles after its replica
+beat, so it never sees two shifts.
+
+RLS engine
+----------
+
+The engine has one complex multiply-accumulate of four real 24 by 24-bit
+multipliers at every ``LANES``, and a reciprocal unit. Real-valued products
+(the diagonal of P, alpha, the scaling of k and the diagonal of the matrix
+update) go two to a cycle. An update needs about 108 multiply cycles:
+
+=================  ========  ==========================================
+Step               Cycles    Work
+=================  ========  ==========================================
+u = P x            60        56 complex products, 8 real-by-complex
+alpha              4         16 real products
+reciprocal         24        one quotient bit a cycle
+k                  4         16 real products
+taps               8         8 complex products
+matrix             32        28 complex products, 8 real pairs
+=================  ========  ==========================================
+
+At ``LANES`` = 2 an update has a slot of 16 T = 256 cycles and runs in order.
+At ``LANES`` = 4 the slot is 128 cycles, so consecutive updates overlap: the
+matrix commit of one channel runs while the next channel reads its own matrix
+memory, and the multiplier serves both by a fixed priority. The taps must be
+ready at the commit point in every case, and an assertion in the RTL checks
+that.
+
+Profile store and memories
+--------------------------
+
+=========================  ===================================  ======  ============
+Instance                   Macro                                Words   Orientation
+=========================  ===================================  ======  ============
+delay line                 ``RM_IHPSG13_1P_256x32_c2_bm_bist``  256     MX
+matrix 0, 1                ``RM_IHPSG13_1P_256x48_c2_bm_bist``  144     R0
+matrix 2, 3                ``RM_IHPSG13_1P_256x48_c2_bm_bist``  144     MX
+taps                       ``RM_IHPSG13_1P_256x48_c2_bm_bist``  128     MX
+=========================  ===================================  ======  ============
+
+The bit masks are tied high, the BIST inputs are tied off with ``A_BIST_EN``
+low, and ``A_DLY`` is tied high. The clock-to-output is 5.3 ns at the slow
+corner, so every read is captured by a register at the macro pins with no
+logic in between, and a read issued in cycle t gives its data in cycle t + 2.
+
+Each of the five profile memories is shared by the RLS engine, the handoff
+and the bus, in that order of priority. One cycle in every 16 is a bus slot in
+which neither the engine nor the handoff may access any memory, so a bus
+access waits at most 16 cycles.
+
+Unit interfaces
+---------------
+
+The units are connected as in this table. All signals are on ``core_clk``
+unless stated. A pulse is high for one cycle.
+
+``slc_regs`` to the datapath and engine carries the written settings
+``cfg_channel_enable[3:0]``, ``cfg_adapt_enable[3:0]``,
+``cfg_forget_shift[3:0]`` and ``cfg_delay[7:0]``. ``slc_replica`` takes them
+over at replica sample beats (the delay at chirp-start beats).
+
+``slc_replica`` and ``slc_fir`` give ``slc_regs`` the pulse
+``status_early_set`` and the levels ``status_in_chirp`` and
+``status_profile[1:0]``. ``slc_rls`` gives the pulses ``update_committed``
+and ``update_discarded``.
+
+The snapshot from ``slc_fir`` to ``slc_rls``:
+
+=========================  =====  ===========================================
+Signal                     Width  Meaning
+=========================  =====  ===========================================
+``snap_valid``             1      pulse, one snapshot
+``snap_discard``           1      with ``snap_valid``: a chirp-start beat has
+                                  already come after the RX beat
+``snap_channel``           2      channel c
+``snap_profile``           2      profile p of the chirp
+``snap_set``               8      set n, modulo 256
+``snap_stamp``             8      ``cycle_count`` when the RX beat was on the
+                                  port
+``snap_forget_shift``      4      m of set n
+``snap_window``            8x32   x_n[0..7], I in [15:0], Q in [31:16]
+``snap_error``             32     e, the output sample
+``cycle_count``            8      free-running cycle counter
+``chirp_start``            1      pulse, the cycle after a chirp-start beat
+                                  was on the port
+=========================  =====  ===========================================
+
+The engine discards a snapshot with ``snap_discard`` at once. It commits in
+the cycle in which ``cycle_count`` equals ``snap_stamp`` + 192 modulo 256,
+unless ``chirp_start`` has been high in any cycle since the snapshot, that
+cycle included.
+
+From ``slc_rls`` to ``slc_handoff``:
+
+=========================  =====  ===========================================
+Signal                     Width  Meaning
+=========================  =====  ===========================================
+``rls_tap_valid``          1      one new tap, eight in a commit
+``rls_tap_channel``        2      channel
+``rls_tap_index``          3      tap
+``rls_tap_data``           48     w', I in [23:0], Q in [47:24]
+``rls_tap_apply``          1      pulse after the eighth tap
+``rls_apply_set``          8      n + E modulo 256
+``rls_commit_busy``        1      a tap commit is in progress
+=========================  =====  ===========================================
+
+The handoff rounds the new taps into the channel's segment of the shadow bank
+and copies that segment into the active bank before the first job of the
+channel whose set s has (s - ``rls_apply_set``) modulo 256 below 128. A
+chirp-start beat cancels a pending copy.
+
+``slc_profile_store`` has one port for each requester. The engine drives, for
+each memory (matrix 0 to 3 and taps), ``enable``, ``write``, ``address[7:0]``
+and ``wdata[47:0]``, and the handoff drives ``enable`` and ``address[7:0]`` of
+the tap memory. Read data come back on one ``rdata[47:0]`` for each memory,
+two cycles after the read. ``bus_slot`` is high in the bus slot and
+``bus_slot_next`` in the cycle before it; in a bus slot the engine's and the
+handoff's enables must be low. The bus port from ``slc_regs`` is a level
+request (``bus_request``, ``bus_memory[2:0]`` with 0 to 3 for the matrix
+memories and 4 for taps, ``bus_word[7:0]``, ``bus_write``,
+``bus_wdata[47:0]``) held until the pulse ``bus_done``, which comes with
+``bus_rdata[47:0]`` for a read.
+
+Every unit receives ``scan_en``, which opens its clock gates, and the memory
+wrappers receive ``scan_mode``.
+
+Clocks and clock gating
+-----------------------
+
+``core_clk`` enters at the southwest corner beside the ADC clock divider, far
+from the output registers and the profile memories. A trunk on wide Metal5 and
+TopMetal1 with placed buffers runs to the middle of the die and branches to a
+tap point for each quadrant, and the tree is built below the taps. The limits
+are an insertion delay of 2.7 ns and a skew of 0.6 ns over all registers at
+the slow corner. The first estimate is 0.9 ns of trunk, 0.6 ns of branches and
+0.8 ns of leaves. Port registers stay within 0.3 ns of the mean arrival. The
+memory clock pins may be fed ahead of the leaves, so that the read paths gain
+time from the address paths, which have about 5 ns of slack.
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind ``slc_clock_gate``, with the
+test enable on ``scan_en``. At least 90% of the flops sit behind a gate. Each
+enable comes straight from a register beside its gate and is computed a cycle
+ahead, because the gate sees the clock earlier than the leaves it drives.
+``hclk`` has its own small tree in the north.
+
+Timing budget
+-------------
+
+=============================================  ==================================
+Path                                           Budget at the slow corner
+=============================================  ==================================
+memory read to capture register                5.62 ns derated, 0.22 ns
+                                               uncertainty, about 0.1 ns setup,
+                                               so about 1.4 ns of wire and skew
+capture register to engine operand register    one cycle, with mux and isolation
+16 by 16 and 24 by 24 multiplies               two and three registered stages
+RX input                                       3.0 ns outside, 4.2 ns inside
+replica input                                  3.8 ns outside, 3.4 ns inside
+outputs                                        3.4 ns outside, 3.9 ns inside
+AHB-Lite                                       5.5 ns in, 5.0 ns out, of 10 ns
+swap select, gate enables                      registered copies, one cycle
+crossings and reset inputs                     at most 7.52 ns, no hold check
+=============================================  ==================================
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle at 52% utilization, counting standard cells after
+scan insertion and the macros over the core. The first estimate was 660,000
+um2 of cells and 404,000 um2 of macros, a die near 1,750 by 1,170 um. The
+outline is fixed at RTL freeze from the measured cell area.
+
+The matrix memories sit in the north half as two facing pairs. Matrix 0 is
+flush with the north edge at the northwest corner and matrix 2 lies below it,
+turned to face it across a channel of about 100 um that holds both macros'
+capture and write registers. Matrix 1 and 3 form the same pair at the
+northeast corner. The AHB pins, the bus interface and the RLS engine sit
+between the pairs under the middle of the north edge. The delay memory lies on
+the south edge left of centre with the replica pins west of it, and the tap
+memory lies on the south edge right of centre under the shadow bank. The FIR
+array fills the middle band from the RX input registers at the west edge to
+the output registers at the east edge. Halos are at least 20 um, and no logic
+is placed in a halo.
+
+The power grid uses Metal1 rails, Metal5 straps, which also cross the memory
+supply pins on Metal4, and TopMetal1 straps, which are the block's supply
+pins. Nothing is drawn on TopMetal2, which belongs to the chip. IR drop is
+judged with sources at the crossings of the TopMetal1 straps with chip
+TopMetal2 straps at a pitch of 75.6 um, against 3% per rail.
+
+Test
+----
+
+Full scan on eight chains at 50 MHz. Chains 0 to 6 hold the ``core_clk``
+flops and chain 7 the ``hclk`` flops, so no chain changes clock and no lockup
+latch is needed. Chains are stitched by placement, and none ends on a
+synchronizer's first stage.

@@ -1,0 +1,60 @@
+module slc_sram_256x32 (
+  input  logic        clk,
+  input  logic        scan_mode,
+  input  logic        scan_en,
+  input  logic        en,
+  input  logic        write,
+  input  logic [7:0]  addr,
+  input  logic [31:0] wdata,
+  output logic [31:0] rdata
+);
+
+  logic        mem_en;
+  logic        mem_write;
+  logic        mem_read;
+  logic [31:0] dout;
+  logic        capture_en;
+  logic        capture_clk;
+
+  // enables stay low during scan so that shift never touches the array
+  assign mem_en    = en & ~scan_mode;
+  assign mem_write = mem_en & write;
+  assign mem_read  = mem_en & ~write;
+
+  RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
+    .A_CLK      (clk),
+    .A_MEN      (mem_en),
+    .A_WEN      (mem_write),
+    .A_REN      (mem_read),
+    .A_ADDR     (addr),
+    .A_DIN      (wdata),
+    .A_DLY      (1'b1),
+    .A_DOUT     (dout),
+    .A_BM       ({32{1'b1}}),
+    .A_BIST_CLK (1'b0),
+    .A_BIST_EN  (1'b0),
+    .A_BIST_MEN (1'b0),
+    .A_BIST_WEN (1'b0),
+    .A_BIST_REN (1'b0),
+    .A_BIST_ADDR(8'd0),
+    .A_BIST_DIN (32'd0),
+    .A_BIST_BM  (32'd0)
+  );
+
+  // capture register at the macro pins, opened in the cycle after a read
+  always_ff @(posedge clk) begin
+    capture_en <= mem_read;
+  end
+
+  slc_clock_gate u_capture_gate (
+    .clk        (clk),
+    .enable     (capture_en),
+    .test_enable(scan_en),
+    .gated_clk  (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    rdata <= dout;
+  end
+
+endmodule
