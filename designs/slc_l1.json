@@ -62,7 +62,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/slc_model.py",
+  "model": "model/block.py",
   "macros": [
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x48_c2_bm_bist"

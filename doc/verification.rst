@@ -1,0 +1,262 @@
+Reference model and test vectors
+================================
+
+The reference model of ``slc`` is a Python program in ``model/`` that uses the
+standard library only. It takes the stimulus of a run cycle by cycle, as the
+ports see it, and computes each sample set and each adaptation update with
+Python integers, following the specification (sections Notation,
+Cancellation, Adaptation, Update timing and Chirp boundary) and the interface
+document. The narrowing operations rnd, satN and L are written once in
+``model/arith.py`` and every step of the update calls them.
+
+``make vectors`` writes the test vectors of every run into ``tests/cases/``
+and prints the output power of each workload chirp. ``make model-test`` runs
+the self-check of the model. Both take under a second, and the seeds are
+fixed, so the vectors are reproduced bit for bit.
+
+Model
+-----
+
+===========================  ==================================================
+File                         Content
+===========================  ==================================================
+``model/arith.py``           narrowing, tap conversion, cancellation, update
+``model/block.py``           cycle model of the block, bus targets, history
+``model/stimulus.py``        stimulus builder, replica and spillover source
+``model/runs.py``            the runs
+``model/vectors.py``         writes every run, prints the convergence
+``model/replay.py``          recomputes a run from its ``stim.txt``
+``model/test_model.py``      self-check
+``model/vectors.mk``         targets ``vectors`` and ``model-test``
+===========================  ==================================================
+
+The builder feeds each stimulus line to the model as it writes it, so the
+expected value of an ``R`` line is the model state at that point of the
+stimulus. ``model/replay.py`` parses ``stim.txt`` alone and must reproduce
+``expect.txt``, ``history.txt`` and every ``R`` value. The self-check replays
+every committed run, so vectors that no longer match the model fail it.
+
+The model keeps this state:
+
+* the replica sample count k, the samples, the tap line and the delay in
+  effect, with the reload on a change of D at a chirp-start beat;
+* the registers, with CTRL taken over at each replica sample beat and DELAY at
+  each chirp-start beat;
+* the chirp state, the profile, the set count n and the settings of the
+  current set;
+* the active bank of each channel (Q2.14) and the bank before the last
+  chirp-start beat;
+* the tap memory and the four matrix memories as pairs of 24-bit integers,
+  with an unwritten word marked unknown;
+* the updates in flight with their commit cycle, the committed taps waiting
+  for set n + E, and the ``UPDATES`` counters.
+
+Within one cycle the model first commits the updates whose commit cycle has
+come, then takes the replica beat, then the RX beats in channel order. An
+update whose commit cycle equals the cycle of a chirp-start beat therefore
+commits, and the profile load of that beat reads its taps.
+
+Interpretations
+---------------
+
+The model settles the following points, on which the RTL must agree.
+
+#. ``STATUS.in_chirp`` is set by the first chirp-start beat after reset and
+   stays set, since no event ends a chirp other than the next chirp-start
+   beat. ``STATUS.profile`` is the profile of the last chirp-start beat. The
+   runs read ``STATUS`` only 128 or more cycles after a chirp-start beat.
+#. The alternative output of an early beat is computed with the bank that was
+   active when the chirp-start beat came, which excludes committed taps whose
+   set n + E had not been reached. It is given for every RX beat of a set
+   whose replica sample beat came less than 128 cycles after the chirp-start
+   beat, and it is written only when it differs from the new-bank value.
+#. Committed taps are applied at the first job of the channel in a set
+   s >= n + E. When the channel has no job in set n + E (disabled channel or
+   missing beat), they are applied at its next job. The model refuses
+   stimulus in which that job comes 128 or more sets after n + E, because the
+   set tag wraps at 256.
+#. The memory write buffer is one register. It is loaded by each write of an
+   I half and is left unchanged by a write of a Q half, so a write of Q to
+   another word of the same memory uses the last I written. The bus run
+   contains one such sequence.
+#. The read buffer follows the interface text literally. The runs contain no
+   write of a word between the read of its I half and the read of its Q half,
+   and the first memory read after a ``B`` window reads an I half, because
+   the background reads leave the read buffer in an unknown state.
+#. A DELAY write of the value already in effect causes no reload.
+#. In the reload, the window entry with D + i = 256 reads sample s - 256,
+   which is the sample that the write of sample s replaces.
+
+Stimulus rules
+--------------
+
+A bus line takes an unknown number of core cycles while the streams are idle,
+and the model counts only stream cycles. The model therefore refuses a
+stimulus in which the outcome could depend on that time. Each rule below
+stops the generator with an error when it is broken.
+
+* A chirp-start beat must not discard an update whose snapshot came before a
+  ``W``, ``R`` or ``E`` line.
+* A bus access to a tap or matrix word, or a read of ``UPDATES``, must not
+  fall within 512 cycles after a snapshot that writes that word, unless the
+  update was discarded.
+* A tap memory write and a ``STATUS`` read must come 128 or more cycles after
+  the last chirp-start beat, and no bus line may come between a chirp-start
+  beat and an early sample beat.
+* No bus line may come between a replica sample beat and the RX beats of its
+  set.
+* The stream rules of the interface document hold: one beat every T cycles
+  on each stream, RX beats within T - 1 cycles of their replica beat, none
+  between a chirp-start beat and the next sample beat, chirp-start beats 128
+  or more cycles apart, and the first sample beat 16 or more cycles after a
+  chirp-start beat.
+* No tap or matrix word is used before the stimulus has written it, because
+  memory contents are not defined after power-up.
+
+Runs
+----
+
+The bench runs each folder at the ``LANES`` in its name (T = 16 at
+``LANES`` = 2, 8 at 4 and 32 at 1). Cycles count stream cycles only, without
+the time taken by the bus lines.
+
+============  ======  =========  ========  =========  =========  ======================================
+Run           Cycles  Bus lines  RX beats  Committed  Discarded  Content
+============  ======  =========  ========  =========  =========  ======================================
+l2/workload   48,476  807        11,584    169        11         full load, four channels adapting,
+                                                                 12 chirps of 240 sets alternating
+                                                                 profiles 1 and 2, 16 sets before the
+                                                                 first chirp start, readback
+l2/bus        3,928   769        800       12         0          every register, error responses,
+                                                                 words of the five memories including
+                                                                 unused ones, both buffers, a
+                                                                 ``B`` window during adaptation
+l2/partial    20,568  132        2,432     0          0          channels 0 and 1 enabled, adaptation
+                                                                 off, a short phase with beats on the
+                                                                 disabled channels
+l2/idle       15,000  7          0         0          0          no beats, quiet bus, reads at the end
+l2/chirp      5,207   567        932       7          2          beats before the first replica
+                                                                 sample, first sample and all RX beats
+                                                                 in one cycle, chirp starts at
+                                                                 t + 100, t + 191, t + 192, t + 193 and
+                                                                 t + 300, repeated and changed
+                                                                 profiles, early sets from 16 and 40
+                                                                 cycles, nonzero Q on the diagonal
+l2/rxphase    4,933   403        633       7          1          RX beats at offsets 0 and T - 3 to
+                                                                 T - 1 in changing mixes, a missing
+                                                                 beat at a snapshot set, chirp starts
+                                                                 at t + 191 and t + 192 after a late
+                                                                 beat
+l2/settings   10,478  942        2,000     16         2          enables changed within a chirp
+                                                                 (channel 2 disabled with adaptation
+                                                                 on), delays 3, 10, 0, 255, 1, 1,
+                                                                 taps near +2 and -2, half-LSB cases,
+                                                                 full-scale samples, junk matrices
+                                                                 with m = 0, 15 and 1
+l4/workload   7,260   807        2,944     37         5          6 chirps of 120 sets
+l1/workload   11,868  807        1,344     17         3          4 chirps of 80 sets
+============  ======  =========  ========  =========  =========  ======================================
+
+The replica of the workloads is complex noise with parts uniform in
+[-0.5, 0.5]. Each receiver sees an 8-tap spillover path of its own for each
+profile, applied to the replica delayed by D, plus noise of up to 2^-10 in
+each part. Tap i has a random phase and a magnitude of 0.36 to 0.6 times
+2^-i. The matrices start at P = 7.5 I and the taps at zero, with m = 4. The
+chirp run uses a swept complex sinusoid instead of noise.
+
+The output power of ``l2/workload`` falls as the taps converge. The figures
+are in dB relative to a full-scale part, for channels 0 to 3, and the RX power
+is about -12 to -14 dB throughout.
+
+=======  =======  =====  =====  =====  =====
+Chirp    Profile  Ch 0   Ch 1   Ch 2   Ch 3
+=======  =======  =====  =====  =====  =====
+1        1        -12.1  -12.6  -14.4  -13.8
+2        2        -12.7  -13.0  -15.4  -15.4
+5        1        -23.7  -22.0  -22.5  -16.2
+6        2        -26.1  -25.2  -22.2  -20.9
+11       1        -44.1  -41.2  -33.7  -38.2
+12       2        -41.3  -44.4  -40.7  -35.0
+=======  =======  =====  =====  =====  =====
+
+Test-vector format
+------------------
+
+Each run has a folder ``tests/cases/l<LANES>/<run>/``. Lines that start with
+``#`` are comments. The first line of every file is
+``# generated by model/vectors.py (make vectors); do not edit``.
+
+``stim.txt`` holds driver events, which one driver process carries out in
+order. Numbers are hexadecimal without prefix unless stated.
+
+===============================================  ===========================================
+Line                                             Meaning
+===============================================  ===========================================
+``I n``                                          n idle cycles (decimal n), every tvalid low
+``C rv ru rdata mask rx0 rx1 rx2 rx3``           one cycle: ``rep_tvalid`` = rv,
+                                                 ``rep_tuser`` = ru (0 to 7), ``rep_tdata`` =
+                                                 rdata (8 digits), mask = RX tvalid bits (bit
+                                                 c for ``rx<c>``), rx0 to rx3 = RX tdata (8
+                                                 digits each, ignored where the mask bit is 0)
+``W addr data``                                  blocking AHB write that expects OKAY
+``R addr expect mask``                           blocking AHB read that expects OKAY and
+                                                 (``hrdata`` & mask) == expect
+``E addr write``                                 blocking aligned 32-bit AHB transfer (write
+                                                 0 or 1, data 0) that must get ERROR
+``B``                                            start of background readback
+``N name``                                       start of a named phase, for messages only
+===============================================  ===========================================
+
+``C`` and ``I`` lines are driven on consecutive ``core_clk`` cycles, and
+cycle t of a ``C`` line is the cycle in which its beats are on the ports.
+During a ``W``, ``R`` or ``E`` line the streams stay idle until the transfer
+completes. From a ``B`` line until the next ``W``, ``R`` or ``E`` line, or the
+end of the stimulus, a second bench process reads every word listed in
+``history.txt`` over and over, I half then Q half, and checks that the pair
+{Q, I} is one of the values listed for that word. The stream lines go on
+meanwhile, cycle by cycle.
+
+``expect.txt`` holds one line for each RX beat, in order within each channel,
+while the channels may interleave. ``O ch data`` is an output beat, and
+``O ch data alt`` gives a second acceptable value for an early beat.
+``D ch`` is an RX beat that the block drops. The bench pairs the n-th RX beat
+of a channel with the n-th line of that channel.
+
+``history.txt`` exists only where the stimulus has a ``B`` line. Each line
+``H memory word v0 v1 ...`` names a memory (0 to 3 for matrix 0 to 3, 4 for
+taps), a decimal word number and the 48-bit words {Q[23:0], I[23:0]}, as 12
+hexadecimal digits, that the word can hold during the window. The list holds
+the value 512 cycles before the window, every value written since, and the
+values of updates still in flight when the window ends.
+
+Register and memory checks are ordinary ``R`` lines.
+
+Self-check
+----------
+
+``model/test_model.py`` checks hand-worked cases of the arithmetic and of the
+cycle model, and then replays every committed run.
+
+==========================  ===================================================
+Case                        Expected
+==========================  ===================================================
+rounding                    rnd(3, 1) = 2, rnd(-3, 1) = -1,
+                            rnd(0x2000, 14) = 1, rnd(-0x2000, 14) = 0
+saturation                  sat16(0x8000) = 0x7FFF, sat16(-0x8001) = -0x8000
+tap conversion              0x80 gives 1, -0x80 gives 0, 0x7FFF80 gives 0x7FFF
+reciprocal                  r = 2^23 - 1 at g = 2^24, 6,710,886 at g = 5 x 2^22
+entry numbering             e(0, 7) = 7, e(1, 1) = 8, e(2, 2) = 15, e(7, 7) = 35
+FIR output                  d = (0x2000, 0x1000), a = (1, 0.5j),
+                            x = (0x1000 + 0x800j, 0x400) gives (0x1000, 0x600)
+update                      P = I, x0 = e = 0.5, m = 0: w'0 = 838,860,
+                            P'(0, 0) = 838,861
+forgetting                  L(838,861) = 891,290 at m = 4
+streams                     RX beat before the first replica sample dropped,
+                            bank zero before the first chirp start
+reload                      at D = 255 the window holds R(s - 255),
+                            R(s - 256) and six zeros
+==========================  ===================================================
+
+With the reciprocal numerator changed from 2^47 - 1 to 2^47, the reciprocal
+case fails and so does the replay of ``l2/settings``, whose junk matrices
+clamp alpha to zero in half of their updates.

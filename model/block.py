@@ -1,0 +1,389 @@
+from arith import (TAPS, ENTRIES, applied_tap, cancel, pack16, pack24,
+                   sign_extend, unpack16, update)
+
+CHANNELS = 4
+COMMIT_DELAY = 192
+SWAP_WINDOW = 128
+RELOAD_CYCLES = 16
+ID_VALUE = 0x05C10100
+TAP_MEMORY = 4
+
+# a bus access to a word that an update may still write races with the
+# engine, so it is refused for this many cycles after the snapshot. the
+# matrix write-back ends well inside it.
+ENGINE_GUARD = 512
+
+
+class StimulusError(Exception):
+    pass
+
+
+class Update:
+    def __init__(self, cycle, channel, profile, set_index, taps, matrix):
+        self.cycle = cycle
+        self.commit = cycle + COMMIT_DELAY
+        self.channel = channel
+        self.profile = profile
+        self.set_index = set_index
+        self.taps = taps
+        self.matrix = matrix
+        self.bus_crossed = False
+
+    def words(self):
+        taps = [(TAP_MEMORY, self.profile * 32 + self.channel * 8 + i) for i in range(TAPS)]
+        matrix = [(self.channel, self.profile * 64 + e) for e in range(ENTRIES)]
+        return taps + matrix
+
+
+def decode(address):
+    if address < 0x14:
+        return ("register", address & ~3, 0)
+    if 0x1000 <= address < 0x1800:
+        return (TAP_MEMORY, (address >> 3) & 0xFF, (address >> 2) & 1)
+    if 0x2000 <= address < 0x4000:
+        return ((address - 0x2000) >> 11, (address >> 3) & 0xFF, (address >> 2) & 1)
+    return None
+
+
+class Block:
+    def __init__(self, lanes):
+        self.lanes = lanes
+        self.interval = 32 // lanes
+        self.apply_offset = 8 * lanes
+        self.cycle = 0
+
+        # registers
+        self.ctrl = 0
+        self.delay_setting = 0
+        self.early = 0
+        self.in_chirp = 0
+        self.profile = 0
+        self.committed = 0
+        self.discarded = 0
+
+        # settings of the current set
+        self.enable = 0
+        self.adapt = 0
+        self.shift = 0
+        self.delay = 0
+
+        # replica and tap line
+        self.replica = []
+        self.line = [(0, 0)] * TAPS
+        self.window = None
+        self.sample_seen = False
+        self.set_cycle = None
+        self.set_index = -1
+        self.set_early = False
+
+        # chirp and banks
+        self.chirp_seen = False
+        self.chirp_cycle = None
+        self.chirp_count = 0
+        self.active = [[(0, 0)] * TAPS for _ in range(CHANNELS)]
+        self.previous = None
+        self.applications = {}
+
+        # memories, None until written
+        self.memories = [[None] * 256 for _ in range(5)]
+        self.pending = []
+        self.recent = []
+        self.write_buffer = None
+        self.read_buffer = None
+        self.log = []
+
+        # source-rule bookkeeping
+        self.last_replica = None
+        self.last_rx = [None] * CHANNELS
+        self.bus_in_set = False
+        self.bus_since_chirp = False
+
+        # results
+        self.expect = []
+        self.outputs = []
+        self.window_start = None
+        self.window_words = []
+        self.history = []
+
+    def fail(self, message):
+        raise StimulusError("cycle %d: %s" % (self.cycle, message))
+
+    # streams
+
+    def step(self, replica, rx):
+        t = self.cycle
+        self.commit_due(t)
+        if replica is not None:
+            user, data = replica
+            if self.last_replica is not None and t - self.last_replica < self.interval:
+                self.fail("replica beats closer than T")
+            self.last_replica = t
+            if user & 1:
+                self.chirp_start(t, (user >> 1) & 3)
+            else:
+                self.sample(t, unpack16(data))
+        for channel in range(CHANNELS):
+            if channel in rx:
+                self.receive(t, channel, unpack16(rx[channel]))
+        self.cycle += 1
+
+    def idle(self, count):
+        for _ in range(count):
+            self.commit_due(self.cycle)
+            self.cycle += 1
+
+    def commit_due(self, t):
+        while self.pending and self.pending[0].commit <= t:
+            self.commit(self.pending.pop(0))
+
+    def commit(self, job):
+        base = job.profile * 32 + job.channel * 8
+        for i, tap in enumerate(job.taps):
+            self.store(TAP_MEMORY, base + i, tap, True)
+        for e, value in enumerate(job.matrix):
+            self.store(job.channel, job.profile * 64 + e, value, True)
+        self.committed += 1
+        self.applications[job.channel] = (job.set_index + self.apply_offset,
+                                          [applied_tap(w) for w in job.taps])
+
+    def chirp_start(self, t, profile):
+        if self.chirp_seen and t - self.chirp_cycle < SWAP_WINDOW:
+            self.fail("chirp-start beats closer than 128 cycles")
+        for job in self.pending:
+            if job.bus_crossed:
+                self.fail("bus transfer inside the commit window of a discarded update")
+        self.discarded += len(self.pending)
+        self.pending = []
+        self.applications = {}
+
+        if self.delay_setting != self.delay:
+            self.delay = self.delay_setting
+            s = len(self.replica)
+            for j in range(TAPS - 1):
+                if self.delay + j + 1 <= 256:
+                    self.line[j] = self.sample_at(s - self.delay - 1 - j)
+                else:
+                    self.line[j] = (0, 0)
+
+        self.previous = [list(bank) for bank in self.active]
+        self.active = []
+        for channel in range(CHANNELS):
+            words = [self.fetch(TAP_MEMORY, profile * 32 + channel * 8 + i) for i in range(TAPS)]
+            self.active.append([applied_tap(w) for w in words])
+
+        self.chirp_seen = True
+        self.chirp_cycle = t
+        self.chirp_count += 1
+        self.in_chirp = 1
+        self.profile = profile
+        self.window = None
+        self.set_index = -1
+        self.bus_since_chirp = False
+
+    def sample_at(self, index):
+        if index < 0:
+            return (0, 0)
+        return self.replica[index]
+
+    def sample(self, t, value):
+        if self.chirp_seen and t - self.chirp_cycle < RELOAD_CYCLES:
+            self.fail("sample beat during the tap line reload")
+        self.enable = self.ctrl & 0xF
+        self.adapt = (self.ctrl >> 4) & 0xF
+        self.shift = (self.ctrl >> 8) & 0xF
+
+        k = len(self.replica)
+        self.replica.append(value)
+        self.line = [self.sample_at(k - self.delay)] + self.line[:TAPS - 1]
+        self.window = list(self.line)
+        self.set_index += 1
+        self.set_cycle = t
+        self.sample_seen = True
+        self.set_early = self.chirp_seen and t - self.chirp_cycle < SWAP_WINDOW
+        if self.set_early:
+            if self.bus_since_chirp:
+                self.fail("bus transfer between a chirp start and an early sample beat")
+            self.early = 1
+        self.bus_in_set = False
+
+    def receive(self, t, channel, value):
+        if self.last_rx[channel] is not None and t - self.last_rx[channel] < self.interval:
+            self.fail("rx%d beats closer than T" % channel)
+        self.last_rx[channel] = t
+        if not self.sample_seen:
+            self.expect.append("D %d" % channel)
+            return
+        if self.window is None:
+            self.fail("rx%d beat between a chirp start and its first sample" % channel)
+        if t - self.set_cycle > self.interval - 1:
+            self.fail("rx%d beat more than T - 1 cycles after its replica beat" % channel)
+        if self.bus_in_set:
+            self.fail("bus transfer between a replica beat and its rx beats")
+        if not (self.enable >> channel) & 1:
+            self.expect.append("D %d" % channel)
+            return
+
+        pending = self.applications.get(channel)
+        if pending is not None and self.set_index >= pending[0]:
+            if self.set_index - pending[0] >= 128:
+                self.fail("committed taps of channel %d would wrap the set tag" % channel)
+            self.active[channel] = pending[1]
+            del self.applications[channel]
+
+        out = cancel(value, self.active[channel], self.window)
+        line = "O %d %08x" % (channel, pack16(out))
+        if self.set_early:
+            other = cancel(value, self.previous[channel], self.window)
+            if other != out:
+                line += " %08x" % pack16(other)
+        self.expect.append(line)
+        self.outputs.append((self.chirp_count, channel, value, out))
+
+        if (self.chirp_seen and (self.adapt >> channel) & 1
+                and self.set_index % 64 == 16 * channel + 15):
+            if self.set_early:
+                self.fail("snapshot of an early set")
+            self.snapshot(t, channel, out)
+
+    def snapshot(self, t, channel, error):
+        p = self.profile
+        taps = [self.fetch(TAP_MEMORY, p * 32 + channel * 8 + i) for i in range(TAPS)]
+        stored = [self.fetch(channel, p * 64 + e) for e in range(ENTRIES)]
+        new_taps, new_matrix = update(self.window, error, taps, stored, self.shift)
+        job = Update(t, channel, p, self.set_index, new_taps, new_matrix)
+        self.pending.append(job)
+        self.recent.append(job)
+
+    # memories
+
+    def fetch(self, memory, word):
+        value = self.memories[memory][word]
+        if value is None:
+            self.fail("memory %d word %d used before it was written" % (memory, word))
+        return value
+
+    def store(self, memory, word, value, engine=False):
+        self.memories[memory][word] = value
+        self.log.append((self.cycle, memory, word, value, engine))
+
+    # bus
+
+    def bus_line(self, kind):
+        self.close_window()
+        if kind == "B":
+            return
+        for job in self.pending:
+            job.bus_crossed = True
+        self.bus_in_set = True
+        self.bus_since_chirp = True
+        self.recent = [job for job in self.recent if self.cycle - job.cycle < ENGINE_GUARD]
+
+    def check_quiet(self, memory, word):
+        for job in self.recent:
+            discarded = job.commit > self.cycle and job not in self.pending
+            if discarded:
+                continue
+            if memory is None or (memory, word) in job.words():
+                self.fail("bus access races an update of channel %d" % job.channel)
+
+    def write(self, address, data):
+        self.bus_line("W")
+        target = decode(address)
+        if target is None or target[0] == "register" and address in (0x00, 0x10):
+            self.fail("write to %04x must be an E line" % address)
+        memory, word, half = target
+        if memory == "register":
+            if address == 0x04:
+                self.ctrl = data & 0xFFF
+            elif address == 0x08:
+                self.delay_setting = data & 0xFF
+            elif address == 0x0C and data & 1:
+                self.early = 0
+            return
+        self.check_quiet(memory, word)
+        if memory == TAP_MEMORY and self.chirp_seen and self.cycle - self.chirp_cycle < SWAP_WINDOW:
+            self.fail("tap write during the profile load")
+        if half == 0:
+            self.write_buffer = sign_extend(data, 24)
+            return
+        if self.write_buffer is None:
+            self.fail("write of Q without I")
+        self.store(memory, word, (self.write_buffer, sign_extend(data, 24)))
+
+    def read(self, address):
+        self.bus_line("R")
+        target = decode(address)
+        if target is None:
+            self.fail("read of %04x must be an E line" % address)
+        memory, word, half = target
+        if memory == "register":
+            return self.register(address)
+        self.check_quiet(memory, word)
+        if half == 0:
+            value = self.fetch(memory, word)
+            self.read_buffer = (memory, word, value[1])
+            return value[0] & 0xFFFFFFFF
+        if self.read_buffer == "unknown":
+            self.fail("read of Q after background reads")
+        if self.read_buffer is not None and self.read_buffer[:2] == (memory, word):
+            return self.read_buffer[2] & 0xFFFFFFFF
+        return self.fetch(memory, word)[1] & 0xFFFFFFFF
+
+    def register(self, address):
+        if address == 0x00:
+            return ID_VALUE | self.lanes
+        if address == 0x04:
+            return self.ctrl
+        if address == 0x08:
+            return self.delay_setting
+        if address == 0x0C:
+            if self.chirp_seen and self.cycle - self.chirp_cycle < SWAP_WINDOW:
+                self.fail("STATUS read during the profile load")
+            return self.early | self.in_chirp << 1 | self.profile << 4
+        self.check_quiet(None, None)
+        return (self.committed & 0xFFFF) | (self.discarded & 0xFFFF) << 16
+
+    def error(self, address, write):
+        self.bus_line("E")
+        target = decode(address)
+        legal = target is not None and not (write and target[0] == "register"
+                                             and address in (0x00, 0x10))
+        if legal:
+            self.fail("%04x is a legal target" % address)
+
+    def background(self, words):
+        self.bus_line("B")
+        self.window_start = self.cycle
+        self.window_words = words
+        self.read_buffer = "unknown"
+
+    def close_window(self):
+        if self.window_start is None:
+            return
+        # engine writes shortly before the window may still be landing in it
+        start = self.window_start - ENGINE_GUARD
+        for memory, word in self.window_words:
+            writes = [item for item in self.log if item[1] == memory and item[2] == word]
+            settled = 0
+            for index, item in enumerate(writes):
+                if not item[4] or item[0] <= start:
+                    settled = index
+            values = [item[3] for item in writes[settled:]]
+            for job in self.pending:
+                if (memory, word) in job.words():
+                    if memory == TAP_MEMORY:
+                        values.append(job.taps[word % 8])
+                    else:
+                        values.append(job.matrix[word % 64])
+            if not values:
+                self.fail("history word %d/%d never written" % (memory, word))
+            unique = []
+            for value in values:
+                if value not in unique:
+                    unique.append(value)
+            self.history.append("H %d %d %s" % (memory, word,
+                                                " ".join("%012x" % pack24(v) for v in unique)))
+        self.window_start = None
+
+    def finish(self):
+        self.close_window()

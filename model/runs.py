@@ -1,0 +1,489 @@
+import random
+
+from arith import ENTRIES, TAPS
+from block import CHANNELS, TAP_MEMORY
+from stimulus import (Scene, Stimulus, aligned_set, chirp, chirp_start, memory_address,
+                      q420, sample_set, sets_until, snapshot_cycle, wait_until, word_set)
+
+ENGINE_IDLE = 600
+DELTA = 7.5
+ALL = 0xF
+
+
+def all_channels(offset=0):
+    return {channel: offset for channel in range(CHANNELS)}
+
+
+def spread_offsets(rng, interval):
+    return {channel: rng.randrange(interval) for channel in range(CHANNELS)}
+
+
+def ctrl_value(enable, adapt, shift):
+    return enable | adapt << 4 | shift << 8
+
+
+def random_word(rng):
+    return (rng.randrange(1 << 24) - (1 << 23), rng.randrange(1 << 24) - (1 << 23))
+
+
+def small_taps(rng, size=0.2):
+    return [[(q420(size * (2 * rng.random() - 1)) << 2, q420(size * (2 * rng.random() - 1)) << 2)
+             for _ in range(TAPS)] for _ in range(CHANNELS)]
+
+
+def true_taps(scene, profile):
+    banks = []
+    for taps in scene.paths[profile]:
+        banks.append([(round(tap.real * (1 << 22)), round(tap.imag * (1 << 22))) for tap in taps])
+    return banks
+
+
+def readback(stimulus, profiles, channels, entries=(0, 7, 35)):
+    for profile in profiles:
+        for channel in channels:
+            for i in (0, 3, 7):
+                stimulus.read_word(TAP_MEMORY, profile * 32 + channel * 8 + i)
+            for e in entries:
+                stimulus.read_word(channel, profile * 64 + e)
+
+
+def settle(stimulus):
+    stimulus.idle(ENGINE_IDLE)
+
+
+def workload(lanes, chirps, sets, seed, shift=4, delay=5, before=16):
+    rng = random.Random(seed)
+    stimulus = Stimulus(lanes)
+    scene = Scene(rng, delay)
+    profiles = (1, 2)
+    for profile in profiles:
+        scene.spillover(profile)
+
+    stimulus.phase("preload")
+    stimulus.read(0x0000)
+    for profile in profiles:
+        stimulus.preload(profile, range(CHANNELS), delta=DELTA)
+    stimulus.write(0x0008, delay)
+    stimulus.write(0x0004, ctrl_value(ALL, ALL, shift))
+    stimulus.read(0x0004)
+    stimulus.read(0x0008)
+
+    # sets before the first chirp start run with a zero bank
+    stimulus.phase("before-chirp")
+    stimulus.idle(4)
+    offsets = spread_offsets(rng, stimulus.interval)
+    for _ in range(before):
+        sample_set(stimulus, scene, profiles[0], offsets)
+
+    stimulus.phase("chirps")
+    for number in range(chirps):
+        profile = profiles[number % 2]
+        chirp(stimulus, scene, profile, sets, spread_offsets(rng, stimulus.interval))
+
+    settle(stimulus)
+    stimulus.phase("readback")
+    stimulus.read(0x0010)
+    stimulus.read(0x000C)
+    readback(stimulus, profiles, range(CHANNELS))
+    return stimulus
+
+
+def bus(lanes, seed):
+    rng = random.Random(seed)
+    stimulus = Stimulus(lanes)
+
+    stimulus.phase("registers")
+    for address in (0x0000, 0x0004, 0x0008, 0x000C, 0x0010):
+        stimulus.read(address)
+    stimulus.write(0x0004, 0xFFFFFFFF)
+    stimulus.read(0x0004)
+    stimulus.write(0x0004, 0x00000A5C)
+    stimulus.read(0x0004)
+    stimulus.write(0x0008, 0x123456FF)
+    stimulus.read(0x0008)
+    stimulus.write(0x0008, 0x00000000)
+    stimulus.read(0x0008)
+    stimulus.write(0x000C, 0xFFFFFFFF)
+    stimulus.read(0x000C)
+    stimulus.write(0x0004, 0)
+
+    stimulus.phase("errors")
+    for address, write in ((0x0014, 0), (0x0014, 1), (0x0FFC, 0), (0x0800, 1), (0x1800, 0),
+                           (0x1FFC, 1), (0x4000, 0), (0x4004, 1), (0x8000, 0), (0xFFFC, 1),
+                           (0x0000, 1), (0x0010, 1)):
+        stimulus.error(address, write)
+    stimulus.read(0x0000)
+    stimulus.read(0x0010)
+
+    # hwdata[31:24] carries junk that the block must ignore
+    stimulus.phase("memories")
+    words = {TAP_MEMORY: (0, 1, 31, 32, 63, 64, 95, 96, 127, 128, 129, 200, 254, 255)}
+    for memory in range(4):
+        words[memory] = (0, 1, 35, 36, 63, 64, 99, 100, 127, 128, 191, 192, 227, 255)
+    for memory, chosen in words.items():
+        for word in chosen:
+            value = random_word(rng)
+            junk = rng.randrange(256) << 24
+            stimulus.write(memory_address(memory, word, 0), (value[0] & 0xFFFFFF) | junk)
+            stimulus.write(memory_address(memory, word, 1), (value[1] & 0xFFFFFF) | junk)
+    for memory, chosen in words.items():
+        for word in chosen:
+            stimulus.read_word(memory, word)
+
+    stimulus.phase("buffers")
+    stimulus.read(memory_address(2, 100, 1))
+    stimulus.read(memory_address(2, 99, 0))
+    stimulus.read(memory_address(2, 100, 1))
+    stimulus.read(memory_address(1, 64, 0))
+    stimulus.read(memory_address(3, 64, 1))
+    stimulus.read(memory_address(3, 64, 0))
+    stimulus.write(memory_address(TAP_MEMORY, 160, 0), 0x00123456)
+    stimulus.write(memory_address(TAP_MEMORY, 161, 1), 0x00ABCDEF)
+    stimulus.write(memory_address(TAP_MEMORY, 162, 1), 0x00000001)
+    stimulus.read_word(TAP_MEMORY, 161)
+    stimulus.read_word(TAP_MEMORY, 162)
+
+    stimulus.phase("adaptation")
+    scene = Scene(rng, 2)
+    scene.spillover(0)
+    stimulus.preload(0, range(CHANNELS), delta=DELTA)
+    stimulus.write(0x0008, 2)
+    stimulus.write(0x0004, ctrl_value(ALL, ALL, 4))
+    chirp(stimulus, scene, 0, 0, {})
+    watched = [(TAP_MEMORY, i) for i in range(8)] + [(TAP_MEMORY, 13), (TAP_MEMORY, 31)]
+    watched += [(0, 0), (0, 1), (0, 8), (0, 35), (1, 0), (1, 35), (2, 5), (3, 35)]
+    watched += [(TAP_MEMORY, 128), (0, 36), (3, 255)]
+    stimulus.background(watched)
+    offsets = spread_offsets(rng, stimulus.interval)
+    for _ in range(200):
+        sample_set(stimulus, scene, 0, offsets)
+    settle(stimulus)
+
+    stimulus.phase("readback")
+    stimulus.read(0x0010)
+    stimulus.read(0x000C)
+    readback(stimulus, (0,), range(CHANNELS))
+    for memory, word in watched:
+        stimulus.read_word(memory, word)
+    return stimulus
+
+
+def partial(lanes, seed, chirps=4, sets=300):
+    rng = random.Random(seed)
+    stimulus = Stimulus(lanes)
+    scene = Scene(rng, 4)
+    profiles = (0, 3)
+    stimulus.phase("preload")
+    for profile in profiles:
+        scene.spillover(profile)
+        stimulus.preload_taps(profile, true_taps(scene, profile))
+    stimulus.write(0x0008, 4)
+    stimulus.write(0x0004, ctrl_value(0x3, 0, 4))
+
+    # beats of the disabled receivers are dropped
+    stimulus.phase("drops")
+    chirp(stimulus, scene, profiles[0], 8, all_channels(3))
+
+    stimulus.phase("two-channels")
+    for number in range(chirps):
+        offsets = {0: rng.randrange(stimulus.interval), 1: rng.randrange(stimulus.interval)}
+        chirp(stimulus, scene, profiles[number % 2], sets, offsets)
+
+    settle(stimulus)
+    stimulus.phase("readback")
+    stimulus.read(0x0010)
+    stimulus.read(0x0004)
+    return stimulus
+
+
+def idle(lanes, cycles=15000):
+    stimulus = Stimulus(lanes)
+    stimulus.phase("setup")
+    stimulus.write(0x0004, ctrl_value(ALL, ALL, 4))
+    stimulus.write(0x0008, 7)
+    stimulus.phase("idle")
+    stimulus.idle(cycles)
+    stimulus.phase("readback")
+    for address in (0x0000, 0x0004, 0x0008, 0x000C, 0x0010):
+        stimulus.read(address)
+    return stimulus
+
+
+def chirp_at(stimulus, profile, cycle, data=0):
+    wait_until(stimulus, cycle)
+    chirp_start(stimulus, profile, data)
+    if stimulus.block.chirp_cycle != cycle:
+        raise ValueError("chirp start missed cycle %d" % cycle)
+
+
+def sets(stimulus, scene, profile, count, offsets, user=0):
+    for _ in range(count):
+        aligned_set(stimulus, scene, profile, offsets, user)
+
+
+def chirp_boundary(lanes, seed):
+    rng = random.Random(seed)
+    stimulus = Stimulus(lanes)
+    interval = stimulus.interval
+    scene = Scene(rng, 3, kind="chirp")
+    for profile in (0, 1, 3):
+        scene.spillover(profile)
+
+    # the diagonal of channel 1 carries a Q part that the engine must ignore
+    stimulus.phase("preload")
+    banks = small_taps(rng)
+    banks[0] = [(0, 0)] * TAPS
+    banks[1] = [(0, 0)] * TAPS
+    stimulus.preload_taps(0, banks)
+    stimulus.preload_matrix(0, 0, DELTA)
+    stimulus.preload_matrix(0, 1, DELTA, diagonal_q=0x5A5A5A - (1 << 24))
+    stimulus.preload_taps(1, small_taps(rng))
+    stimulus.preload_matrix(1, 0, DELTA)
+    stimulus.preload_matrix(1, 1, DELTA, diagonal_q=0x123456)
+    stimulus.preload_taps(3, true_taps(scene, 3))
+    stimulus.write(0x0008, 3)
+    stimulus.write(0x0004, ctrl_value(ALL, 0, 4))
+
+    # rx beats before the first replica sample are dropped, then the first
+    # replica sample and all four rx beats share one cycle
+    stimulus.phase("first-beats")
+    stimulus.cycle(None, {channel: rng.randrange(1 << 32) for channel in range(CHANNELS)})
+    stimulus.idle(2 * interval)
+    sample_set(stimulus, scene, 0, all_channels(0))
+    sets(stimulus, scene, 0, 4, {0: 3, 1: 0, 2: interval - 1, 3: 7}, user=6)
+    stimulus.write(0x0004, ctrl_value(ALL, 0x3, 4))
+
+    # chirp start 100 cycles after the snapshot discards it
+    stimulus.phase("discard-before")
+    offsets = {0: 0, 1: 5, 2: 9, 3: interval - 1}
+    chirp_start(stimulus, 0, 0xDEADBEEF)
+    stimulus.idle(127)
+    sets(stimulus, scene, 0, 16, offsets)
+    snapshot = snapshot_cycle(stimulus, 0)
+    sets_until(stimulus, scene, 0, offsets, snapshot + 100)
+
+    # repeated profile, chirp start at t + 191 discards
+    stimulus.phase("discard-191")
+    chirp_at(stimulus, 0, snapshot + 100)
+    stimulus.idle(127)
+    offsets = {0: interval - 1, 1: 2, 2: 4, 3: 6}
+    sets(stimulus, scene, 0, 16, offsets)
+    snapshot = snapshot_cycle(stimulus, 0)
+    sets_until(stimulus, scene, 0, offsets, snapshot + 191)
+
+    # repeated profile, chirp start at t + 192 commits and the load sees the new taps
+    stimulus.phase("commit-192")
+    chirp_at(stimulus, 0, snapshot + 191, 0xFFFFFFFF)
+    stimulus.idle(127)
+    offsets = {0: 7, 1: 1, 2: 0, 3: 3}
+    sets(stimulus, scene, 0, 16, offsets)
+    snapshot = snapshot_cycle(stimulus, 0)
+    sets_until(stimulus, scene, 0, offsets, snapshot + 192)
+
+    # early beats meet the old or the new bank
+    stimulus.phase("early")
+    chirp_at(stimulus, 0, snapshot + 192)
+    stimulus.idle(39)
+    offsets = {0: 1, 1: 4, 2: 8, 3: 12}
+    sets(stimulus, scene, 0, 32, offsets)
+    snapshot = snapshot_cycle(stimulus, 1)
+    sets_until(stimulus, scene, 0, offsets, snapshot + 300)
+
+    # profile change, commit exactly at the chirp start into another profile
+    stimulus.phase("profile-change")
+    chirp_at(stimulus, 1, snapshot + 300)
+    stimulus.idle(127)
+    offsets = {0: 2, 1: interval - 2, 2: 5, 3: 0}
+    sets(stimulus, scene, 1, 32, offsets)
+    snapshot = snapshot_cycle(stimulus, 1)
+    sets_until(stimulus, scene, 1, offsets, snapshot + 192)
+
+    # first sample 16 cycles after the chirp start, no snapshot in this chirp
+    stimulus.phase("early-16")
+    chirp_at(stimulus, 3, snapshot + 192)
+    stimulus.idle(15)
+    sets(stimulus, scene, 3, 12, all_channels(interval - 1))
+
+    stimulus.phase("commit-193")
+    chirp_start(stimulus, 0)
+    stimulus.idle(127)
+    offsets = {0: 5, 1: 6, 2: 7, 3: 8}
+    sets(stimulus, scene, 0, 16, offsets)
+    snapshot = snapshot_cycle(stimulus, 0)
+    sets_until(stimulus, scene, 0, offsets, snapshot + 193)
+
+    stimulus.phase("last-chirp")
+    chirp_at(stimulus, 0, snapshot + 193)
+    stimulus.idle(127)
+    sets(stimulus, scene, 0, 20, offsets)
+
+    settle(stimulus)
+    stimulus.phase("readback")
+    stimulus.read(0x0010)
+    stimulus.read(0x000C)
+    stimulus.write(0x000C, 0x00000001)
+    stimulus.read(0x000C)
+    readback(stimulus, (0, 1), (0, 1), entries=(0, 1, 8, 14, 35))
+    for i in range(TAPS):
+        stimulus.read_word(TAP_MEMORY, i)
+    return stimulus
+
+
+def rx_phase(lanes, seed):
+    rng = random.Random(seed)
+    stimulus = Stimulus(lanes)
+    last = stimulus.interval - 1
+    scene = Scene(rng, 6)
+    scene.spillover(2)
+
+    stimulus.phase("preload")
+    stimulus.preload(2, range(CHANNELS), small_taps(rng), delta=DELTA)
+    stimulus.write(0x0008, 6)
+    stimulus.write(0x0004, ctrl_value(ALL, ALL, 5))
+
+    mixes = [{0: 0, 1: last - 2, 2: last - 1, 3: last},
+             {0: last, 1: 0, 2: last - 2, 3: last - 1},
+             {0: last - 1, 1: last, 2: 0, 3: last - 2},
+             {0: last - 2, 1: last - 1, 2: last, 3: 0},
+             all_channels(0), all_channels(last), all_channels(last - 1),
+             {0: last, 1: last, 2: 0, 3: 0},
+             {0: 0, 2: last - 1}, {1: last - 2, 3: last}, {0: last, 1: 0, 2: last, 3: 0}]
+
+    # per chirp: offsets forced at the snapshot sets, None for a missing beat
+    plans = [({15: last, 31: None, 47: last - 2, 63: last}, 3, 191),
+             ({15: 0, 31: last - 2, 47: last - 1, 63: 0}, 2, 192),
+             ({15: last - 1, 31: last}, None, None)]
+    for number, (forced, channel, distance) in enumerate(plans):
+        stimulus.phase("chirp-%d" % number)
+        chirp_start(stimulus, 2)
+        stimulus.idle(127)
+        count = 16 * channel + 16 if channel is not None else 40
+        for n in range(count):
+            offsets = dict(rng.choice(mixes))
+            snapshot_channel = (n % 64 - 15) // 16
+            if n % 16 == 15 and n in forced:
+                offsets[snapshot_channel] = forced[n]
+                if forced[n] is None:
+                    del offsets[snapshot_channel]
+            aligned_set(stimulus, scene, 2, offsets)
+        if channel is not None:
+            snapshot = snapshot_cycle(stimulus, channel)
+            sets_until(stimulus, scene, 2, all_channels(last), snapshot + distance)
+            if stimulus.block.cycle != snapshot + distance:
+                raise ValueError("chirp start missed")
+
+    settle(stimulus)
+    stimulus.phase("readback")
+    stimulus.read(0x0010)
+    readback(stimulus, (2,), range(CHANNELS))
+    return stimulus
+
+
+def pair_word(i, q):
+    return ((q & 0xFFFF) << 16) | (i & 0xFFFF)
+
+
+def settings(lanes, seed):
+    rng = random.Random(seed)
+    stimulus = Stimulus(lanes)
+    interval = stimulus.interval
+    scene = Scene(rng, 3)
+    scene.spillover(1)
+    offsets = {0: 2, 1: 6, 2: 10, 3: interval - 2}
+
+    stimulus.phase("preload")
+    stimulus.preload(1, range(CHANNELS), small_taps(rng), delta=DELTA)
+    stimulus.write(0x0008, 3)
+    stimulus.write(0x0004, ctrl_value(ALL, ALL, 4))
+
+    # enables change between sets in the middle of a chirp
+    stimulus.phase("enables")
+    chirp_start(stimulus, 1)
+    stimulus.idle(127)
+    sets(stimulus, scene, 1, 25, offsets)
+    stimulus.write(0x0004, ctrl_value(ALL, 0xD, 4))
+    sets(stimulus, scene, 1, 15, offsets)
+    stimulus.write(0x0004, ctrl_value(0xB, 0xD, 4))
+    sets(stimulus, scene, 1, 16, offsets)
+    stimulus.write(0x0004, ctrl_value(ALL, 0xD, 4))
+    sets(stimulus, scene, 1, 19, offsets)
+    stimulus.write(0x0004, ctrl_value(0x7, 0xD, 4))
+    sets(stimulus, scene, 1, 11, offsets)
+    stimulus.write(0x0004, ctrl_value(ALL, 0xD, 4))
+    sets(stimulus, scene, 1, 14, offsets)
+    settle(stimulus)
+    stimulus.read(0x0010)
+    stimulus.read(0x0004)
+    for channel in range(CHANNELS):
+        for i in range(TAPS):
+            stimulus.read_word(TAP_MEMORY, 32 + channel * 8 + i)
+    for channel in (1, 2):
+        for e in (0, 1, 9, 20, 35):
+            stimulus.read_word(channel, 64 + e)
+
+    # delay changes at chirp starts, the last one writes the same value again
+    stimulus.phase("delays")
+    stimulus.write(0x0004, ctrl_value(ALL, 0, 4))
+    for delay in (10, 0, 255, 1, 1):
+        stimulus.write(0x0008, delay)
+        stimulus.read(0x0008)
+        scene.delay = delay
+        chirp_start(stimulus, 1)
+        stimulus.idle(127)
+        sets(stimulus, scene, 1, 24, offsets)
+
+    # taps near +2 and -2, half-LSB conversions, full-scale samples
+    stimulus.phase("extremes")
+    top = (1 << 23) - 1
+    bottom = -(1 << 23)
+    banks = [[(0x200000, 0)] + [(0, 0)] * 7,
+             [(top, top), (0x7FFF80, 0x7FFF7F), (0x7FFF7F, bottom), (top, 0x7FFF80),
+              (0x7FFF80, top), (top, top), (0x7FFF7F, 0x7FFF7F), (top, bottom)],
+             [(bottom, bottom), (-0x7FFF80, -0x7FFF81), (-0x7FFF81, top), (bottom, -0x7FFF80),
+              (-0x7FFF80, bottom), (bottom, bottom), (-0x7FFF7F, -0x7FFF7F), (bottom, top)],
+             [(0x80, -0x80), (0x180, -0x180), (0x7F, -0x81), (0x17F, -0x17F),
+              (0x81, -0x7F), (-0x180, 0x180), (0x280, -0x280), (0x7FFF80, -0x7FFF80)]]
+    stimulus.preload_taps(3, banks)
+    stimulus.write(0x0008, 0)
+    scene.delay = 0
+    chirp_start(stimulus, 3)
+    stimulus.idle(127)
+    replica = [(1, 1), (-1, -1), (1, -1), (-1, 1), (3, -3), (0x7FFF, 0x7FFF), (-0x8000, -0x8000),
+               (0x7FFF, -0x8000), (-0x8000, 0x7FFF), (5, 7), (-0x8000, -0x8000),
+               (-0x8000, -0x8000), (0x7FFF, 0x7FFF), (0x7FFF, 0x7FFF), (0x7FFF, 0x7FFF),
+               (0x7FFF, 0x7FFF), (0x7FFF, 0x7FFF), (0x7FFF, 0x7FFF), (0x7FFF, 0x7FFF),
+               (0x7FFF, 0x7FFF), (-0x8000, -0x8000), (-0x8000, -0x8000), (-0x8000, -0x8000),
+               (-0x8000, -0x8000), (-0x8000, -0x8000), (-0x8000, -0x8000), (-0x8000, -0x8000),
+               (-0x8000, -0x8000)]
+    rx_values = [(0x7FFF, 0x7FFF), (-0x8000, -0x8000), (0, 0), (0x7FFF, -0x8000), (-0x8000, 0x7FFF)]
+    for n in range(40):
+        sample = replica[n] if n < len(replica) else (rng.randrange(65536) - 32768,
+                                                      rng.randrange(65536) - 32768)
+        rx_words = {}
+        for channel in range(CHANNELS):
+            value = rx_values[(n + channel) % len(rx_values)] if n % 3 else (
+                rng.randrange(65536) - 32768, rng.randrange(65536) - 32768)
+            rx_words[channel] = pair_word(*value)
+        word_set(stimulus, scene, pair_word(*sample), rx_words, offsets)
+
+    # junk matrices and taps with full-scale samples drive the saturations
+    stimulus.phase("update-extremes")
+    for channel in range(CHANNELS):
+        for e in range(ENTRIES):
+            stimulus.write_word(channel, 128 + e, random_word(rng))
+    stimulus.preload_taps(2, [[random_word(rng) for _ in range(TAPS)] for _ in range(CHANNELS)])
+    stimulus.write(0x0008, 2)
+    scene.delay = 2
+    for shift in (0, 15, 1):
+        chirp_start(stimulus, 2)
+        stimulus.write(0x0004, ctrl_value(ALL, ALL, shift))
+        stimulus.idle(127)
+        for n in range(80):
+            rx_words = {channel: rng.randrange(1 << 32) for channel in range(CHANNELS)}
+            word_set(stimulus, scene, rng.randrange(1 << 32), rx_words, offsets)
+
+    settle(stimulus)
+    stimulus.phase("readback")
+    stimulus.read(0x0010)
+    readback(stimulus, (2,), range(CHANNELS), entries=(0, 1, 8, 20, 35))
+    return stimulus

@@ -1,0 +1,120 @@
+import glob
+import os
+import sys
+import unittest
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+
+from arith import (applied_tap, cancel, entry, forget, reciprocal, rnd, sat, update)
+from block import Block
+from replay import replay
+
+ONE = 1 << 20
+
+
+class Narrowing(unittest.TestCase):
+    def test_round_half_up(self):
+        self.assertEqual(rnd(3, 1), 2)
+        self.assertEqual(rnd(-3, 1), -1)
+        self.assertEqual(rnd(0x2000, 14), 1)
+        self.assertEqual(rnd(-0x2000, 14), 0)
+        self.assertEqual(rnd(0x1FFF, 14), 0)
+        self.assertEqual(rnd(-0x2001, 14), -1)
+
+    def test_saturation(self):
+        self.assertEqual(sat(0x8000, 16), 0x7FFF)
+        self.assertEqual(sat(-0x8001, 16), -0x8000)
+        self.assertEqual(sat(1 << 23, 24), (1 << 23) - 1)
+        self.assertEqual(sat(-5, 16), -5)
+
+    def test_tap_conversion(self):
+        self.assertEqual(applied_tap((0x80, -0x80)), (1, 0))
+        self.assertEqual(applied_tap((0x17F, -0x180)), (1, -1))
+        self.assertEqual(applied_tap((0x7FFF80, -0x800000)), (0x7FFF, -0x8000))
+
+    def test_forgetting(self):
+        self.assertEqual(forget(838861, 4), 891290)
+        self.assertEqual(forget(-3, 1), -4)
+        self.assertEqual(forget((1 << 23) - 1, 1), (1 << 23) - 1)
+        self.assertEqual(forget(-77, 0), -77)
+
+
+class Arithmetic(unittest.TestCase):
+    def test_reciprocal(self):
+        self.assertEqual(reciprocal(1 << 24), (1 << 23) - 1)
+        self.assertEqual(reciprocal(5 << 22), 6710886)
+        self.assertEqual(reciprocal((1 << 34) - 1), 8192)
+
+    def test_entry_numbering(self):
+        self.assertEqual([entry(0, 0), entry(0, 7), entry(1, 1), entry(1, 7), entry(2, 2),
+                          entry(3, 3), entry(7, 7)], [0, 7, 8, 14, 15, 21, 35])
+        numbers = sorted(entry(i, j) for i in range(8) for j in range(i, 8))
+        self.assertEqual(numbers, list(range(36)))
+
+    def test_fir_output(self):
+        taps = [(0x4000, 0), (0, 0x2000)] + [(0, 0)] * 6
+        window = [(0x1000, 0x0800), (0x0400, 0)] + [(0, 0)] * 6
+        self.assertEqual(cancel((0x2000, 0x1000), taps, window), (0x1000, 0x0600))
+        self.assertEqual(cancel((0x7FFF, 0), [(-0x8000, 0)] + [(0, 0)] * 7,
+                                [(0x7FFF, 0)] + [(0, 0)] * 7), (0x7FFF, 0))
+
+    def test_update(self):
+        stored = [(0, 0)] * 36
+        for i in range(8):
+            stored[entry(i, i)] = (ONE, 0)
+        window = [(0x4000, 0)] + [(0, 0)] * 7
+        taps, matrix = update(window, (0x4000, 0), [(0, 0)] * 8, stored, 0)
+        self.assertEqual(taps, [(838860, 0)] + [(0, 0)] * 7)
+        self.assertEqual(matrix[0], (838861, 0))
+        self.assertEqual(matrix[entry(1, 1)], (ONE, 0))
+        self.assertEqual(matrix[entry(0, 5)], (0, 0))
+
+    def test_diagonal_q_ignored(self):
+        stored = [(0, 0)] * 36
+        for i in range(8):
+            stored[entry(i, i)] = (ONE, 0x5A5A5A)
+        window = [(0x4000, 0)] + [(0, 0)] * 7
+        taps, matrix = update(window, (0x4000, 0), [(0, 0)] * 8, stored, 0)
+        self.assertEqual(taps[0], (838860, 0))
+        self.assertEqual(matrix[entry(1, 1)], (ONE, 0))
+
+
+class Streams(unittest.TestCase):
+    def test_before_first_chirp(self):
+        block = Block(2)
+        block.write(0x0004, 0x00F)
+        block.step(None, {0: 0x12345678})
+        block.idle(20)
+        block.step((0, 0x40004000), {1: 0x0BAD0BAD})
+        self.assertEqual(block.expect, ["D 0", "O 1 0bad0bad"])
+
+    def test_reload_at_delay_255(self):
+        block = Block(2)
+        for k in range(300):
+            block.step((0, k + 1), {})
+            block.idle(15)
+        for word in range(32):
+            block.write(0x1000 + word * 8, 0)
+            block.write(0x1004 + word * 8, 0)
+        block.write(0x0008, 255)
+        block.step((1, 0), {})
+        block.idle(127)
+        block.step((0, 0x7777), {})
+        self.assertEqual(block.window[0], (300 - 255 + 1, 0))
+        self.assertEqual(block.window[1], (300 - 256 + 1, 0))
+        self.assertEqual(block.window[2:], [(0, 0)] * 6)
+
+
+class Vectors(unittest.TestCase):
+    def test_committed_cases(self):
+        folders = sorted(glob.glob(os.path.join(HERE, "..", "tests", "cases", "l*", "*")))
+        if not folders:
+            self.fail("no generated cases to replay")
+        for folder in folders:
+            lanes = int(os.path.basename(os.path.dirname(folder))[1:])
+            self.assertEqual(replay(folder, lanes), [], folder)
+
+
+if __name__ == "__main__":
+    unittest.main()

@@ -1,0 +1,42 @@
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import runs
+from stimulus import power_report
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--only", nargs="*")
+    arguments = parser.parse_args()
+
+    plan = [
+        ("l2/workload", lambda: runs.workload(2, chirps=12, sets=240, seed=2)),
+        ("l2/bus", lambda: runs.bus(2, seed=7)),
+        ("l2/partial", lambda: runs.partial(2, seed=5)),
+        ("l2/idle", lambda: runs.idle(2)),
+        ("l2/chirp", lambda: runs.chirp_boundary(2, seed=11)),
+        ("l2/rxphase", lambda: runs.rx_phase(2, seed=13)),
+        ("l2/settings", lambda: runs.settings(2, seed=17)),
+        ("l4/workload", lambda: runs.workload(4, chirps=6, sets=120, seed=19)),
+        ("l1/workload", lambda: runs.workload(1, chirps=4, sets=80, seed=23)),
+    ]
+    for name, build in plan:
+        if arguments.only and name not in arguments.only:
+            continue
+        stimulus = build()
+        cycles = stimulus.save(os.path.join(arguments.out, name))
+        block = stimulus.block
+        print("%-12s %6d cycles %5d bus lines %6d rx beats %4d committed %3d discarded"
+              % (name, cycles, sum(line[0] in "WRE" for line in stimulus.lines),
+                 len(block.expect), block.committed, block.discarded))
+        if name.endswith("workload"):
+            power_report(name, stimulus.block)
+
+
+if __name__ == "__main__":
+    main()
