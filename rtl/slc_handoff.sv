@@ -1,0 +1,253 @@
+module slc_handoff (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  input  logic              chirp_start,
+  input  logic [1:0]        chirp_profile,
+
+  input  logic              rls_tap_valid,
+  input  logic [1:0]        rls_tap_channel,
+  input  logic [2:0]        rls_tap_index,
+  input  logic [47:0]       rls_tap_data,
+  input  logic              rls_tap_apply,
+  input  logic [7:0]        rls_apply_set,
+  input  logic              rls_commit_busy,
+
+  output logic              load_enable,
+  output logic [7:0]        load_address,
+  input  logic [47:0]       tap_rdata,
+  input  logic              bus_slot,
+  input  logic              bus_slot_next,
+
+  input  logic [3:0]        slot_valid,
+  input  logic [3:0][7:0]   slot_set,
+  input  logic              job_valid,
+  input  logic [1:0]        job_channel,
+  input  logic              fir_prior_busy,
+  input  logic              fir_quiet_next,
+  output logic [3:0]        copy_block,
+
+  output logic [31:0][31:0] active_bank
+);
+
+  logic              load_wait;
+  logic [5:0]        load_count;
+  logic [5:0]        load_count_next;
+  logic [1:0]        load_profile;
+  logic              load_issue;
+  logic              load1_valid;
+  logic [4:0]        load1_word;
+  logic              load2_valid;
+  logic [4:0]        load2_word;
+  logic              load_done;
+  logic              swap_window;
+  logic              swap_fire;
+
+  logic [47:0]       write_source;
+  logic [3:0]        write_segment;
+  logic [2:0]        write_index;
+  logic [31:0]       write_data;
+
+  logic              apply_valid;
+  logic [1:0]        apply_channel;
+  logic [7:0]        apply_target;
+  logic              apply_clk;
+  logic [3:0]        pending;
+  logic [3:0][7:0]   apply_set;
+  logic [3:0][7:0]   apply_distance;
+  logic [3:0]        copy_now;
+  logic [3:0]        update_select;
+
+  function automatic logic [15:0] round_tap(input logic [23:0] value);
+    logic signed [24:0] widened;
+    logic [16:0]        sum;
+    widened = {value[23], value};
+    sum     = 17'((widened + 25'sd128) >>> 8);
+    if (sum[16] != sum[15]) begin
+      return sum[16] ? 16'h8000 : 16'h7FFF;
+    end
+    return sum[15:0];
+  endfunction
+
+  // Profile load: 32 reads of the named profile. A read is issued only when
+  // no tap commit is running and the cycle is not a bus slot; the word count
+  // moves on only for a read that was issued.
+  assign load_enable     = load_issue & ~rls_commit_busy;
+  assign load_count_next = load_count + {5'd0, load_enable};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_wait    <= 1'b0;
+      load_count   <= '0;
+      load_profile <= '0;
+      load_issue   <= 1'b0;
+      load_address <= '0;
+      load1_valid  <= 1'b0;
+      load1_word   <= '0;
+      load2_valid  <= 1'b0;
+      load2_word   <= '0;
+      load_done    <= 1'b0;
+      swap_window  <= 1'b0;
+    end else begin
+      if (chirp_start) begin
+        load_wait    <= 1'b1;
+        load_count   <= '0;
+        load_profile <= chirp_profile;
+        load_issue   <= ~bus_slot_next & ~rls_commit_busy;
+        load_address <= {1'b0, chirp_profile, 5'd0};
+      end else begin
+        load_wait    <= load_wait & ~load_count_next[5];
+        load_count   <= load_count_next;
+        load_issue   <= load_wait & ~load_count_next[5] & ~bus_slot_next & ~rls_commit_busy;
+        load_address <= {1'b0, load_profile, load_count_next[4:0]};
+      end
+      load1_valid <= load_enable & ~chirp_start;
+      load1_word  <= load_address[4:0];
+      load2_valid <= load1_valid & ~chirp_start;
+      load2_word  <= load1_word;
+      if (chirp_start || swap_fire) begin
+        load_done <= 1'b0;
+      end else if (load2_valid && load2_word == 5'd31) begin
+        load_done <= 1'b1;
+      end
+      if (chirp_start) begin
+        swap_window <= 1'b1;
+      end else if (swap_fire) begin
+        swap_window <= 1'b0;
+      end
+    end
+  end
+
+  // swap once the last load word is in and no job of the old chirp can read the bank
+  assign swap_fire = load_done & ~fir_prior_busy & fir_quiet_next;
+
+  // shadow write port, shared by the load and the engine's taps
+  assign write_source = load2_valid ? tap_rdata : rls_tap_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_segment <= '0;
+      write_index   <= '0;
+      write_data    <= '0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        write_segment[c] <= load2_valid ? (load2_word[4:3] == 2'(c))
+                                        : (rls_tap_valid & (rls_tap_channel == 2'(c)));
+      end
+      if (load2_valid || rls_tap_valid) begin
+        write_index <= load2_valid ? load2_word[2:0] : rls_tap_index;
+        write_data  <= {round_tap(write_source[47:24]), round_tap(write_source[23:0])};
+      end
+    end
+  end
+
+  // applications of committed taps; none is taken between a chirp start and the swap
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      apply_valid   <= 1'b0;
+      apply_channel <= '0;
+      apply_target  <= '0;
+    end else begin
+      apply_valid <= rls_tap_apply & ~swap_window & ~chirp_start;
+      if (rls_tap_apply) begin
+        apply_channel <= rls_tap_channel;
+        apply_target  <= rls_apply_set;
+      end
+    end
+  end
+
+  slc_clock_gate u_apply_gate (
+    .clk        (clk),
+    .enable     (apply_valid),
+    .test_enable(scan_en),
+    .gated_clk  (apply_clk)
+  );
+
+  always_ff @(posedge apply_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      apply_set <= '0;
+    end else if (apply_valid) begin
+      apply_set[apply_channel] <= apply_target;
+    end
+  end
+
+  // A pending copy is due once the channel's next job has reached the apply
+  // set. That job is held back until the copy has landed, and the copy waits
+  // for a running job of the same channel to finish its reads.
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      apply_distance[c] = slot_set[c] - apply_set[c];
+      copy_block[c]     = pending[c] & slot_valid[c] & ~apply_distance[c][7];
+      copy_now[c]       = copy_block[c] & ~(job_valid & (job_channel == 2'(c)));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending       <= '0;
+      update_select <= '0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        if (chirp_start) begin
+          pending[c] <= 1'b0;
+        end else if (apply_valid && apply_channel == 2'(c)) begin
+          pending[c] <= 1'b1;
+        end else if (copy_now[c]) begin
+          pending[c] <= 1'b0;
+        end
+        update_select[c] <= swap_fire | copy_now[c];
+      end
+    end
+  end
+
+  // banks, one clock gate per segment
+  for (genvar c = 0; c < 4; c++) begin : g_segment
+    logic             shadow_clk;
+    logic             active_clk;
+    logic [7:0][31:0] shadow;
+    logic [7:0][31:0] active;
+
+    slc_clock_gate u_shadow_gate (
+      .clk        (clk),
+      .enable     (write_segment[c]),
+      .test_enable(scan_en),
+      .gated_clk  (shadow_clk)
+    );
+
+    always_ff @(posedge shadow_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        shadow <= '0;
+      end else if (write_segment[c]) begin
+        shadow[write_index] <= write_data;
+      end
+    end
+
+    slc_clock_gate u_active_gate (
+      .clk        (clk),
+      .enable     (update_select[c]),
+      .test_enable(scan_en),
+      .gated_clk  (active_clk)
+    );
+
+    always_ff @(posedge active_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        active <= '0;
+      end else if (update_select[c]) begin
+        active <= shadow;
+      end
+    end
+
+    assign active_bank[c*8 +: 8] = active;
+  end
+
+  // the assertions sample the reset on the clock, the flops take it asynchronously
+  /* verilator lint_off SYNCASYNCNET */
+  load_outside_slot: assert property (@(posedge clk) disable iff (!rst_n)
+    !(load_enable && (bus_slot || rls_commit_busy)));
+
+  single_writer: assert property (@(posedge clk) disable iff (!rst_n)
+    !(load2_valid && rls_tap_valid));
+  /* verilator lint_on SYNCASYNCNET */
+
+endmodule

@@ -1,0 +1,1255 @@
+module slc_rls #(
+  parameter int LANES = 2
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  input  logic              snap_valid,
+  input  logic              snap_discard,
+  input  logic [1:0]        snap_channel,
+  input  logic [1:0]        snap_profile,
+  input  logic [7:0]        snap_set,
+  input  logic [7:0]        snap_stamp,
+  input  logic [3:0]        snap_forget_shift,
+  input  logic [7:0][31:0]  snap_window,
+  input  logic [31:0]       snap_error,
+  input  logic [7:0]        cycle_count,
+  input  logic              chirp_start,
+
+  output logic              rls_tap_valid,
+  output logic [1:0]        rls_tap_channel,
+  output logic [2:0]        rls_tap_index,
+  output logic [47:0]       rls_tap_data,
+  output logic              rls_tap_apply,
+  output logic [7:0]        rls_apply_set,
+  output logic              rls_commit_busy,
+
+  output logic              update_committed,
+  output logic              update_discarded,
+
+  input  logic              bus_slot,
+  input  logic              bus_slot_next,
+  output logic [3:0]        matrix_enable,
+  output logic [3:0]        matrix_write,
+  output logic [3:0][7:0]   matrix_address,
+  output logic [3:0][47:0]  matrix_wdata,
+  input  logic [3:0][47:0]  matrix_rdata,
+  output logic              tap_enable,
+  output logic              tap_write,
+  output logic [7:0]        tap_address,
+  output logic [47:0]       tap_wdata,
+  input  logic [47:0]       tap_rdata
+);
+
+  // two banks let the matrix commit of one update overlap the next update
+  localparam int         BANKS       = (LANES == 4) ? 2 : 1;
+  localparam logic [7:0] APPLY_DELAY = 8'(8 * LANES);
+  localparam logic [7:0] COMMIT_AT   = 8'd192;
+
+  localparam logic [2:0] OP_CROSS  = 3'd0;
+  localparam logic [2:0] OP_DIAG   = 3'd1;
+  localparam logic [2:0] OP_ALPHA  = 3'd2;
+  localparam logic [2:0] OP_GAIN   = 3'd3;
+  localparam logic [2:0] OP_TAP    = 3'd4;
+  localparam logic [2:0] OP_MATRIX = 3'd5;
+
+  localparam logic [2:0] K_IDLE  = 3'd0;
+  localparam logic [2:0] K_SHIFT = 3'd1;
+  localparam logic [2:0] K_SUM   = 3'd2;
+  localparam logic [2:0] K_RECIP = 3'd3;
+  localparam logic [2:0] K_GAIN  = 3'd4;
+  localparam logic [2:0] K_TAP   = 3'd5;
+
+  typedef struct packed {
+    logic [2:0] kind;
+    logic       conj;
+    logic       first;
+    logic       last;
+    logic [2:0] row;
+    logic [2:0] col;
+    logic       bank;
+    logic [1:0] chan;
+  } op_t;
+
+  function automatic logic [5:0] entry_of(input logic [2:0] row, input logic [2:0] col);
+    logic [5:0] base;
+    case (row)
+      3'd0:    base = 6'd0;
+      3'd1:    base = 6'd7;
+      3'd2:    base = 6'd13;
+      3'd3:    base = 6'd18;
+      3'd4:    base = 6'd22;
+      3'd5:    base = 6'd25;
+      3'd6:    base = 6'd27;
+      default: base = 6'd28;
+    endcase
+    return base + {3'd0, col};
+  endfunction
+
+  function automatic logic [23:0] sat24(input logic [36:0] value);
+    if (value[36:23] == {14{value[36]}}) begin
+      return value[23:0];
+    end else if (value[36]) begin
+      return 24'h800000;
+    end else begin
+      return 24'h7FFFFF;
+    end
+  endfunction
+
+  function automatic logic [23:0] extend16(input logic [15:0] value);
+    return {{8{value[15]}}, value};
+  endfunction
+
+  function automatic logic uses_odd(input logic [2:0] kind, input logic [2:0] row);
+    return (kind == OP_CROSS) || (kind == OP_ALPHA) || (kind == OP_TAP) ||
+           (kind == OP_MATRIX) || (kind == OP_DIAG && row != 3'd0);
+  endfunction
+
+  // snapshot banks
+  logic [7:0][31:0] window_bank [BANKS];
+  logic [31:0]      error_bank [BANKS];
+  logic [1:0]       channel_bank [BANKS];
+  logic [1:0]       profile_bank [BANKS];
+  logic [7:0]       set_bank [BANKS];
+  logic [7:0]       due_bank [BANKS];
+  logic [3:0]       shift_bank [BANKS];
+  logic [7:0][47:0] u_bank [BANKS];
+  logic [7:0][47:0] k_bank [BANKS];
+  logic [7:0][47:0] w_taps;
+
+  logic [BANKS-1:0] live;
+  logic [BANKS-1:0] u_done;
+  logic [BANKS-1:0] k_done;
+  logic             alloc_ptr;
+  logic             u_ptr;
+  logic             k_ptr;
+
+  logic             accept;
+  logic             live_at_alloc;
+  logic [BANKS-1:0] due;
+  logic             due_any;
+  logic             due_taps;
+  logic             due_bank_index;
+  logic [1:0]       due_channel;
+  logic [1:0]       due_profile;
+  logic [7:0]       due_set;
+  logic [3:0]       due_shift;
+  logic             commit;
+  logic             bad_due;
+  logic             front_abort;
+  logic [1:0]       live_count;
+  logic [2:0]       discard_pending;
+  logic [2:0]       discard_total;
+
+  // sequencer state
+  logic       u_run;
+  logic       u_tail;
+  logic [2:0] u_wait;
+  logic [2:0] u_row;
+  logic [2:0] u_step;
+  logic [2:0] u_col;
+  logic       alpha_full;
+  logic [2:0] k_state;
+  logic [2:0] k_index;
+  logic       pf_run;
+  logic [3:0] pf_count;
+  logic       pf_done;
+  logic [3:1] pf_valid;
+  logic [2:0] pf_index [1:3];
+  logic       w_pre;
+  logic       c_active;
+  logic       c_issuing;
+  logic       c_last_issue;
+  logic       c_hold;
+  logic       c_final;
+  logic       c_hold_last;
+  logic [2:0] c_row;
+  logic [2:0] c_col;
+  logic [5:0] c_entry;
+  logic       c_bank;
+  logic [1:0] c_channel;
+  logic [1:0] c_profile;
+  logic [3:0] c_shift;
+  logic       tc_run;
+  logic       tc_open;
+  logic [2:0] tc_index;
+  logic [1:0] tc_profile;
+  logic [7:0] tc_set;
+
+  // selections by bank pointer
+  logic       live_u;
+  logic       done_u;
+  logic [1:0] channel_u;
+  logic [1:0] profile_u;
+  logic       live_k;
+  logic [3:0] shift_k;
+  logic [1:0] channel_k;
+  logic [1:0] profile_k;
+
+  // issue
+  logic start_u;
+  logic start_k;
+  logic row_free;
+  logic u_issue;
+  logic u_issue_alpha;
+  logic k_issue;
+  logic c_issue;
+  logic pf_start;
+  logic pf_issue;
+  logic tc_write;
+  logic issue;
+  op_t  issue_op;
+  op_t  u_op;
+  op_t  k_op;
+  op_t  c_op;
+
+  // operation pipeline
+  logic [9:1] stage_valid;
+  op_t        stage_op [1:9];
+  logic [8:1] alive;
+  logic       pipe_busy;
+  logic       pipe_clk;
+
+  logic en_operand_even;
+  logic en_operand_odd;
+  logic en_p1;
+  logic en_partial_even;
+  logic en_partial_odd;
+  logic en_p2;
+  logic en_product_even;
+  logic en_product_odd;
+  logic en_bias;
+  logic en_lane;
+  logic en_accu;
+  logic en_alpha;
+  logic en_u_write;
+  logic en_tap_write;
+  logic en_alpha_write;
+  logic en_n1;
+  logic en_n2;
+  logic en_k_write;
+  logic en_c_write;
+  logic w_clock_on;
+  logic g_clock_on;
+
+  // datapath registers
+  logic [47:0] p1;
+  logic [47:0] p2;
+  logic [31:0] alpha_reg;
+  logic [31:0] alpha_shifted;
+  logic        alpha_round;
+  logic [31:0] g_reg;
+  logic [23:0] v_i;
+  logic [23:0] v_q;
+  logic [23:0] sh_i;
+  logic [23:0] sh_q;
+  logic        rb_i;
+  logic        rb_q;
+  logic [24:0] n2_i;
+  logic [24:0] n2_q;
+  logic [47:0] mwdata;
+  logic [47:0] tap_data;
+
+  logic [23:0] recip_q;
+  logic        recip_done;
+
+  // memory port registers
+  logic [3:0]  mem_enable_q;
+  logic [3:0]  mem_write_q;
+  logic [3:0]  mem_c_q;
+  logic [7:0]  u_address_q;
+  logic [7:0]  c_address_q;
+  logic        tap_enable_q;
+  logic        tap_write_q;
+  logic [7:0]  tap_address_q;
+
+  // bank pointer selections
+  always_comb begin
+    live_at_alloc = 1'b0;
+    live_u        = 1'b0;
+    done_u        = 1'b0;
+    channel_u     = 2'd0;
+    profile_u     = 2'd0;
+    live_k        = 1'b0;
+    shift_k       = 4'd0;
+    channel_k     = 2'd0;
+    profile_k     = 2'd0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (alloc_ptr == 1'(b)) begin
+        live_at_alloc = live[b];
+      end
+      if (u_ptr == 1'(b)) begin
+        live_u    = live[b];
+        done_u    = u_done[b];
+        channel_u = channel_bank[b];
+        profile_u = profile_bank[b];
+      end
+      if (k_ptr == 1'(b)) begin
+        live_k    = live[b];
+        shift_k   = shift_bank[b];
+        channel_k = channel_bank[b];
+        profile_k = profile_bank[b];
+      end
+    end
+  end
+
+  // commit point
+  always_comb begin
+    due_taps       = 1'b0;
+    due_bank_index = 1'b0;
+    due_channel    = 2'd0;
+    due_profile    = 2'd0;
+    due_set        = 8'd0;
+    due_shift      = 4'd0;
+    live_count     = 2'd0;
+    for (int b = 0; b < BANKS; b++) begin
+      due[b]     = live[b] && (cycle_count == due_bank[b]);
+      live_count = live_count + {1'b0, live[b]};
+      if (due[b]) begin
+        due_taps       = k_done[b];
+        due_bank_index = 1'(b);
+        due_channel    = channel_bank[b];
+        due_profile    = profile_bank[b];
+        due_set        = set_bank[b];
+        due_shift      = shift_bank[b];
+      end
+    end
+  end
+
+  assign due_any     = |due;
+  assign commit      = due_any && due_taps && !c_active && !tc_run && !chirp_start;
+  assign bad_due     = due_any && !(due_taps && !c_active && !tc_run) && !chirp_start;
+  assign front_abort = chirp_start || bad_due;
+  assign accept      = snap_valid && !snap_discard && !chirp_start && !live_at_alloc;
+
+  // discards are counted one a cycle
+  assign discard_total = discard_pending + {2'd0, snap_valid && !accept} +
+                         (front_abort ? {1'b0, live_count} : 3'd0);
+
+  // bank lifetime
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live             <= '0;
+      u_done           <= '0;
+      k_done           <= '0;
+      alloc_ptr        <= 1'b0;
+      discard_pending  <= 3'd0;
+      update_discarded <= 1'b0;
+      update_committed <= 1'b0;
+    end else begin
+      update_committed <= commit;
+      update_discarded <= (discard_total != 3'd0);
+      discard_pending  <= (discard_total != 3'd0) ? discard_total - 3'd1 : 3'd0;
+      if (front_abort) begin
+        live <= '0;
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        if (commit && due_bank_index == 1'(b)) begin
+          live[b] <= 1'b0;
+        end
+        if (u_issue_alpha && u_ptr == 1'(b)) begin
+          u_done[b] <= 1'b1;
+        end
+        if (en_tap_write && stage_op[7].last && stage_op[7].bank == 1'(b) && !front_abort) begin
+          k_done[b] <= 1'b1;
+        end
+        if (accept && alloc_ptr == 1'(b)) begin
+          live[b]   <= 1'b1;
+          u_done[b] <= 1'b0;
+          k_done[b] <= 1'b0;
+        end
+      end
+      if (accept && BANKS > 1) begin
+        alloc_ptr <= !alloc_ptr;
+      end
+    end
+  end
+
+  // snapshot capture; snap_valid leaves a register in the FIR array
+  logic snap_clk;
+
+  slc_clock_gate u_snap_gate (
+    .clk        (clk),
+    .enable     (snap_valid),
+    .test_enable(scan_en),
+    .gated_clk  (snap_clk)
+  );
+
+  always_ff @(posedge snap_clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (accept && alloc_ptr == 1'(b)) begin
+        window_bank[b]  <= snap_window;
+        error_bank[b]   <= snap_error;
+        channel_bank[b] <= snap_channel;
+        profile_bank[b] <= snap_profile;
+        set_bank[b]     <= snap_set;
+        due_bank[b]     <= snap_stamp + COMMIT_AT;
+        shift_bank[b]   <= snap_forget_shift;
+      end
+    end
+  end
+
+  // u = P x, row by row, diagonal last so that it can carry the alpha term of the row before
+  assign u_col    = (u_step == 3'd7) ? u_row : u_row + 3'd1 + u_step;
+  assign row_free = (u_step != 3'd0) || !c_issuing || (c_bank != u_ptr) || (c_row > u_row);
+  assign start_u  = !u_run && !u_tail && live_u && !done_u && !front_abort;
+
+  assign u_issue = u_run && row_free && !bus_slot_next && !k_issue && !c_issue && !front_abort &&
+                   !(c_active && c_channel == channel_u);
+
+  assign u_issue_alpha = u_tail && (u_wait == 3'd0) && !alpha_full && !k_issue && !c_issue &&
+                         !front_abort;
+
+  always_comb begin
+    u_op       = '0;
+    u_op.bank  = u_ptr;
+    u_op.chan  = channel_u;
+    if (u_tail) begin
+      u_op.kind = OP_ALPHA;
+      u_op.last = 1'b1;
+    end else begin
+      u_op.kind  = (u_step == 3'd7) ? OP_DIAG : OP_CROSS;
+      u_op.conj  = (u_col < u_row);
+      u_op.first = (u_step == 3'd0);
+      u_op.last  = (u_step == 3'd7);
+      u_op.row   = u_row;
+      u_op.col   = u_col;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      u_run  <= 1'b0;
+      u_tail <= 1'b0;
+      u_wait <= 3'd0;
+      u_row  <= 3'd0;
+      u_step <= 3'd0;
+      u_ptr  <= 1'b0;
+    end else if (front_abort) begin
+      u_run  <= 1'b0;
+      u_tail <= 1'b0;
+      u_ptr  <= alloc_ptr;
+    end else if (start_u) begin
+      u_run  <= 1'b1;
+      u_row  <= 3'd0;
+      u_step <= 3'd0;
+    end else if (u_issue) begin
+      u_step <= u_step + 3'd1;
+      if (u_step == 3'd7) begin
+        u_row <= u_row + 3'd1;
+        if (u_row == 3'd7) begin
+          u_run  <= 1'b0;
+          u_tail <= 1'b1;
+          u_wait <= 3'd4;
+        end
+      end
+    end else if (u_issue_alpha) begin
+      u_tail <= 1'b0;
+      if (BANKS > 1) begin
+        u_ptr <= !u_ptr;
+      end
+    end else if (u_tail && u_wait != 3'd0) begin
+      u_wait <= u_wait - 3'd1;
+    end
+  end
+
+  // alpha, g and the reciprocal, then k and the taps
+  assign start_k = (k_state == K_IDLE) && alpha_full && live_k && !front_abort &&
+                   !(c_issuing && c_bank == k_ptr);
+  assign k_issue = ((k_state == K_GAIN) || (k_state == K_TAP && pf_done)) && !front_abort;
+
+  always_comb begin
+    k_op      = '0;
+    k_op.kind = (k_state == K_TAP) ? OP_TAP : OP_GAIN;
+    k_op.last = (k_index == 3'd7);
+    k_op.row  = k_index;
+    k_op.bank = k_ptr;
+    k_op.chan = channel_k;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      k_state    <= K_IDLE;
+      k_index    <= 3'd0;
+      k_ptr      <= 1'b0;
+      alpha_full <= 1'b0;
+      g_clock_on <= 1'b0;
+    end else begin
+      g_clock_on <= start_k || (k_state == K_SHIFT);
+      if (front_abort) begin
+        k_state    <= K_IDLE;
+        k_ptr      <= alloc_ptr;
+        alpha_full <= 1'b0;
+      end else begin
+        if (start_k) begin
+          alpha_full <= 1'b0;
+        end else if (en_alpha_write) begin
+          alpha_full <= 1'b1;
+        end
+        case (k_state)
+          K_IDLE: begin
+            if (start_k) begin
+              k_state <= K_SHIFT;
+            end
+          end
+          K_SHIFT: begin
+            k_state <= K_SUM;
+          end
+          K_SUM: begin
+            k_state <= K_RECIP;
+          end
+          K_RECIP: begin
+            if (recip_done) begin
+              k_state <= K_GAIN;
+              k_index <= 3'd0;
+            end
+          end
+          K_GAIN: begin
+            k_index <= k_index + 3'd1;
+            if (k_index == 3'd7) begin
+              k_state <= K_TAP;
+            end
+          end
+          default: begin
+            if (k_issue) begin
+              k_index <= k_index + 3'd1;
+              if (k_index == 3'd7) begin
+                k_state <= K_IDLE;
+                if (BANKS > 1) begin
+                  k_ptr <= !k_ptr;
+                end
+              end
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  logic g_clk;
+
+  slc_clock_gate u_g_gate (
+    .clk        (clk),
+    .enable     (g_clock_on),
+    .test_enable(scan_en),
+    .gated_clk  (g_clk)
+  );
+
+  // alpha stays below 2^31 + 1, so g fits 32 bits
+  always_ff @(posedge g_clk) begin
+    if (k_state == K_SHIFT) begin
+      alpha_shifted <= alpha_reg >> shift_k;
+      alpha_round   <= (shift_k != 4'd0) && alpha_reg[{1'b0, shift_k - 4'd1}];
+    end
+    if (k_state == K_SUM) begin
+      g_reg <= 32'h0100_0000 + alpha_reg + alpha_shifted + {31'd0, alpha_round};
+    end
+  end
+
+  slc_recip u_recip (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .start   (k_state == K_SUM),
+    .divisor ({2'b00, g_reg}),
+    .quotient(recip_q),
+    .done    (recip_done)
+  );
+
+  // tap prefetch into the w' register, once the last commit has read it out
+  assign pf_start = !pf_run && !w_pre && !tc_open && (k_state != K_IDLE) && !front_abort;
+  assign pf_issue = pf_run && (pf_count != 4'd8) && !bus_slot_next && !front_abort;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pf_run     <= 1'b0;
+      pf_count   <= 4'd0;
+      pf_done    <= 1'b0;
+      pf_valid   <= '0;
+      w_pre      <= 1'b0;
+      w_clock_on <= 1'b0;
+      for (int s = 1; s <= 3; s++) begin
+        pf_index[s] <= 3'd0;
+      end
+    end else begin
+      w_clock_on  <= pf_valid[2] || (alive[6] && stage_op[6].kind == OP_TAP);
+      pf_valid    <= {pf_valid[2:1], pf_issue};
+      pf_index[1] <= pf_count[2:0];
+      pf_index[2] <= pf_index[1];
+      pf_index[3] <= pf_index[2];
+      if (front_abort) begin
+        pf_run  <= 1'b0;
+        pf_done <= 1'b0;
+        w_pre   <= 1'b0;
+      end else if (pf_start) begin
+        pf_run   <= 1'b1;
+        pf_count <= 4'd0;
+        pf_done  <= 1'b0;
+        w_pre    <= 1'b1;
+      end else begin
+        if (pf_issue) begin
+          pf_count <= pf_count + 4'd1;
+        end
+        if (pf_valid[3] && pf_index[3] == 3'd7) begin
+          pf_run  <= 1'b0;
+          pf_done <= 1'b1;
+        end
+        if (commit) begin
+          w_pre   <= 1'b0;
+          pf_done <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // matrix commit, row by row in memory order, at most every other cycle
+  assign c_issue = c_issuing && !bus_slot_next && !c_last_issue && !en_c_write && !c_hold &&
+                   !k_issue;
+
+  always_comb begin
+    c_op       = '0;
+    c_op.kind  = OP_MATRIX;
+    c_op.last  = (c_row == 3'd7);
+    c_op.row   = c_row;
+    c_op.col   = c_col;
+    c_op.bank  = c_bank;
+    c_op.chan  = c_channel;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c_active     <= 1'b0;
+      c_issuing    <= 1'b0;
+      c_last_issue <= 1'b0;
+      c_hold       <= 1'b0;
+      c_hold_last  <= 1'b0;
+      c_final      <= 1'b0;
+      c_row        <= 3'd0;
+      c_col        <= 3'd0;
+      c_entry      <= 6'd0;
+      c_bank       <= 1'b0;
+      c_channel    <= 2'd0;
+      c_profile    <= 2'd0;
+      c_shift      <= 4'd0;
+    end else begin
+      c_last_issue <= c_issue;
+      c_hold       <= en_c_write && bus_slot_next;
+      c_hold_last  <= stage_op[9].last;
+      c_final      <= (en_c_write && !bus_slot_next && stage_op[9].last) || (c_hold && c_hold_last);
+      if (c_final) begin
+        c_active <= 1'b0;
+      end
+      if (commit) begin
+        c_active  <= 1'b1;
+        c_issuing <= 1'b1;
+        c_row     <= 3'd0;
+        c_col     <= 3'd0;
+        c_entry   <= 6'd0;
+        c_bank    <= due_bank_index;
+        c_channel <= due_channel;
+        c_profile <= due_profile;
+        c_shift   <= due_shift;
+      end else if (c_issue) begin
+        c_entry <= c_entry + 6'd1;
+        if (c_col == 3'd7) begin
+          c_row <= c_row + 3'd1;
+          c_col <= c_row + 3'd1;
+          if (c_row == 3'd7) begin
+            c_issuing <= 1'b0;
+          end
+        end else begin
+          c_col <= c_col + 3'd1;
+        end
+      end
+    end
+  end
+
+  // tap commit
+  assign tc_write = tc_open && !bus_slot_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tc_run          <= 1'b0;
+      tc_open         <= 1'b0;
+      tc_index        <= 3'd0;
+      tc_profile      <= 2'd0;
+      tc_set          <= 8'd0;
+      rls_tap_channel <= 2'd0;
+      rls_tap_valid   <= 1'b0;
+      rls_tap_index   <= 3'd0;
+      rls_tap_apply   <= 1'b0;
+      rls_apply_set   <= 8'd0;
+    end else begin
+      rls_tap_valid <= tc_write;
+      rls_tap_apply <= tc_run && !tc_open;
+      if (commit) begin
+        tc_run          <= 1'b1;
+        tc_open         <= 1'b1;
+        tc_index        <= 3'd0;
+        tc_profile      <= due_profile;
+        tc_set          <= due_set;
+        rls_tap_channel <= due_channel;
+      end else if (tc_write) begin
+        rls_tap_index <= tc_index;
+        tc_index      <= tc_index + 3'd1;
+        if (tc_index == 3'd7) begin
+          tc_open <= 1'b0;
+        end
+      end else if (tc_run && !tc_open) begin
+        tc_run        <= 1'b0;
+        rls_apply_set <= tc_set + APPLY_DELAY;
+      end
+    end
+  end
+
+  assign rls_commit_busy = tc_run;
+
+  logic tap_out_clk;
+
+  slc_clock_gate u_tap_out_gate (
+    .clk        (clk),
+    .enable     (tc_open),
+    .test_enable(scan_en),
+    .gated_clk  (tap_out_clk)
+  );
+
+  always_ff @(posedge tap_out_clk) begin
+    if (tc_write) begin
+      tap_data <= w_taps[tc_index];
+    end
+  end
+
+  assign rls_tap_data = tap_data;
+  assign tap_wdata    = tap_data;
+
+  // the multiplier goes to the gain and taps first, then the matrix commit, then u
+  assign issue = k_issue || c_issue || u_issue || u_issue_alpha;
+
+  always_comb begin
+    if (k_issue) begin
+      issue_op = k_op;
+    end else if (c_issue) begin
+      issue_op = c_op;
+    end else begin
+      issue_op = u_op;
+    end
+  end
+
+  // operation pipeline: issue, read, capture, operands, partials, products, lanes, then three narrowing stages
+  always_comb begin
+    for (int s = 1; s <= 8; s++) begin
+      alive[s] = stage_valid[s] && !(front_abort && stage_op[s].kind != OP_MATRIX);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid     <= '0;
+      pipe_busy       <= 1'b0;
+      en_operand_even <= 1'b0;
+      en_operand_odd  <= 1'b0;
+      en_p1           <= 1'b0;
+      en_partial_even <= 1'b0;
+      en_partial_odd  <= 1'b0;
+      en_p2           <= 1'b0;
+      en_product_even <= 1'b0;
+      en_product_odd  <= 1'b0;
+      en_bias         <= 1'b0;
+      en_lane         <= 1'b0;
+      en_accu         <= 1'b0;
+      en_alpha        <= 1'b0;
+      en_u_write      <= 1'b0;
+      en_tap_write    <= 1'b0;
+      en_alpha_write  <= 1'b0;
+      en_n1           <= 1'b0;
+      en_n2           <= 1'b0;
+      en_k_write      <= 1'b0;
+      en_c_write      <= 1'b0;
+    end else begin
+      stage_valid <= {alive[8:1], issue};
+      pipe_busy   <= start_u || u_run || u_tail || recip_done || (k_state == K_GAIN) ||
+                     (k_state == K_TAP) || commit || c_issuing || issue || (|stage_valid[8:1]);
+
+      en_operand_even <= alive[2] && stage_op[2].kind != OP_ALPHA;
+      en_operand_odd  <= alive[2] && uses_odd(stage_op[2].kind, stage_op[2].row);
+      en_p1           <= alive[2] && stage_op[2].kind == OP_MATRIX;
+
+      en_partial_even <= alive[3] && stage_op[3].kind != OP_ALPHA;
+      en_partial_odd  <= alive[3] && uses_odd(stage_op[3].kind, stage_op[3].row);
+      en_p2           <= alive[3] && stage_op[3].kind == OP_MATRIX;
+
+      en_product_even <= alive[4] && stage_op[4].kind != OP_ALPHA;
+      en_product_odd  <= alive[4] && uses_odd(stage_op[4].kind, stage_op[4].row);
+      en_bias         <= alive[4] && (stage_op[4].kind == OP_GAIN || stage_op[4].kind == OP_TAP ||
+                                      stage_op[4].kind == OP_MATRIX ||
+                                      ((stage_op[4].kind == OP_CROSS || stage_op[4].kind == OP_DIAG) &&
+                                       stage_op[4].first));
+
+      en_lane  <= alive[5] && (stage_op[5].kind == OP_GAIN || stage_op[5].kind == OP_TAP ||
+                               stage_op[5].kind == OP_MATRIX);
+      en_accu  <= alive[5] && (stage_op[5].kind == OP_CROSS || stage_op[5].kind == OP_DIAG);
+      en_alpha <= alive[5] && (stage_op[5].kind == OP_ALPHA ||
+                               (stage_op[5].kind == OP_DIAG && stage_op[5].row != 3'd0));
+
+      en_u_write     <= alive[6] && stage_op[6].kind == OP_DIAG;
+      en_tap_write   <= alive[6] && stage_op[6].kind == OP_TAP;
+      en_alpha_write <= alive[6] && stage_op[6].kind == OP_ALPHA;
+      en_n1          <= alive[6] && (stage_op[6].kind == OP_GAIN || stage_op[6].kind == OP_MATRIX);
+
+      en_n2 <= alive[7] && (stage_op[7].kind == OP_GAIN || stage_op[7].kind == OP_MATRIX);
+
+      en_k_write <= alive[8] && stage_op[8].kind == OP_GAIN;
+      en_c_write <= alive[8] && stage_op[8].kind == OP_MATRIX;
+    end
+  end
+
+  slc_clock_gate u_pipe_gate (
+    .clk        (clk),
+    .enable     (pipe_busy),
+    .test_enable(scan_en),
+    .gated_clk  (pipe_clk)
+  );
+
+  always_ff @(posedge pipe_clk) begin
+    if (issue) begin
+      stage_op[1] <= issue_op;
+    end
+    for (int s = 1; s < 9; s++) begin
+      if (stage_valid[s]) begin
+        stage_op[s + 1] <= stage_op[s];
+      end
+    end
+  end
+
+  // operand selection from the capture register and the banks
+  logic [47:0]      rdata3;
+  logic [7:0][31:0] window3;
+  logic [31:0]      error3;
+  logic [47:0]      u3;
+  logic [47:0]      k3;
+  logic [2:0]       x_index_b;
+  logic [2:0]       u_index;
+  logic [31:0]      x_a;
+  logic [31:0]      x_b;
+  logic [23:0]      operand_a_even;
+  logic [23:0]      operand_a_1;
+  logic [23:0]      operand_a_3;
+  logic [23:0]      operand_b_0;
+  logic [23:0]      operand_b_1;
+  logic [23:0]      operand_b_2;
+  logic [23:0]      operand_b_3;
+
+  assign rdata3    = matrix_rdata[stage_op[3].chan];
+  assign x_index_b = (stage_op[3].kind == OP_CROSS) ? stage_op[3].col : stage_op[3].row - 3'd1;
+
+  always_comb begin
+    case (stage_op[3].kind)
+      OP_GAIN:   u_index = stage_op[3].row;
+      OP_MATRIX: u_index = stage_op[3].col;
+      default:   u_index = stage_op[3].row - 3'd1;
+    endcase
+  end
+
+  always_comb begin
+    window3 = '0;
+    error3  = '0;
+    u3      = '0;
+    k3      = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (stage_op[3].bank == 1'(b)) begin
+        window3 = window_bank[b];
+        error3  = error_bank[b];
+        u3      = u_bank[b][u_index];
+        k3      = k_bank[b][stage_op[3].row];
+      end
+    end
+  end
+
+  assign x_a = window3[stage_op[3].col];
+  assign x_b = window3[x_index_b];
+
+  always_comb begin
+    case (stage_op[3].kind)
+      OP_CROSS, OP_DIAG: begin
+        operand_a_even = rdata3[23:0];
+        operand_b_0    = extend16(x_a[15:0]);
+        operand_b_2    = extend16(x_a[31:16]);
+      end
+      OP_GAIN: begin
+        operand_a_even = recip_q;
+        operand_b_0    = u3[23:0];
+        operand_b_2    = u3[47:24];
+      end
+      OP_TAP: begin
+        operand_a_even = k3[23:0];
+        operand_b_0    = extend16(error3[15:0]);
+        operand_b_2    = extend16(error3[31:16]);
+      end
+      default: begin
+        operand_a_even = k3[23:0];
+        operand_b_0    = u3[23:0];
+        operand_b_2    = u3[47:24];
+      end
+    endcase
+  end
+
+  always_comb begin
+    case (stage_op[3].kind)
+      OP_CROSS: begin
+        operand_a_1 = rdata3[47:24];
+        operand_a_3 = rdata3[47:24];
+        operand_b_1 = extend16(x_b[31:16]);
+        operand_b_3 = extend16(x_b[15:0]);
+      end
+      OP_DIAG, OP_ALPHA: begin
+        operand_a_1 = u3[47:24];
+        operand_a_3 = u3[23:0];
+        operand_b_1 = extend16(x_b[31:16]);
+        operand_b_3 = extend16(x_b[15:0]);
+      end
+      OP_TAP: begin
+        operand_a_1 = k3[47:24];
+        operand_a_3 = k3[47:24];
+        operand_b_1 = extend16(error3[31:16]);
+        operand_b_3 = extend16(error3[15:0]);
+      end
+      default: begin
+        operand_a_1 = k3[47:24];
+        operand_a_3 = k3[47:24];
+        operand_b_1 = u3[47:24];
+        operand_b_3 = u3[23:0];
+      end
+    endcase
+  end
+
+  // P of a matrix commit waits two cycles for its lane
+  logic p1_clk;
+  logic p2_clk;
+
+  slc_clock_gate u_p1_gate (
+    .clk        (clk),
+    .enable     (en_p1),
+    .test_enable(scan_en),
+    .gated_clk  (p1_clk)
+  );
+
+  slc_clock_gate u_p2_gate (
+    .clk        (clk),
+    .enable     (en_p2),
+    .test_enable(scan_en),
+    .gated_clk  (p2_clk)
+  );
+
+  always_ff @(posedge p1_clk) begin
+    if (en_p1) begin
+      p1 <= rdata3;
+    end
+  end
+
+  always_ff @(posedge p2_clk) begin
+    if (en_p2) begin
+      p2 <= p1;
+    end
+  end
+
+  // lane bias: the rounding constant, the addend and the carries of the negated products
+  logic [49:0] bias_i;
+  logic [49:0] bias_q;
+  logic [47:0] w5;
+
+  assign w5  = w_taps[stage_op[5].row];
+
+  always_comb begin
+    case (stage_op[5].kind)
+      OP_GAIN: begin
+        bias_i = 50'h0_0000_0040_0000;
+        bias_q = 50'h0_0000_0040_0000;
+      end
+      OP_TAP: begin
+        bias_i = {{13{w5[23]}}, w5[23:0], 1'b1, 12'd0};
+        bias_q = {{13{w5[47]}}, w5[47:24], 1'b1, 12'd1};
+      end
+      OP_MATRIX: begin
+        bias_i = {{6{p2[23]}}, p2[23:0], 1'b1, 19'd1};
+        bias_q = {{6{p2[47]}}, p2[47:24], 1'b1, 19'd0};
+      end
+      default: begin
+        bias_i = 50'h0_0000_0000_4007 - {47'd0, stage_op[5].row};
+        bias_q = 50'h0_0000_0000_4000 + {47'd0, stage_op[5].row};
+      end
+    endcase
+  end
+
+  // multiply-accumulate
+  logic [49:13] lane_i;
+  logic [49:13] lane_q;
+  logic [43:15] accu_i;
+  logic [43:15] accu_q;
+  logic [43:11] alpha_sum;
+
+
+  slc_rls_mac u_mac (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .operand_even(en_operand_even),
+    .operand_odd (en_operand_odd),
+    .a_even      (operand_a_even),
+    .a_odd_1     (operand_a_1),
+    .a_odd_3     (operand_a_3),
+    .b_0         (operand_b_0),
+    .b_1         (operand_b_1),
+    .b_2         (operand_b_2),
+    .b_3         (operand_b_3),
+    .partial_even(en_partial_even),
+    .partial_odd (en_partial_odd),
+    .product_even(en_product_even),
+    .product_odd (en_product_odd),
+    .bias_load   (en_bias),
+    .bias_i      (bias_i),
+    .bias_q      (bias_q),
+    .lane_load   (en_lane),
+    .accu_load   (en_accu),
+    .alpha_load  (en_alpha),
+    .feedback    ((stage_op[6].kind == OP_CROSS || stage_op[6].kind == OP_DIAG) && !stage_op[6].first),
+    .alpha_first (stage_op[6].kind == OP_DIAG && stage_op[6].row == 3'd1),
+    .negate_0    (stage_op[6].kind == OP_MATRIX),
+    .negate_1    ((stage_op[6].kind == OP_CROSS && !stage_op[6].conj) || stage_op[6].kind == OP_MATRIX),
+    .zero_1      (stage_op[6].kind == OP_DIAG || stage_op[6].kind == OP_GAIN),
+    .negate_3    ((stage_op[6].kind == OP_CROSS && stage_op[6].conj) || stage_op[6].kind == OP_TAP ||
+                  stage_op[6].kind == OP_MATRIX),
+    .zero_3      (stage_op[6].kind == OP_DIAG || stage_op[6].kind == OP_GAIN),
+    .lane_i      (lane_i),
+    .lane_q      (lane_q),
+    .accu_i      (accu_i),
+    .accu_q      (accu_q),
+    .alpha       (alpha_sum)
+  );
+
+  // first narrowing stage: u, w', alpha, and the saturated k and P' before L
+  logic [23:0] u_new_i;
+  logic [23:0] u_new_q;
+  logic [23:0] w_new_i;
+  logic [23:0] w_new_q;
+  logic [23:0] v_new_i;
+  logic [23:0] v_new_q;
+  logic [3:0]  shift7;
+
+  assign u_new_i = sat24({{8{accu_i[43]}}, accu_i[43:15]});
+  assign u_new_q = sat24({{8{accu_q[43]}}, accu_q[43:15]});
+  assign w_new_i = sat24(lane_i[49:13]);
+  assign w_new_q = sat24(lane_q[49:13]);
+  assign v_new_i = (stage_op[7].kind == OP_GAIN) ? sat24({{10{lane_i[49]}}, lane_i[49:23]}) :
+                                           sat24({{7{lane_i[49]}}, lane_i[49:20]});
+  assign v_new_q = (stage_op[7].kind == OP_GAIN) ? sat24({{10{lane_q[49]}}, lane_q[49:23]}) :
+                                           sat24({{7{lane_q[49]}}, lane_q[49:20]});
+
+  always_comb begin
+    shift7 = c_shift;
+    if (stage_op[7].kind == OP_GAIN) begin
+      shift7 = 4'd0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (stage_op[7].bank == 1'(b)) begin
+          shift7 = shift_bank[b];
+        end
+      end
+    end
+  end
+
+  logic u_clk;
+  logic w_clk;
+  logic alpha_clk;
+  logic n1_clk;
+
+  slc_clock_gate u_u_gate (
+    .clk        (clk),
+    .enable     (en_u_write),
+    .test_enable(scan_en),
+    .gated_clk  (u_clk)
+  );
+
+  slc_clock_gate u_w_gate (
+    .clk        (clk),
+    .enable     (w_clock_on),
+    .test_enable(scan_en),
+    .gated_clk  (w_clk)
+  );
+
+  slc_clock_gate u_alpha_gate (
+    .clk        (clk),
+    .enable     (en_alpha_write),
+    .test_enable(scan_en),
+    .gated_clk  (alpha_clk)
+  );
+
+  slc_clock_gate u_n1_gate (
+    .clk        (clk),
+    .enable     (en_n1),
+    .test_enable(scan_en),
+    .gated_clk  (n1_clk)
+  );
+
+  always_ff @(posedge u_clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (en_u_write && stage_op[7].bank == 1'(b)) begin
+        u_bank[b][stage_op[7].row] <= {u_new_q, u_new_i};
+      end
+    end
+  end
+
+  always_ff @(posedge w_clk) begin
+    if (pf_valid[3]) begin
+      w_taps[pf_index[3]] <= tap_rdata;
+    end
+    if (en_tap_write) begin
+      w_taps[stage_op[7].row] <= {w_new_q, w_new_i};
+    end
+  end
+
+  // the alpha sum stays below 2^42, so only the lower clamp can act
+  always_ff @(posedge alpha_clk) begin
+    if (en_alpha_write) begin
+      alpha_reg <= alpha_sum[43] ? 32'd0 : alpha_sum[42:11];
+    end
+  end
+
+  logic signed [23:0] v_signed_i;
+  logic signed [23:0] v_signed_q;
+  logic signed [23:0] v_shifted_i;
+  logic signed [23:0] v_shifted_q;
+
+  assign v_signed_i  = v_new_i;
+  assign v_signed_q  = v_new_q;
+  assign v_shifted_i = v_signed_i >>> shift7;
+  assign v_shifted_q = v_signed_q >>> shift7;
+
+  always_ff @(posedge n1_clk) begin
+    if (en_n1) begin
+      v_i  <= v_new_i;
+      v_q  <= v_new_q;
+      sh_i <= (shift7 == 4'd0) ? 24'd0 : v_shifted_i;
+      sh_q <= (shift7 == 4'd0) ? 24'd0 : v_shifted_q;
+      rb_i <= (shift7 != 4'd0) && v_new_i[{1'b0, shift7 - 4'd1}];
+      rb_q <= (shift7 != 4'd0) && v_new_q[{1'b0, shift7 - 4'd1}];
+    end
+  end
+
+  // L(v) = sat24(v + rnd(v, m)), added then saturated
+  logic n2_clk;
+  logic k_clk;
+  logic mwdata_clk;
+
+  slc_clock_gate u_n2_gate (
+    .clk        (clk),
+    .enable     (en_n2),
+    .test_enable(scan_en),
+    .gated_clk  (n2_clk)
+  );
+
+  slc_clock_gate u_k_gate (
+    .clk        (clk),
+    .enable     (en_k_write),
+    .test_enable(scan_en),
+    .gated_clk  (k_clk)
+  );
+
+  slc_clock_gate u_mwdata_gate (
+    .clk        (clk),
+    .enable     (en_c_write),
+    .test_enable(scan_en),
+    .gated_clk  (mwdata_clk)
+  );
+
+  always_ff @(posedge n2_clk) begin
+    if (en_n2) begin
+      n2_i <= {v_i[23], v_i} + {sh_i[23], sh_i} + {24'd0, rb_i};
+      n2_q <= {v_q[23], v_q} + {sh_q[23], sh_q} + {24'd0, rb_q};
+    end
+  end
+
+  logic [23:0] l_i;
+  logic [23:0] l_q;
+
+  assign l_i = sat24({{12{n2_i[24]}}, n2_i});
+  assign l_q = sat24({{12{n2_q[24]}}, n2_q});
+
+  always_ff @(posedge k_clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (en_k_write && stage_op[9].bank == 1'(b)) begin
+        k_bank[b][stage_op[9].row] <= {l_q, l_i};
+      end
+    end
+  end
+
+  // the diagonal of P' is real
+  always_ff @(posedge mwdata_clk) begin
+    if (en_c_write) begin
+      mwdata <= {(stage_op[9].row == stage_op[9].col) ? 24'd0 : l_q, l_i};
+    end
+  end
+
+  // memory ports, registered and quiet in the bus slot
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_enable_q  <= 4'd0;
+      mem_write_q   <= 4'd0;
+      mem_c_q       <= 4'd0;
+      u_address_q   <= 8'd0;
+      c_address_q   <= 8'd0;
+      tap_enable_q  <= 1'b0;
+      tap_write_q   <= 1'b0;
+      tap_address_q <= 8'd0;
+    end else begin
+      mem_enable_q <= 4'd0;
+      mem_write_q  <= 4'd0;
+      tap_enable_q <= pf_issue || tc_write;
+      tap_write_q  <= tc_write;
+      if (tc_write) begin
+        tap_address_q <= {1'b0, tc_profile, rls_tap_channel, tc_index};
+      end else if (pf_issue) begin
+        tap_address_q <= {1'b0, profile_k, channel_k, pf_count[2:0]};
+      end
+      if (u_issue) begin
+        mem_enable_q[channel_u] <= 1'b1;
+        mem_c_q[channel_u]      <= 1'b0;
+        u_address_q             <= {profile_u, entry_of((u_col < u_row) ? u_col : u_row,
+                                                        (u_col < u_row) ? u_row : u_col)};
+      end
+      if (c_issue) begin
+        mem_enable_q[c_channel] <= 1'b1;
+        mem_c_q[c_channel]      <= 1'b1;
+        c_address_q             <= {c_profile, c_entry};
+      end
+      if (en_c_write) begin
+        c_address_q <= {c_profile, entry_of(stage_op[9].row, stage_op[9].col)};
+      end
+      if ((en_c_write && !bus_slot_next) || c_hold) begin
+        mem_enable_q[c_channel] <= 1'b1;
+        mem_write_q[c_channel]  <= 1'b1;
+        mem_c_q[c_channel]      <= 1'b1;
+      end
+    end
+  end
+
+  assign matrix_enable = mem_enable_q;
+  assign matrix_write  = mem_write_q;
+  assign tap_enable    = tap_enable_q;
+  assign tap_write     = tap_write_q;
+  assign tap_address   = tap_address_q;
+
+  for (genvar m = 0; m < 4; m++) begin : g_matrix_port
+    assign matrix_address[m] = mem_c_q[m] ? c_address_q : u_address_q;
+    assign matrix_wdata[m]   = mwdata;
+  end
+
+  // checks
+  commit_taps_ready: assert property (@(posedge clk) !(due_any && !due_taps && !chirp_start));
+
+  commit_engine_free: assert property (@(posedge clk) !(due_any && !chirp_start && (c_active || tc_run)));
+
+  snapshot_accepted: assert property (@(posedge clk) !(snap_valid && !snap_discard && !chirp_start &&
+                                                       live_at_alloc));
+
+  bus_slot_quiet: assert property (@(posedge clk) !(bus_slot && ((|matrix_enable) || tap_enable)));
+
+endmodule
