@@ -91,6 +91,7 @@ module slc #(
 
   slc_ahb u_ahb (
     .hclk         (hclk),
+    .hresetn      (hresetn),
     .hresetn_sync (bus_rst_n_sync),
     .scan_en      (scan_en),
     .hsel         (hsel),

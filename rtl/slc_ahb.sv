@@ -1,5 +1,6 @@
 module slc_ahb (
   input  logic        hclk,
+  input  logic        hresetn,
   input  logic        hresetn_sync,
   input  logic        scan_en,
 
@@ -62,38 +63,46 @@ module slc_ahb (
   assign h_addr_window = hreadyout;
   assign h_data_window = waiting;
 
+  // the response registers leave reset with the port, not the synchronizer, so
+  // that a transfer in the two cycles before the rest of the slave runs gets
+  // ERROR instead of passing unseen, while h_open is still held low
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      hreadyout <= 1'b1;
+      hresp     <= 1'b0;
+    end else begin
+      if (hreadyout) begin
+        hreadyout <= ~accept;
+        hresp     <= accept & ~(mapped & h_open);
+      end else if (hresp) begin
+        hreadyout <= 1'b1;
+      end else if (waiting) begin
+        hresp <= ~h_open;
+      end else if (h_req) begin
+        if (!h_open) begin
+          hresp <= 1'b1;
+        end else if (h_ack) begin
+          hresp     <= h_error;
+          hreadyout <= ~h_error;
+        end
+      end
+    end
+  end
+
   // data phase and handshake
   always_ff @(posedge hclk or negedge hresetn_sync) begin
     if (!hresetn_sync) begin
-      hreadyout <= 1'b1;
-      hresp     <= 1'b0;
       waiting   <= 1'b0;
       h_req     <= 1'b0;
       releasing <= 1'b0;
     end else begin
       if (hreadyout) begin
-        hreadyout <= ~accept;
-        hresp     <= accept & ~(mapped & h_open);
-        waiting   <= h_start;
-      end else if (hresp) begin
-        hreadyout <= 1'b1;
-      end else if (waiting) begin
-        if (!h_open) begin
-          hresp   <= 1'b1;
-          waiting <= 1'b0;
-        end else if (h_launch) begin
-          h_req   <= 1'b1;
-          waiting <= 1'b0;
-        end
-      end else if (h_req) begin
-        if (!h_open) begin
-          h_req <= 1'b0;
-          hresp <= 1'b1;
-        end else if (h_ack) begin
-          h_req     <= 1'b0;
-          hresp     <= h_error;
-          hreadyout <= ~h_error;
-        end
+        waiting <= h_start;
+      end else if (waiting && (!h_open || h_launch)) begin
+        h_req   <= h_open;
+        waiting <= 1'b0;
+      end else if (h_req && (!h_open || h_ack)) begin
+        h_req <= 1'b0;
       end
 
       if (h_req && (!h_open || h_ack)) begin
