@@ -5,7 +5,7 @@ module slc_recip (
   input  logic        start,
   input  logic [33:0] divisor,
   output logic [23:0] quotient,
-  output logic        done
+  output logic        soon
 );
 
   logic [3:0]  step;
@@ -25,19 +25,21 @@ module slc_recip (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]  digit;
   logic [33:0] remainder_next;
+  logic [34:0] first_minus;
 
-  // sequence: load one cycle after start, then twelve radix-4 steps
+  // load with the first digit one cycle after start, then eleven radix-4 steps;
+  // soon rises three cycles before the quotient settles, one operand-load latency ahead
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step   <= 4'd0;
       active <= 1'b0;
-      done   <= 1'b0;
+      soon   <= 1'b0;
     end else begin
-      active <= start | (step != 4'd0 && step != 4'd13);
-      done   <= (step == 4'd13);
+      active <= start | (step != 4'd0 && step != 4'd12);
+      soon   <= (step == 4'd8);
       if (start) begin
         step <= 4'd1;
-      end else if (step == 4'd13) begin
+      end else if (step == 4'd12) begin
         step <= 4'd0;
       end else if (step != 4'd0) begin
         step <= step + 4'd1;
@@ -74,13 +76,16 @@ module slc_recip (
     end
   end
 
-  // the dividend 2^47 - 1 is all ones: its top 23 bits seed the remainder
+  // the dividend 2^47 - 1 is all ones; with g >= 2^24 the first digit is 0 or 1,
+  // so it needs g alone and is taken while 3g is formed
+  assign first_minus = {10'd0, 25'h1FF_FFFF} - {1'b0, divisor};
+
   always_ff @(posedge gated_clk) begin
     if (step == 4'd1) begin
-      remainder <= 34'h0007F_FFFF;
+      remainder <= first_minus[34] ? 34'h001FF_FFFF : first_minus[33:0];
       divisor_1 <= divisor;
       divisor_3 <= {2'b00, divisor} + {1'b0, divisor, 1'b0};
-      quotient  <= 24'd0;
+      quotient  <= {23'd0, !first_minus[34]};
     end else if (step != 4'd0) begin
       remainder <= remainder_next;
       quotient  <= {quotient[21:0], digit};

@@ -55,7 +55,6 @@ module slc_rls #(
   localparam logic [2:0] OP_MATRIX = 3'd5;
 
   localparam logic [2:0] K_IDLE  = 3'd0;
-  localparam logic [2:0] K_SHIFT = 3'd1;
   localparam logic [2:0] K_SUM   = 3'd2;
   localparam logic [2:0] K_RECIP = 3'd3;
   localparam logic [2:0] K_GAIN  = 3'd4;
@@ -70,6 +69,7 @@ module slc_rls #(
     logic [2:0] col;
     logic       bank;
     logic [1:0] chan;
+    logic       ahead;
   } op_t;
 
   function automatic logic [5:0] entry_of(input logic [2:0] row, input logic [2:0] col);
@@ -107,15 +107,15 @@ module slc_rls #(
   endfunction
 
   // snapshot banks
-  logic [7:0][31:0] window_bank [BANKS];
-  logic [31:0]      error_bank [BANKS];
-  logic [1:0]       channel_bank [BANKS];
-  logic [1:0]       profile_bank [BANKS];
-  logic [7:0]       set_bank [BANKS];
-  logic [7:0]       due_bank [BANKS];
-  logic [3:0]       shift_bank [BANKS];
-  logic [7:0][47:0] u_bank [BANKS];
-  logic [7:0][47:0] k_bank [BANKS];
+  logic [BANKS-1:0][7:0][31:0] window_bank;
+  logic [BANKS-1:0][31:0]      error_bank;
+  logic [BANKS-1:0][1:0]       channel_bank;
+  logic [BANKS-1:0][1:0]       profile_bank;
+  logic [BANKS-1:0][7:0]       set_bank;
+  logic [BANKS-1:0][7:0]       due_bank;
+  logic [BANKS-1:0][3:0]       shift_bank;
+  logic [BANKS-1:0][7:0][47:0] u_bank;
+  logic [BANKS-1:0][7:0][47:0] k_bank;
   logic [7:0][47:0] w_taps;
 
   logic [BANKS-1:0] live;
@@ -144,6 +144,16 @@ module slc_rls #(
 
   // sequencer state
   logic       u_run;
+  logic       la_busy;
+  logic [3:1] la_stage;
+  logic [47:0] la_data;
+  logic       u_mem_ok;
+  logic       u_last_entry;
+  logic       u_read;
+  logic       u_read_ahead;
+  logic [2:0] read_row;
+  logic [2:0] read_step;
+  logic [2:0] read_col;
   logic       u_tail;
   logic [2:0] u_wait;
   logic [2:0] u_row;
@@ -156,9 +166,15 @@ module slc_rls #(
   logic [3:0] pf_count;
   logic       pf_done;
   logic [3:1] pf_valid;
-  logic [2:0] pf_index [1:3];
+  logic [3:1][2:0] pf_index;
   logic       w_pre;
   logic       c_active;
+  logic       c_wait;
+  logic       c_start;
+  logic       c_wait_bank;
+  logic [1:0] c_wait_channel;
+  logic [1:0] c_wait_profile;
+  logic [3:0] c_wait_shift;
   logic       c_issuing;
   logic       c_last_issue;
   logic       c_hold;
@@ -183,7 +199,6 @@ module slc_rls #(
   logic [1:0] channel_u;
   logic [1:0] profile_u;
   logic       live_k;
-  logic [3:0] shift_k;
   logic [1:0] channel_k;
   logic [1:0] profile_k;
 
@@ -206,7 +221,7 @@ module slc_rls #(
 
   // operation pipeline
   logic [9:1] stage_valid;
-  op_t        stage_op [1:9];
+  op_t [9:1]  stage_op;
   logic [8:1] alive;
   logic       pipe_busy;
   logic       pipe_clk;
@@ -252,7 +267,7 @@ module slc_rls #(
   logic [47:0] tap_data;
 
   logic [23:0] recip_q;
-  logic        recip_done;
+  logic        recip_soon;
 
   // memory port registers
   logic [3:0]  mem_enable_q;
@@ -272,7 +287,6 @@ module slc_rls #(
     channel_u     = 2'd0;
     profile_u     = 2'd0;
     live_k        = 1'b0;
-    shift_k       = 4'd0;
     channel_k     = 2'd0;
     profile_k     = 2'd0;
     for (int b = 0; b < BANKS; b++) begin
@@ -287,7 +301,6 @@ module slc_rls #(
       end
       if (k_ptr == 1'(b)) begin
         live_k    = live[b];
-        shift_k   = shift_bank[b];
         channel_k = channel_bank[b];
         profile_k = profile_bank[b];
       end
@@ -318,8 +331,8 @@ module slc_rls #(
   end
 
   assign due_any     = |due;
-  assign commit      = due_any && due_taps && !c_active && !tc_run && !chirp_start;
-  assign bad_due     = due_any && !(due_taps && !c_active && !tc_run) && !chirp_start;
+  assign commit      = due_any && due_taps && !c_wait && !tc_run && !chirp_start;
+  assign bad_due     = due_any && !(due_taps && !c_wait && !tc_run) && !chirp_start;
   assign front_abort = chirp_start || bad_due;
   assign accept      = snap_valid && !snap_discard && !chirp_start && !live_at_alloc;
 
@@ -333,7 +346,6 @@ module slc_rls #(
       live             <= '0;
       u_done           <= '0;
       k_done           <= '0;
-      alloc_ptr        <= 1'b0;
       discard_pending  <= 3'd0;
       update_discarded <= 1'b0;
       update_committed <= 1'b0;
@@ -360,13 +372,40 @@ module slc_rls #(
           k_done[b] <= 1'b0;
         end
       end
-      if (accept && BANKS > 1) begin
-        alloc_ptr <= !alloc_ptr;
-      end
     end
   end
 
-  // snapshot capture; snap_valid leaves a register in the FIR array
+  // bank pointers; U and K take the banks in the order of allocation
+  if (BANKS > 1) begin : g_pointers
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        alloc_ptr <= 1'b0;
+        u_ptr     <= 1'b0;
+        k_ptr     <= 1'b0;
+      end else begin
+        if (accept) begin
+          alloc_ptr <= !alloc_ptr;
+        end
+        if (front_abort) begin
+          u_ptr <= alloc_ptr;
+          k_ptr <= alloc_ptr;
+        end else begin
+          if (u_issue_alpha) begin
+            u_ptr <= !u_ptr;
+          end
+          if (k_issue && k_state == K_TAP && k_index == 3'd7) begin
+            k_ptr <= !k_ptr;
+          end
+        end
+      end
+    end
+  end else begin : g_single
+    assign alloc_ptr = 1'b0;
+    assign u_ptr     = 1'b0;
+    assign k_ptr     = 1'b0;
+  end
+
+  // snapshot capture; the gate takes snap_valid, which leaves a register in slc_fir
   logic snap_clk;
 
   slc_clock_gate u_snap_gate (
@@ -392,11 +431,54 @@ module slc_rls #(
 
   // u = P x, row by row, diagonal last so that it can carry the alpha term of the row before
   assign u_col    = (u_step == 3'd7) ? u_row : u_row + 3'd1 + u_step;
-  assign row_free = (u_step != 3'd0) || !c_issuing || (c_bank != u_ptr) || (c_row > u_row);
-  assign start_u  = !u_run && !u_tail && live_u && !done_u && !front_abort;
+  assign row_free = (u_step != 3'd0) ||
+                    !((c_issuing && c_bank == u_ptr && c_row <= u_row) || (c_wait && c_wait_bank == u_ptr));
+  assign start_u  = !u_run && !u_tail && !front_abort &&
+                    ((live_u && !done_u) || (accept && alloc_ptr == u_ptr));
+  assign u_mem_ok = !bus_slot_next && !(c_active && c_channel == channel_u);
 
-  assign u_issue = u_run && row_free && !bus_slot_next && !k_issue && !c_issue && !front_abort &&
-                   !(c_active && c_channel == channel_u);
+  assign u_issue = u_run && row_free && !k_issue && !c_issue && !front_abort && (la_busy || u_mem_ok);
+
+  // one entry of read-ahead: u keeps reading while the multiplier serves others, and spends
+  // the entry in a cycle where its memory is blocked by the bus slot
+  assign u_last_entry = (u_row == 3'd7) && (u_step == 3'd7);
+  assign u_read_ahead = u_run && u_mem_ok && !front_abort &&
+                        (la_busy ? (u_issue && !u_last_entry) : !u_issue);
+  assign u_read       = u_read_ahead || (u_issue && !la_busy);
+  assign read_step    = la_busy ? u_step + 3'd1 : u_step;
+  assign read_row     = (la_busy && u_step == 3'd7) ? u_row + 3'd1 : u_row;
+  assign read_col     = (read_step == 3'd7) ? read_row : read_row + 3'd1 + read_step;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      la_busy  <= 1'b0;
+      la_stage <= '0;
+    end else begin
+      la_stage <= {la_stage[2:1], u_read_ahead};
+      if (front_abort || start_u) begin
+        la_busy <= 1'b0;
+      end else if (u_read_ahead) begin
+        la_busy <= 1'b1;
+      end else if (u_issue) begin
+        la_busy <= 1'b0;
+      end
+    end
+  end
+
+  logic la_clk;
+
+  slc_clock_gate u_la_gate (
+    .clk        (clk),
+    .enable     (la_stage[3]),
+    .test_enable(scan_en),
+    .gated_clk  (la_clk)
+  );
+
+  always_ff @(posedge la_clk) begin
+    if (la_stage[3]) begin
+      la_data <= matrix_rdata[channel_u];
+    end
+  end
 
   assign u_issue_alpha = u_tail && (u_wait == 3'd0) && !alpha_full && !k_issue && !c_issue &&
                          !front_abort;
@@ -415,6 +497,7 @@ module slc_rls #(
       u_op.last  = (u_step == 3'd7);
       u_op.row   = u_row;
       u_op.col   = u_col;
+      u_op.ahead = la_busy;
     end
   end
 
@@ -425,11 +508,9 @@ module slc_rls #(
       u_wait <= 3'd0;
       u_row  <= 3'd0;
       u_step <= 3'd0;
-      u_ptr  <= 1'b0;
     end else if (front_abort) begin
       u_run  <= 1'b0;
       u_tail <= 1'b0;
-      u_ptr  <= alloc_ptr;
     end else if (start_u) begin
       u_run  <= 1'b1;
       u_row  <= 3'd0;
@@ -446,17 +527,14 @@ module slc_rls #(
       end
     end else if (u_issue_alpha) begin
       u_tail <= 1'b0;
-      if (BANKS > 1) begin
-        u_ptr <= !u_ptr;
-      end
     end else if (u_tail && u_wait != 3'd0) begin
       u_wait <= u_wait - 3'd1;
     end
   end
 
   // alpha, g and the reciprocal, then k and the taps
-  assign start_k = (k_state == K_IDLE) && alpha_full && live_k && !front_abort &&
-                   !(c_issuing && c_bank == k_ptr);
+  assign start_k = (k_state == K_IDLE) && (alpha_full || en_alpha_write) && live_k && !front_abort &&
+                   !(c_issuing && c_bank == k_ptr) && !(c_wait && c_wait_bank == k_ptr);
   assign k_issue = ((k_state == K_GAIN) || (k_state == K_TAP && pf_done)) && !front_abort;
 
   always_comb begin
@@ -472,14 +550,12 @@ module slc_rls #(
     if (!rst_n) begin
       k_state    <= K_IDLE;
       k_index    <= 3'd0;
-      k_ptr      <= 1'b0;
       alpha_full <= 1'b0;
       g_clock_on <= 1'b0;
     end else begin
-      g_clock_on <= start_k || (k_state == K_SHIFT);
+      g_clock_on <= start_k;
       if (front_abort) begin
         k_state    <= K_IDLE;
-        k_ptr      <= alloc_ptr;
         alpha_full <= 1'b0;
       end else begin
         if (start_k) begin
@@ -490,17 +566,14 @@ module slc_rls #(
         case (k_state)
           K_IDLE: begin
             if (start_k) begin
-              k_state <= K_SHIFT;
+              k_state <= K_SUM;
             end
-          end
-          K_SHIFT: begin
-            k_state <= K_SUM;
           end
           K_SUM: begin
             k_state <= K_RECIP;
           end
           K_RECIP: begin
-            if (recip_done) begin
+            if (recip_soon) begin
               k_state <= K_GAIN;
               k_index <= 3'd0;
             end
@@ -516,9 +589,6 @@ module slc_rls #(
               k_index <= k_index + 3'd1;
               if (k_index == 3'd7) begin
                 k_state <= K_IDLE;
-                if (BANKS > 1) begin
-                  k_ptr <= !k_ptr;
-                end
               end
             end
           end
@@ -538,10 +608,6 @@ module slc_rls #(
 
   // alpha stays below 2^31 + 1, so g fits 32 bits
   always_ff @(posedge g_clk) begin
-    if (k_state == K_SHIFT) begin
-      alpha_shifted <= alpha_reg >> shift_k;
-      alpha_round   <= (shift_k != 4'd0) && alpha_reg[{1'b0, shift_k - 4'd1}];
-    end
     if (k_state == K_SUM) begin
       g_reg <= 32'h0100_0000 + alpha_reg + alpha_shifted + {31'd0, alpha_round};
     end
@@ -554,7 +620,7 @@ module slc_rls #(
     .start   (k_state == K_SUM),
     .divisor ({2'b00, g_reg}),
     .quotient(recip_q),
-    .done    (recip_done)
+    .soon    (recip_soon)
   );
 
   // tap prefetch into the w' register, once the last commit has read it out
@@ -569,9 +635,7 @@ module slc_rls #(
       pf_valid   <= '0;
       w_pre      <= 1'b0;
       w_clock_on <= 1'b0;
-      for (int s = 1; s <= 3; s++) begin
-        pf_index[s] <= 3'd0;
-      end
+      pf_index   <= '0;
     end else begin
       w_clock_on  <= pf_valid[2] || (alive[6] && stage_op[6].kind == OP_TAP);
       pf_valid    <= {pf_valid[2:1], pf_issue};
@@ -603,7 +667,10 @@ module slc_rls #(
     end
   end
 
-  // matrix commit, row by row in memory order, at most every other cycle
+  // matrix commit, row by row in memory order, at most every other cycle; a commit waits in
+  // c_wait while the one before still runs, which keeps its bank held
+  assign c_start = c_wait && !c_active;
+
   assign c_issue = c_issuing && !bus_slot_next && !c_last_issue && !en_c_write && !c_hold &&
                    !k_issue;
 
@@ -632,24 +699,38 @@ module slc_rls #(
       c_channel    <= 2'd0;
       c_profile    <= 2'd0;
       c_shift      <= 4'd0;
+      c_wait         <= 1'b0;
+      c_wait_bank    <= 1'b0;
+      c_wait_channel <= 2'd0;
+      c_wait_profile <= 2'd0;
+      c_wait_shift   <= 4'd0;
     end else begin
       c_last_issue <= c_issue;
+      if (commit) begin
+        c_wait         <= 1'b1;
+        c_wait_bank    <= due_bank_index;
+        c_wait_channel <= due_channel;
+        c_wait_profile <= due_profile;
+        c_wait_shift   <= due_shift;
+      end else if (c_start) begin
+        c_wait <= 1'b0;
+      end
       c_hold       <= en_c_write && bus_slot_next;
       c_hold_last  <= stage_op[9].last;
       c_final      <= (en_c_write && !bus_slot_next && stage_op[9].last) || (c_hold && c_hold_last);
       if (c_final) begin
         c_active <= 1'b0;
       end
-      if (commit) begin
+      if (c_start) begin
         c_active  <= 1'b1;
         c_issuing <= 1'b1;
         c_row     <= 3'd0;
         c_col     <= 3'd0;
         c_entry   <= 6'd0;
-        c_bank    <= due_bank_index;
-        c_channel <= due_channel;
-        c_profile <= due_profile;
-        c_shift   <= due_shift;
+        c_bank    <= c_wait_bank;
+        c_channel <= c_wait_channel;
+        c_profile <= c_wait_profile;
+        c_shift   <= c_wait_shift;
       end else if (c_issue) begin
         c_entry <= c_entry + 6'd1;
         if (c_col == 3'd7) begin
@@ -736,7 +817,7 @@ module slc_rls #(
     end
   end
 
-  // operation pipeline: issue, read, capture, operands, partials, products, lanes, then three narrowing stages
+  // operation pipeline, nine stages from issue to the last narrowing
   always_comb begin
     for (int s = 1; s <= 8; s++) begin
       alive[s] = stage_valid[s] && !(front_abort && stage_op[s].kind != OP_MATRIX);
@@ -768,8 +849,8 @@ module slc_rls #(
       en_c_write      <= 1'b0;
     end else begin
       stage_valid <= {alive[8:1], issue};
-      pipe_busy   <= start_u || u_run || u_tail || recip_done || (k_state == K_GAIN) ||
-                     (k_state == K_TAP) || commit || c_issuing || issue || (|stage_valid[8:1]);
+      pipe_busy   <= start_u || u_run || u_tail || recip_soon || (k_state == K_GAIN) ||
+                     (k_state == K_TAP) || c_start || c_issuing || issue || (|stage_valid[8:1]);
 
       en_operand_even <= alive[2] && stage_op[2].kind != OP_ALPHA;
       en_operand_odd  <= alive[2] && uses_odd(stage_op[2].kind, stage_op[2].row);
@@ -840,7 +921,7 @@ module slc_rls #(
   logic [23:0]      operand_b_2;
   logic [23:0]      operand_b_3;
 
-  assign rdata3    = matrix_rdata[stage_op[3].chan];
+  assign rdata3    = stage_op[3].ahead ? la_data : matrix_rdata[stage_op[3].chan];
   assign x_index_b = (stage_op[3].kind == OP_CROSS) ? stage_op[3].col : stage_op[3].row - 3'd1;
 
   always_comb begin
@@ -1046,7 +1127,7 @@ module slc_rls #(
 
   always_comb begin
     shift7 = c_shift;
-    if (stage_op[7].kind == OP_GAIN) begin
+    if (stage_op[7].kind != OP_MATRIX) begin
       shift7 = 4'd0;
       for (int b = 0; b < BANKS; b++) begin
         if (stage_op[7].bank == 1'(b)) begin
@@ -1107,9 +1188,15 @@ module slc_rls #(
   end
 
   // the alpha sum stays below 2^42, so only the lower clamp can act
+  logic [31:0] alpha_new;
+
+  assign alpha_new = alpha_sum[43] ? 32'd0 : alpha_sum[42:11];
+
   always_ff @(posedge alpha_clk) begin
     if (en_alpha_write) begin
-      alpha_reg <= alpha_sum[43] ? 32'd0 : alpha_sum[42:11];
+      alpha_reg     <= alpha_new;
+      alpha_shifted <= (shift7 == 4'd0) ? 32'd0 : alpha_new >> shift7;
+      alpha_round   <= (shift7 != 4'd0) && alpha_new[{1'b0, shift7 - 4'd1}];
     end
   end
 
@@ -1209,11 +1296,11 @@ module slc_rls #(
       end else if (pf_issue) begin
         tap_address_q <= {1'b0, profile_k, channel_k, pf_count[2:0]};
       end
-      if (u_issue) begin
+      if (u_read) begin
         mem_enable_q[channel_u] <= 1'b1;
         mem_c_q[channel_u]      <= 1'b0;
-        u_address_q             <= {profile_u, entry_of((u_col < u_row) ? u_col : u_row,
-                                                        (u_col < u_row) ? u_row : u_col)};
+        u_address_q             <= {profile_u, entry_of((read_col < read_row) ? read_col : read_row,
+                                                        (read_col < read_row) ? read_row : read_col)};
       end
       if (c_issue) begin
         mem_enable_q[c_channel] <= 1'b1;
@@ -1245,10 +1332,12 @@ module slc_rls #(
   // checks
   commit_taps_ready: assert property (@(posedge clk) !(due_any && !due_taps && !chirp_start));
 
-  commit_engine_free: assert property (@(posedge clk) !(due_any && !chirp_start && (c_active || tc_run)));
+  commit_engine_free: assert property (@(posedge clk) !(due_any && !chirp_start && (c_wait || tc_run)));
 
   snapshot_accepted: assert property (@(posedge clk) !(snap_valid && !snap_discard && !chirp_start &&
                                                        live_at_alloc));
+
+  operands_live: assert property (@(posedge clk) !((en_operand_even || en_operand_odd) && !stage_valid[3]));
 
   bus_slot_quiet: assert property (@(posedge clk) !(bus_slot && ((|matrix_enable) || tap_enable)));
 

@@ -52,7 +52,7 @@ module slc_rls_mac (
   logic signed [23:0] op_a_even;
   logic signed [23:0] op_a_1;
   logic signed [23:0] op_a_3;
-  logic signed [47:0] product [4];
+  logic [3:0][47:0] product;
   logic signed [43:0] accu_full_i;
   logic signed [43:0] accu_full_q;
   logic signed [43:0] alpha_full;
