@@ -206,6 +206,8 @@ module slc #(
   logic [3:0]        rx_forget_shift;
   logic [8:0][31:0]  line;
   logic              line_parity;
+  logic [8:0][31:0]  line_held;
+  logic              line_held_parity;
   logic              chirp_start;
   logic [1:0]        chirp_profile;
   logic              chirp_seen;
@@ -223,7 +225,6 @@ module slc #(
     .cfg_adapt_enable  (cfg_adapt_enable),
     .cfg_forget_shift  (cfg_forget_shift),
     .cfg_delay         (cfg_delay),
-    .fir_prior_busy    (fir_prior_busy),
     .rx_set_live       (rx_set_live),
     .rx_set_index      (rx_set_index),
     .rx_set_parity     (rx_set_parity),
@@ -232,6 +233,8 @@ module slc #(
     .rx_forget_shift   (rx_forget_shift),
     .line              (line),
     .line_parity       (line_parity),
+    .line_held         (line_held),
+    .line_held_parity  (line_held_parity),
     .chirp_start       (chirp_start),
     .chirp_profile     (chirp_profile),
     .chirp_seen        (chirp_seen),
@@ -290,6 +293,8 @@ module slc #(
     .rx_forget_shift  (rx_forget_shift),
     .line             (line),
     .line_parity      (line_parity),
+    .line_held        (line_held),
+    .line_held_parity (line_held_parity),
     .chirp_start      (chirp_start),
     .chirp_seen       (chirp_seen),
     .profile          (profile),

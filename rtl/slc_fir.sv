@@ -31,6 +31,8 @@ module slc_fir #(
   input  logic [3:0]        rx_forget_shift,
   input  logic [8:0][31:0]  line,
   input  logic              line_parity,
+  input  logic [8:0][31:0]  line_held,
+  input  logic              line_held_parity,
   input  logic              chirp_start,
   input  logic              chirp_seen,
   input  logic [1:0]        profile,
@@ -94,8 +96,10 @@ module slc_fir #(
   logic [31:0]                 d_late;
 
   logic                        offset;
+  logic                        held_offset;
   logic [LANES-1:0][31:0]      lane_tap;
   logic [LANES-1:0][31:0]      lane_sample;
+  logic [LANES-1:0][31:0]      lane_tap_q;
   logic [LANES-1:0][31:0]      lane_sample_q;
   logic signed [32:0]          lane_product_i [LANES];
   logic signed [32:0]          lane_product_q [LANES];
@@ -124,8 +128,10 @@ module slc_fir #(
   logic                        fin_snap;
 
   logic                        acc_clk;
-  logic signed [35:0]          lane_sum_i;
-  logic signed [35:0]          lane_sum_q;
+  logic [35:0]                 sum_i;
+  logic [35:0]                 sum_q;
+  logic [35:0]                 carry_i;
+  logic [35:0]                 carry_q;
   logic signed [35:0]          acc_base_i;
   logic signed [35:0]          acc_base_q;
   logic signed [35:0]          acc_i;
@@ -323,17 +329,21 @@ module slc_fir #(
   assign prior_busy = (|(slot_valid & slot_prior)) | (job_valid & job_prior & ~job_last);
   assign quiet_next = (job_valid & (job_step == NEXT_TO_LAST)) | (~(|slot_valid) & job_free);
 
-  // operand selection; a job that starts after the next shift reads one entry further
-  assign offset = line_parity ^ job_parity;
+  // Operand selection. A job that runs after the next shift reads one entry
+  // further; a job of the old chirp reads the copy taken at the chirp start.
+  assign offset      = line_parity ^ job_parity;
+  assign held_offset = line_held_parity ^ job_parity;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       logic [2:0] tap_index;
       logic [3:0] line_index;
+      logic [3:0] held_index;
       tap_index      = 3'(int'(job_step) * LANES + l);
       line_index     = {1'b0, tap_index} + {3'd0, offset};
+      held_index     = {1'b0, tap_index} + {3'd0, held_offset};
       lane_tap[l]    = active_bank[{job_channel, tap_index}];
-      lane_sample[l] = line[line_index];
+      lane_sample[l] = job_prior ? line_held[held_index] : line[line_index];
     end
   end
 
@@ -420,26 +430,38 @@ module slc_fir #(
       .product_load(s2_valid),
       .tap         (lane_tap[l]),
       .sample      (lane_sample[l]),
+      .tap_q       (lane_tap_q[l]),
       .sample_q    (lane_sample_q[l]),
       .product_i   (lane_product_i[l]),
       .product_q   (lane_product_q[l])
     );
   end
 
-  // accumulator starts from d x 2^14 plus the rounding half and subtracts the products
+  // The accumulator starts from d x 2^14 plus the rounding half and takes off
+  // the lane products in carry-save form. Each inverted product needs a +1:
+  // one rides in the free low bit of each carry word, the last one in the
+  // final subtraction.
+  function automatic logic [71:0] compress(input logic [35:0] a, input logic [35:0] b, input logic [35:0] c);
+    logic [34:0] carry;
+    carry = (a[34:0] & b[34:0]) | (a[34:0] & c[34:0]) | (b[34:0] & c[34:0]);
+    return {carry, 1'b1, a ^ b ^ c};
+  endfunction
+
   always_comb begin
-    lane_sum_i = '0;
-    lane_sum_q = '0;
-    for (int l = 0; l < LANES; l++) begin
-      lane_sum_i = lane_sum_i + 36'(lane_product_i[l]);
-      lane_sum_q = lane_sum_q + 36'(lane_product_q[l]);
-    end
     if (s3_first) begin
       acc_base_i = {{6{d_late[15]}}, d_late[15:0], 14'h2000};
       acc_base_q = {{6{d_late[31]}}, d_late[31:16], 14'h2000};
     end else begin
       acc_base_i = acc_i;
       acc_base_q = acc_q;
+    end
+    sum_i   = acc_base_i;
+    sum_q   = acc_base_q;
+    carry_i = ~36'(lane_product_i[0]);
+    carry_q = ~36'(lane_product_q[0]);
+    for (int l = 1; l < LANES; l++) begin
+      {carry_i, sum_i} = compress(sum_i, carry_i, ~36'(lane_product_i[l]));
+      {carry_q, sum_q} = compress(sum_q, carry_q, ~36'(lane_product_q[l]));
     end
   end
 
@@ -455,8 +477,8 @@ module slc_fir #(
       acc_i <= '0;
       acc_q <= '0;
     end else if (s3_valid) begin
-      acc_i <= acc_base_i - lane_sum_i;
-      acc_q <= acc_base_q - lane_sum_q;
+      acc_i <= sum_i - ~carry_i;
+      acc_q <= sum_q - ~carry_q;
     end
   end
 
@@ -576,6 +598,10 @@ module slc_fir #(
   /* verilator lint_off SYNCASYNCNET */
   slot_overwrite: assert property (@(posedge clk) disable iff (!rst_n)
     (accept & slot_valid & ~pick) == 4'd0);
+
+  // multiplier operands move only for a live job, so they hold in an idle or disabled slot
+  operand_live: assert property (@(posedge clk) disable iff (!rst_n)
+    $past(job_valid) || (lane_tap_q == $past(lane_tap_q) && lane_sample_q == $past(lane_sample_q)));
 
   single_snapshot: assert property (@(posedge clk) disable iff (!rst_n)
     (snap_hit & (snap_hit - 4'd1)) == 4'd0);

@@ -9,6 +9,7 @@ module slc_fir_lane (
   input  logic [31:0]        tap,
   input  logic [31:0]        sample,
 
+  output logic [31:0]        tap_q,
   output logic [31:0]        sample_q,
   output logic signed [32:0] product_i,
   output logic signed [32:0] product_q
@@ -18,7 +19,6 @@ module slc_fir_lane (
   logic               partial_clk;
   logic               product_clk;
 
-  logic [31:0]        tap_q;
   logic signed [15:0] a_i;
   logic signed [15:0] a_q;
   logic signed [7:0]  x_i_high;
@@ -119,9 +119,27 @@ module slc_fir_lane (
     end
   end
 
-  // complex product
-  assign sum_i = ((33'(ii_high_q) - 33'(qq_high_q)) <<< 8) + 33'(ii_low_q) - 33'(qq_low_q);
-  assign sum_q = ((33'(iq_high_q) + 33'(qi_high_q)) <<< 8) + 33'(iq_low_q) + 33'(qi_low_q);
+  // Complex product of the four partial products. Two carry-save levels and
+  // one adder keep this stage short; a subtrahend enters inverted, and its
+  // +1 goes into the free low bit of a carry word.
+  function automatic logic [65:0] compress(input logic [32:0] a, input logic [32:0] b, input logic [32:0] c);
+    logic [31:0] carry;
+    carry = (a[31:0] & b[31:0]) | (a[31:0] & c[31:0]) | (b[31:0] & c[31:0]);
+    return {carry, 1'b0, a ^ b ^ c};
+  endfunction
+
+  always_comb begin
+    logic [65:0] first_i;
+    logic [65:0] second_i;
+    logic [65:0] first_q;
+    logic [65:0] second_q;
+    first_i  = compress(33'(ii_high_q) <<< 8, ~(33'(qq_high_q) <<< 8), 33'(ii_low_q));
+    second_i = compress(first_i[32:0], first_i[65:33] | 33'd1, ~33'(qq_low_q));
+    sum_i    = second_i[32:0] + (second_i[65:33] | 33'd1);
+    first_q  = compress(33'(iq_high_q) <<< 8, 33'(qi_high_q) <<< 8, 33'(iq_low_q));
+    second_q = compress(first_q[32:0], first_q[65:33], 33'(qi_low_q));
+    sum_q    = second_q[32:0] + second_q[65:33];
+  end
 
   always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -174,7 +174,9 @@ module slc_handoff (
 
   // A pending copy is due once the channel's next job has reached the apply
   // set. That job is held back until the copy has landed, and the copy waits
-  // for a running job of the same channel to finish its reads.
+  // for a running job of the same channel to finish its reads. A chirp start
+  // cancels a copy that is not yet due; a due one belongs to a beat of the
+  // old chirp and still lands.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       apply_distance[c] = slot_set[c] - apply_set[c];
@@ -189,7 +191,7 @@ module slc_handoff (
       update_select <= '0;
     end else begin
       for (int c = 0; c < 4; c++) begin
-        if (chirp_start) begin
+        if (chirp_start && !copy_block[c]) begin
           pending[c] <= 1'b0;
         end else if (apply_valid && apply_channel == 2'(c)) begin
           pending[c] <= 1'b1;

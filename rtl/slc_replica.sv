@@ -13,8 +13,6 @@ module slc_replica (
   input  logic [3:0]       cfg_forget_shift,
   input  logic [7:0]       cfg_delay,
 
-  input  logic             fir_prior_busy,
-
   output logic             rx_set_live,
   output logic [7:0]       rx_set_index,
   output logic             rx_set_parity,
@@ -24,6 +22,8 @@ module slc_replica (
 
   output logic [8:0][31:0] line,
   output logic             line_parity,
+  output logic [8:0][31:0] line_held,
+  output logic             line_held_parity,
 
   output logic             chirp_start,
   output logic [1:0]       chirp_profile,
@@ -81,6 +81,7 @@ module slc_replica (
   logic        line_gate;
   logic        line_clk;
   logic [31:0] line_head;
+  logic        held_clk;
 
   // port registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -174,8 +175,7 @@ module slc_replica (
   assign status_profile   = profile;
 
   // Delay memory reads. Step 0 is the read-ahead of the next set's newest
-  // sample, steps 1 to 7 reload the line after a change of the delay. The
-  // reload waits until no job of the old chirp reads the line any more.
+  // sample, steps 1 to 7 reload the line after a change of the delay.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reload_active <= 1'b0;
@@ -189,7 +189,7 @@ module slc_replica (
     end
   end
 
-  assign read_issue = rep_sample_q ? (delay != 8'd0) : (reload_active & ~fir_prior_busy);
+  assign read_issue = rep_sample_q ? (delay != 8'd0) : reload_active;
   assign read_base  = rep_sample_q ? write_pointer + 8'd1 : write_pointer;
   assign read_fill  = rep_sample_q ? fill_next : fill;
   assign read_step  = rep_sample_q ? 3'd0 : reload_step;
@@ -276,5 +276,24 @@ module slc_replica (
   end
 
   assign line_parity = set_parity;
+
+  // Copy of the line at the chirp start. Jobs of the old chirp can still run
+  // for T + 2 cycles and read this copy, so the reload need not wait for them.
+  slc_clock_gate u_held_gate (
+    .clk        (clk),
+    .enable     (rep_chirp_q),
+    .test_enable(scan_en),
+    .gated_clk  (held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_held        <= '0;
+      line_held_parity <= 1'b0;
+    end else if (rep_chirp_q) begin
+      line_held        <= line;
+      line_held_parity <= set_parity;
+    end
+  end
 
 endmodule

@@ -338,6 +338,16 @@ module slc_tb;
   always @(negedge core_rst_n) core_reset_count++;
   always @(negedge hresetn) bus_reset_count++;
 
+  // A reset after the rising edge that registers the last response can no longer change it,
+  // so transfers judge core resets as seen at the last rising edge of hclk.
+  longint core_resets_sampled = 0;
+  bit core_low_sampled = 1'b1;
+
+  always @(posedge hclk) begin
+    core_resets_sampled = core_reset_count;
+    core_low_sampled = !core_rst_n;
+  end
+
   always @(negedge hclk) begin
     if (!hresetn) begin
       if (hreadyout !== 1'b1 || hresp !== 1'b0)
@@ -408,7 +418,7 @@ module slc_tb;
         result = BUS_LOST;
         break;
       end
-      if (!core_rst_n)
+      if (core_low_sampled || core_resets_sampled != resets_before)
         core_overlap = 1'b1;
       if ($isunknown({hreadyout, hresp})) begin
         fail($sformatf("X response to the transfer at %h", address));
@@ -447,8 +457,6 @@ module slc_tb;
       end
       @(negedge hclk);
     end
-    if (core_reset_count != resets_before)
-      core_overlap = 1'b1;
     bus_transfers++;
   endtask
 
