@@ -78,8 +78,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/slc_func.sdc",
-      "constraints/slc_shift.sdc"
+      "constraints/slc_func.sdc"
     ]
   },
   "goal": {

@@ -1,0 +1,82 @@
+FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+LANES ?= 2
+FLOW_THREADS ?= 8
+FLOW_BUILD ?= build/flow
+FLOW_REPORTS = $(FLOW_BUILD)/reports
+FLOW_LOGS = $(FLOW_BUILD)/logs
+PLACED_ODB = $(FLOW_BUILD)/3_1_global.odb
+
+STAGE = $(FLOW_DIR)/stage.sh
+FLOW_COMMON = $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings.tcl constraints/slc_func.sdc FLOW_THREADS=$(FLOW_THREADS)
+OPENROAD = openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_DIR)/config.mk) \
+  WORK_HOME=$(abspath $(FLOW_BUILD)/orfs) NUM_CORES=$(FLOW_THREADS) LANES=$(LANES)
+ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/slc/base
+
+# stage NAME, INPUT, OUTPUT: one openroad script on one database
+define stage
+	@mkdir -p $(FLOW_LOGS)
+	$(STAGE) $(1) $(3) $(2) $(FLOW_DIR)/$(1).tcl $(FLOW_COMMON) -- \
+	  env FLOW_INPUT=$(2) FLOW_OUTPUT=$(3) $(OPENROAD) -log $(FLOW_LOGS)/$(1).log $(FLOW_DIR)/$(1).tcl
+endef
+
+# report STAGE, MODE: timing of one database in one mode, both corners
+define report
+	@mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
+	$(STAGE) report_$(1)_$(2) $(FLOW_REPORTS)/$(1)_$(2).txt $(FLOW_BUILD)/$(1).odb $(FLOW_DIR)/report.tcl \
+	  $(FLOW_COMMON) constraints/slc_$(2).sdc -- \
+	  env FLOW_INPUT=$(FLOW_BUILD)/$(1).odb FLOW_MODE=$(2) FLOW_OUTPUT=$(FLOW_REPORTS)/$(1)_$(2).txt \
+	  $(OPENROAD) -log $(FLOW_LOGS)/report_$(1)_$(2).log $(FLOW_DIR)/report.tcl
+endef
+
+.PHONY: synth floorplan place ci-flow ci-floorplan-check
+.PHONY: flow-macros flow-pins flow-scan flow-pdn flow-global flow-detail
+
+synth:
+	@mkdir -p $(FLOW_BUILD)
+	$(STAGE) synth $(FLOW_BUILD)/1_synth.v $(sort $(wildcard rtl/*.sv)) $(FLOW_DIR)/config.mk \
+	  $(FLOW_DIR)/synth_units.tcl constraints/slc_func.sdc LANES=$(LANES) -- \
+	  sh -c '$(ORFS) clean_synth && $(ORFS) synth && cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/1_synth.v.new && \
+	    FLOW_INPUT=$(FLOW_BUILD)/1_synth.v.new FLOW_OUTPUT=$(FLOW_BUILD)/1_synth_units.txt \
+	    tclsh $(FLOW_DIR)/synth_units.tcl && mv $(FLOW_BUILD)/1_synth.v.new $(FLOW_BUILD)/1_synth.v'
+
+floorplan: synth
+	$(call stage,floorplan,$(FLOW_BUILD)/1_synth.v,$(FLOW_BUILD)/2_1_floorplan.odb)
+
+flow-macros: floorplan
+	$(call stage,macros,$(FLOW_BUILD)/2_1_floorplan.odb,$(FLOW_BUILD)/2_2_macros.odb)
+
+flow-pins: flow-macros
+	$(call stage,pins,$(FLOW_BUILD)/2_2_macros.odb,$(FLOW_BUILD)/2_3_pins.odb)
+
+flow-scan: flow-pins
+	$(call stage,scan,$(FLOW_BUILD)/2_3_pins.odb,$(FLOW_BUILD)/2_4_scan.odb)
+
+flow-pdn: flow-scan
+	$(call stage,pdn,$(FLOW_BUILD)/2_4_scan.odb,$(FLOW_BUILD)/2_5_pdn.odb)
+
+flow-global: flow-pdn
+	$(call stage,global,$(FLOW_BUILD)/2_5_pdn.odb,$(FLOW_BUILD)/3_1_global.odb)
+	$(call report,3_1_global,func)
+	$(call report,3_1_global,shift)
+
+flow-detail: flow-global
+	$(call stage,detail,$(FLOW_BUILD)/3_1_global.odb,$(FLOW_BUILD)/3_2_detail.odb)
+	$(call report,3_2_detail,func)
+	$(call report,3_2_detail,shift)
+	$(STAGE) image $(FLOW_REPORTS)/3_2_detail.png $(FLOW_BUILD)/3_2_detail.odb $(FLOW_DIR)/image.tcl -- \
+	  env FLOW_INPUT=$(FLOW_BUILD)/3_2_detail.odb FLOW_OUTPUT=$(FLOW_REPORTS)/3_2_detail.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -log $(FLOW_LOGS)/image.log $(FLOW_DIR)/image.tcl
+
+place: flow-detail
+
+$(PLACED_ODB): flow-global ;
+
+ci-flow: flow-global
+	$(STAGE) ci_check $(FLOW_REPORTS)/ci_check.txt $(PLACED_ODB) $(FLOW_DIR)/ci_check.tcl $(FLOW_COMMON) \
+	  constraints/slc_shift.sdc $(FLOW_BUILD)/1_synth.v -- \
+	  env FLOW_INPUT=$(PLACED_ODB) FLOW_NETLIST=$(FLOW_BUILD)/1_synth.v FLOW_OUTPUT=$(FLOW_REPORTS)/ci_check.txt \
+	  $(OPENROAD) -log $(FLOW_LOGS)/ci_check.log $(FLOW_DIR)/ci_check.tcl
+
+ci-floorplan-check: flow-global
+	tests/flow/run.sh $(FLOW_BUILD)

@@ -1,0 +1,25 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $liberty($corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+
+if {[file extension $::env(FLOW_INPUT)] eq ".v"} {
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+  read_verilog $::env(FLOW_INPUT)
+  link_design $design
+} else {
+  read_db $::env(FLOW_INPUT)
+}
+
+set mode [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "func"}]
+read_sdc $sdc($mode)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use

@@ -1,0 +1,57 @@
+set design slc
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_masters {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+
+# views
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set liberty(slow) [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set liberty(fast) [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $sram_masters {
+  lappend macro_lefs $sram_dir/lef/$master.lef
+  lappend liberty(slow) $sram_dir/lib/${master}_slow_1p08V_125C.lib
+  lappend liberty(fast) $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+}
+set corners {slow fast}
+set sdc(func) constraints/slc_func.sdc
+set sdc(shift) constraints/slc_shift.sdc
+
+# cells
+# the clock gates are instantiated in the RTL, and keeping both gate cells unusable stops the
+# resizer from swapping or adding any
+set clock_gate_master sg13g2_slgcp_1
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# floorplan
+set utilization 0.52
+set aspect_ratio 1.5
+# margins on the site and row grid
+set core_margin_x 10.08
+set core_margin_y 11.34
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+
+# macros
+set macro_halo 20.0
+set matrix_channel 100.0
+set south_gap 120.0
+
+# pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# routing
+# the adjustments only serve the congestion estimate after placement
+set min_routing_layer Metal2
+set max_routing_layer TopMetal1
+set routing_adjustment {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.2 TopMetal1 0.2}
+
+# power grid
+set rail_width 0.44
+set top_straps {-width 2.2 -pitch 75.6 -offset 13.6}
+set sram_straps {-width 2.0 -pitch 20.0 -offset 5.0}
+
+# placement
+set place_density 0.60
