@@ -191,18 +191,38 @@ Step               Cycles    Work
 =================  ========  ==========================================
 u = P x            60        56 complex products, 8 real-by-complex
 alpha              4         16 real products
-reciprocal         24        one quotient bit a cycle
+reciprocal         12        two quotient bits a cycle
 k                  4         16 real products
 taps               8         8 complex products
 matrix             32        28 complex products, 8 real pairs
 =================  ========  ==========================================
 
-At ``LANES`` = 2 an update has a slot of 16 T = 256 cycles and runs in order.
-At ``LANES`` = 4 the slot is 128 cycles, so consecutive updates overlap: the
-matrix commit of one channel runs while the next channel reads its own matrix
-memory, and the multiplier serves both by a fixed priority. The taps must be
-ready at the commit point in every case, and an assertion in the RTL checks
-that.
+An operation decided in cycle i reads its memory in cycle i + 1, has the data
+in i + 3 and loads the operand registers at the end of i + 3. The partial
+products follow in i + 4, the products in i + 5 and the complex sum and
+accumulation in i + 6. The narrowing stages end in i + 7 (u, w' and alpha),
+i + 8 and i + 9 (k and P'), and P' is written in i + 10, or a cycle later in
+a bus slot.
+
+The u step reads every stored entry twice, in 64 operations, and takes 73
+cycles without contention. From alpha to the last new tap takes 40 cycles,
+because the gain operations start three cycles before the reciprocal ends.
+The tap commit writes eight words from the commit point P, so the apply
+signal comes at P + 10, or P + 11 with a bus slot. The matrix commit is 36
+read-modify-writes on the single-port memory, at most one every other cycle,
+and takes 89 to 109 cycles (123 at ``LANES`` = 4).
+
+At ``LANES`` = 2 an update has a slot of 16 T = 256 cycles. From the snapshot
+to the ready taps takes 113 to 122 cycles, and the least margin measured at
+the commit point was 42 cycles (29 at ``LANES`` = 1). At ``LANES`` = 4 the
+slot is 128 cycles and an update needs about 117 multiplier cycles, so
+consecutive updates overlap: the matrix commit of one channel runs while the
+next channel computes u from its own matrix memory. The multiplier serves the
+gain and tap operations first, then the matrix commit, then u. A one-entry
+read-ahead buffer keeps u reading while the multiplier is taken, and a
+one-deep queue holds the next matrix commit. The least margin measured at the
+commit point was 5 cycles. The taps must be ready at the commit point in
+every case, and an assertion in the RTL checks that.
 
 Profile store and memories
 --------------------------
@@ -344,9 +364,11 @@ Floorplan
 ---------
 
 The die is a 3:2 rectangle at 52% utilization, counting standard cells after
-scan insertion and the macros over the core. The first estimate was 660,000
-um2 of cells and 404,000 um2 of macros, a die near 1,750 by 1,170 um. The
-outline is fixed at RTL freeze from the measured cell area.
+scan insertion and the macros over the core. The plan estimated 660,000 um2
+of cells and 404,000 um2 of macros, a die near 1,750 by 1,170 um. The first
+placement measured 1,149,025 um2 of cells and 403,738 um2 of macros, which
+gives a die of 2,148.93 by 1,432.62 um. The outline is fixed at RTL freeze
+from the measured cell area.
 
 The matrix memories sit in the north half as two facing pairs. Matrix 0 is
 flush with the north edge at the northwest corner and matrix 2 lies below it,
@@ -360,9 +382,11 @@ array fills the middle band from the RX input registers at the west edge to
 the output registers at the east edge. Halos are at least 20 um, and no logic
 is placed in a halo.
 
-The power grid uses Metal1 rails, Metal5 straps, which also cross the memory
-supply pins on Metal4, and TopMetal1 straps, which are the block's supply
-pins. Nothing is drawn on TopMetal2, which belongs to the chip. IR drop is
+The power grid uses Metal1 rails, Metal5 straps over the memories, which
+cross their supply pins on Metal4, and TopMetal1 straps at a pitch of 75.6 um,
+which are the block's supply pins. Metal5 runs in the same direction as the
+rails, so straps on it over the rows would block the via stacks from the
+rails to TopMetal1; the rails therefore connect straight to TopMetal1. Nothing is drawn on TopMetal2, which belongs to the chip. IR drop is
 judged with sources at the crossings of the TopMetal1 straps with chip
 TopMetal2 straps at a pitch of 75.6 um, against 3% per rail.
 

@@ -1,0 +1,19 @@
+Runs
+====
+
+Each row is one run of the flow on a committed RTL. Timing is at the slow
+corner in ``func`` mode with ideal clocks, 5% derates and 0.22 ns of setup
+uncertainty; hold is at the slow corner before any hold repair. Overflow is
+the global-route estimate after detailed placement. Area is standard-cell
+area after scan replacement, without the macros.
+
+====  ===============  ======  ===========  ==========  =========  ========  ===  ==============  ============================
+Run   Stage reached    LANES   WNS (ns)     TNS (ns)    Hold (ns)  Overflow  DRC  Area (um2)      Record
+====  ===============  ======  ===========  ==========  =========  ========  ===  ==============  ============================
+r01   synthesis        1,2,4   n/a          n/a         n/a        n/a       n/a  896,897 to     r01_first_synthesis.rst
+                                                                                  1,293,776
+r02   global place     2       -1.427       -45.19      -0.536     n/a       n/a  1,149,025       r02_placement.rst
+r02   detailed place   2       -0.057       -0.126      -0.536     0         n/a  1,149,025       r02_placement.rst
+====  ===============  ======  ===========  ==========  =========  ========  ===  ==============  ============================
+
+DRC is not run before routing.

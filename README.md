@@ -1,0 +1,67 @@
+# Llucmajor-SLC
+
+Llucmajor-SLC is the four-channel spillover canceller of a 60 GHz FMCW radar
+transceiver. For each receiver it subtracts an estimate made by an 8-tap
+complex FIR filter on the delayed transmit replica and adapts the taps by
+recursive least squares. The block `slc` is hardened flat on IHP SG13G2 at
+133 MHz, with six SRAM macros and an AHB-Lite settings port. It is not signed
+off: this tree holds the RTL, its testbench and the flow through placement.
+
+![placed layout](runs/r02_placed.png)
+
+## Targets and results
+
+Figures at `LANES` = 2. The run names refer to runs/runs.rst.
+
+| Target | Limit | Measured | Run, commit |
+| --- | --- | --- | --- |
+| sample-set interval x lanes | at most 32 cycles | 16 x 2 = 32 | bench workload, 07dccd9 |
+| latency over the interval | at most 12 cycles | 21 - 16 = 5 | bench workload, 07dccd9 |
+| bench runs | every run passes | 8 of 8 (LANES 2), 1 of 1 (LANES 1, 4) | signoff bench, 07dccd9 |
+| func setup WNS at placement, slow | at least -0.38 ns | -0.057 ns | r02, 07dccd9 |
+| shift setup WNS at placement, slow | at least 0 | +2.697 ns | r02, 07dccd9 |
+| standard cells | near 32,000 planned, at most 96,000 | 62,767 logic, 9,267 buffers | r01, 07dccd9 |
+| utilization | 52% | 51.74% after scan replacement | r02, 07dccd9 |
+| die | 3:2 | 2,148.93 x 1,432.62 um | r02, 07dccd9 |
+| flops behind clock gates | at least 90% | not measured on the layout | |
+| core_clk insertion delay, skew | 2.7 ns, 0.6 ns | not built | |
+| routing, DRC, LVS, IR drop, power ratios | | not run | |
+
+## Status
+
+Closed: specification, interface, review table, reference model and
+vectors, RTL of every unit at full size, testbench, constraints for `func`
+and `shift`, and the flow to detailed placement with the CI checks.
+
+Open:
+
+- The design is twice the planned size (r01). The RLS engine is 2.8 times its
+  estimate.
+- Clock tree, scan stitching, routing, GDS and the whole sign-off run have not
+  been done.
+- The open bench and sign-off items are listed in tb/pending and
+  signoff/pending.
+
+## Use
+
+The project needs the installed `signoff` command (the sign-off tool of this
+machine), OpenROAD-flow-scripts at `$FLOW_HOME`, the IHP SG13G2 kit at
+`$PDK_ROOT`, Yosys with its built-in `read_slang`, OpenROAD, Verilator and
+Python 3.
+
+| Command | What it does |
+| --- | --- |
+| `make ci` | the test command: lock, design and bench checks at LANES 1, 2 and 4, the flow to global placement with its checks, the early sign-off run and the floorplan check |
+| `make vectors` | regenerates tests/cases from the reference model |
+| `make model-test` | the model's own checks |
+| `make place` | synthesis to detailed placement in build/flow |
+
+`build/` is a scratch folder and is not committed.
+
+## Documents
+
+- doc/specification.rst: the design, its arithmetic, timing, floorplan and clocking.
+- doc/interface.rst: ports, streams, registers, bus responses and resets.
+- doc/design_review.rst: the review findings and the tests that cover them.
+- doc/verification.rst: the reference model, the bench runs and the vector format.
+- runs/runs.rst: the run table and records.
