@@ -58,7 +58,8 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=resets"
     ]
   },
   "spec": "doc/specification.rst",

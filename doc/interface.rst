@@ -183,7 +183,11 @@ with the two-cycle ERROR response. A transfer gets ERROR when:
 
 * it is not an aligned 32-bit transfer;
 * its address is outside the map, or it writes ID or UPDATES;
-* ``core_clk`` is in reset at any time during it;
+* ``core_clk`` is in reset at any time during it, except that a transfer
+  whose response is registered within two ``hclk`` cycles after
+  ``core_rst_n`` falls can still end OKAY, because the core side has then
+  already carried it out and the ``hclk`` side learns of the reset only
+  through a synchronizer;
 * the request handshake has not yet returned to idle on both sides after a
   reset of either domain.
 
@@ -210,7 +214,8 @@ synchronizers are bypassed, and the ports reset the flops directly.
 A reset of ``core_clk`` alone clears the datapath, the settings, both tap
 banks, the tap line and the adaptation state. Stream beats during it are
 dropped and the outputs stay low. The memories keep their contents. A bus
-transfer that overlaps it gets ERROR. After its release, core-side transfers
+transfer that overlaps it gets ERROR, apart from the two-cycle window given
+under Bus responses. After its release, core-side transfers
 get ERROR until the ``hclk`` side has seen the core side running, which takes
 at least three ``hclk`` cycles.
 

@@ -63,7 +63,7 @@ module slc_tb;
 
   // dut ports
   logic core_clk = 1'b0;
-  logic core_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
   logic [3:0] rx_tvalid = '0;
   logic [31:0] rx_tdata [4];
   logic rep_tvalid = 1'b0;
@@ -73,7 +73,7 @@ module slc_tb;
   logic [31:0] out_tdata [4];
 
   logic hclk = 1'b0;
-  logic hresetn = 1'b0;
+  logic hresetn = 1'b1;
   logic hsel = 1'b0;
   logic hwrite = 1'b0;
   logic hready;
@@ -310,7 +310,7 @@ module slc_tb;
       for (int c = 0; c < 4; c++) begin
         pending[c].delete();
         last_out_valid[c] = 1'b0;
-        if (out_tvalid[c] !== 1'b0 || out_tdata[c] !== '0)
+        if (reset_checks_on && (out_tvalid[c] !== 1'b0 || out_tdata[c] !== '0))
           fail($sformatf("out%0d is not low during core reset (tvalid %b, tdata %h)", c, out_tvalid[c], out_tdata[c]));
       end
     end else begin
@@ -334,12 +334,18 @@ module slc_tb;
   longint core_reset_count = 0;
   longint bus_reset_count = 0;
   bit bus_started = 1'b0;
+  bit reset_checks_on = 1'b0;
 
-  always @(negedge core_rst_n) core_reset_count++;
+  realtime core_fall_time = -1.0e30;
+
+  always @(negedge core_rst_n) begin
+    core_reset_count++;
+    core_fall_time = $realtime;
+  end
   always @(negedge hresetn) bus_reset_count++;
 
-  // A reset after the rising edge that registers the last response can no longer change it,
-  // so transfers judge core resets as seen at the last rising edge of hclk.
+  // a reset after the rising edge that registers the last response can no longer change it,
+  // so transfers judge core resets as seen at the last rising edge of hclk
   longint core_resets_sampled = 0;
   bit core_low_sampled = 1'b1;
 
@@ -350,7 +356,7 @@ module slc_tb;
 
   always @(negedge hclk) begin
     if (!hresetn) begin
-      if (hreadyout !== 1'b1 || hresp !== 1'b0)
+      if (reset_checks_on && (hreadyout !== 1'b1 || hresp !== 1'b0))
         fail($sformatf("during hresetn hreadyout is %b and hresp %b, expected 1 and 0", hreadyout, hresp));
     end else if (bus_started && $isunknown({hreadyout, hresp})) begin
       fail("hreadyout or hresp is X after reset");
@@ -366,8 +372,8 @@ module slc_tb;
     htrans = HTRANS_IDLE;
   endtask
 
-  // Inputs change on the falling edge and responses are sampled there, so the completing
-  // rising edge follows the return of this task by half a cycle.
+  // inputs change on the falling edge and responses are sampled there, so the completing
+  // rising edge follows the return of this task by half a cycle
   task automatic bus_transfer(input logic [15:0] address, input bit write, input logic [31:0] wdata,
                               input logic [2:0] size, output bus_result_t result, output logic [31:0] rdata,
                               output bit core_overlap, output realtime address_time);
@@ -486,6 +492,18 @@ module slc_tb;
       fail($sformatf("read of %h gives %h, expected %h under mask %h", address, data, value, mask));
   endtask
 
+  function automatic string direction(bit write);
+    if (write)
+      return "write";
+    return "read";
+  endfunction
+
+  function automatic string reset_name(bit core);
+    if (core)
+      return "core_rst_n";
+    return "hresetn";
+  endfunction
+
   task automatic bus_refused(input logic [15:0] address, input bit write, input logic [2:0] size);
     bus_result_t result;
     logic [31:0] rdata;
@@ -493,7 +511,7 @@ module slc_tb;
     realtime when;
     bus_transfer(address, write, '0, size, result, rdata, overlap, when);
     if (result != BUS_ERROR)
-      fail($sformatf("%s of %h with hsize %0d gets %s, expected ERROR", write ? "write" : "read", address, size, result.name()));
+      fail($sformatf("%s of %h with hsize %0d gets %s, expected ERROR", direction(write), address, size, result.name()));
   endtask
 
   function automatic logic [15:0] memory_address(int memory, int word, bit high);
@@ -625,7 +643,7 @@ module slc_tb;
       "N": begin
         string name = "";
         for (int i = 1; i < words.size(); i++)
-          name = {name, i > 1 ? " " : "", words[i]};
+          name = i > 1 ? {name, " ", words[i]} : words[i];
         entry.count = phase_names.size();
         phase_names.push_back(name);
       end
@@ -894,12 +912,14 @@ module slc_tb;
   // resets run: generated traffic whose outputs equal the RX samples
   bit stream_run = 1'b0;
   bit stream_paused = 1'b1;
-  logic [3:0] stream_channels = 4'hF;
   int chirp_request = -1;
   int chirp_gap = CHIRP_GAP;
   longint last_chirp_cycle = -1000;
   event chirp_sent;
   int rx_offset [4];
+  bit stream_quiet = 1'b0;
+  int chirp_set = 0;
+  event set_driven;
 
   function automatic logic [15:0] random_sample_part();
     case ($urandom_range(7))
@@ -909,19 +929,23 @@ module slc_tb;
     endcase
   endfunction
 
+  // quiet sets carry every RX beat with zero samples, so that adaptation sees a zero error
   task automatic stream_set();
     for (int t = 0; t < interval; t++) begin
       @(negedge core_clk);
       rep_tvalid = t == 0;
       rep_tuser = '0;
-      if (t == 0)
+      if (t == 0) begin
         rep_tdata = $urandom;
+        -> set_driven;
+      end
       for (int c = 0; c < 4; c++) begin
-        rx_tvalid[c] = rx_offset[c] == t && stream_channels[c] && $urandom_range(7) != 0;
+        rx_tvalid[c] = rx_offset[c] == t && (stream_quiet || $urandom_range(7) != 0);
         if (rx_tvalid[c])
-          rx_tdata[c] = {random_sample_part(), random_sample_part()};
+          rx_tdata[c] = stream_quiet ? '0 : {random_sample_part(), random_sample_part()};
       end
     end
+    chirp_set++;
   endtask
 
   task automatic stream_generator();
@@ -950,6 +974,7 @@ module slc_tb;
         rep_tdata = $urandom;
         rx_tvalid = '0;
         last_chirp_cycle = cycle + 1;
+        chirp_set = 0;
         chirp_request = -1;
         -> chirp_sent;
         repeat (chirp_gap - 1)
@@ -973,6 +998,8 @@ module slc_tb;
   logic [31:0] identity;
   logic [31:0] ctrl_model = '0;
   logic [31:0] delay_model = '0;
+  logic [31:0] updates_model = '0;
+  bit updates_known = 1'b1;
   bit early_model = 1'b0;
   int profile_model = 0;
   int profile_before = 0;
@@ -986,6 +1013,8 @@ module slc_tb;
   function automatic void core_reset_model();
     ctrl_model = '0;
     delay_model = '0;
+    updates_model = '0;
+    updates_known = 1'b1;
     early_model = 1'b0;
     profile_model = 0;
     profile_before = 0;
@@ -993,10 +1022,16 @@ module slc_tb;
     bus_release_time = 1.0e30;
   endfunction
 
+  // a core reset that falls within two hclk cycles of the edge that registers the response
+  // may leave it OKAY, since the core side had already carried the transfer out
+  function automatic bit late_core_reset();
+    return $realtime - core_fall_time <= 25.0;
+  endfunction
+
   function automatic bit judged(bus_result_t result, bit core_overlap, realtime address_time, string what);
     case (result)
       BUS_OKAY: begin
-        if (core_overlap)
+        if (core_overlap && !late_core_reset())
           fail($sformatf("%s gets OKAY although core_rst_n was low during it", what));
         if (address_time > bus_release_time)
           bus_settling = 1'b0;
@@ -1038,15 +1073,16 @@ module slc_tb;
     scratch_values[index].push_back(value);
   endtask
 
-  // STATUS[1] has no timing given for its edges, so it is left out; the profile field may still
-  // show the old chirp's profile before the swap.
+  // STATUS[1] has no timing given for its edges and is left out, and the profile field may
+  // still show the old chirp's profile before the swap
   task automatic check_registers();
     logic [31:0] data;
     bit profile_seen;
     bus_check(ADDRESS_ID, identity, '1);
     bus_check(ADDRESS_CTRL, ctrl_model, '1);
     bus_check(ADDRESS_DELAY, delay_model, '1);
-    bus_check(ADDRESS_UPDATES, '0, '1);
+    if (updates_known)
+      bus_check(ADDRESS_UPDATES, updates_model, '1);
     bus_read(ADDRESS_STATUS, data);
     profile_seen = data[5:4] == 2'(profile_model);
     if (cycle - last_chirp_cycle <= CHIRP_GAP && data[5:4] == 2'(profile_before))
@@ -1115,10 +1151,12 @@ module slc_tb;
           end
           default: begin
             address = ADDRESS_UPDATES;
-            value = '0;
+            value = updates_model;
           end
         endcase
         bus_transfer(address, 1'b0, '0, HSIZE_WORD, result, data, overlap, when);
+        if (address == ADDRESS_UPDATES && !updates_known)
+          value = data;
         if (judged(result, overlap, when, $sformatf("traffic read of %h", address)) && core_reset_count + bus_reset_count == resets_before && data !== value)
           fail($sformatf("traffic read of %h gives %h, expected %h", address, data, value));
       end
@@ -1141,9 +1179,11 @@ module slc_tb;
     wait (!traffic_busy);
   endtask
 
-  task automatic set_channels(logic [3:0] enables, logic [3:0] forget_shift);
+  task automatic set_channels(logic [3:0] enables, logic [3:0] adapt, logic [3:0] forget_shift);
     stream_stop();
-    ctrl_model = {20'd0, forget_shift, 4'd0, enables};
+    ctrl_model = {20'd0, forget_shift, adapt, enables};
+    if (adapt != 0)
+      updates_known = 1'b0;
     bus_write(ADDRESS_CTRL, ctrl_model);
     echo_pending_enables = enables;
     stream_run = 1'b1;
@@ -1157,8 +1197,8 @@ module slc_tb;
     profile_model = profile;
   endtask
 
-  // Release on the hclk schedule, 2.1 ns after a rising edge, so that the access below has its
-  // address phase on the very first rising edge after the release.
+  // release 2.1 ns after a rising edge of hclk, so that the access below has its address
+  // phase on the very first rising edge after the release
   task automatic release_and_probe(bit core, bit read_first);
     bus_result_t result;
     logic [31:0] data;
@@ -1177,7 +1217,7 @@ module slc_tb;
       bit write = read_first ? i == 1 : i == 0;
       bus_transfer(ADDRESS_DELAY, write, delay_probe, HSIZE_WORD, result, data, overlap, when);
       if (i == 0 && result != BUS_ERROR)
-        fail($sformatf("%s of DELAY in the first hclk cycle after the %s release gets %s, expected ERROR", write ? "write" : "read", core ? "core_rst_n" : "hresetn", result.name()));
+        fail($sformatf("%s of DELAY in the first hclk cycle after the %s release gets %s, expected ERROR", direction(write), reset_name(core), result.name()));
       if (i == 1 && judged(result, overlap, when, "second access after the release")) begin
         if (write)
           delay_model = delay_probe;
@@ -1207,9 +1247,13 @@ module slc_tb;
     logic [31:0] data;
     identity = {16'h05C1, 8'h01, 8'(lanes)};
 
-    // zero taps for profiles 0 and 1
+    // zero taps for profiles 0 and 1, and a zero matrix for profile 0, so that every update
+    // computes a zero gain and writes zeros back
     for (int word = 0; word < 64; word++)
       memory_write(TAP_MEMORY, word, '0);
+    for (int memory = 0; memory < 4; memory++)
+      for (int word = 0; word < 36; word++)
+        memory_write(memory, word, '0);
 
     // scratch words outside every profile
     scratch_memory.delete();
@@ -1274,6 +1318,16 @@ module slc_tb;
     bus_read(ADDRESS_STATUS, data);
   endtask
 
+  task automatic check_zero_profile(int memory);
+    logic [47:0] value;
+    int words = memory == TAP_MEMORY ? 32 : 36;
+    for (int word = 0; word < words; word++) begin
+      memory_read(memory, word, value);
+      if (value !== '0)
+        fail($sformatf("memory %0d word %0d holds %h after updates with a zero error", memory, word, value));
+    end
+  endtask
+
   task automatic core_reset_in_traffic(bit read_first);
     note("core_rst_n alone in mid-traffic");
     traffic_run = 1'b1;
@@ -1289,7 +1343,7 @@ module slc_tb;
     check_registers();
     foreach (scratch_memory[i])
       check_scratch(i);
-    set_channels(4'hF, 4'h3);
+    set_channels(4'hF, 4'h0, 4'h3);
     traffic_run = 1'b1;
     stream_sets(12);
     traffic_stop();
@@ -1315,9 +1369,18 @@ module slc_tb;
     traffic_stop();
   endtask
 
-  // One write per point, cut by a reset a growing number of hclk cycles after its address phase.
-  // Tap writes are issued just after a chirp-start beat, so the tap load holds them off.
+  // channel c takes its snapshot at set 16c + 15 of a chirp, and its engine reads the matrix
+  // memory during the next sets
+  task automatic wait_update(int channel);
+    do
+      @(set_driven);
+    while (chirp_set % 64 != (16 * channel + 16) % 64);
+  endtask
+
+  // one write per point, cut by a reset a growing number of hclk cycles after its address
+  // phase; tap writes go just after a chirp-start beat, so that the tap load holds them off
   task automatic write_reset_sweep(bit core, int points);
+    int outcomes [3] = '{0, 0, 0};
     for (int point = 0; point < points; point++) begin
       int index;
       int other;
@@ -1336,7 +1399,9 @@ module slc_tb;
       fresh = {$urandom, $urandom};
       bus_write(memory_address(scratch_memory[index], scratch_word[index], 1'b0), {8'h00, fresh[23:0]});
       if (tap)
-        request_chirp(point % 4 == 0 ? 0 : 1, CHIRP_GAP);
+        request_chirp(0, CHIRP_GAP);
+      else if (ctrl_model[7:4] != 0)
+        wait_update(scratch_memory[index]);
       fork
         bus_transfer(memory_address(scratch_memory[index], scratch_word[index], 1'b1), 1'b1, {8'h00, fresh[47:24]}, HSIZE_WORD, result, data, overlap, when);
         begin
@@ -1355,12 +1420,13 @@ module slc_tb;
           end
         end
       join
+      outcomes[result]++;
       scratch_values[index].delete();
       scratch_values[index].push_back(fresh);
       if (result != BUS_OKAY)
         scratch_values[index].push_back(value);
-      if (core && result == BUS_OKAY && overlap)
-        fail("a write cut by core_rst_n gets OKAY");
+      if (core && result == BUS_OKAY && overlap && !late_core_reset())
+        fail($sformatf("write of Q to memory %0d word %0d gets OKAY although core_rst_n fell %0d hclk cycles after its address phase", scratch_memory[index], scratch_word[index], point / 2 + 1));
       repeat (core ? 4 : 2)
         @(posedge hclk);
       release_and_probe(core, point % 2 == 1);
@@ -1374,8 +1440,9 @@ module slc_tb;
       scratch_values[index].push_back(fresh);
       check_scratch(index);
       if (core)
-        set_channels(4'hF, 4'h0);
+        set_channels(4'hF, 4'h0, 4'h0);
     end
+    note($sformatf("%0d writes done before the reset, %0d refused, %0d cut", outcomes[BUS_OKAY], outcomes[BUS_ERROR], outcomes[BUS_LOST]));
   endtask
 
   task automatic run_resets();
@@ -1389,16 +1456,16 @@ module slc_tb;
 
     // known outputs before any chirp, then across zero-tap chirps
     note("echo traffic");
-    set_channels(4'hF, 4'h2);
+    set_channels(4'hF, 4'h0, 4'h2);
     traffic_run = 1'b1;
     stream_sets(20);
     request_chirp(0, CHIRP_GAP);
     stream_sets(10);
     traffic_stop();
     check_registers();
-    set_channels(4'b1011, 4'h2);
+    set_channels(4'b1011, 4'h0, 4'h2);
     stream_sets(12);
-    set_channels(4'hF, 4'h2);
+    set_channels(4'hF, 4'h0, 4'h2);
 
     core_reset_in_traffic(1'b1);
     core_reset_in_traffic(1'b0);
@@ -1406,9 +1473,19 @@ module slc_tb;
     bus_reset_in_traffic(1'b1);
 
     note("hresetn against a held-off write");
+    stream_quiet = 1'b1;
+    set_channels(4'hF, 4'hF, 4'h2);
     write_reset_sweep(1'b0, 40);
+    set_channels(4'hF, 4'h0, 4'h2);
+    stream_quiet = 1'b0;
+    stream_sets(40);
+    bus_read(ADDRESS_UPDATES, updates_model);
+    updates_known = 1'b1;
+    note($sformatf("UPDATES %h after adaptation", updates_model));
+    for (int memory = 0; memory <= TAP_MEMORY; memory++)
+      check_zero_profile(memory);
     note("core_rst_n against a held-off write");
-    write_reset_sweep(1'b1, 12);
+    write_reset_sweep(1'b1, 40);
 
     // early replica beats, one cycle short of the gap and well inside the swap window
     note("early replica beats");
@@ -1437,11 +1514,16 @@ module slc_tb;
     note($sformatf("%0d traffic transfers", traffic_transfers));
   endtask
 
-  // start of run
+  // both resets fall at 1 ns rather than start low, so that flops that start at random values
+  // see an edge; the checks of the reset state wait until the reset has had a few cycles
   task automatic power_on_reset();
+    #1.0;
     core_rst_n = 1'b0;
     hresetn = 1'b0;
-    repeat (8)
+    repeat (4)
+      @(posedge hclk);
+    reset_checks_on = 1'b1;
+    repeat (4)
       @(posedge hclk);
     #1.3;
     hresetn = 1'b1;
