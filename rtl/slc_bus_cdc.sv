@@ -158,9 +158,10 @@ module slc_bus_cdc (
   assign h_rdata = response_rdata;
   assign h_error = response_error;
 
-  // answers only to a taken request, which the response gate relies on
+  // answers only to a taken request, which the response gate relies on;
+  // rst_n |=> passes over the first edge, which sees the power-on state
   // verilator lint_off SYNCASYNCNET
-  core_answer_when_busy: assert property (@(posedge clk) disable iff (!rst_n) !c_rsp_valid || busy);
+  core_answer_when_busy: assert property (@(posedge clk) disable iff (!rst_n) rst_n |=> !c_rsp_valid || busy);
   // verilator lint_on SYNCASYNCNET
 
   // state of the core side into hclk

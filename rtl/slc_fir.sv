@@ -539,8 +539,9 @@ module slc_fir #(
     if (!rst_n) begin
       snap_window <= '0;
     end else if (s1_capture) begin
+      // an unsigned index; a signed 3-bit one is negative from 4 up
       for (int l = 0; l < LANES; l++) begin
-        snap_window[3'(int'(s1_step) * LANES + l)] <= lane_sample_q[l];
+        snap_window[3'(s1_step * LANES + l)] <= lane_sample_q[l];
       end
     end
   end
@@ -594,17 +595,18 @@ module slc_fir #(
 
   assign snap_error = out_data[snap_channel];
 
-  // the assertions sample the reset on the clock, the flops take it asynchronously
+  // the assertions sample the reset on the clock, the flops take it asynchronously;
+  // rst_n |=> passes over the first edge, which sees the power-on state
   /* verilator lint_off SYNCASYNCNET */
   slot_overwrite: assert property (@(posedge clk) disable iff (!rst_n)
-    (accept & slot_valid & ~pick) == 4'd0);
+    rst_n |=> (accept & slot_valid & ~pick) == 4'd0);
 
   // multiplier operands move only for a live job, so they hold in an idle or disabled slot
   operand_live: assert property (@(posedge clk) disable iff (!rst_n)
-    $past(job_valid) || (lane_tap_q == $past(lane_tap_q) && lane_sample_q == $past(lane_sample_q)));
+    rst_n |=> $past(job_valid) || (lane_tap_q == $past(lane_tap_q) && lane_sample_q == $past(lane_sample_q)));
 
   single_snapshot: assert property (@(posedge clk) disable iff (!rst_n)
-    (snap_hit & (snap_hit - 4'd1)) == 4'd0);
+    rst_n |=> (snap_hit & (snap_hit - 4'd1)) == 4'd0);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

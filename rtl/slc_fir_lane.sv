@@ -151,10 +151,11 @@ module slc_fir_lane (
     end
   end
 
-  // the assertion samples the reset on the clock, the flops take it asynchronously
+  // the assertion samples the reset on the clock, the flops take it asynchronously;
+  // rst_n |=> passes over the first edge, which sees the power-on state
   /* verilator lint_off SYNCASYNCNET */
   operand_hold: assert property (@(posedge clk) disable iff (!rst_n)
-    $past(operand_load) || (tap_q == $past(tap_q) && sample_q == $past(sample_q)));
+    rst_n |=> $past(operand_load) || (tap_q == $past(tap_q) && sample_q == $past(sample_q)));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

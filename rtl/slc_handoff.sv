@@ -243,13 +243,14 @@ module slc_handoff (
     assign active_bank[c*8 +: 8] = active;
   end
 
-  // the assertions sample the reset on the clock, the flops take it asynchronously
+  // the assertions sample the reset on the clock, the flops take it asynchronously;
+  // rst_n |=> passes over the first edge, which sees the power-on state
   /* verilator lint_off SYNCASYNCNET */
   load_outside_slot: assert property (@(posedge clk) disable iff (!rst_n)
-    !(load_enable && (bus_slot || rls_commit_busy)));
+    rst_n |=> !(load_enable && (bus_slot || rls_commit_busy)));
 
   single_writer: assert property (@(posedge clk) disable iff (!rst_n)
-    !(load2_valid && rls_tap_valid));
+    rst_n |=> !(load2_valid && rls_tap_valid));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -177,17 +177,18 @@ module slc_profile_store (
     end
   end
 
-  // disable iff reads the asynchronous reset on purpose
+  // disable iff reads the asynchronous reset on purpose;
+  // rst_n |=> passes over the first edge, which sees the power-on state
   // verilator lint_off SYNCASYNCNET
 
   // a bus access is issued within 16 cycles of its request
-  bus_wait_bound: assert property (@(posedge clk) disable iff (!rst_n) wait_count < 5'd16);
+  bus_wait_bound: assert property (@(posedge clk) disable iff (!rst_n) rst_n |=> wait_count < 5'd16);
 
   bus_slot_free: assert property (@(posedge clk) disable iff (!rst_n)
-    !(bus_slot && ((|matrix_enable) || tap_enable || load_enable)));
+    rst_n |=> !(bus_slot && ((|matrix_enable) || tap_enable || load_enable)));
 
   // the handoff would lose its read to the engine
-  tap_owner_single: assert property (@(posedge clk) disable iff (!rst_n) !(tap_enable && load_enable));
+  tap_owner_single: assert property (@(posedge clk) disable iff (!rst_n) rst_n |=> !(tap_enable && load_enable));
 
   // verilator lint_on SYNCASYNCNET
 

@@ -1329,16 +1329,23 @@ module slc_rls #(
     assign matrix_wdata[m]   = mwdata;
   end
 
-  // checks
-  commit_taps_ready: assert property (@(posedge clk) !(due_any && !due_taps && !chirp_start));
+  // checks; disable iff reads the asynchronous reset on purpose, and
+  // rst_n |=> passes over the first edge, which sees the power-on state
+  /* verilator lint_off SYNCASYNCNET */
+  commit_taps_ready: assert property (@(posedge clk) disable iff (!rst_n)
+    rst_n |=> !(due_any && !due_taps && !chirp_start));
 
-  commit_engine_free: assert property (@(posedge clk) !(due_any && !chirp_start && (c_wait || tc_run)));
+  commit_engine_free: assert property (@(posedge clk) disable iff (!rst_n)
+    rst_n |=> !(due_any && !chirp_start && (c_wait || tc_run)));
 
-  snapshot_accepted: assert property (@(posedge clk) !(snap_valid && !snap_discard && !chirp_start &&
-                                                       live_at_alloc));
+  snapshot_accepted: assert property (@(posedge clk) disable iff (!rst_n)
+    rst_n |=> !(snap_valid && !snap_discard && !chirp_start && live_at_alloc));
 
-  operands_live: assert property (@(posedge clk) !((en_operand_even || en_operand_odd) && !stage_valid[3]));
+  operands_live: assert property (@(posedge clk) disable iff (!rst_n)
+    rst_n |=> !((en_operand_even || en_operand_odd) && !stage_valid[3]));
 
-  bus_slot_quiet: assert property (@(posedge clk) !(bus_slot && ((|matrix_enable) || tap_enable)));
+  bus_slot_quiet: assert property (@(posedge clk) disable iff (!rst_n)
+    rst_n |=> !(bus_slot && ((|matrix_enable) || tap_enable)));
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule
