@@ -7,25 +7,28 @@ recursive least squares. The block `slc` is hardened flat on IHP SG13G2 at
 133 MHz, with six SRAM macros and an AHB-Lite settings port. It is not signed
 off: this tree holds the RTL, its testbench and the flow through placement.
 
-![placed layout](runs/r02_placed.png)
+![placed layout](runs/r03_placed.png)
 
 ## Targets and results
 
-Figures at `LANES` = 2. The run names refer to runs/runs.rst.
+Figures at `LANES` = 2. Runs r01 to r03 are recorded in runs/runs.rst. Bench
+figures come from `signoff run signoff/slc.toml --only design,bench`.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| sample-set interval x lanes | at most 32 cycles | 16 x 2 = 32 | bench workload, 07dccd9 |
-| latency over the interval | at most 12 cycles | 21 - 16 = 5 | bench workload, 07dccd9 |
-| bench runs | every run passes | 8 of 8 (LANES 2), 1 of 1 (LANES 1, 4) | signoff bench, 07dccd9 |
-| func setup WNS at placement, slow | at least -0.38 ns | -0.057 ns | r02, 07dccd9 |
-| shift setup WNS at placement, slow | at least 0 | +2.697 ns | r02, 07dccd9 |
-| standard cells | near 32,000 planned, at most 96,000 | 62,767 logic, 9,267 buffers | r01, 07dccd9 |
-| utilization | 52% | 51.74% after scan replacement | r02, 07dccd9 |
-| die | 3:2 | 2,148.93 x 1,432.62 um | r02, 07dccd9 |
+| sample-set interval x lanes | at most 32 cycles | 16 x 2 = 32 | bench workload, 9edac0d |
+| latency over the interval | at most 12 cycles | 21 - 16 = 5 | bench workload, 9edac0d |
+| bench runs | every run passes | 8 of 8 at LANES 2, 2 of 2 at LANES 1 and 4 | bench, 9edac0d |
+| mutants, all and control | 85% and 70% | 90% and 65% (open) | mutants, 9edac0d |
+| func setup WNS at placement, slow | at least -0.38 ns | -0.334 ns | r03, 9edac0d |
+| shift setup WNS at placement, slow | at least 0 | +2.073 ns | r03, 9edac0d |
+| global-route overflow at placement | none | none | r03, 9edac0d |
+| standard cells | 32,000 planned, at most 96,000 | 63,345 logic, 9,392 buffers | r03, 9edac0d |
+| utilization | 52% | 51.86% after scan replacement | r03, 9edac0d |
+| die | 3:2 | 2,154.60 x 1,436.40 um | r03, 9edac0d |
 | flops behind clock gates | at least 90% | not measured on the layout | |
-| core_clk insertion delay, skew | 2.7 ns, 0.6 ns | not built | |
-| routing, DRC, LVS, IR drop, power ratios | | not run | |
+| core_clk insertion delay, skew | 2.7 ns, 0.6 ns | tree not built | |
+| hold, routing, DRC, LVS, IR drop, power ratios | | not run | |
 
 ## Status
 
@@ -36,11 +39,16 @@ and `shift`, and the flow to detailed placement with the CI checks.
 Open:
 
 - The design is twice the planned size (r01). The RLS engine is 2.8 times its
-  estimate.
+  estimate. `LANES` = 1 would come nearer 32,000 cells but halves the sample
+  rate that the requirements state, so `LANES` stays 2.
+- The power grid has Metal5 straps only over the SRAMs (r02); IR drop has not
+  been analysed.
 - Clock tree, scan stitching, routing, GDS and the whole sign-off run have not
   been done.
-- The open bench and sign-off items are listed in tb/pending and
-  signoff/pending.
+- The control draw of the mutants check is short of its bar, and the
+  placement slack is not yet a sign-off result. Both stand in
+  signoff/pending, the one list of open items that the sign-off command
+  accepts.
 
 ## Use
 
