@@ -79,10 +79,12 @@ The model settles the following points, on which the RTL must agree.
    I half and is left unchanged by a write of a Q half, so a write of Q to
    another word of the same memory uses the last I written. The bus run
    contains one such sequence.
-#. The read buffer follows the interface text literally. The runs contain no
-   write of a word between the read of its I half and the read of its Q half,
-   and the first memory read after a ``B`` window reads an I half, because
-   the background reads leave the read buffer in an unknown state.
+#. The read buffer follows the interface text literally: a write does not
+   touch it. The bus run rewrites a word between the read of its I half and
+   the read of its Q half, which must return the old Q, and then reads Q of
+   another word, which must come from the memory. The first memory read
+   after a ``B`` window reads an I half, because the background reads leave
+   the read buffer in an unknown state.
 #. A DELAY write of the value already in effect causes no reload.
 #. In the reload, the window entry with D + i = 256 reads sample s - 256,
    which is the sample that the write of sample s replaces.
@@ -127,10 +129,11 @@ l2/workload   48,476  807        11,584    169        11         full load, four
                                                                  12 chirps of 240 sets alternating
                                                                  profiles 1 and 2, 16 sets before the
                                                                  first chirp start, readback
-l2/bus        3,928   769        800       12         0          every register, error responses,
+l2/bus        3,928   785        800       12         0          every register, error responses,
                                                                  words of the five memories including
                                                                  unused ones, both buffers, a
-                                                                 ``B`` window during adaptation
+                                                                 rewrite between the reads of I and
+                                                                 Q, a ``B`` window during adaptation
 l2/partial    20,568  132        2,432     0          0          channels 0 and 1 enabled, adaptation
                                                                  off, a short phase with beats on the
                                                                  disabled channels
@@ -156,6 +159,25 @@ l2/settings   10,478  942        2,000     16         2          enables changed
 l4/workload   7,260   807        2,944     37         5          6 chirps of 120 sets
 l1/workload   11,868  807        1,344     17         3          4 chirps of 80 sets
 ============  ======  =========  ========  =========  =========  ======================================
+
+The resets run has no vectors. The bench generates its stimulus and checks
+that every output equals its RX sample, which holds while the taps are zero,
+and it models the registers and a set of scratch words outside every
+profile. It covers:
+
+* back-to-back transfers to registers and memory words, each address phase on
+  the bus while the data phase before it waits;
+* ``core_rst_n`` and ``hresetn`` each alone in the middle of random bus
+  traffic, with the first access after the release refused;
+* ``hresetn`` and ``core_rst_n`` at a growing distance from the address phase
+  of a memory write held off by an update or a tap load; during ``hresetn``
+  the master drives the address of another scratch word, which must keep its
+  value, since a request that the core side takes late carries its own
+  address;
+* ``core_rst_n`` pulses of 20, 12, 7 and 1.5 ns at a growing distance from the
+  address phase of a ``CTRL`` write, after which ``CTRL`` must read zero and
+  the next read must get its own data;
+* early replica beats after a chirp-start beat, and ``STATUS.early``.
 
 The replica of the workloads is complex noise with parts uniform in
 [-0.5, 0.5]. Each receiver sees an 8-tap spillover path of its own for each

@@ -143,6 +143,15 @@ def bus(lanes, seed):
     stimulus.read_word(TAP_MEMORY, 161)
     stimulus.read_word(TAP_MEMORY, 162)
 
+    # a rewrite between the two reads leaves the old Q in the read buffer
+    for memory, word, other in ((TAP_MEMORY, 161, 162), (3, 64, 100)):
+        stimulus.read(memory_address(memory, word, 0))
+        stimulus.write_word(memory, word, (0x5A5A5A, 0x3C3C3C))
+        stimulus.read(memory_address(memory, word, 1))
+        stimulus.read(memory_address(memory, other, 1))
+        stimulus.read(memory_address(memory, word, 1))
+        stimulus.read_word(memory, word)
+
     stimulus.phase("adaptation")
     scene = Scene(rng, 2)
     scene.spillover(0)

@@ -1417,6 +1417,10 @@ module slc_tb;
             hresetn = 1'b0;
             bus_settling = 1'b1;
             bus_release_time = 1.0e30;
+            // the master may drive any address during the reset, and a request that the
+            // core side takes late must still carry the address of its own address phase
+            haddr = memory_address(scratch_memory[other], scratch_word[other], 1'b1);
+            hwrite = 1'b1;
           end
         end
       join
@@ -1445,10 +1449,125 @@ module slc_tb;
     note($sformatf("%0d writes done before the reset, %0d refused, %0d cut", outcomes[BUS_OKAY], outcomes[BUS_ERROR], outcomes[BUS_LOST]));
   endtask
 
+  // core reset pulses of a few widths at a growing distance from the address phase of a CTRL
+  // write; whether the write got OKAY before the pulse or ERROR, CTRL must read zero
+  // afterwards, because a request raised before the reset is never carried out after it
+  task automatic short_core_reset_sweep();
+    real widths [4] = '{20.0, 12.0, 7.0, 1.5};
+    foreach (widths[w]) begin
+      for (int point = 0; point < 16; point++) begin
+        bus_result_t result;
+        logic [31:0] data;
+        bit overlap;
+        realtime when;
+        logic [31:0] value = {20'd0, 4'(point), 4'(w), 4'hF};
+        fork
+          bus_transfer(ADDRESS_CTRL, 1'b1, value, HSIZE_WORD, result, data, overlap, when);
+          begin
+            @(address_taken);
+            @(posedge hclk);
+            repeat (point / 2)
+              @(posedge hclk);
+            #(2.1 + 4.4 * (point % 2));
+            core_rst_n = 1'b0;
+            core_reset_model();
+            #(widths[w]);
+            core_rst_n = 1'b1;
+            bus_release_time = $realtime;
+          end
+        join
+        void'(judged(result, overlap, when, "write of CTRL around a short core_rst_n pulse"));
+        wait_bus_ready();
+        bus_read(ADDRESS_CTRL, data);
+        if (data !== '0)
+          fail($sformatf("CTRL reads %h after a %0.1f ns core_rst_n pulse that fell %0d hclk cycles into a write of CTRL", data, widths[w], point / 2 + 1));
+        else
+          check_registers();
+      end
+    end
+  endtask
+
+  // back-to-back transfers: each address phase is on the bus during the data phase before
+  // it and is held while hreadyout is low
+  task automatic bus_burst(input logic [15:0] addresses [$], input bit writes [$], input logic [31:0] values [$]);
+    int count = addresses.size();
+    @(negedge hclk);
+    for (int i = 0; i <= count; i++) begin
+      int cycles = 0;
+      if (i < count) begin
+        hsel = 1'b1;
+        htrans = HTRANS_NONSEQ;
+        haddr = addresses[i];
+        hwrite = writes[i];
+        hsize = HSIZE_WORD;
+      end else begin
+        bus_idle();
+      end
+      if (i > 0)
+        hwdata = writes[i - 1] ? values[i - 1] : $urandom;
+      while (hreadyout !== 1'b1) begin
+        @(negedge hclk);
+        cycles++;
+        if (cycles > HANG_CYCLE_LIMIT) begin
+          fail($sformatf("burst transfer at %h not done after %0d hclk cycles", addresses[i - 1], cycles));
+          bus_idle();
+          return;
+        end
+      end
+      if (i > 0) begin
+        if (hresp !== 1'b0)
+          fail($sformatf("burst %s of %h gets ERROR", direction(writes[i - 1]), addresses[i - 1]));
+        else if (!writes[i - 1] && hrdata !== values[i - 1])
+          fail($sformatf("burst read of %h gives %h, expected %h", addresses[i - 1], hrdata, values[i - 1]));
+        if (cycles > OKAY_CYCLE_LIMIT)
+          fail($sformatf("burst transfer at %h takes %0d hclk cycles, limit %0d", addresses[i - 1], cycles, OKAY_CYCLE_LIMIT));
+        bus_transfers++;
+      end
+      @(negedge hclk);
+    end
+  endtask
+
+  task automatic pipelined_transfers();
+    logic [15:0] addresses [$];
+    bit writes [$];
+    logic [31:0] values [$];
+    logic [47:0] first = {$urandom, $urandom};
+    logic [47:0] second = {$urandom, $urandom};
+    int a = 0;
+    int b = 4;
+    logic [31:0] ctrl_value = 32'h0000_0A5C;
+    logic [31:0] delay_value = 32'h0000_0033;
+    note("pipelined transfers");
+    addresses = '{ADDRESS_CTRL, ADDRESS_DELAY, ADDRESS_CTRL, ADDRESS_ID, ADDRESS_DELAY,
+                  memory_address(scratch_memory[a], scratch_word[a], 1'b0), memory_address(scratch_memory[a], scratch_word[a], 1'b1),
+                  memory_address(scratch_memory[b], scratch_word[b], 1'b0), memory_address(scratch_memory[b], scratch_word[b], 1'b1),
+                  memory_address(scratch_memory[a], scratch_word[a], 1'b0), memory_address(scratch_memory[a], scratch_word[a], 1'b1),
+                  memory_address(scratch_memory[b], scratch_word[b], 1'b0), memory_address(scratch_memory[b], scratch_word[b], 1'b1),
+                  ADDRESS_CTRL};
+    writes = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1};
+    values = '{ctrl_value, delay_value, ctrl_value, identity, delay_value,
+               {{8{first[23]}}, first[23:0]}, {{8{first[47]}}, first[47:24]},
+               {{8{second[23]}}, second[23:0]}, {{8{second[47]}}, second[47:24]},
+               {{8{first[23]}}, first[23:0]}, {{8{first[47]}}, first[47:24]},
+               {{8{second[23]}}, second[23:0]}, {{8{second[47]}}, second[47:24]},
+               32'h0000_0000};
+    bus_burst(addresses, writes, values);
+    delay_model = delay_value;
+    ctrl_model = '0;
+    scratch_values[a].delete();
+    scratch_values[a].push_back(first);
+    scratch_values[b].delete();
+    scratch_values[b].push_back(second);
+    check_registers();
+    check_scratch(a);
+    check_scratch(b);
+  endtask
+
   task automatic run_resets();
     watchdog_deadline = $realtime + 3.0e6;
     echo_mode = 1'b1;
     resets_setup();
+    pipelined_transfers();
     fork
       stream_generator();
       traffic_loop();
@@ -1486,6 +1605,10 @@ module slc_tb;
       check_zero_profile(memory);
     note("core_rst_n against a held-off write");
     write_reset_sweep(1'b1, 40);
+    note("short core_rst_n pulses against a CTRL write");
+    stream_stop();
+    short_core_reset_sweep();
+    set_channels(4'hF, 4'h0, 4'h2);
 
     // early replica beats, one cycle short of the gap and well inside the swap window
     note("early replica beats");
