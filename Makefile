@@ -10,8 +10,16 @@ all: place
 include model/vectors.mk
 include flow/flow.mk
 
-# checks run on every landing
-ci: bench bench-lanes ci-flow early ci-floorplan-check
+CI_STEPS := bench bench-lanes ci-flow early ci-floorplan-check
+
+# checks run on every landing; every step runs, and the count closes the log
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else echo "ci: $$step failed"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench -j $(THREADS)
