@@ -72,4 +72,5 @@ Python 3.
 - doc/interface.rst: ports, streams, registers, bus responses and resets.
 - doc/design_review.rst: the review findings and the tests that cover them.
 - doc/verification.rst: the reference model, the bench runs and the vector format.
+- doc/integration.rst: outline, pins, power, clocks and constraints for the chip.
 - runs/runs.rst: the run table and records.
