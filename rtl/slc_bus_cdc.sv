@@ -34,6 +34,7 @@ module slc_bus_cdc (
   logic [31:0] held_wdata;
 
   logic        req_seen;
+  logic        open_seen;
   logic        started;
   logic        settled;
   logic        alive;
@@ -92,10 +93,18 @@ module slc_bus_cdc (
     .q    (req_seen)
   );
 
-  // after a core reset the side stays closed until the synchronizer has
-  // refilled and shows the request low, so a request raised before the reset
-  // is never carried out after it
-  assign accept    = alive & req_seen & ~busy & ~ack;
+  slc_sync #(.WIDTH(1)) u_open_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (h_open),
+    .q    (open_seen)
+  );
+
+  // after a core reset alive stays low until the bus side is seen closed, so
+  // that the hclk side always learns of the reset, and requests are taken only
+  // once it is seen open again; a request raised on a stale view of the core
+  // is dropped while h_open is low, before the side can reopen
+  assign accept    = alive & open_seen & req_seen & ~busy & ~ack;
   assign busy_next = accept | (busy & ~c_rsp_valid);
   assign ack_next  = c_rsp_valid | (ack & req_seen);
 
@@ -112,7 +121,7 @@ module slc_bus_cdc (
     end else begin
       started     <= 1'b1;
       settled     <= started;
-      alive       <= alive | (settled & ~req_seen);
+      alive       <= alive | (settled & ~open_seen);
       take        <= accept;
       busy        <= busy_next;
       ack         <= ack_next;
