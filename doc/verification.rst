@@ -282,3 +282,34 @@ reload                      at D = 255 the window holds R(s - 255),
 With the reciprocal numerator changed from 2^47 - 1 to 2^47, the reciprocal
 case fails and so does the replay of ``l2/settings``, whose junk matrices
 clamp alpha to zero in half of their updates.
+
+Mutants and known gaps
+----------------------
+
+The mutants check of the sign-off command catches 28 of 30 mutants over all
+modules and 15 of 20 in control logic on commit ed48fcc, above both bars.
+Seven mutants survive:
+
+=====================================  ==============================================
+Mutant                                 Why no test catches it yet
+=====================================  ==============================================
+``w_clock_on`` and ``en_k_write`` in   lost resets of clock-gate enables; the bench
+the RLS engine never reset             starts from zeros, which equal the reset values
+``capture_en`` of a memory wrapper     opens the capture gate in every cycle, which
+stuck at 1                             changes power only
+``channel_enable`` condition in the    the register is clocked only by a gate that the
+replica unit stuck at 1                same condition enables
+``kind != OP_MATRIX`` and              RLS scheduling conditions that shift the
+``u_wait != 0`` in the RLS engine      internal schedule; no stimulus with a chirp
+                                       start during a matrix commit exists yet
+``buffer_fill`` in the register file   the read buffer is refilled by a read of Q
+stuck at 1                             that misses; no test reads Q of a word, then Q
+                                       of another word, then Q of the first again
+                                       after a rewrite
+=====================================  ==============================================
+
+Other gaps of the bench: Verilator is two-state, so the bench's checks for
+unknown values do nothing there; the resets run uses zero taps only; the
+bus master never issues BUSY or SEQ transfers; STATUS bit 1 is never read;
+and the stimulus is not checked against the stream rules by the bench
+itself (the model refuses stimulus that breaks them).
