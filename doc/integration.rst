@@ -3,7 +3,7 @@ Llucmajor-SLC integration notes
 
 The ``slc`` block is delivered as one flat hard macro for the chip's top
 level. This page lists what the chip needs to know to place, power, clock and
-constrain it. The figures come from placement run r03 (runs/runs.rst); the
+constrain it. The figures come from placement run r04 (runs/runs.rst); the
 routed views do not exist yet, so every dimension here can still move until
 the outline is fixed at RTL freeze.
 
@@ -13,7 +13,7 @@ Outline and pins
 ================  ==========================================================
 Item              Value
 ================  ==========================================================
-die               2,154.60 by 1,436.40 um (3:2), from run r03
+die               2,154.60 by 1,436.40 um (3:2), from run r04
 west edge         ``rx0`` to ``rx3`` streams, from the decimators
 east edge         ``out0`` to ``out3`` streams, to the range FFT
 south edge        replica stream, ``core_clk`` and ``core_rst_n`` at the

@@ -2,8 +2,8 @@ Runs
 ====
 
 Each row is one run of the flow on a committed RTL. The r02 netlist lacked
-part of the snapshot window because of an RTL fault (see r03), so r03 is the
-reference. Timing is at the slow
+part of the snapshot window because of an RTL fault (see r03), so r03 and later
+runs are the reference; r04 is the latest. Timing is at the slow
 corner in ``func`` mode with ideal clocks, 5% derates and 0.22 ns of setup
 uncertainty; hold is at the slow corner before any hold repair. Overflow is
 the global-route estimate after detailed placement. Area is standard-cell
@@ -18,6 +18,8 @@ r02   global place     2       -1.427       -45.19      -0.536     n/a       n/a
 r02   detailed place   2       -0.057       -0.126      -0.536     0         n/a  1,149,025       r02_placement.rst
 r03   global place     2       -0.791       -34.85      -0.517     n/a       n/a  1,160,933       r03_placement.rst
 r03   detailed place   2       -0.334       -1.695      -0.525     0         n/a  1,160,933       r03_placement.rst
+r04   global place     2       -0.719       -43.61      -0.331     n/a       n/a  1,161,267       r04_placement.rst
+r04   detailed place   2       -0.278       -1.488      -0.332     0         n/a  1,161,267       r04_placement.rst
 ====  ===============  ======  ===========  ==========  =========  ========  ===  ==============  ============================
 
 DRC is not run before routing.

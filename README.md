@@ -7,25 +7,25 @@ recursive least squares. The block `slc` is hardened flat on IHP SG13G2 at
 133 MHz, with six SRAM macros and an AHB-Lite settings port. It is not signed
 off: this tree holds the RTL, its testbench and the flow through placement.
 
-![placed layout](runs/r03_placed.png)
+![placed layout](runs/r04_placed.png)
 
 ## Targets and results
 
-Figures at `LANES` = 2. Runs r01 to r03 are recorded in runs/runs.rst. Bench
+Figures at `LANES` = 2. Runs r01 to r04 are recorded in runs/runs.rst. Bench
 figures come from `signoff run signoff/slc.toml --only design,bench`.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| sample-set interval x lanes | at most 32 cycles | 16 x 2 = 32 | bench workload, 9edac0d |
-| latency over the interval | at most 12 cycles | 21 - 16 = 5 | bench workload, 9edac0d |
-| bench runs | every run passes | 8 of 8 at LANES 2, 2 of 2 at LANES 1 and 4 | bench, 9edac0d |
-| mutants, all and control | 85% and 70% | 90% and 65% (open) | mutants, 9edac0d |
-| func setup WNS at placement, slow | at least -0.38 ns | -0.334 ns | r03, 9edac0d |
-| shift setup WNS at placement, slow | at least 0 | +2.073 ns | r03, 9edac0d |
-| global-route overflow at placement | none | none | r03, 9edac0d |
-| standard cells | 32,000 planned, at most 96,000 | 63,345 logic, 9,392 buffers | r03, 9edac0d |
-| utilization | 52% | 51.86% after scan replacement | r03, 9edac0d |
-| die | 3:2 | 2,154.60 x 1,436.40 um | r03, 9edac0d |
+| sample-set interval x lanes | at most 32 cycles | 16 x 2 = 32 | bench workload, ed48fcc |
+| latency over the interval | at most 12 cycles | 21 - 16 = 5 | bench workload, ed48fcc |
+| bench runs | every run passes | 8 of 8 at LANES 2, 2 of 2 at LANES 1 and 4 | bench, ed48fcc |
+| mutants, all and control | 85% and 70% | 93% and 75% | mutants, ed48fcc |
+| func setup WNS at placement, slow | at least -0.38 ns | -0.278 ns | r04, ed48fcc |
+| shift setup WNS at placement, slow | at least 0 | +2.584 ns | r04, ed48fcc |
+| global-route overflow at placement | none | none | r04, ed48fcc |
+| standard cells | 32,000 planned, at most 96,000 | 63,319 logic, 9,369 buffers | r04, ed48fcc |
+| utilization | 52% | 51.87% after scan replacement | r04, ed48fcc |
+| die | 3:2 | 2,154.60 x 1,436.40 um | r04, ed48fcc |
 | flops behind clock gates | at least 90% | not measured on the layout | |
 | core_clk insertion delay, skew | 2.7 ns, 0.6 ns | tree not built | |
 | hold, routing, DRC, LVS, IR drop, power ratios | | not run | |
@@ -45,10 +45,9 @@ Open:
   been analysed.
 - Clock tree, scan stitching, routing, GDS and the whole sign-off run have not
   been done.
-- The control draw of the mutants check is short of its bar, and the
-  placement slack is not yet a sign-off result. Both stand in
+- The placement slack is not yet a sign-off result; it stands in
   signoff/pending, the one list of open items that the sign-off command
-  accepts.
+  accepts. Seven mutants survive (doc/verification.rst).
 
 ## Use
 
