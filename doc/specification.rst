@@ -158,9 +158,10 @@ cycles that the interface gives and well inside the 128 cycles that the chirp
 sequencer guarantees. The worst case pairs a commit that started one
 cycle before the chirp-start beat with two bus slots.
 
-A sample beat that comes before the swap is accepted, sets ``STATUS.early``,
-and its jobs use the bank that is active when they start. The reference model
-gives both candidate outputs for such sets.
+A sample beat that comes less than 128 cycles after the chirp-start beat is
+accepted, sets ``STATUS.early``, and its jobs use the bank that is active
+when they start. The reference model gives both candidate outputs for such
+sets.
 
 Throughput and latency
 ----------------------
