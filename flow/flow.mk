@@ -80,3 +80,14 @@ ci-flow: flow-global
 
 ci-floorplan-check: flow-global
 	tests/flow/run.sh $(FLOW_BUILD)
+
+.PHONY: flow-cts flow-groute
+
+flow-cts: flow-detail
+	$(call stage,cts,$(FLOW_BUILD)/3_2_detail.odb,$(FLOW_BUILD)/4_1_cts.odb)
+
+flow-groute: flow-cts
+	$(call stage,route_global,$(FLOW_BUILD)/4_1_cts.odb,$(FLOW_BUILD)/5_1_groute.odb)
+	$(STAGE) image_groute $(FLOW_REPORTS)/5_1_groute.png $(FLOW_BUILD)/5_1_groute.odb $(FLOW_DIR)/image.tcl -- \
+	  env FLOW_INPUT=$(FLOW_BUILD)/5_1_groute.odb FLOW_OUTPUT=$(FLOW_REPORTS)/5_1_groute.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -log $(FLOW_LOGS)/image_groute.log $(FLOW_DIR)/image.tcl
