@@ -11,7 +11,7 @@ off: this tree holds the RTL, its testbench and the flow through placement.
 
 ## Targets and results
 
-Figures at `LANES` = 2. Runs r01 to r04 are recorded in runs/runs.rst. Bench
+Figures at `LANES` = 2. Runs r01 to r05 are recorded in runs/runs.rst. Bench
 figures come from `signoff run signoff/slc.toml --only design,bench`.
 
 | Target | Limit | Measured | Run, commit |
@@ -27,7 +27,7 @@ figures come from `signoff run signoff/slc.toml --only design,bench`.
 | utilization | 52% | 51.87% after scan replacement | r04, ed48fcc |
 | die | 3:2 | 2,154.60 x 1,436.40 um | r04, ed48fcc |
 | flops behind clock gates | at least 90% | not measured on the layout | |
-| core_clk insertion delay, skew | 2.7 ns, 0.6 ns | tree not built | |
+| core_clk insertion delay, skew | 2.7 ns, 0.6 ns | 3.62 ns, 0.78 ns with a stock tree (trial) | r05, ed48fcc |
 | hold, routing, DRC, LVS, IR drop, power ratios | | not run | |
 
 ## Status
@@ -43,7 +43,9 @@ Open:
   rate that the requirements state, so `LANES` stays 2.
 - The power grid has Metal5 straps only over the SRAMs (r02); IR drop has not
   been analysed.
-- Clock tree, scan stitching, routing, GDS and the whole sign-off run have not
+- A first stock clock tree and global route (r05) miss the insertion delay
+  and skew limits and leave func setup at -1.621 ns; the designed trunk,
+  scan stitching, detailed routing, GDS and the whole sign-off run have not
   been done.
 - The placement slack is not yet a sign-off result; it stands in
   signoff/pending, the one list of open items that the sign-off command
