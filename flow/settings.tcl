@@ -24,8 +24,10 @@ set clock_gate_master sg13g2_slgcp_1
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # floorplan
+# the outline was sized at RTL freeze for 52% utilization at 3:2, and stays fixed
+set die_width 2154.60
+set die_height 1436.40
 set utilization 0.52
-set aspect_ratio 1.5
 # margins on the site and row grid
 set core_margin_x 10.08
 set core_margin_y 11.34

@@ -101,3 +101,9 @@ max = 32
 figure = "latency_over_interval_cycles"
 value = "bench_latency_cycles - bench_interval_cycles"
 max = 12
+
+# outline fixed at RTL freeze: 2,154.60 x 1,436.40 um, 3:2 at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 3094800
+max = 3094900
