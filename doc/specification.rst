@@ -461,12 +461,6 @@ the macros take 403,738 um2, which at 52% gives the fixed outline of 2,154.60
 by 1,436.40 um, with the core 10.08 um in from the sides and 11.34 um from
 the top and bottom.
 
-RTL freeze
-----------
-
-The RTL is frozen from commit d2dc4b2. From then on an RTL change needs a
-reason from a report, a review or a failing test, named in its commit.
-
 The matrix memories sit in the north half as two facing pairs. Matrix 0 is
 flush with the north edge at the northwest corner and matrix 2 lies below it,
 turned to face it across a channel of about 100 um that holds both macros'
@@ -482,10 +476,17 @@ is placed in a halo.
 The power grid uses Metal1 rails, Metal5 straps over the memories, which
 cross their supply pins on Metal4, and TopMetal1 straps at a pitch of 75.6 um,
 which are the block's supply pins. Metal5 runs in the same direction as the
-rails, so straps on it over the rows would block the via stacks from the
-rails to TopMetal1; the rails therefore connect straight to TopMetal1. Nothing is drawn on TopMetal2, which belongs to the chip. IR drop is
-judged with sources at the crossings of the TopMetal1 straps with chip
-TopMetal2 straps at a pitch of 75.6 um, against 3% per rail.
+rails, and straps on it over the rows would block the via stacks from the
+rails to TopMetal1. The rails therefore connect straight to TopMetal1.
+Nothing is drawn on TopMetal2, which belongs to the chip. IR drop is judged
+with sources at the crossings of the TopMetal1 straps with chip TopMetal2
+straps at a pitch of 75.6 um, against 3% per rail.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit d2dc4b2. From then on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit.
 
 Test
 ----
@@ -506,7 +507,7 @@ end on a synchronizer's first stage has that flop moved one place up.
 Chain  Clock       Flops
 =====  ==========  ======
 0-5    core_clk    1,177
-6      core_clk    1,171
+6      core_clk    1,174
 7      hclk        93
 =====  ==========  ======
 
