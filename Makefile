@@ -3,7 +3,7 @@ THREADS ?= 8
 SIGNOFF ?= signoff
 CONFIG := signoff/slc.toml
 
-.PHONY: all ci bench bench-lanes early signoff signoff-run clean
+.PHONY: all ci bench bench-lanes unit-test early signoff signoff-run clean
 
 all: place
 
@@ -12,7 +12,7 @@ include flow/flow.mk
 include checks/checks.mk
 include checks/power_scan.mk
 
-CI_STEPS := bench bench-lanes ci-flow early ci-floorplan-check
+CI_STEPS := bench bench-lanes unit-test ci-flow early ci-floorplan-check
 
 # checks run on every landing; every step runs, and the count closes the log
 ci:
@@ -30,6 +30,20 @@ bench-lanes:
 	$(SIGNOFF) run $(CONFIG) -D lanes=1 --only design,bench --out build/signoff/bench-l1 -j $(THREADS)
 	$(SIGNOFF) run $(CONFIG) -D lanes=4 --only design,bench --out build/signoff/bench-l4 -j $(THREADS)
 
+# unit benches with Icarus, for what the top bench cannot reach, such as the skew between
+# a reset port and its synchronized copy
+UNIT_BUILD = build/units
+UNIT_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+unit-test:
+	@mkdir -p $(UNIT_BUILD)
+	iverilog -g2012 -s ahb_reset_window_tb -o $(UNIT_BUILD)/ahb_reset_window.vvp tests/units/ahb_reset_window_tb.sv \
+	  rtl/slc_ahb.sv rtl/slc_clock_gate.sv $(UNIT_CELLS)/sg13g2_udp.v $(UNIT_CELLS)/sg13g2_stdcell.v \
+	  > $(UNIT_BUILD)/ahb_reset_window.build.log 2>&1 || { tail -5 $(UNIT_BUILD)/ahb_reset_window.build.log; exit 1; }
+	timeout 120 vvp -n $(UNIT_BUILD)/ahb_reset_window.vvp > $(UNIT_BUILD)/ahb_reset_window.log 2>&1; \
+	  status=$$?; tail -3 $(UNIT_BUILD)/ahb_reset_window.log; \
+	  [ $$status -eq 0 ] && grep -qx "ahb reset window: pass" $(UNIT_BUILD)/ahb_reset_window.log
+
 SIGNOFF_STEPS := signoff-run views check-xprop check-gating check-clocktree check-utilization check-power check-scan
 
 # the whole sign-off from a clean build: every step runs, and the count closes the log
@@ -41,8 +55,11 @@ signoff:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run of the final build
+SIGNOFF_FLAGS ?=
+
 signoff-run: flow-gds
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/full -j $(THREADS)
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full -j $(THREADS)
 
 early: $(PLACED_ODB)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early -j $(THREADS)

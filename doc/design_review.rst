@@ -177,3 +177,19 @@ named by their plusarg.
        replica beat of the snapshot set (enough at ``LANES`` = 1 and 2), and
        is out of reach of the one multiplier at ``LANES`` = 4.
      - ``boundary`` at every ``LANES``; assertion ``late_before_load``
+   * - R17
+     - ``hresetn`` falls while a write waits for the core with its request
+       up and the next transfer waits in its address phase. In the r08
+       netlist at the slow corner the port sets ``hreadyout`` after 0.26 ns,
+       but the synchronized reset clears ``h_open`` and ``h_req`` only after
+       1.19 ns. An ``hclk`` edge in between accepts the waiting transfer and
+       loads its address into the held request that the core side may still
+       be copying, so the write could land at the wrong address.
+     - serious
+     - ``h_start`` also needs ``h_req`` low. Outside this window ``h_req`` is
+       always low while ``hreadyout`` is high, so normal transfers are
+       unchanged. Register simulation cannot show the window, because both
+       resets act at once there.
+     - ``make unit-test``: ``hresetn`` falls 0.1 to 2.0 ns before an edge
+       with the synchronized reset 1.0 ns late; it failed at 10 of 20 points
+       before the fix. Assertion ``held_request_still``

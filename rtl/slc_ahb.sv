@@ -53,7 +53,10 @@ module slc_ahb (
   assign mapped        = size_ok & (tap_area | matrix_area | (register_area & ~read_only));
 
   // request to the crossing
-  assign h_start  = accept & mapped & h_open;
+  // hresetn sets hreadyout about 0.9 ns before the synchronized reset clears h_req, so a
+  // transfer waiting in its address phase could be accepted at an edge in between; ~h_req
+  // keeps it from moving the held request of the write still in flight
+  assign h_start  = accept & mapped & h_open & ~h_req;
   assign h_launch = waiting & h_open & ~h_req & ~releasing;
   assign h_addr   = haddr[13:2];
   assign h_write  = hwrite;
