@@ -44,7 +44,7 @@ unit-test:
 	  status=$$?; tail -3 $(UNIT_BUILD)/ahb_reset_window.log; \
 	  [ $$status -eq 0 ] && grep -qx "ahb reset window: pass" $(UNIT_BUILD)/ahb_reset_window.log
 
-SIGNOFF_STEPS := signoff-run views check-xprop check-gating check-clocktree check-utilization check-power check-scan
+SIGNOFF_STEPS := signoff-run views check-xprop check-gating check-clocktree check-utilization check-power power-views check-scan
 
 # the whole sign-off from a clean build: every step runs, and the count closes the log
 signoff:

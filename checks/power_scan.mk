@@ -7,7 +7,7 @@ POWER_SCAN_SRAMS = $(POWER_SCAN_PDK)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_beha
   $(POWER_SCAN_PDK)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
   $(POWER_SCAN_PDK)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v
 
-.PHONY: check-power check-scan check-negative-power-scan power-reports
+.PHONY: check-power check-scan check-negative-power-scan power-reports power-views
 
 # power
 POWER_ODB ?= build/flow/6_1_final.odb
@@ -49,6 +49,13 @@ check-power:
 	fi
 
 power-reports: $(foreach run,$(POWER_RUNS),$(POWER_BUILD)/$(run).txt)
+
+# the three reports join the hand-off views
+power-views: power-reports
+	@mkdir -p build/flow/views
+	cp $(POWER_BUILD)/workload.txt build/flow/views/power_full.txt
+	cp $(POWER_BUILD)/partial.txt build/flow/views/power_partial.txt
+	cp $(POWER_BUILD)/idle.txt build/flow/views/power_idle.txt
 
 $(POWER_MODEL_BUILD)/saif/power_sim: $(POWER_SOURCES)
 	@mkdir -p $(POWER_MODEL_BUILD)

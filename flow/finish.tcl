@@ -23,4 +23,5 @@ set stage [file tail $final]
 set reports [file join [file dirname $::env(FLOW_OUTPUT)] reports]
 report_stage $reports/${stage}_func.txt "mode func, $stage.odb, propagated clocks, extracted parasitics"
 read_sdc $sdc(shift)
+write_sdc ${final}_shift.sdc
 report_stage $reports/${stage}_shift.txt "mode shift, $stage.odb, propagated clocks, extracted parasitics"

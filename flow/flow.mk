@@ -133,7 +133,8 @@ flow-gds: flow-finish
 	    -rd seal_file="" -rd out_file=$(FLOW_BUILD)/6_1_final.gds -rd tech_file=$(FLOW_BUILD)/klayout.lyt \
 	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py
 
-# hand-off views: gds, lef, liberty at the slow and fast corners, netlist, spef and sdc
+# hand-off views: gds, lef, liberty at the slow and fast corners, netlist, spef and the sdc of each mode,
+# each read back once by the tool that takes it at the chip
 VIEWS = $(FLOW_BUILD)/views
 
 views: flow-gds
@@ -145,4 +146,9 @@ views: flow-gds
 	cp $(FLOW_BUILD)/6_1_final.gds $(VIEWS)/slc.gds
 	cp $(FLOW_BUILD)/6_1_final.v $(VIEWS)/slc.v
 	cp $(FLOW_BUILD)/6_1_final.spef $(VIEWS)/slc.spef
-	cp $(FLOW_BUILD)/6_1_final.sdc $(VIEWS)/slc.sdc
+	cp $(FLOW_BUILD)/6_1_final.sdc $(VIEWS)/slc_func.sdc
+	cp $(FLOW_BUILD)/6_1_final_shift.sdc $(VIEWS)/slc_shift.sdc
+	$(foreach corner,slow fast,env FLOW_VIEWS=$(VIEWS) FLOW_CORNER=$(corner) FLOW_OUTPUT=$(VIEWS)/readback_$(corner).txt \
+	  $(OPENROAD) -log $(FLOW_LOGS)/readback_$(corner).log $(FLOW_DIR)/views_readback.tcl &&) true
+	$(PYTHON_EXE) $(FLOW_DIR)/views_gds.py $(VIEWS)/slc.gds $(VIEWS)/readback_gds.txt
+	cat $(VIEWS)/readback_gds.txt $(VIEWS)/readback_slow.txt $(VIEWS)/readback_fast.txt
