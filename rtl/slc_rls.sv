@@ -256,6 +256,13 @@ module slc_rls #(
   logic en_n2;
   logic en_k_write;
   logic en_c_write;
+  logic mac_feedback;
+  logic mac_alpha_first;
+  logic mac_negate_0;
+  logic mac_negate_1;
+  logic mac_zero_1;
+  logic mac_negate_3;
+  logic mac_zero_3;
   logic w_clock_on;
   logic g_clock_on;
 
@@ -932,6 +939,20 @@ module slc_rls #(
     end
   end
 
+  // multiply-accumulate controls of stage 6, decoded from stage 5 so that the adds start at a register
+  always_ff @(posedge pipe_clk) begin
+    if (stage_valid[5]) begin
+      mac_feedback    <= (stage_op[5].kind == OP_CROSS || stage_op[5].kind == OP_DIAG) && !stage_op[5].first;
+      mac_alpha_first <= stage_op[5].kind == OP_DIAG && stage_op[5].row == 3'd1;
+      mac_negate_0    <= stage_op[5].kind == OP_MATRIX;
+      mac_negate_1    <= (stage_op[5].kind == OP_CROSS && !stage_op[5].conj) || stage_op[5].kind == OP_MATRIX;
+      mac_zero_1      <= stage_op[5].kind == OP_DIAG || stage_op[5].kind == OP_GAIN;
+      mac_negate_3    <= (stage_op[5].kind == OP_CROSS && stage_op[5].conj) || stage_op[5].kind == OP_TAP ||
+                         stage_op[5].kind == OP_MATRIX;
+      mac_zero_3      <= stage_op[5].kind == OP_DIAG || stage_op[5].kind == OP_GAIN;
+    end
+  end
+
   // operand selection from the capture register and the banks
   logic [47:0]      rdata3;
   logic [7:0][31:0] window3;
@@ -1121,14 +1142,13 @@ module slc_rls #(
     .lane_load   (en_lane),
     .accu_load   (en_accu),
     .alpha_load  (en_alpha),
-    .feedback    ((stage_op[6].kind == OP_CROSS || stage_op[6].kind == OP_DIAG) && !stage_op[6].first),
-    .alpha_first (stage_op[6].kind == OP_DIAG && stage_op[6].row == 3'd1),
-    .negate_0    (stage_op[6].kind == OP_MATRIX),
-    .negate_1    ((stage_op[6].kind == OP_CROSS && !stage_op[6].conj) || stage_op[6].kind == OP_MATRIX),
-    .zero_1      (stage_op[6].kind == OP_DIAG || stage_op[6].kind == OP_GAIN),
-    .negate_3    ((stage_op[6].kind == OP_CROSS && stage_op[6].conj) || stage_op[6].kind == OP_TAP ||
-                  stage_op[6].kind == OP_MATRIX),
-    .zero_3      (stage_op[6].kind == OP_DIAG || stage_op[6].kind == OP_GAIN),
+    .feedback    (mac_feedback),
+    .alpha_first (mac_alpha_first),
+    .negate_0    (mac_negate_0),
+    .negate_1    (mac_negate_1),
+    .zero_1      (mac_zero_1),
+    .negate_3    (mac_negate_3),
+    .zero_3      (mac_zero_3),
     .lane_i      (lane_i),
     .lane_q      (lane_q),
     .accu_i      (accu_i),

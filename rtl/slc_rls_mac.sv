@@ -220,9 +220,15 @@ module slc_rls_mac (
   logic signed [49:0] term_3;
   logic signed [49:0] base_i;
   logic signed [49:0] base_q;
+  logic signed [49:0] save_i;
+  logic signed [49:0] save_q;
+  logic signed [49:0] carry_i;
+  logic signed [49:0] carry_q;
   logic signed [49:0] sum_i;
   logic signed [49:0] sum_q;
   logic signed [43:0] alpha_base;
+  logic signed [43:0] alpha_save;
+  logic signed [43:0] alpha_carry;
   logic signed [43:0] alpha_sum;
 
   assign term_0 = {{2{product[0][47]}}, product[0]} ^ {50{negate_0}};
@@ -231,12 +237,21 @@ module slc_rls_mac (
   assign term_3 = zero_3 ? 50'd0 : ({{2{product[3][47]}}, product[3]} ^ {50{negate_3}});
   assign base_i = feedback ? {{6{accu_full_i[43]}}, accu_full_i} : bias_i_q;
   assign base_q = feedback ? {{6{accu_full_q[43]}}, accu_full_q} : bias_q_q;
-  assign sum_i  = base_i + term_0 + term_1;
-  assign sum_q  = base_q + term_2 + term_3;
+
+  // carry-save row, then one carry-propagate add
+  assign save_i  = base_i ^ term_0 ^ term_1;
+  assign save_q  = base_q ^ term_2 ^ term_3;
+  assign carry_i = {(base_i[48:0] & term_0[48:0]) | (base_i[48:0] & term_1[48:0]) | (term_0[48:0] & term_1[48:0]), 1'b0};
+  assign carry_q = {(base_q[48:0] & term_2[48:0]) | (base_q[48:0] & term_3[48:0]) | (term_2[48:0] & term_3[48:0]), 1'b0};
+  assign sum_i   = save_i + carry_i;
+  assign sum_q   = save_q + carry_q;
 
   // the alpha terms are x by u products of at most 40 bits
-  assign alpha_base = alpha_first ? 44'sd1024 : alpha_full;
-  assign alpha_sum  = alpha_base + product[1][43:0] + product[3][43:0];
+  assign alpha_base  = alpha_first ? 44'sd1024 : alpha_full;
+  assign alpha_save  = alpha_base ^ product[1][43:0] ^ product[3][43:0];
+  assign alpha_carry = {(alpha_base[42:0] & product[1][42:0]) | (alpha_base[42:0] & product[3][42:0]) |
+                        (product[1][42:0] & product[3][42:0]), 1'b0};
+  assign alpha_sum   = alpha_save + alpha_carry;
 
   always_ff @(posedge lane_clk) begin
     if (lane_load) begin
