@@ -27,6 +27,11 @@ if {[llength $chained]} {
   estimate_parasitics -placement
   repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering
 }
+
+# electrical repair after the timing moves
+estimate_parasitics -placement
+repair_design {*}$repair_design_options
+
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 optimize_mirroring

@@ -22,4 +22,18 @@ if {[file extension $::env(FLOW_INPUT)] eq ".v"} {
 set mode [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "func"}]
 read_sdc $sdc($mode)
 source $platform_dir/setRC.tcl
+foreach corner $corners {
+  set scale [dict get $capacitance_scale $corner]
+  dict for {layer rc} $layer_rc {
+    lassign $rc resistance capacitance
+    set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+  }
+  dict for {via resistance} $via_resistance {
+    set_layer_rc -corner $corner -via $via -resistance $resistance
+  }
+  lassign $signal_wire_rc resistance capacitance
+  set_wire_rc -corner $corner -signal -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+  lassign $clock_wire_rc resistance capacitance
+  set_wire_rc -corner $corner -clock -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+}
 set_dont_use $dont_use

@@ -10,7 +10,6 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-$
 foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set_wire_rc -clock -layer Metal4
 
 # trunk wires at double width and spacing
 create_ndr -name clock_trunk -spacing 2* -width 2*

@@ -67,6 +67,8 @@ for {set chain 0} {$chain < 8} {incr chain} {
 
 # stitch
 set scan_enable [$block findNet scan_en]
+set core [$block getCoreArea]
+set port_buffer [[ord::get_db] findMaster sg13g2_buf_1]
 set report [open [file join [file dirname $::env(FLOW_OUTPUT)] reports scan_chains.txt] w]
 puts $report [format "%-5s %-8s %6s  %-40s %s" chain clock length first last]
 for {set chain 0} {$chain < 8} {incr chain} {
@@ -82,9 +84,20 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
 
   # the scan output was tied low until now
+  # buffer_ports ran before the chains existed, so the port buffer is added here at the port;
+  # without it the last flop drives the wire to the scan ports east of the tap memory directly
   set port [$block findBTerm scan_out\[$chain\]]
   set tied [$port getNet]
-  $port connect $previous
+  set buffer [odb::dbInst_create $block $port_buffer scan_out_buffer_$chain]
+  set output [odb::dbNet_create $block scan_out_buffer_${chain}_net]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm X] connect $output
+  $port connect $output
+  set pin [$port getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   foreach iterm [$tied getITerms] {
     set tie [$iterm getInst]
     if {![string match sg13g2_tie* [[$tie getMaster] getName]]} {
@@ -114,7 +127,7 @@ close $report
 # is lifted while the enable's fanout of over 8,000 pins is buffered
 unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
-repair_design
+repair_design {*}$repair_design_options
 read_sdc $sdc(func)
 set_placement_padding -global -left 1 -right 1
 detailed_placement
