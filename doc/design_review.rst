@@ -170,14 +170,93 @@ named by their plusarg.
        last set, the chirp-start beat comes T later, and the update was
        discarded, so channel 3 never adapted. The requirement asks that the
        next chirp start from that update's taps.
-     - serious, partly open
-     - No update is discarded. An update that a chirp start overtakes
-       commits after the swap, and its taps reach the next chirp of its
-       profile at set E. Starting from them at set 0 needs u to begin at the
-       replica beat of the snapshot set (enough at ``LANES`` = 1 and 2), and
-       is out of reach of the one multiplier at ``LANES`` = 4.
-     - ``boundary`` at every ``LANES``; assertion ``late_before_load``
+     - serious, open at ``LANES`` = 4
+     - No update is discarded. At ``LANES`` = 1 and 2 an update starts u at
+       the replica beat of its set and the error joins later. A late update
+       commits as soon as its taps are ready and the swap has landed, and its
+       taps are copied into the active bank before the first job of its
+       channel in a set that is not early, so the new chirp starts from them
+       at set 0. At ``LANES`` = 4 the one multiplier is about 91% busy, the
+       old schedule stays and the taps arrive at set E (listed as open).
+     - ``boundary`` at every ``LANES``, failing at 4; assertions
+       ``late_before_load`` and ``late_before_job``
    * - R17
+     - At ``LANES`` = 2 the matrix commit of the update before starts at its
+       commit point, up to 64 cycles before the replica beat of the next
+       snapshot set, and runs on for up to 70 cycles after it. With u started
+       at that beat it takes multiplier cycles and rows from u, so the late
+       taps would reach the active bank after set 0 of the next chirp.
+     - serious
+     - At ``LANES`` = 1 and 2 the matrix commit is queued as soon as the taps
+       are ready, before the commit point, so it ends before the next update
+       starts. The tap commit keeps its commit point. Giving u priority over
+       the matrix commit was not taken, because both share the one bank of
+       u and k at these ``LANES`` and a second bank would add about 1,100
+       flops to a frozen outline. Measured margin 17 cycles at ``LANES`` = 2
+       and 33 at 1.
+     - ``boundary`` at ``LANES`` = 1 and 2 with every chirp-start beat T after
+       the last replica beat; assertion ``late_before_job``, seen to fire on
+       a copy of the RTL whose late updates wait for their commit point
+   * - R18
+     - Sample beats of a new chirp from 16 cycles after its chirp-start beat,
+       with a late update of the same profile. Copying its taps into the
+       active bank as soon as they are ready gives the early sets a third
+       candidate bank, which the expected outputs cannot hold, and a check
+       on the first job of the channel fires on a stream that the interface
+       accepts.
+     - moderate
+     - Each job slot records whether its set is early, and the copy of a
+       late update waits for the first job of a set that is not early. Early
+       sets keep the old or the loaded bank, and the assertion judges only
+       jobs of sets that are not early.
+     - assertion ``late_before_job`` in every run; no run yet combines early
+       sets with a late update of the same profile
+   * - R19
+     - The unit interface gave a late update the apply set E and carried the
+       stamp of the RX beat with the window, so the change built from it
+       would still apply the taps at set E, and the commit point would need
+       the RX beat before it is known.
+     - moderate
+     - The snapshot is split into ``snap_start`` at the replica beat and the
+       join of error, stamp and late flag on ``snap_valid``. A late update
+       at ``LANES`` = 1 and 2 passes ``rls_apply_now`` to the handoff, which
+       then copies without the set compare. The specification and the
+       interface document state the new rules for ``LANES`` = 1 and 2 and
+       keep the old ones for 4.
+     - ``boundary`` and ``rxphase`` at ``LANES`` = 1 and 2; assertions
+       ``error_joins_start`` and ``snapshot_started``
+   * - R20
+     - A channel is disabled from set n + 1 to beyond set n + E + 127 after
+       an update that is not late. Its next job gives a set distance of 128
+       or more, so the copy waits another 128 sets while the model applies
+       the taps from set n + E.
+     - moderate, partly open
+     - The copy of a late update needs no set compare, so that case is
+       closed. For updates that are not late the fault predates this change
+       and stays open: a per-channel flag set at the replica beat of set
+       n + E would close it.
+     - none yet; no run disables a channel for 128 sets
+   * - R21
+     - ``core_rst_n`` falls after four of the eight tap words of a commit, or
+       during a matrix commit. The memories keep what was written, while the
+       specification said that the update is discarded.
+     - minor
+     - The specification now states that the tap and matrix words of that
+       channel and profile are undefined after such a reset until software
+       writes them again. At ``LANES`` = 1 and 2 this also covers the matrix
+       commit that now runs before the commit point.
+     - none; the ``resets`` and ``preload`` runs rewrite the profile after a
+       core reset
+   * - R22
+     - Software writes a tap word of the profile of the chirp that has just
+       ended while its late update is still in flight, and the update either
+       builds on the written value or overwrites it.
+     - minor
+     - The interface lists this case as order free and tells software to wait
+       for the count of the late updates, or for the next chirp-start beat.
+     - the model refuses a bus access to a word of an update in flight, so
+       no run contains the race
+   * - R23
      - ``hresetn`` falls while a write waits for the core with its request
        up and the next transfer waits in its address phase. In the r08
        netlist at the slow corner the port sets ``hreadyout`` after 0.26 ns,

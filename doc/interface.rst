@@ -85,8 +85,8 @@ A chirp-start beat does the following:
 * the delay setting written since the last chirp-start beat takes effect, and
   if it changed, the tap line is reloaded from the delay memory;
 * each adaptation update that has not reached its commit point becomes late
-  (specification, section Update timing): it still commits, after the swap,
-  and its taps reach the next chirp of its profile;
+  (specification, section Update timing), and it still commits after the
+  swap;
 * the taps of the named profile are loaded into the shadow bank once any tap
   commit in progress has ended, and the shadow bank is copied into the active
   bank on one edge once the load is complete and the last job of the old chirp
@@ -102,11 +102,16 @@ chirp that are still running or waiting then read a copy of the line taken at
 the chirp-start beat, so the reload never changes their windows.
 
 When the new chirp names the profile of the old one, it starts from the taps
-of the last update that reached its commit point before the chirp-start beat,
-because the load reads the tap memory after that update's tap commit. The
-taps of a late update are applied from set E = 8 x ``LANES`` of the new chirp
-when it has the update's profile (set 16 at ``LANES`` = 2), and otherwise at
-the next load of that profile.
+of the last update of each channel. At ``LANES`` = 1 and 2 this includes a
+late update, whose taps are in the active bank before the first job of its
+channel in the new chirp, so they cancel set 0. At ``LANES`` = 4 the taps of
+a late update are applied from set E = 32 of the new chirp, and sets 0 to 31
+of that channel use the taps that the load read. When the new chirp names
+another profile, the taps of a late update reach only the tap memory, and the
+next load of their profile reads them.
+
+An adaptation update whose RX beat is not accepted (specification, section
+Adaptation) changes neither the taps, nor the matrix, nor ``UPDATES``.
 
 Before the first chirp-start beat after a ``core_clk`` reset the active bank
 holds zeros, no update is taken whatever ``CTRL`` says, and the outputs equal
@@ -214,10 +219,14 @@ access is at most 16 ``core_clk`` cycles. An OKAY transfer completes within 40
 ``hclk`` cycles of its address phase.
 
 Where the bus, an update and the tap load meet on one memory word, the order
-is free: a write of a tap or matrix word of the profile in use while its
-channel adapts, or a write of tap words of the next profile between the
-chirp-start beat and the swap, can land before or after the block's own access.
-Software writes a profile before it is used, or with adaptation disabled.
+is free. This covers a write of a tap or matrix word of the profile in use
+while its channel adapts, a write of tap words of the next profile between
+the chirp-start beat and the swap, and a write of a word of the profile of
+the chirp that has just ended before ``UPDATES`` has counted its late
+updates. Each can land before or after the block's own access. Software
+writes a profile before it is used, or with adaptation disabled, and waits
+for the count of the late updates or for the next chirp-start beat before it
+writes the profile of the chirp that has just ended.
 
 Resets
 ------

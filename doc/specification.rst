@@ -94,6 +94,14 @@ profile p of the chirp, the forgetting shift m of set n, the taps w[0..7]
 (Q2.22) of tap words p x 32 + c x 8 + i, and the matrix P of channel c and
 profile p.
 
+The replica sample beat of set n already fixes x, p, m and the first two
+conditions, and steps 1 to 5 below do not need e. At ``LANES`` = 1 and 2 the
+update therefore starts at that beat and e joins it later. When the RX beat
+of channel c for set n is not accepted, the update is abandoned before it
+writes anything, which leaves the same state as a skipped slot. At
+``LANES`` = 4 the update starts when the job of the snapshot beat has left
+the FIR array.
+
 The first condition protects a profile that software preloads after a
 ``core_clk`` reset while chirps go on: until a chirp-start beat has loaded the
 banks, the active taps are zero and no update is taken, whatever the settings
@@ -159,46 +167,72 @@ Update timing
 Let t be the cycle in which the RX beat of the snapshot was on the port. The
 commit point is cycle t + 192. Every update commits: it writes w' to the tap
 memory and P' to the matrix memory of channel c, and counts in ``UPDATES``
-as committed. A core reset discards every update in flight without counting
-it.
+as committed. At ``LANES`` = 4 the matrix memory is written from the commit
+onwards. At ``LANES`` = 1 and 2 it is written as soon as the taps are ready,
+which is before the commit point, so that the matrix commit of one update
+ends before the next update starts. A core reset discards every update in
+flight without counting it. If the reset comes while an update writes either
+memory, the words that it has written stay, so the tap and matrix words of
+that channel and profile are undefined until software writes them again.
 
 An update commits at its commit point, unless a chirp-start beat is on the
-port in a cycle before it. The update is then late. A late update commits
-once its commit point has passed, its taps are ready and the swap of that
-chirp-start beat has landed, so the profile load of the beat reads the tap
-memory as it was before the late update. A late update whose commit point
-has passed must have committed before the next chirp-start beat, and an
-assertion in the RTL checks that. The next load of its profile reads its
-taps.
+port in a cycle before it. The update is then late. The profile load of that
+beat always reads the tap memory as it was before the late update, because a
+late update commits only after the swap.
+
+At ``LANES`` = 1 and 2 a late update commits in the first cycle in which its
+taps are ready and the swap has landed, without waiting for its commit point.
+If the chirp that is then running has the update's profile, the rounded taps
+are also copied into channel c of the active bank before the first job of
+channel c of a set that is not early, so the jobs of channel c use them from
+set 0 of that chirp. Otherwise only the tap memory is written, and the next
+load of the profile reads the taps.
+
+At ``LANES`` = 4 a late update commits once its commit point has passed, its
+taps are ready and the swap has landed. Its taps are applied to channel c
+from set E of the chirp that is running when it commits, if that chirp has
+the update's profile. Set E comes at least (E + 1) T = 256 + T cycles after
+the chirp-start beat, after every late commit.
+
+At every ``LANES`` a late update must have committed before the next
+chirp-start beat, and an assertion in the RTL checks that.
 
 The taps of an update of set n that is not late are applied to channel c,
 rounded to Q2.14, from the job of set n + E on, where E = 8 x ``LANES``. Jobs
 of sets up to n + E - 1 use the taps that were active before. If a
 chirp-start beat comes before set n + E, the taps are not applied to the old
-chirp, but the tap memory holds them for the next load. The taps of a late
-update are applied to channel c from set E of the chirp that is running when
-it commits, if that chirp has the update's profile. Set E comes at least
-(E + 1) T = 256 + T cycles after the chirp-start beat, after every late
-commit.
+chirp, but the tap memory holds them for the next load.
 
-The requirement that a chirp which shares the profile of the one before
-starts from the taps of the last update is met only in part: those taps
-reach the new chirp at set E, not at set 0. The engine cannot finish an
-update inside the 128-cycle gap. Its taps are ready up to 150 cycles after
-the RX beat of the snapshot at ``LANES`` = 2 (163 at 1 and 187 at 4, from the
-least margins given under RLS engine), while the first job of the next chirp
-can start 131 cycles after it, when the chirp-start beat follows that RX beat
-at once. Starting u at the replica beat of the snapshot set would close the
-gap at ``LANES`` = 1 and 2. At ``LANES`` = 4 the one multiplier is 91% busy
-and the update before still holds it, so no schedule of this engine meets
-the gap there.
+A chirp that shares the profile of the one before must start from the taps of
+the last update of each channel. At ``LANES`` = 1 and 2 this holds for late
+updates as well, with the bound below. At ``LANES`` = 4 the taps of a late
+update reach the new chirp at set E and not at set 0, so that configuration
+misses the requirement. Its one multiplier is about 91% busy and the update
+before still holds it when the replica beat of the snapshot set comes, so u
+cannot start there without displacing that update.
+
+The bound for a late update at ``LANES`` = 1 and 2 is derived from the
+replica beat of set n. The chirp-start beat comes at least T after it, and
+the first sample beat that is not early at least 128 cycles after the
+chirp-start beat. Its RX beat is accepted one cycle later at the earliest, so
+the first job of channel c that must use the late taps waits in its slot no
+earlier than T + 130 cycles after the replica beat (146 at ``LANES`` = 2, 162
+at 1). The taps of the update must be in the shadow bank by then, after the
+tap commit and the apply pulse. The least margin measured between that point
+and the slot of the first such job was 17 cycles at ``LANES`` = 2 and 33 at
+1, over the boundary and workload runs. An assertion in the RTL
+checks that no job of a set that is not early meets a late update of the
+running profile that has not reached the shadow bank. The copy into the
+active bank then holds that job back for two cycles, as any copy does.
 
 The commit point and E are fixed so that the outputs are exact whatever the
 engine's internal schedule. At full rate the tap commit ends near cycle
 t + 202, while the job of set n + E starts no earlier than 256 - T + 1 cycles
 after t, which leaves at least 23 cycles at ``LANES`` = 1. The next update of
 channel c reads P no earlier than 64 T cycles after t, long after the matrix
-commit ends.
+commit ends. Because the matrix memory is written before the commit point at
+``LANES`` = 1 and 2, a bus access to a word of an update in flight is order
+free (interface, section Bus responses).
 
 Chirp boundary
 --------------
@@ -215,12 +249,17 @@ sequencer guarantees. The worst case pairs a commit that started one
 cycle before the chirp-start beat with two bus slots. From the chirp-start
 beat to the swap the engine starts no tap commit and issues no tap prefetch
 read, so the load owns the tap memory once the commit in progress has ended.
-Late updates wait for the swap.
+Late updates wait for the swap. At ``LANES`` = 1 and 2 the tap commit of a
+late update of the new chirp's profile writes the channel's shadow segment,
+and the segment is copied into the active bank before the first job of that
+channel whose set is not early. Each job slot records whether its set is
+early for this purpose.
 
 A sample beat that comes less than 128 cycles after the chirp-start beat is
 accepted, sets ``STATUS.early``, and its jobs use the bank that is active
-when they start. The reference model gives both candidate outputs for such
-sets.
+when they start, which is the old bank or the loaded one, never with the
+taps of a late update. The reference model gives both candidate outputs for
+such sets.
 
 Throughput and latency
 ----------------------
@@ -267,15 +306,32 @@ a bus slot.
 The u step reads every stored entry twice, in 64 operations, and takes 73
 cycles without contention. From alpha to the last new tap takes 40 cycles,
 because the gain operations start three cycles before the reciprocal ends.
-The tap commit writes eight words from the commit point P, so the apply
+The tap commit writes eight words from its start P, so the apply
 signal comes at P + 10, or P + 11 with a bus slot. The matrix commit is 36
 read-modify-writes on the single-port memory, at most one every other cycle,
 and takes 89 to 109 cycles (123 at ``LANES`` = 4).
 
-At ``LANES`` = 2 an update has a slot of 16 T = 256 cycles. From the snapshot
-to the ready taps takes 113 to 122 cycles, and the least margin measured at
-the commit point was 42 cycles (29 at ``LANES`` = 1). At ``LANES`` = 4 the
-slot is 128 cycles and an update needs about 117 multiplier cycles, so
+At ``LANES`` = 1 and 2 the engine holds one update at a time and starts it
+at the replica beat of the snapshot set, about two cycles after the tap line
+has shifted. The window, channel, profile, set and forgetting shift come
+with that start. The error, the stamp of the RX beat and the late flag join
+when the snapshot job has left the FIR array, at most T + 15 cycles after the
+RX beat, and the tap step waits for them. An update whose RX beat is not
+accepted is abandoned when the next replica beat or chirp-start beat reaches
+the FIR array. In a steady stream that is about T cycles after its replica
+beat, while u is still being computed. If the stream pauses, the update
+waits for its error until then, which holds no other work because the
+engine has no other update. The abandon clears the update as a front abort
+does, and the matrix commit of the update before runs on. At ``LANES`` = 2 an update has a
+slot of 16 T = 256 cycles. The taps were ready 116 to 129 cycles after the
+replica beat of the snapshot set in every run of the testbench. The matrix
+commit is queued at that point, not at the commit point, so it ends before
+the replica beat of the next snapshot set. The least margin measured at the
+commit point was 75 cycles (76 at ``LANES`` = 1).
+
+At ``LANES`` = 4 the update starts when the snapshot job has produced its
+output, and from there to the ready taps takes 113 to 122 cycles. The slot is
+128 cycles and an update needs about 117 multiplier cycles, so
 consecutive updates overlap: the matrix commit of one channel runs while the
 next channel computes u from its own matrix memory. The multiplier serves the
 gain and tap operations first, then the matrix commit, then u. A one-entry
@@ -323,12 +379,23 @@ over at replica sample beats (the delay at chirp-start beats).
 and ``update_restarted``, the latter with the first for an update that
 restarted its matrix.
 
+``slc_replica`` gives ``slc_fir`` the pulse ``rx_set_begin`` in the cycle in
+which a replica sample beat is in its port register, and the level
+``rx_set_early``, which marks the set of an RX beat accepted in that cycle as
+early. ``slc_fir`` keeps the mark with each job slot and gives it to
+``slc_handoff`` as ``slot_early[3:0]``.
+
 The snapshot from ``slc_fir`` to ``slc_rls``:
 
 =========================  =====  ===========================================
 Signal                     Width  Meaning
 =========================  =====  ===========================================
-``snap_valid``             1      pulse, one snapshot
+``snap_start``             1      pulse, start of an update at ``LANES`` = 1
+                                  and 2, at the replica beat of its set
+``snap_abandon``           1      pulse, the RX beat of the started update
+                                  was not accepted
+``snap_valid``             1      pulse, a whole snapshot at ``LANES`` = 4,
+                                  the error of the started update at 1 and 2
 ``snap_late``              1      with ``snap_valid``: a chirp-start beat has
                                   already come after the RX beat
 ``snap_channel``           2      channel c
@@ -344,12 +411,17 @@ Signal                     Width  Meaning
                                   was on the port
 =========================  =====  ===========================================
 
+At ``LANES`` = 1 and 2 ``snap_channel``, ``snap_profile``, ``snap_set``,
+``snap_forget_shift`` and ``snap_window`` are valid with ``snap_start``, and
+``snap_stamp``, ``snap_late`` and ``snap_error`` with ``snap_valid``. At
+``LANES`` = 4 all of them are valid with ``snap_valid``.
+
 The engine commits an update in the cycle in which ``cycle_count`` equals
 ``snap_stamp`` + 192 modulo 256, unless ``chirp_start`` has been high in any
-cycle since the snapshot, that cycle included, or ``snap_late`` came with it.
-Such a late update commits in the first cycle after that point in which its
-taps are ready, no other commit is running and neither ``chirp_start`` nor
-``swap_pending`` is high.
+cycle since the RX beat, that cycle included, or ``snap_late`` came with it.
+Such a late update commits in the first cycle in which its taps are ready,
+no other commit is running and neither ``chirp_start`` nor ``swap_pending``
+is high, at ``LANES`` = 4 only once its commit point has passed.
 
 From ``slc_rls`` to ``slc_handoff``:
 
@@ -362,8 +434,13 @@ Signal                     Width  Meaning
 ``rls_tap_index``          3      tap
 ``rls_tap_data``           48     w', I in [23:0], Q in [47:24]
 ``rls_tap_apply``          1      pulse after the eighth tap
-``rls_apply_set``          8      n + E modulo 256, or E for a late update
+``rls_apply_set``          8      n + E modulo 256, or for a late update 0
+                                  at ``LANES`` = 1 and 2 and E at 4
+``rls_apply_now``          1      with ``rls_tap_apply``: copy at once
 ``rls_commit_busy``        1      a tap commit is in progress
+``rls_late_live``          1      a late update has not committed yet
+``rls_late_channel``       2      its channel
+``rls_late_profile``       2      its profile
 =========================  =====  ===========================================
 
 ``slc_handoff`` returns ``swap_pending``, high from the cycle after
@@ -372,8 +449,10 @@ Signal                     Width  Meaning
 The handoff rounds the new taps into the channel's segment of the shadow bank
 and copies that segment into the active bank before the first job of the
 channel whose set s has (s - ``rls_apply_set``) modulo 256 below 128, if
-``rls_tap_profile`` is the profile of the current chirp. A chirp-start beat
-cancels a pending copy.
+``rls_tap_profile`` is the profile of the current chirp. With
+``rls_apply_now`` the copy is made as soon as no job of the channel is
+running. A chirp-start beat cancels a pending copy. The ``rls_late_*``
+signals serve only the assertion on late updates.
 
 ``slc_profile_store`` has one port for each requester. The engine drives, for
 each memory (matrix 0 to 3 and taps), ``enable``, ``write``, ``address[7:0]``

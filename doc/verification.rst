@@ -169,10 +169,11 @@ l2/settings   10,478  942        2,000     18         4          enables changed
                                                                  taps near +2 and -2, half-LSB cases,
                                                                  full-scale samples, junk matrices
                                                                  with m = 0, 15 and 1
-l2/boundary   13,656  514        3,072     48         0          four chirps of 64 sets and two of 256
-                                                                 on one profile, every chirp start
-                                                                 exactly T after the last replica beat
-                                                                 and every first sample exactly 128
+l2/boundary   22,856  1,068      5,084     78         0          15 chirps of 16 to 256 sets, one of
+                                                                 them on profile 2 between chirps of
+                                                                 profile 1, every chirp start exactly
+                                                                 T after the last replica beat and
+                                                                 every first sample exactly 128
                                                                  cycles after it, RX beats at 0 and
                                                                  T - 1, all channels adapting
 l2/reload     8,552   84         1,824     0          0          eight changes of D (12, 0, 3, 40, 1,
@@ -183,23 +184,31 @@ l2/tone       49,880  643        12,288    192        8          a steady tone (
                                                                  rate) on one chirp of 3,072 sets,
                                                                  P = 2 I, m = 4, all channels adapting
 l4/workload   7,260   807        2,944     42         1          6 chirps of 120 sets
-l4/boundary   6,360   470        2,560     40         0          chirps of 64, 64, 128, 128 and 256
-                                                                 sets
+l4/boundary   10,440  936        4,216     65         0          11 chirps of 48 to 256 sets, one on
+                                                                 profile 2
 l4/reload     4,848   84         1,824     0          0          as ``l2/reload``
 l1/workload   11,868  807        1,344     20         0          4 chirps of 80 sets
-l1/boundary   15,448  470        1,792     28         0          chirps of 64, 64, 64 and 256 sets
+l1/boundary   27,800  1,002      3,224     50         0          11 chirps of 16 to 256 sets, one on
+                                                                 profile 2
 l1/reload     11,404  84         1,248     0          0          as ``l2/reload`` with 24 sets a delay
 ============  ======  =========  ========  =========  =========  ======================================
 
 The boundary runs check that the last update of every chirp commits and
-reaches the next chirp of the profile. ``UPDATES`` must count every snapshot
-as committed and none as restarted. At least 600 cycles after the last
-snapshot of channel 3 the bench reads back its eight taps and the matrix
-entries 0, 9 and 35, which must equal the result of that update. The outputs
-of the first E sets of each chirp must equal the cancellation with the stored
-taps of the last update of each channel, rounded to Q2.14. At ``LANES`` = 4
-the readback is left out of the 64-set chirps, where the last update of
-channel 2 also commits after the chirp start and no bus line may come between.
+reaches the next chirp of the profile. A chirp of 64 sets ends on the
+snapshot of channel 3, and chirps of 16, 32 and 48 sets end on those of
+channels 0, 1 and 2, so the chirp-start beat comes 1 to T cycles after the RX
+beat of the last snapshot. Chirps a few sets longer move the chirp-start beat
+to between about 50 cycles after that RX beat and just past its commit
+point. A chirp on profile 2 between two chirps of profile 1 sends a late
+update of profile 1 to the tap memory only. ``UPDATES`` must count every
+snapshot as committed and none as restarted. At least 600 cycles after the
+last snapshot of channel 3 of the profile the bench reads back its eight
+taps and the matrix entries 0, 9 and 35, which must equal the result of that
+update. The outputs of the first E sets of each chirp after the first of its
+profile must equal the cancellation with the stored taps of the last update
+of each channel of that profile, rounded to Q2.14. The readback is left out
+of a chirp in which a late update could meet it, because no bus line may
+come between a snapshot and a chirp-start beat before its commit point.
 
 The reload runs compare every output with the model, including the jobs of
 the last set that still run when the line is reloaded for the new D.
@@ -399,8 +408,8 @@ Mutants and known gaps
 ----------------------
 
 The mutants check of the sign-off command catches 28 of 30 mutants over all
-modules and 15 of 20 in control logic on commit ed48fcc, above both bars.
-Seven mutants survive:
+modules and 16 of 20 in control logic at ``LANES`` = 2, above both bars.
+Six mutants survive:
 
 =====================================  ==============================================
 Mutant                                 Why no test catches it yet
@@ -409,51 +418,58 @@ Mutant                                 Why no test catches it yet
 the RLS engine never reset             starts from zeros, which equal the reset values
 ``capture_en`` of a memory wrapper     opens the capture gate in every cycle, which
 stuck at 1                             changes power only
-``channel_enable`` condition in the    the register is clocked only by a gate that the
-replica unit stuck at 1                same condition enables
+``overdue`` in the RLS engine stuck    below ``LANES`` = 4 a late update stays due by
+at 0                                   itself, so the flag only feeds the assertion
+                                       ``late_before_load``, which the mutants check
+                                       leaves out
 ``kind != OP_MATRIX`` and              RLS scheduling conditions that shift the
 ``u_wait != 0`` in the RLS engine      internal schedule; no stimulus with a chirp
                                        start during a matrix commit exists yet
-``buffer_fill`` in the register file   the read buffer is refilled by a read of Q
-stuck at 1                             that misses; no test reads Q of a word, then Q
-                                       of another word, then Q of the first again
-                                       after a rewrite
 =====================================  ==============================================
 
 Known misses
 ------------
 
-The boundary runs fail at every ``LANES``, because the taps of an update that
-commits after the chirp-start beat reach the next chirp of its profile at set
-E and not at set 0 (specification, section Update timing). The outputs of
-channel 3 in sets 0 to 15 of every chirp after the first differ from those
-that the stored taps give (80 outputs in ``l2/boundary`` and 24 in
-``l1/boundary``), and at ``LANES`` = 4 those of channels 2 and 3 in sets 0 to
-31 (256 outputs). The model applies the taps at set E as well, so the
-expected values of these outputs come from the requirement.
+The boundary run fails at ``LANES`` = 4, because there the taps of a late
+update reach the next chirp of its profile at set E and not at set 0
+(specification, section Update timing). 480 outputs differ from those that
+the stored taps give: 64 of channel 0, 160 of channel 2 and 256 of channel 3,
+all in sets 0 to 31. The model applies the taps at set E as well at that
+``LANES``, so the expected values of these outputs come from the requirement.
+The configuration is named after ``LANES`` (``slc-l4``), so the open item
+covers that build alone.
 
 How each new check was seen to fail:
 
-=========================  ====================================================
-Check                      Failure seen
-=========================  ====================================================
-``l2/boundary``            RTL and model with updates discarded at the chirp
-                           start: ``UPDATES`` reads 0x0005002B for 0x00000030,
-                           and the taps of channel 3 read back as preloaded
-``l2/tone``                RTL and model without the matrix restart: 0 dB
-                           from block 8 against a limit of -55 dB, and matrix
-                           entries at -8,388,608
-``make tone-test``         model without the matrix restart, as above
-preload run                copy of the RTL without the chirp-start condition
-                           of the snapshot: ``UPDATES`` reads 4 and tap word
-                           0 reads 0xEE63C01749F9 for 0xEFBF00156E00
-``l2/reload``              copy of the RTL whose old-chirp jobs read the live
-                           tap line: 19 outputs differ, the first on channels
-                           1 to 3 of the last set before a change of D
-``hresetn`` sweep          copy of the RTL that resets the held write data:
-                           ``CTRL`` reads 0 after a write of 0x2E4 over 0x20F
-                           with the reset 20.5 ns after the request edge
-=========================  ====================================================
+=============================  ====================================================
+Check                          Failure seen
+=============================  ====================================================
+``l2/boundary``                RTL and model with updates discarded at the chirp
+                               start: ``UPDATES`` reads 0x0005002B for 0x00000030,
+                               and the taps of channel 3 read back as preloaded
+``l4/boundary``                RTL at ``LANES`` = 4, which keeps the schedule that
+                               applies a late update at set E: 480 outputs differ
+``late_before_job``            copy of the RTL at ``LANES`` = 2 whose late updates
+                               wait for their commit point: the assertion fires
+                               in the boundary run at 95,643 ns
+``abandoned_wrote_nothing``    copy of the RTL at ``LANES`` = 2 that treats an
+                               abandon as the join of the error: the assertion
+                               fires in the rxphase run at 50,628 ns, where the
+                               RX beat of a snapshot set is missing
+``l2/tone``                    RTL and model without the matrix restart: 0 dB
+                               from block 8 against a limit of -55 dB, and matrix
+                               entries at -8,388,608
+``make tone-test``             model without the matrix restart, as above
+preload run                    copy of the RTL without the chirp-start condition
+                               of the snapshot: ``UPDATES`` reads 4 and tap word
+                               0 reads 0xEE63C01749F9 for 0xEFBF00156E00
+``l2/reload``                  copy of the RTL whose old-chirp jobs read the live
+                               tap line: 19 outputs differ, the first on channels
+                               1 to 3 of the last set before a change of D
+``hresetn`` sweep              copy of the RTL that resets the held write data:
+                               ``CTRL`` reads 0 after a write of 0x2E4 over 0x20F
+                               with the reset 20.5 ns after the request edge
+=============================  ====================================================
 
 Other gaps of the bench: Verilator is two-state, so the bench's checks for
 unknown values do nothing there; the resets run uses zero taps only (the

@@ -8,6 +8,10 @@ RELOAD_CYCLES = 16
 ID_VALUE = 0x05C10100
 TAP_MEMORY = 4
 
+# at these lane counts the engine starts u at the replica beat of the
+# snapshot set, so a late update is in the active bank before set 0
+EARLY_START_LANES = (1, 2)
+
 # a bus access to a word that an update may still write races with the
 # engine, so it is refused for this many cycles after the snapshot. the
 # matrix write-back ends well inside it.
@@ -86,6 +90,7 @@ class Block:
         self.chirp_count = 0
         self.active = [[(0, 0)] * TAPS for _ in range(CHANNELS)]
         self.previous = None
+        self.loaded = None
         self.applications = {}
 
         # memories, None until written
@@ -150,9 +155,11 @@ class Block:
         self.restarted += job.restart
         taps = [applied_tap(w) for w in job.taps]
 
-        # an update that a chirp start overtook reaches the new chirp at its set E
         if not job.late:
             self.applications[job.channel] = (job.set_index + self.apply_offset, taps)
+        elif self.lanes in EARLY_START_LANES:
+            if job.profile == self.profile:
+                self.active[job.channel] = taps
         elif job.profile == self.profile:
             self.applications[job.channel] = (self.apply_offset, taps)
 
@@ -179,12 +186,18 @@ class Block:
         for channel in range(CHANNELS):
             words = [self.fetch(TAP_MEMORY, profile * 32 + channel * 8 + i) for i in range(TAPS)]
             self.active.append([applied_tap(w) for w in words])
+        self.loaded = [list(bank) for bank in self.active]
 
         self.chirp_seen = True
         self.chirp_cycle = t
         self.chirp_count += 1
         self.in_chirp = 1
         self.profile = profile
+
+        # late updates commit after the load has read the tap memory
+        if self.lanes in EARLY_START_LANES:
+            while self.pending:
+                self.commit(self.pending.pop(0))
         self.window = None
         self.set_index = -1
         self.bus_since_chirp = False
@@ -239,7 +252,9 @@ class Block:
             self.active[channel] = pending[1]
             del self.applications[channel]
 
-        out = cancel(value, self.active[channel], self.window)
+        # early sets meet the old bank or the loaded one, never a late update's taps
+        bank = self.loaded[channel] if self.set_early else self.active[channel]
+        out = cancel(value, bank, self.window)
         line = "O %d %08x" % (channel, pack16(out))
         if self.set_early:
             other = cancel(value, self.previous[channel], self.window)

@@ -498,46 +498,59 @@ def settings(lanes, seed):
     return stimulus
 
 
-def last_job(stimulus, channel):
-    jobs = [job for job in stimulus.block.recent if job.channel == channel]
+def last_job(stimulus, channel, profile=None):
+    jobs = [job for job in stimulus.block.recent
+            if job.channel == channel and profile in (None, job.profile)]
     return jobs[-1] if jobs else None
 
 
-def boundary(lanes, seed, lengths, shift=4, delay=5, delta=1.0):
+def snapshot_count(length):
+    return sum(1 for n in range(length) for channel in range(CHANNELS)
+               if n % 64 == 16 * channel + 15)
+
+
+def boundary(lanes, seed, plan, shift=4, delay=5, delta=1.0):
     rng = random.Random(seed)
     stimulus = Stimulus(lanes)
     interval = stimulus.interval
     last = interval - 1
-    profile = 1
     scene = Scene(rng, delay)
-    scene.spillover(profile)
+    profiles = sorted(set(profile for profile, _ in plan))
+    for profile in profiles:
+        scene.spillover(profile)
 
     stimulus.phase("preload")
-    stimulus.preload(profile, range(CHANNELS), delta=delta)
+    for profile in profiles:
+        stimulus.preload(profile, range(CHANNELS), delta=delta)
     stimulus.write(0x0008, delay)
     stimulus.write(0x0004, ctrl_value(ALL, ALL, shift))
 
-    # every chirp-start beat comes exactly T after the last replica beat, so
-    # the last snapshot of channel 3 is 1 to T cycles old when the chirp ends
+    # every chirp-start beat comes exactly T after the last replica beat. a
+    # chirp of 64 sets ends on the snapshot of channel 3, shorter ones on that
+    # of channel 0, 1 or 2, and longer ones move the chirp start towards the
+    # commit point
     mixes = [all_channels(last), all_channels(0), {0: 0, 1: last, 2: 0, 3: last},
              {0: last, 1: 0, 2: last, 3: 0}]
     readback_set = -(-(ENGINE_IDLE - 128) // interval)
     snapshots = 0
-    previous = None
-    banks = {}
-    for number, length in enumerate(lengths):
-        stimulus.phase("chirp-%d-of-%d-sets" % (number, length))
+    latest = {}
+    for number, (profile, length) in enumerate(plan):
+        stimulus.phase("chirp-%d-profile-%d-of-%d-sets" % (number, profile, length))
         offsets = mixes[number % len(mixes)]
+        previous = latest.get((profile, 3))
+        banks = {channel: latest[(profile, channel)].taps for channel in range(CHANNELS)
+                 if (profile, channel) in latest}
         chirp_start(stimulus, profile)
         stimulus.idle(127)
+
         # no bus line may come between a snapshot and a chirp start before its
-        # commit point, which rules out the readback in short chirps at LANES = 4
+        # commit point, which rules out the readback in some short chirps
         late = [slot for slot in (15, 31, 47)
-                if slot < readback_set and (length - slot) * interval <= 192]
+                if slot < readback_set and slot < length and (length - slot) * interval <= 192]
         for n in range(length):
             if n == readback_set and previous is not None and not late:
                 base = profile * 32 + 3 * 8
-                why = "taps of channel 3 from set %d of the last chirp" % previous.set_index
+                why = "taps of channel 3 from set %d of an earlier chirp" % previous.set_index
                 for i in range(TAPS):
                     stimulus.require_word(TAP_MEMORY, base + i, previous.taps[i], why)
                 for e in (0, 9, 35):
@@ -551,15 +564,17 @@ def boundary(lanes, seed, lengths, shift=4, delay=5, delta=1.0):
             if n < stimulus.block.apply_offset and banks:
                 stimulus.require_outputs(expect_start, output_start, banks,
                                          "set %d of chirp %d" % (n, number))
-        snapshots += CHANNELS * (length // 64)
-        previous = last_job(stimulus, 3)
-        banks = {channel: last_job(stimulus, channel).taps for channel in range(CHANNELS)}
+        snapshots += snapshot_count(length)
+        for channel in range(CHANNELS):
+            job = last_job(stimulus, channel, profile)
+            if job is not None:
+                latest[(profile, channel)] = job
 
     settle(stimulus)
     stimulus.phase("readback")
     stimulus.require(0x0010, snapshots, why="every update commits")
     stimulus.read(0x000C)
-    readback(stimulus, (profile,), range(CHANNELS))
+    readback(stimulus, profiles, range(CHANNELS))
     return stimulus
 
 

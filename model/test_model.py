@@ -132,8 +132,8 @@ class Streams(unittest.TestCase):
         self.assertEqual(block.window[2:], [(0, 0)] * 6)
 
 
-    def test_late_update(self):
-        block = Block(2)
+    def late_update(self, lanes):
+        block = Block(lanes)
         for word in range(32):
             block.write(0x1000 + (32 + word) * 8, 0)
             block.write(0x1004 + (32 + word) * 8, 0)
@@ -146,21 +146,31 @@ class Streams(unittest.TestCase):
         block.idle(127)
         for k in range(64):
             block.step((0, 0x10002000 + k), {3: 0x08000400})
-            block.idle(15)
+            block.idle(block.interval - 1)
 
         # the chirp start comes T after the last replica beat, before the commit point
+        job = block.pending[0]
         block.step((3, 0), {})
-        self.assertEqual((block.committed, len(block.pending)), (0, 1))
+        self.assertTrue(job.late)
         block.idle(127)
-        old = list(block.active[3])
-        new = [applied_tap(w) for w in block.pending[0].taps]
+        old = list(block.loaded[3])
+        new = [applied_tap(w) for w in job.taps]
         self.assertNotEqual(old, new)
-        for k in range(17):
+        history = []
+        for k in range(8 * lanes + 1):
             block.step((0, 0x10002000 + k), {3: 0x08000400})
-            self.assertEqual(block.active[3], new if k >= 16 else old)
-            block.idle(15)
+            history.append(block.active[3] == new)
+            block.idle(block.interval - 1)
         block.idle(600)
         self.assertEqual(block.read(0x0010), 1)
+        return history
+
+    def test_late_update_from_set_0(self):
+        for lanes in (1, 2):
+            self.assertEqual(self.late_update(lanes), [True] * (8 * lanes + 1))
+
+    def test_late_update_from_set_e(self):
+        self.assertEqual(self.late_update(4), [False] * 32 + [True])
 
 
 class Vectors(unittest.TestCase):

@@ -8,6 +8,18 @@ import runs
 from stimulus import power_report
 
 
+# (profile, sets) of each chirp. 64 sets end on the snapshot of channel 3,
+# 16, 32 and 48 on those of channels 0 to 2, and a few sets more move the
+# chirp start towards the commit point. profile 2 runs between two chirps
+# of profile 1, so a late update of profile 1 reaches the tap memory only.
+BOUNDARY_L2 = [(1, 64), (1, 64), (1, 64), (1, 64), (1, 67), (1, 72), (1, 76), (1, 48),
+               (1, 32), (1, 16), (1, 64), (2, 64), (1, 64), (1, 256), (1, 256)]
+BOUNDARY_L4 = [(1, 64), (1, 64), (1, 128), (1, 128), (1, 72), (1, 80), (1, 86), (1, 48),
+               (2, 64), (1, 64), (1, 256)]
+BOUNDARY_L1 = [(1, 64), (1, 64), (1, 64), (1, 66), (1, 68), (1, 48), (1, 32), (1, 16),
+               (2, 64), (1, 64), (1, 256)]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="tests/cases")
@@ -22,14 +34,14 @@ def main():
         ("l2/chirp", lambda: runs.chirp_boundary(2, seed=11)),
         ("l2/rxphase", lambda: runs.rx_phase(2, seed=13)),
         ("l2/settings", lambda: runs.settings(2, seed=17)),
-        ("l2/boundary", lambda: runs.boundary(2, seed=29, lengths=[64] * 4 + [256] * 2)),
+        ("l2/boundary", lambda: runs.boundary(2, seed=29, plan=BOUNDARY_L2)),
         ("l2/reload", lambda: runs.reload(2, seed=31)),
         ("l2/tone", lambda: runs.tone(2, seed=37)),
         ("l4/workload", lambda: runs.workload(4, chirps=6, sets=120, seed=19)),
-        ("l4/boundary", lambda: runs.boundary(4, seed=41, lengths=[64, 64, 128, 128, 256])),
+        ("l4/boundary", lambda: runs.boundary(4, seed=41, plan=BOUNDARY_L4)),
         ("l4/reload", lambda: runs.reload(4, seed=43)),
         ("l1/workload", lambda: runs.workload(1, chirps=4, sets=80, seed=23)),
-        ("l1/boundary", lambda: runs.boundary(1, seed=47, lengths=[64, 64, 64, 256])),
+        ("l1/boundary", lambda: runs.boundary(1, seed=47, plan=BOUNDARY_L1)),
         ("l1/reload", lambda: runs.reload(1, seed=53, length=24)),
     ]
     for name, build in plan:

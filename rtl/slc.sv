@@ -199,6 +199,8 @@ module slc #(
   logic              fir_prior_busy;
   logic              fir_quiet_next;
   logic              rx_set_live;
+  logic              rx_set_begin;
+  logic              rx_set_early;
   logic [7:0]        rx_set_index;
   logic              rx_set_parity;
   logic [3:0]        rx_channel_enable;
@@ -226,6 +228,8 @@ module slc #(
     .cfg_forget_shift  (cfg_forget_shift),
     .cfg_delay         (cfg_delay),
     .rx_set_live       (rx_set_live),
+    .rx_set_begin      (rx_set_begin),
+    .rx_set_early      (rx_set_early),
     .rx_set_index      (rx_set_index),
     .rx_set_parity     (rx_set_parity),
     .rx_channel_enable (rx_channel_enable),
@@ -249,9 +253,12 @@ module slc #(
   logic [3:0]        copy_block;
   logic [3:0]        slot_valid;
   logic [3:0][7:0]   slot_set;
+  logic [3:0]        slot_early;
   logic              job_valid;
   logic [1:0]        job_channel;
 
+  logic              snap_start;
+  logic              snap_abandon;
   logic              snap_valid;
   logic              snap_late;
   logic [1:0]        snap_channel;
@@ -286,6 +293,8 @@ module slc #(
     .out3_tvalid      (out3_tvalid),
     .out3_tdata       (out3_tdata),
     .rx_set_live      (rx_set_live),
+    .rx_set_begin     (rx_set_begin),
+    .rx_set_early     (rx_set_early),
     .rx_set_index     (rx_set_index),
     .rx_set_parity    (rx_set_parity),
     .rx_channel_enable(rx_channel_enable),
@@ -302,12 +311,15 @@ module slc #(
     .copy_block       (copy_block),
     .slot_valid       (slot_valid),
     .slot_set         (slot_set),
+    .slot_early       (slot_early),
     .job_valid        (job_valid),
     .job_channel      (job_channel),
     .prior_busy       (fir_prior_busy),
     .quiet_next       (fir_quiet_next),
+    .snap_start       (snap_start),
+    .snap_abandon     (snap_abandon),
     .snap_valid       (snap_valid),
-    .snap_late     (snap_late),
+    .snap_late        (snap_late),
     .snap_channel     (snap_channel),
     .snap_profile     (snap_profile),
     .snap_set         (snap_set),
@@ -325,7 +337,11 @@ module slc #(
   logic [47:0]       rls_tap_data;
   logic              rls_tap_apply;
   logic [7:0]        rls_apply_set;
+  logic              rls_apply_now;
   logic              rls_commit_busy;
+  logic              rls_late_live;
+  logic [1:0]        rls_late_channel;
+  logic [1:0]        rls_late_profile;
   logic [1:0]        rls_tap_profile;
   logic              swap_pending;
 
@@ -350,8 +366,10 @@ module slc #(
     .clk              (core_clk),
     .rst_n            (core_rst_n_sync),
     .scan_en          (scan_en),
+    .snap_start       (snap_start),
+    .snap_abandon     (snap_abandon),
     .snap_valid       (snap_valid),
-    .snap_late     (snap_late),
+    .snap_late        (snap_late),
     .snap_channel     (snap_channel),
     .snap_profile     (snap_profile),
     .snap_set         (snap_set),
@@ -369,7 +387,11 @@ module slc #(
     .rls_tap_data     (rls_tap_data),
     .rls_tap_apply    (rls_tap_apply),
     .rls_apply_set    (rls_apply_set),
+    .rls_apply_now    (rls_apply_now),
     .rls_commit_busy  (rls_commit_busy),
+    .rls_late_live    (rls_late_live),
+    .rls_late_channel (rls_late_channel),
+    .rls_late_profile (rls_late_profile),
     .update_committed (update_committed),
     .update_restarted (update_restarted),
     .bus_slot         (bus_slot),
@@ -400,7 +422,11 @@ module slc #(
     .rls_tap_data   (rls_tap_data),
     .rls_tap_apply  (rls_tap_apply),
     .rls_apply_set  (rls_apply_set),
+    .rls_apply_now  (rls_apply_now),
     .rls_commit_busy(rls_commit_busy),
+    .rls_late_live  (rls_late_live),
+    .rls_late_channel(rls_late_channel),
+    .rls_late_profile(rls_late_profile),
     .swap_pending   (swap_pending),
     .load_enable    (load_enable),
     .load_address   (load_address),
@@ -409,6 +435,7 @@ module slc #(
     .bus_slot_next  (bus_slot_next),
     .slot_valid     (slot_valid),
     .slot_set       (slot_set),
+    .slot_early     (slot_early),
     .job_valid      (job_valid),
     .job_channel    (job_channel),
     .fir_prior_busy (fir_prior_busy),

@@ -24,6 +24,8 @@ module slc_fir #(
   output logic [31:0]       out3_tdata,
 
   input  logic              rx_set_live,
+  input  logic              rx_set_begin,
+  input  logic              rx_set_early,
   input  logic [7:0]        rx_set_index,
   input  logic              rx_set_parity,
   input  logic [3:0]        rx_channel_enable,
@@ -41,11 +43,14 @@ module slc_fir #(
   input  logic [3:0]        copy_block,
   output logic [3:0]        slot_valid,
   output logic [3:0][7:0]   slot_set,
+  output logic [3:0]        slot_early,
   output logic              job_valid,
   output logic [1:0]        job_channel,
   output logic              prior_busy,
   output logic              quiet_next,
 
+  output logic              snap_start,
+  output logic              snap_abandon,
   output logic              snap_valid,
   output logic              snap_late,
   output logic [1:0]        snap_channel,
@@ -72,6 +77,7 @@ module slc_fir #(
 
   logic [3:0]                  accept;
   logic [3:0]                  snap_hit;
+  logic [3:0]                  start_hit;
 
   logic [3:0][31:0]            slot_data;
   logic [3:0]                  slot_parity;
@@ -183,8 +189,10 @@ module slc_fir #(
   // acceptance against the settings of the beat's set
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      accept[c]   = rx_valid_q[c] & rx_set_live & rx_channel_enable[c];
-      snap_hit[c] = accept[c] & chirp_seen & rx_adapt_enable[c] & (rx_set_index[5:0] == {2'(c), 4'hF});
+      accept[c]    = rx_valid_q[c] & rx_set_live & rx_channel_enable[c];
+      snap_hit[c]  = accept[c] & chirp_seen & rx_adapt_enable[c] & (rx_set_index[5:0] == {2'(c), 4'hF});
+      start_hit[c] = rx_set_begin & chirp_seen & rx_channel_enable[c] & rx_adapt_enable[c] &
+                     (rx_set_index[5:0] == {2'(c), 4'hF});
     end
   end
 
@@ -194,6 +202,7 @@ module slc_fir #(
     logic [31:0] data;
     logic [7:0]  index;
     logic        parity;
+    logic        early;
     logic        snap;
 
     slc_clock_gate u_slot_gate (
@@ -208,17 +217,20 @@ module slc_fir #(
         data   <= '0;
         index  <= '0;
         parity <= 1'b0;
+        early  <= 1'b0;
         snap   <= 1'b0;
       end else if (accept[c]) begin
         data   <= rx_data_q[c];
         index  <= rx_set_index;
         parity <= rx_set_parity;
+        early  <= rx_set_early;
         snap   <= snap_hit[c];
       end
     end
 
     assign slot_data[c]   = data;
     assign slot_set[c]    = index;
+    assign slot_early[c]  = early;
     assign slot_parity[c] = parity;
     assign slot_snap[c]   = snap;
   end
@@ -527,30 +539,11 @@ module slc_fir #(
   assign out3_tvalid = out_valid[3];
   assign out3_tdata  = out_data[3];
 
-  // snapshot window, taken from the operand registers of the snapshot job
-  slc_clock_gate u_window_gate (
-    .clk        (clk),
-    .enable     (s1_capture),
-    .test_enable(scan_en),
-    .gated_clk  (window_clk)
-  );
-
-  always_ff @(posedge window_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      snap_window <= '0;
-    end else if (s1_capture) begin
-      // an unsigned index; a signed 3-bit one is negative from 4 up
-      for (int l = 0; l < LANES; l++) begin
-        snap_window[3'(s1_step * LANES + l)] <= lane_sample_q[l];
-      end
-    end
-  end
-
-  // snapshot fields, taken when the rx beat is accepted; one snapshot is in flight at most
+  // snapshot fields
   always_comb begin
     hit_channel = '0;
     for (int c = 0; c < 4; c++) begin
-      if (snap_hit[c]) begin
+      if (snap_hit[c] || start_hit[c]) begin
         hit_channel = 2'(c);
       end
     end
@@ -565,18 +558,118 @@ module slc_fir #(
 
   always_ff @(posedge info_clk or negedge rst_n) begin
     if (!rst_n) begin
-      snap_channel      <= '0;
-      snap_set          <= '0;
-      snap_stamp        <= '0;
-      snap_forget_shift <= '0;
-      snap_profile      <= '0;
+      snap_stamp <= '0;
     end else if (|snap_hit) begin
-      snap_channel      <= hit_channel;
-      snap_set          <= rx_set_index;
-      snap_stamp        <= cycle_count - 8'd1;
-      snap_forget_shift <= rx_forget_shift;
-      snap_profile      <= profile;
+      snap_stamp <= cycle_count - 8'd1;
     end
+  end
+
+  if (LANES == 4) begin : g_whole_snapshot
+    // window from the operand registers of the snapshot job, the rest at the rx beat
+    slc_clock_gate u_window_gate (
+      .clk        (clk),
+      .enable     (s1_capture),
+      .test_enable(scan_en),
+      .gated_clk  (window_clk)
+    );
+
+    always_ff @(posedge window_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        snap_window <= '0;
+      end else if (s1_capture) begin
+        // an unsigned index; a signed 3-bit one is negative from 4 up
+        for (int l = 0; l < LANES; l++) begin
+          snap_window[3'(s1_step * LANES + l)] <= lane_sample_q[l];
+        end
+      end
+    end
+
+    always_ff @(posedge info_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        snap_channel      <= '0;
+        snap_set          <= '0;
+        snap_forget_shift <= '0;
+        snap_profile      <= '0;
+      end else if (|snap_hit) begin
+        snap_channel      <= hit_channel;
+        snap_set          <= rx_set_index;
+        snap_forget_shift <= rx_forget_shift;
+        snap_profile      <= profile;
+      end
+    end
+
+    assign snap_start   = 1'b0;
+    assign snap_abandon = 1'b0;
+  end else begin : g_early_snapshot
+    // The update starts at the replica beat of its set. The line holds x_n
+    // one cycle after the beat, and snap_start follows the window load.
+    logic start_clk;
+    logic start_load;
+    logic armed;
+
+    slc_clock_gate u_start_gate (
+      .clk        (clk),
+      .enable     (rx_set_begin),
+      .test_enable(scan_en),
+      .gated_clk  (start_clk)
+    );
+
+    always_ff @(posedge start_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        snap_channel      <= '0;
+        snap_set          <= '0;
+        snap_forget_shift <= '0;
+        snap_profile      <= '0;
+      end else if (|start_hit) begin
+        snap_channel      <= hit_channel;
+        snap_set          <= rx_set_index;
+        snap_forget_shift <= rx_forget_shift;
+        snap_profile      <= profile;
+      end
+    end
+
+    slc_clock_gate u_window_gate (
+      .clk        (clk),
+      .enable     (start_load),
+      .test_enable(scan_en),
+      .gated_clk  (window_clk)
+    );
+
+    always_ff @(posedge window_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        snap_window <= '0;
+      end else if (start_load) begin
+        snap_window <= line[7:0];
+      end
+    end
+
+    // An rx beat comes at most T - 1 cycles after its replica beat, so the
+    // next set or chirp start settles an update whose beat was not accepted.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        start_load   <= 1'b0;
+        snap_start   <= 1'b0;
+        snap_abandon <= 1'b0;
+        armed        <= 1'b0;
+      end else begin
+        start_load   <= |start_hit;
+        snap_start   <= start_load;
+        snap_abandon <= armed & (rx_set_begin | chirp_start);
+        if (|snap_hit) begin
+          armed <= 1'b0;
+        end else if (|start_hit) begin
+          armed <= 1'b1;
+        end else if (rx_set_begin || chirp_start) begin
+          armed <= 1'b0;
+        end
+      end
+    end
+
+    // the rx beat of a started update belongs to its set, or the update is abandoned
+    /* verilator lint_off SYNCASYNCNET */
+    snapshot_started: assert property (@(posedge clk) disable iff (!rst_n)
+      rst_n |=> !((|snap_hit) && !armed && !(|start_hit)));
+    /* verilator lint_on SYNCASYNCNET */
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -13,7 +13,11 @@ module slc_handoff (
   input  logic [47:0]       rls_tap_data,
   input  logic              rls_tap_apply,
   input  logic [7:0]        rls_apply_set,
+  input  logic              rls_apply_now,
   input  logic              rls_commit_busy,
+  input  logic              rls_late_live,
+  input  logic [1:0]        rls_late_channel,
+  input  logic [1:0]        rls_late_profile,
   output logic              swap_pending,
 
   output logic              load_enable,
@@ -24,6 +28,7 @@ module slc_handoff (
 
   input  logic [3:0]        slot_valid,
   input  logic [3:0][7:0]   slot_set,
+  input  logic [3:0]        slot_early,
   input  logic              job_valid,
   input  logic [1:0]        job_channel,
   input  logic              fir_prior_busy,
@@ -54,6 +59,8 @@ module slc_handoff (
   logic              apply_valid;
   logic [1:0]        apply_channel;
   logic [7:0]        apply_target;
+  logic              apply_now;
+  logic [3:0]        late_copy;
   logic              apply_clk;
   logic [3:0]        pending;
   logic [3:0][7:0]   apply_set;
@@ -152,11 +159,13 @@ module slc_handoff (
       apply_valid   <= 1'b0;
       apply_channel <= '0;
       apply_target  <= '0;
+      apply_now     <= 1'b0;
     end else begin
       apply_valid <= rls_tap_apply & ~swap_window & ~chirp_start & (rls_tap_profile == load_profile);
       if (rls_tap_apply) begin
         apply_channel <= rls_tap_channel;
         apply_target  <= rls_apply_set;
+        apply_now     <= rls_apply_now;
       end
     end
   end
@@ -180,11 +189,13 @@ module slc_handoff (
   // set. That job is held back until the copy has landed, and the copy waits
   // for a running job of the same channel to finish its reads. A chirp start
   // cancels a copy that is not yet due; a due one belongs to a beat of the
-  // old chirp and still lands.
+  // old chirp and still lands. The copy of a late update is due at the first
+  // job of a set that is not early, so early sets never see it.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       apply_distance[c] = slot_set[c] - apply_set[c];
-      copy_block[c]     = pending[c] & slot_valid[c] & ~apply_distance[c][7];
+      copy_block[c]     = slot_valid[c] & ((pending[c] & ~apply_distance[c][7]) |
+                                           (late_copy[c] & ~slot_early[c]));
       copy_now[c]       = copy_block[c] & ~(job_valid & (job_channel == 2'(c)));
     end
   end
@@ -192,15 +203,19 @@ module slc_handoff (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending       <= '0;
+      late_copy     <= '0;
       update_select <= '0;
     end else begin
       for (int c = 0; c < 4; c++) begin
         if (chirp_start && !copy_block[c]) begin
-          pending[c] <= 1'b0;
+          pending[c]   <= 1'b0;
+          late_copy[c] <= 1'b0;
         end else if (apply_valid && apply_channel == 2'(c)) begin
-          pending[c] <= 1'b1;
+          pending[c]   <= ~apply_now;
+          late_copy[c] <= apply_now;
         end else if (copy_now[c]) begin
-          pending[c] <= 1'b0;
+          pending[c]   <= 1'b0;
+          late_copy[c] <= 1'b0;
         end
         update_select[c] <= swap_fire | copy_now[c];
       end
@@ -255,6 +270,14 @@ module slc_handoff (
 
   single_writer: assert property (@(posedge clk) disable iff (!rst_n)
     rst_n |=> !(load2_valid && rls_tap_valid));
+
+  // a late update of the running profile is in the shadow bank before its channel's first job
+  // of a set that is not early, so the copy holds that job back
+  late_before_job: assert property (@(posedge clk) disable iff (!rst_n)
+    rst_n |=> !(!swap_window && !chirp_start &&
+                ((rls_late_live && rls_late_profile == load_profile &&
+                  slot_valid[rls_late_channel] && !slot_early[rls_late_channel]) ||
+                 (apply_valid && apply_now && slot_valid[apply_channel] && !slot_early[apply_channel]))));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

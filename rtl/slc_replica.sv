@@ -14,6 +14,8 @@ module slc_replica (
   input  logic [7:0]       cfg_delay,
 
   output logic             rx_set_live,
+  output logic             rx_set_begin,
+  output logic             rx_set_early,
   output logic [7:0]       rx_set_index,
   output logic             rx_set_parity,
   output logic [3:0]       rx_channel_enable,
@@ -44,6 +46,7 @@ module slc_replica (
   logic        set_live;
   logic [7:0]  set_index;
   logic        set_parity;
+  logic        set_early;
   logic [3:0]  channel_enable;
   logic [3:0]  adapt_enable;
   logic [3:0]  forget_shift;
@@ -116,6 +119,7 @@ module slc_replica (
       set_live       <= 1'b0;
       set_index      <= '0;
       set_parity     <= 1'b0;
+      set_early      <= 1'b0;
       channel_enable <= '0;
       adapt_enable   <= '0;
       forget_shift   <= '0;
@@ -125,6 +129,7 @@ module slc_replica (
       set_live       <= 1'b1;
       set_index      <= set_index_next;
       set_parity     <= ~set_parity;
+      set_early      <= chirp_seen & ~chirp_age[7];
       channel_enable <= cfg_channel_enable;
       adapt_enable   <= cfg_adapt_enable;
       forget_shift   <= cfg_forget_shift;
@@ -137,6 +142,8 @@ module slc_replica (
   assign rx_set_live       = rep_sample_q | set_live;
   assign rx_set_index      = rep_sample_q ? set_index_next : set_index;
   assign rx_set_parity     = rep_sample_q ? ~set_parity : set_parity;
+  assign rx_set_begin      = rep_sample_q;
+  assign rx_set_early      = rep_sample_q ? (chirp_seen & ~chirp_age[7]) : set_early;
   assign rx_channel_enable = rep_sample_q ? cfg_channel_enable : channel_enable;
   assign rx_adapt_enable   = rep_sample_q ? cfg_adapt_enable : adapt_enable;
   assign rx_forget_shift   = rep_sample_q ? cfg_forget_shift : forget_shift;

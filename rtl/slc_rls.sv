@@ -5,6 +5,8 @@ module slc_rls #(
   input  logic              rst_n,
   input  logic              scan_en,
 
+  input  logic              snap_start,
+  input  logic              snap_abandon,
   input  logic              snap_valid,
   input  logic              snap_late,
   input  logic [1:0]        snap_channel,
@@ -25,7 +27,11 @@ module slc_rls #(
   output logic [47:0]       rls_tap_data,
   output logic              rls_tap_apply,
   output logic [7:0]        rls_apply_set,
+  output logic              rls_apply_now,
   output logic              rls_commit_busy,
+  output logic              rls_late_live,
+  output logic [1:0]        rls_late_channel,
+  output logic [1:0]        rls_late_profile,
 
   output logic              update_committed,
   output logic              update_restarted,
@@ -44,7 +50,10 @@ module slc_rls #(
   input  logic [47:0]       tap_rdata
 );
 
-  // two banks let the matrix commit of one update overlap the next update
+  // Below LANES = 4 an update starts at the replica beat of its set and its
+  // error joins later. At LANES = 4 two banks let the matrix commit of one
+  // update overlap the next update.
+  localparam bit         EARLY_START = (LANES != 4);
   localparam int         BANKS       = (LANES == 4) ? 2 : 1;
   localparam logic [7:0] APPLY_DELAY = 8'(8 * LANES);
   localparam logic [7:0] COMMIT_AT   = 8'd192;
@@ -123,6 +132,7 @@ module slc_rls #(
   logic [7:0][47:0] w_taps;
 
   logic [BANKS-1:0] live;
+  logic [BANKS-1:0] joined;
   logic [BANKS-1:0] restart_bank;
   logic [BANKS-1:0] late_bank;
   logic [BANKS-1:0] overdue;
@@ -147,8 +157,12 @@ module slc_rls #(
   logic [7:0]       due_set;
   logic [3:0]       due_shift;
   logic             commit;
+  logic             commit_blocked;
   logic             bad_due;
   logic             front_abort;
+  logic             abandoned;
+  logic             tap_done;
+  logic             joined_k;
 
   // sequencer state
   logic       u_run;
@@ -305,6 +319,7 @@ module slc_rls #(
     channel_u     = 2'd0;
     profile_u     = 2'd0;
     live_k        = 1'b0;
+    joined_k      = 1'b0;
     channel_k     = 2'd0;
     profile_k     = 2'd0;
     for (int b = 0; b < BANKS; b++) begin
@@ -319,15 +334,16 @@ module slc_rls #(
       end
       if (k_ptr == 1'(b)) begin
         live_k    = live[b];
+        joined_k  = joined[b];
         channel_k = channel_bank[b];
         profile_k = profile_bank[b];
       end
     end
   end
 
-  // Commit point. An update that a chirp start overtook is late: it commits once its
-  // commit point has passed, its taps are ready and the swap is done, so that the
-  // profile load never sees half of it.
+  // Commit point. An update that a chirp start overtook is late: it commits after the
+  // swap, so that the profile load never sees half of it. At LANES = 4 it also waits
+  // for its commit point; below that it goes as soon as its taps are ready.
   always_comb begin
     strict_due     = 1'b0;
     due_late       = 1'b0;
@@ -339,8 +355,8 @@ module slc_rls #(
     due_shift      = 4'd0;
     due_restart    = 1'b0;
     for (int b = 0; b < BANKS; b++) begin
-      due_point[b] = live[b] && (cycle_count == due_bank[b]);
-      due[b]       = due_point[b] || overdue[b];
+      due_point[b] = live[b] && joined[b] && (cycle_count == due_bank[b]);
+      due[b]       = due_point[b] || overdue[b] || (EARLY_START && live[b] && joined[b] && late_bank[b]);
       strict_due   = strict_due || (due_point[b] && !late_bank[b]);
       if (due[b] && (k_done[b] || !due_taps)) begin
         due_late       = late_bank[b];
@@ -355,16 +371,21 @@ module slc_rls #(
     end
   end
 
-  assign due_any     = |due;
-  assign commit      = due_any && due_taps && !c_wait && !tc_run && !chirp_start && !swap_pending;
-  assign bad_due     = strict_due && !(due_taps && !c_wait && !tc_run) && !chirp_start;
-  assign front_abort = bad_due;
-  assign accept      = snap_valid && !live_at_alloc;
+  // below LANES = 4 the matrix commit is queued when the taps are ready, not at the commit
+  assign due_any        = |due;
+  assign commit_blocked = (c_wait && !EARLY_START) || tc_run;
+  assign commit         = due_any && due_taps && !commit_blocked && !chirp_start && !swap_pending;
+  assign bad_due        = strict_due && !(due_taps && !commit_blocked) && !chirp_start;
+  assign front_abort    = bad_due || (EARLY_START && snap_abandon);
+  assign accept         = (EARLY_START ? snap_start : snap_valid) && !live_at_alloc;
+  assign tap_done       = en_tap_write && stage_op[7].last && !front_abort;
 
   // bank lifetime
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       live             <= '0;
+      joined           <= '0;
+      abandoned        <= 1'b0;
       u_done           <= '0;
       k_done           <= '0;
       late_bank        <= '0;
@@ -377,12 +398,22 @@ module slc_rls #(
       if (front_abort) begin
         live <= '0;
       end
+      if (accept) begin
+        abandoned <= 1'b0;
+      end else if (EARLY_START && snap_abandon) begin
+        abandoned <= 1'b1;
+      end
       for (int b = 0; b < BANKS; b++) begin
         overdue[b] <= due[b] && !(commit && due_bank_index == 1'(b)) && !front_abort;
         if (accept && alloc_ptr == 1'(b)) begin
-          late_bank[b] <= snap_late || chirp_start;
+          late_bank[b] <= !EARLY_START && (snap_late || chirp_start);
+        end else if (EARLY_START && snap_valid && live[b]) begin
+          late_bank[b] <= late_bank[b] || snap_late || chirp_start;
         end else if (chirp_start && live[b]) begin
           late_bank[b] <= 1'b1;
+        end
+        if (EARLY_START && snap_valid && live[b]) begin
+          joined[b] <= 1'b1;
         end
         if (commit && due_bank_index == 1'(b)) begin
           live[b] <= 1'b0;
@@ -390,11 +421,12 @@ module slc_rls #(
         if (u_issue_alpha && u_ptr == 1'(b)) begin
           u_done[b] <= 1'b1;
         end
-        if (en_tap_write && stage_op[7].last && stage_op[7].bank == 1'(b) && !front_abort) begin
+        if (tap_done && stage_op[7].bank == 1'(b)) begin
           k_done[b] <= 1'b1;
         end
         if (accept && alloc_ptr == 1'(b)) begin
           live[b]   <= 1'b1;
+          joined[b] <= !EARLY_START;
           u_done[b] <= 1'b0;
           k_done[b] <= 1'b0;
         end
@@ -432,7 +464,7 @@ module slc_rls #(
     assign k_ptr     = 1'b0;
   end
 
-  // snapshot capture; the gate takes snap_valid, which leaves a register in slc_fir
+  // snapshot capture; the gates take snap_start and snap_valid, which leave registers in slc_fir
   logic snap_clk;
 
   slc_clock_gate u_snap_gate (
@@ -442,16 +474,48 @@ module slc_rls #(
     .gated_clk  (snap_clk)
   );
 
-  always_ff @(posedge snap_clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      if (accept && alloc_ptr == 1'(b)) begin
-        window_bank[b]  <= snap_window;
-        error_bank[b]   <= snap_error;
-        channel_bank[b] <= snap_channel;
-        profile_bank[b] <= snap_profile;
-        set_bank[b]     <= snap_set;
-        due_bank[b]     <= snap_stamp + COMMIT_AT;
-        shift_bank[b]   <= snap_forget_shift;
+  if (EARLY_START) begin : g_split_capture
+    logic start_clk;
+
+    slc_clock_gate u_start_gate (
+      .clk        (clk),
+      .enable     (snap_start),
+      .test_enable(scan_en),
+      .gated_clk  (start_clk)
+    );
+
+    always_ff @(posedge start_clk) begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (accept && alloc_ptr == 1'(b)) begin
+          window_bank[b]  <= snap_window;
+          channel_bank[b] <= snap_channel;
+          profile_bank[b] <= snap_profile;
+          set_bank[b]     <= snap_set;
+          shift_bank[b]   <= snap_forget_shift;
+        end
+      end
+    end
+
+    always_ff @(posedge snap_clk) begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (snap_valid && live[b]) begin
+          error_bank[b] <= snap_error;
+          due_bank[b]   <= snap_stamp + COMMIT_AT;
+        end
+      end
+    end
+  end else begin : g_whole_capture
+    always_ff @(posedge snap_clk) begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (accept && alloc_ptr == 1'(b)) begin
+          window_bank[b]  <= snap_window;
+          error_bank[b]   <= snap_error;
+          channel_bank[b] <= snap_channel;
+          profile_bank[b] <= snap_profile;
+          set_bank[b]     <= snap_set;
+          due_bank[b]     <= snap_stamp + COMMIT_AT;
+          shift_bank[b]   <= snap_forget_shift;
+        end
       end
     end
   end
@@ -562,7 +626,7 @@ module slc_rls #(
   // alpha, g and the reciprocal, then k and the taps
   assign start_k = (k_state == K_IDLE) && (alpha_full || en_alpha_write) && live_k && !front_abort &&
                    !(c_issuing && c_bank == k_ptr) && !(c_wait && c_wait_bank == k_ptr);
-  assign k_issue = ((k_state == K_GAIN) || (k_state == K_TAP && pf_done)) && !front_abort;
+  assign k_issue = ((k_state == K_GAIN) || (k_state == K_TAP && pf_done && joined_k)) && !front_abort;
 
   always_comb begin
     k_op      = '0;
@@ -698,6 +762,24 @@ module slc_rls #(
 
   // matrix commit, row by row in memory order, at most every other cycle; a commit waits in
   // c_wait while the one before still runs, which keeps its bank held
+  logic       c_queue;
+  logic [1:0] channel7;
+  logic [1:0] profile7;
+
+  always_comb begin
+    channel7 = 2'd0;
+    profile7 = 2'd0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (stage_op[7].bank == 1'(b)) begin
+        channel7 = channel_bank[b];
+        profile7 = profile_bank[b];
+      end
+    end
+  end
+
+  // Below LANES = 4 the matrix commit starts when the taps are ready. It then ends
+  // before the replica beat of the next snapshot set, when the next u starts.
+  assign c_queue = EARLY_START ? tap_done : commit;
   assign c_start = c_wait && !c_active;
 
   assign c_issue = c_issuing && !bus_slot_next && !c_last_issue && !en_c_write && !c_hold &&
@@ -737,13 +819,13 @@ module slc_rls #(
       c_restart      <= 1'b0;
     end else begin
       c_last_issue <= c_issue;
-      if (commit) begin
+      if (c_queue) begin
         c_wait         <= 1'b1;
-        c_wait_bank    <= due_bank_index;
-        c_wait_channel <= due_channel;
-        c_wait_profile <= due_profile;
-        c_wait_shift   <= due_shift;
-        c_wait_restart <= due_restart;
+        c_wait_bank    <= EARLY_START ? stage_op[7].bank : due_bank_index;
+        c_wait_channel <= EARLY_START ? channel7 : due_channel;
+        c_wait_profile <= EARLY_START ? profile7 : due_profile;
+        c_wait_shift   <= EARLY_START ? shift7 : due_shift;
+        c_wait_restart <= EARLY_START ? restart7 : due_restart;
       end else if (c_start) begin
         c_wait <= 1'b0;
       end
@@ -795,6 +877,7 @@ module slc_rls #(
       rls_tap_index   <= 3'd0;
       rls_tap_apply   <= 1'b0;
       rls_apply_set   <= 8'd0;
+      rls_apply_now   <= 1'b0;
     end else begin
       rls_tap_valid <= tc_write;
       rls_tap_apply <= tc_run && !tc_open;
@@ -814,13 +897,20 @@ module slc_rls #(
         end
       end else if (tc_run && !tc_open) begin
         tc_run        <= 1'b0;
-        rls_apply_set <= tc_late ? APPLY_DELAY : tc_set + APPLY_DELAY;
+        rls_apply_set <= tc_late ? (EARLY_START ? 8'd0 : APPLY_DELAY) : tc_set + APPLY_DELAY;
+        rls_apply_now <= EARLY_START && tc_late;
       end
     end
   end
 
   assign rls_commit_busy = tc_run;
   assign rls_tap_profile = tc_profile;
+
+  // a late update from the chirp start until its taps reach the handoff, for its check there
+  assign rls_late_live    = EARLY_START && ((live[0] && late_bank[0] && !snap_abandon) ||
+                                            (tc_run && tc_late) || (rls_tap_apply && rls_apply_now));
+  assign rls_late_channel = channel_bank[0];
+  assign rls_late_profile = profile_bank[0];
 
   logic tap_out_clk;
 
@@ -1418,7 +1508,7 @@ module slc_rls #(
     rst_n |=> !(strict_due && !due_taps && !chirp_start));
 
   commit_engine_free: assert property (@(posedge clk) disable iff (!rst_n)
-    rst_n |=> !(strict_due && !chirp_start && (c_wait || tc_run)));
+    rst_n |=> !(strict_due && !chirp_start && commit_blocked));
 
   // a late update whose commit point has passed must be in memory before the next load
   late_before_load: assert property (@(posedge clk) disable iff (!rst_n)
@@ -1430,7 +1520,18 @@ module slc_rls #(
                 !l_i[23] && l_i >= 24'h68_0000));
 
   snapshot_accepted: assert property (@(posedge clk) disable iff (!rst_n)
-    rst_n |=> !(snap_valid && live_at_alloc));
+    rst_n |=> !((EARLY_START ? snap_start : snap_valid) && live_at_alloc));
+
+  // the error joins an update that started and has not joined yet
+  error_joins_start: assert property (@(posedge clk) disable iff (!rst_n)
+    rst_n |=> !(EARLY_START && snap_valid && !(live[0] && !joined[0])));
+
+  // an abandoned update leaves the memories and the count alone until the next one starts
+  abandoned_wrote_nothing: assert property (@(posedge clk) disable iff (!rst_n)
+    rst_n |=> !(abandoned && (tap_write || (|matrix_write) || update_committed || c_queue)));
+
+  restart_with_commit: assert property (@(posedge clk) disable iff (!rst_n)
+    rst_n |=> !(update_restarted && !update_committed));
 
   operands_live: assert property (@(posedge clk) disable iff (!rst_n)
     rst_n |=> !((en_operand_even || en_operand_odd) && !stage_valid[3]));

@@ -1,3 +1,4 @@
+name = "slc-l$lanes"
 include = ["signoff/slc.limits.toml", "signoff/slc.power.toml"]
 design = "designs/slc_l$lanes.json"
 

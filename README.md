@@ -60,10 +60,9 @@ Open, each with its figure in signoff/pending:
 - The `core_clk` skew is 0.943 ns against 0.6 ns.
 - runs/signoff.csv, the sign-off record of the main figures, is not written
   yet: a `--record` run did not fit after the 95-minute whole run.
-- The `boundary` run fails at every `LANES`: the last update of a chirp
-  reaches the next chirp of its profile at set E, not at set 0 (design
-  review R16). While it fails, the sign-off command cannot judge mutants and
-  coverage.
+- At `LANES` = 4 the `boundary` run fails: a late update reaches the next
+  chirp of its profile at set E, not at set 0, so 480 outputs differ (design
+  review R16). `LANES` = 1 and 2 meet the requirement.
 - The design is twice the planned size (r01); the RLS engine is 2.8 times its
   estimate.
 
