@@ -209,8 +209,10 @@ named by their plusarg.
        late update waits for the first job of a set that is not early. Early
        sets keep the old or the loaded bank, and the assertion judges only
        jobs of sets that are not early.
-     - assertion ``late_before_job`` in every run; no run yet combines early
-       sets with a late update of the same profile
+     - ``boundary`` at ``LANES`` = 1 and 2, whose last chirp takes its first
+       sample 32 cycles after its chirp-start beat and follows a chirp of the
+       same profile that ends on the snapshot of channel 3; assertion
+       ``late_before_job`` in every run
    * - R19
      - The unit interface gave a late update the apply set E and carried the
        stamp of the RX beat with the window, so the change built from it
@@ -230,12 +232,15 @@ named by their plusarg.
        an update that is not late. Its next job gives a set distance of 128
        or more, so the copy waits another 128 sets while the model applies
        the taps from set n + E.
-     - moderate, partly open
-     - The copy of a late update needs no set compare, so that case is
-       closed. For updates that are not late the fault predates this change
-       and stays open: a per-channel flag set at the replica beat of set
-       n + E would close it.
-     - none yet; no run disables a channel for 128 sets
+     - moderate
+     - The copy of a late update needs no set compare. For an update that is
+       not late the handoff marks the replica beat of set n + E for the
+       channel, and each job slot records when it is filled whether the mark
+       was set, so the copy is due at the first job of a later set however
+       long the channel was disabled.
+     - ``settings``: channel 0 disabled from the set after its update to 135
+       sets past n + E, seen to fail on the RTL before the fix; assertion
+       ``target_slot_due``
    * - R21
      - ``core_rst_n`` falls after four of the eight tap words of a commit, or
        during a matrix commit. The memories keep what was written, while the

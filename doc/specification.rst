@@ -379,8 +379,9 @@ over at replica sample beats (the delay at chirp-start beats).
 and ``update_restarted``, the latter with the first for an update that
 restarted its matrix.
 
-``slc_replica`` gives ``slc_fir`` the pulse ``rx_set_begin`` in the cycle in
-which a replica sample beat is in its port register, and the level
+``slc_replica`` gives ``slc_fir`` and ``slc_handoff`` the pulse
+``rx_set_begin`` in the cycle in which a replica sample beat is in its port
+register, with the set number ``rx_set_index[7:0]``, and the level
 ``rx_set_early``, which marks the set of an RX beat accepted in that cycle as
 early. ``slc_fir`` keeps the mark with each job slot and gives it to
 ``slc_handoff`` as ``slot_early[3:0]``.
@@ -448,8 +449,12 @@ Signal                     Width  Meaning
 
 The handoff rounds the new taps into the channel's segment of the shadow bank
 and copies that segment into the active bank before the first job of the
-channel whose set s has (s - ``rls_apply_set``) modulo 256 below 128, if
-``rls_tap_profile`` is the profile of the current chirp. With
+channel in set ``rls_apply_set`` or a later one, if ``rls_tap_profile`` is
+the profile of the current chirp. The handoff marks the replica beat of that
+set for each channel with a pending copy, and a job slot records when it is
+filled (``slot_accept[3:0]`` from ``slc_fir``) whether the mark was set. A
+channel that was disabled for 128 sets or more therefore takes the taps at its
+next job. With
 ``rls_apply_now`` the copy is made as soon as no job of the channel is
 running. A chirp-start beat cancels a pending copy. The ``rls_late_*``
 signals serve only the assertion on late updates.

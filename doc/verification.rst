@@ -85,9 +85,7 @@ The model settles the following points, on which the RTL must agree.
    beat, and it is written only when it differs from the new-bank value.
 #. Committed taps are applied at the first job of the channel in a set
    s >= n + E. When the channel has no job in set n + E (disabled channel or
-   missing beat), they are applied at its next job. The model refuses
-   stimulus in which that job comes 128 or more sets after n + E, because the
-   set tag wraps at 256.
+   missing beat), they are applied at its next job, however many sets later.
 #. The memory write buffer is one register. It is loaded by each write of an
    I half and is left unchanged by a write of a Q half, so a write of Q to
    another word of the same memory uses the last I written. The bus run
@@ -163,19 +161,23 @@ l2/rxphase    4,933   403        633       8          0          RX beats at off
                                                                  beat at a snapshot set, chirp starts
                                                                  at t + 191 and t + 192 after a late
                                                                  beat
-l2/settings   10,478  942        2,000     18         4          enables changed within a chirp
+l2/settings   14,053  962        2,712     19         4          enables changed within a chirp
                                                                  (channel 2 disabled with adaptation
-                                                                 on), delays 3, 10, 0, 255, 1, 1,
+                                                                 on), channel 0 disabled from the
+                                                                 set after its update to 135 sets
+                                                                 past n + E, delays 3, 10, 0, 255, 1, 1,
                                                                  taps near +2 and -2, half-LSB cases,
                                                                  full-scale samples, junk matrices
                                                                  with m = 0, 15 and 1
-l2/boundary   22,856  1,068      5,084     78         0          15 chirps of 16 to 256 sets, one of
+l2/boundary   23,912  1,090      5,340     82         0          16 chirps of 16 to 256 sets, one of
                                                                  them on profile 2 between chirps of
                                                                  profile 1, every chirp start exactly
-                                                                 T after the last replica beat and
-                                                                 every first sample exactly 128
-                                                                 cycles after it, RX beats at 0 and
-                                                                 T - 1, all channels adapting
+                                                                 T after the last replica beat, every
+                                                                 first sample exactly 128 cycles after
+                                                                 it except in the last chirp, which
+                                                                 starts 32 cycles after it on the
+                                                                 profile of a late update, RX beats at
+                                                                 0 and T - 1, all channels adapting
 l2/reload     8,552   84         1,824     0          0          eight changes of D (12, 0, 3, 40, 1,
                                                                  200, 255, 7) at chirp starts exactly T
                                                                  after a last set whose RX beats come
@@ -188,8 +190,9 @@ l4/boundary   10,440  936        4,216     65         0          11 chirps of 48
                                                                  profile 2
 l4/reload     4,848   84         1,824     0          0          as ``l2/reload``
 l1/workload   11,868  807        1,344     20         0          4 chirps of 80 sets
-l1/boundary   27,800  1,002      3,224     50         0          11 chirps of 16 to 256 sets, one on
-                                                                 profile 2
+l1/boundary   29,880  1,024      3,480     54         0          12 chirps of 16 to 256 sets, one on
+                                                                 profile 2, early sets in the last as
+                                                                 in ``l2/boundary``
 l1/reload     11,404  84         1,248     0          0          as ``l2/reload`` with 24 sets a delay
 ============  ======  =========  ========  =========  =========  ======================================
 
@@ -409,22 +412,35 @@ Mutants and known gaps
 
 The mutants check of the sign-off command catches 28 of 30 mutants over all
 modules and 16 of 20 in control logic at ``LANES`` = 2, above both bars.
-Six mutants survive:
+Six mutants survive, and no legal stimulus at ``LANES`` = 2 can catch them:
 
 =====================================  ==============================================
-Mutant                                 Why no test catches it yet
+Mutant                                 Why no test catches it
 =====================================  ==============================================
-``w_clock_on`` and ``en_k_write`` in   lost resets of clock-gate enables; the bench
-the RLS engine never reset             starts from zeros, which equal the reset values
+``w_clock_on`` in the RLS engine       the gate of ``w_taps`` opens, but its writes
+never reset                            also need ``pf_valid[3]`` or ``en_tap_write``,
+                                       which are reset, so power alone changes
+``en_k_write`` in the RLS engine       one stray write of ``k_bank`` after a core
+never reset                            reset, but every update writes all eight rows
+                                       of k before its tap operations read them
 ``capture_en`` of a memory wrapper     opens the capture gate in every cycle, which
 stuck at 1                             changes power only
 ``overdue`` in the RLS engine stuck    below ``LANES`` = 4 a late update stays due by
 at 0                                   itself, so the flag only feeds the assertion
                                        ``late_before_load``, which the mutants check
                                        leaves out
-``kind != OP_MATRIX`` and              RLS scheduling conditions that shift the
-``u_wait != 0`` in the RLS engine      internal schedule; no stimulus with a chirp
-                                       start during a matrix commit exists yet
+``kind != OP_MATRIX`` in the RLS       matters only when an update is abandoned while
+engine stuck at 1                      a matrix commit is in the pipeline, but at
+                                       ``LANES`` = 1 and 2 that commit ends before
+                                       the next update starts u (R17), and the
+                                       abandon comes at least T later
+``u_wait != 0`` in the RLS engine      matters only when the alpha operation of u is
+stuck at 1                             held back by another update's k or alpha or by
+                                       a matrix commit; at ``LANES`` = 1 and 2 one
+                                       update is in flight and the matrix commit
+                                       ends before u starts (R17), so only
+                                       ``LANES`` = 4 reaches it, where the mutants
+                                       check does not run
 =====================================  ==============================================
 
 Known misses
@@ -449,6 +465,13 @@ Check                          Failure seen
                                and the taps of channel 3 read back as preloaded
 ``l4/boundary``                RTL at ``LANES`` = 4, which keeps the schedule that
                                applies a late update at set E: 480 outputs differ
+``l2/settings``                RTL before the fix of R20, whose copy waited for a
+                               set distance below 128: channel 0 gives 0A2A105B
+                               for 0978136A at its first set after the long
+                               disable, at 92,962 ns
+``target_slot_due``            copy of the RTL whose slots take the mark only from
+                               the set after n + E: the assertion fires in the
+                               workload run at 93,026 ns
 ``late_before_job``            copy of the RTL at ``LANES`` = 2 whose late updates
                                wait for their commit point: the assertion fires
                                in the boundary run at 95,643 ns

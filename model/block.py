@@ -247,8 +247,6 @@ class Block:
 
         pending = self.applications.get(channel)
         if pending is not None and self.set_index >= pending[0]:
-            if self.set_index - pending[0] >= 128:
-                self.fail("committed taps of channel %d would wrap the set tag" % channel)
             self.active[channel] = pending[1]
             del self.applications[channel]
 

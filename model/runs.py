@@ -430,6 +430,23 @@ def settings(lanes, seed):
         for e in (0, 1, 9, 20, 35):
             stimulus.read_word(channel, 64 + e)
 
+    # channel 0 is disabled from the set after its update until 135 sets past
+    # its apply set, so its next job comes after the set tag has wrapped
+    stimulus.phase("long-disable")
+    stimulus.write(0x0004, ctrl_value(ALL, 0x1, 4))
+    chirp_start(stimulus, 1)
+    stimulus.idle(127)
+    sets(stimulus, scene, 1, 16, offsets)
+    stimulus.write(0x0004, ctrl_value(0xE, 0x1, 4))
+    apply_set = 15 + stimulus.block.apply_offset
+    sets(stimulus, scene, 1, apply_set + 135 - 16, offsets)
+    stimulus.write(0x0004, ctrl_value(ALL, 0, 4))
+    sets(stimulus, scene, 1, 12, offsets)
+    settle(stimulus)
+    stimulus.read(0x0010)
+    for i in range(TAPS):
+        stimulus.read_word(TAP_MEMORY, 32 + i)
+
     # delay changes at chirp starts, the last one writes the same value again
     stimulus.phase("delays")
     stimulus.write(0x0004, ctrl_value(ALL, 0, 4))
@@ -515,7 +532,7 @@ def boundary(lanes, seed, plan, shift=4, delay=5, delta=1.0):
     interval = stimulus.interval
     last = interval - 1
     scene = Scene(rng, delay)
-    profiles = sorted(set(profile for profile, _ in plan))
+    profiles = sorted(set(chirp[0] for chirp in plan))
     for profile in profiles:
         scene.spillover(profile)
 
@@ -531,17 +548,18 @@ def boundary(lanes, seed, plan, shift=4, delay=5, delta=1.0):
     # commit point
     mixes = [all_channels(last), all_channels(0), {0: 0, 1: last, 2: 0, 3: last},
              {0: last, 1: 0, 2: last, 3: 0}]
-    readback_set = -(-(ENGINE_IDLE - 128) // interval)
     snapshots = 0
     latest = {}
-    for number, (profile, length) in enumerate(plan):
+    for number, (profile, length, *rest) in enumerate(plan):
+        gap = rest[0] if rest else 128
+        readback_set = -(-(ENGINE_IDLE - gap) // interval)
         stimulus.phase("chirp-%d-profile-%d-of-%d-sets" % (number, profile, length))
         offsets = mixes[number % len(mixes)]
         previous = latest.get((profile, 3))
         banks = {channel: latest[(profile, channel)].taps for channel in range(CHANNELS)
                  if (profile, channel) in latest}
         chirp_start(stimulus, profile)
-        stimulus.idle(127)
+        stimulus.idle(gap - 1)
 
         # no bus line may come between a snapshot and a chirp start before its
         # commit point, which rules out the readback in some short chirps
@@ -560,8 +578,9 @@ def boundary(lanes, seed, plan, shift=4, delay=5, delta=1.0):
             output_start = len(stimulus.block.outputs)
             sample_set(stimulus, scene, profile, offsets)
 
-            # the chirp starts from the taps of the last update of each channel
-            if n < stimulus.block.apply_offset and banks:
+            # the chirp starts from the taps of the last update of each channel,
+            # and early sets keep the old or the loaded bank
+            if n < stimulus.block.apply_offset and banks and not stimulus.block.set_early:
                 stimulus.require_outputs(expect_start, output_start, banks,
                                          "set %d of chirp %d" % (n, number))
         snapshots += snapshot_count(length)

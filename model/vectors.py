@@ -12,12 +12,15 @@ from stimulus import power_report
 # 16, 32 and 48 on those of channels 0 to 2, and a few sets more move the
 # chirp start towards the commit point. profile 2 runs between two chirps
 # of profile 1, so a late update of profile 1 reaches the tap memory only.
+# the last chirp takes its first sample 32 cycles after its chirp-start beat,
+# so its early sets meet the late update of the chirp before.
 BOUNDARY_L2 = [(1, 64), (1, 64), (1, 64), (1, 64), (1, 67), (1, 72), (1, 76), (1, 48),
-               (1, 32), (1, 16), (1, 64), (2, 64), (1, 64), (1, 256), (1, 256)]
+               (1, 32), (1, 16), (1, 64), (2, 64), (1, 64), (1, 256), (1, 256),
+               (1, 64, 32)]
 BOUNDARY_L4 = [(1, 64), (1, 64), (1, 128), (1, 128), (1, 72), (1, 80), (1, 86), (1, 48),
                (2, 64), (1, 64), (1, 256)]
 BOUNDARY_L1 = [(1, 64), (1, 64), (1, 64), (1, 66), (1, 68), (1, 48), (1, 32), (1, 16),
-               (2, 64), (1, 64), (1, 256)]
+               (2, 64), (1, 64), (1, 256), (1, 64, 32)]
 
 
 def main():

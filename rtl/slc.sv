@@ -251,6 +251,7 @@ module slc #(
   // fir array
   logic [31:0][31:0] active_bank;
   logic [3:0]        copy_block;
+  logic [3:0]        slot_accept;
   logic [3:0]        slot_valid;
   logic [3:0][7:0]   slot_set;
   logic [3:0]        slot_early;
@@ -309,6 +310,7 @@ module slc #(
     .profile          (profile),
     .active_bank      (active_bank),
     .copy_block       (copy_block),
+    .slot_accept      (slot_accept),
     .slot_valid       (slot_valid),
     .slot_set         (slot_set),
     .slot_early       (slot_early),
@@ -433,6 +435,9 @@ module slc #(
     .tap_rdata      (tap_rdata),
     .bus_slot       (bus_slot),
     .bus_slot_next  (bus_slot_next),
+    .rx_set_begin   (rx_set_begin),
+    .rx_set_index   (rx_set_index),
+    .slot_accept    (slot_accept),
     .slot_valid     (slot_valid),
     .slot_set       (slot_set),
     .slot_early     (slot_early),

@@ -41,6 +41,7 @@ module slc_fir #(
 
   input  logic [31:0][31:0] active_bank,
   input  logic [3:0]        copy_block,
+  output logic [3:0]        slot_accept,
   output logic [3:0]        slot_valid,
   output logic [3:0][7:0]   slot_set,
   output logic [3:0]        slot_early,
@@ -236,6 +237,8 @@ module slc_fir #(
   end
 
   // oldest eligible slot, lower channel first on a tie
+  assign slot_accept = accept;
+
   assign job_last = (job_step == LAST_STEP);
   assign job_free = ~job_valid | job_last;
 

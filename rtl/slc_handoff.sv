@@ -26,6 +26,9 @@ module slc_handoff (
   input  logic              bus_slot,
   input  logic              bus_slot_next,
 
+  input  logic              rx_set_begin,
+  input  logic [7:0]        rx_set_index,
+  input  logic [3:0]        slot_accept,
   input  logic [3:0]        slot_valid,
   input  logic [3:0][7:0]   slot_set,
   input  logic [3:0]        slot_early,
@@ -64,7 +67,10 @@ module slc_handoff (
   logic              apply_clk;
   logic [3:0]        pending;
   logic [3:0][7:0]   apply_set;
-  logic [3:0][7:0]   apply_distance;
+  logic [3:0]        target_hit;
+  logic [3:0]        target_begun;
+  logic [3:0]        slot_due;
+  logic [3:0]        slot_at_target;
   logic [3:0]        copy_now;
   logic [3:0]        update_select;
 
@@ -185,18 +191,21 @@ module slc_handoff (
     end
   end
 
-  // A pending copy is due once the channel's next job has reached the apply
-  // set. That job is held back until the copy has landed, and the copy waits
-  // for a running job of the same channel to finish its reads. A chirp start
+  // A pending copy is due for a slot whose set began at or after the apply
+  // set, which each slot records when it is filled, so a channel that was
+  // disabled for 128 sets or more still takes the taps at its first job. That
+  // job is held back until the copy has landed, and the copy waits for a
+  // running job of the same channel to finish its reads. A chirp start
   // cancels a copy that is not yet due; a due one belongs to a beat of the
   // old chirp and still lands. The copy of a late update is due at the first
   // job of a set that is not early, so early sets never see it.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      apply_distance[c] = slot_set[c] - apply_set[c];
-      copy_block[c]     = slot_valid[c] & ((pending[c] & ~apply_distance[c][7]) |
+      target_hit[c]     = pending[c] & rx_set_begin & (rx_set_index == apply_set[c]);
+      copy_block[c]     = slot_valid[c] & ((pending[c] & slot_due[c]) |
                                            (late_copy[c] & ~slot_early[c]));
       copy_now[c]       = copy_block[c] & ~(job_valid & (job_channel == 2'(c)));
+      slot_at_target[c] = slot_set[c] == apply_set[c];
     end
   end
 
@@ -204,19 +213,33 @@ module slc_handoff (
     if (!rst_n) begin
       pending       <= '0;
       late_copy     <= '0;
+      target_begun  <= '0;
+      slot_due      <= '0;
       update_select <= '0;
     end else begin
       for (int c = 0; c < 4; c++) begin
         if (chirp_start && !copy_block[c]) begin
-          pending[c]   <= 1'b0;
-          late_copy[c] <= 1'b0;
+          pending[c]      <= 1'b0;
+          late_copy[c]    <= 1'b0;
+          target_begun[c] <= 1'b0;
         end else if (apply_valid && apply_channel == 2'(c)) begin
-          pending[c]   <= ~apply_now;
-          late_copy[c] <= apply_now;
+          pending[c]      <= ~apply_now;
+          late_copy[c]    <= apply_now;
+          target_begun[c] <= 1'b0;
         end else if (copy_now[c]) begin
-          pending[c]   <= 1'b0;
-          late_copy[c] <= 1'b0;
+          pending[c]      <= 1'b0;
+          late_copy[c]    <= 1'b0;
+          target_begun[c] <= 1'b0;
+        end else if (target_hit[c]) begin
+          target_begun[c] <= 1'b1;
         end
+
+        if (slot_accept[c]) begin
+          slot_due[c] <= target_begun[c] | target_hit[c];
+        end else if (apply_valid && apply_channel == 2'(c)) begin
+          slot_due[c] <= 1'b0;
+        end
+
         update_select[c] <= swap_fire | copy_now[c];
       end
     end
@@ -278,6 +301,10 @@ module slc_handoff (
                 ((rls_late_live && rls_late_profile == load_profile &&
                   slot_valid[rls_late_channel] && !slot_early[rls_late_channel]) ||
                  (apply_valid && apply_now && slot_valid[apply_channel] && !slot_early[apply_channel]))));
+
+  // a commit that is not late lands before its apply set begins, so a slot of that set is due
+  target_slot_due: assert property (@(posedge clk) disable iff (!rst_n)
+    rst_n |=> !(|(pending & slot_valid & slot_at_target & ~slot_due)));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule
