@@ -171,15 +171,26 @@ foreach inst [$block getInsts] {
   }
 }
 
-# trees below the taps, behind each gate and on hclk
-set gated_flops {}
+# subtrees, keyed by the clock pin of their root: the registers of each gate and of each free root
+set subtrees {}
 foreach gate $gates {
+  set flops {}
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[[[$iterm getInst] getMaster] isSequential]} {
-      lappend gated_flops [$iterm getInst]
+      lappend flops [$iterm getInst]
     }
   }
+  if {[llength $flops]} {
+    dict set subtrees [$gate findITerm CLK] $flops
+  }
 }
+foreach quadrant {0 1 2 3} {
+  if {[llength $free_flops($quadrant)]} {
+    dict set subtrees [$free_root($quadrant) findITerm A] $free_flops($quadrant)
+  }
+}
+
+# trees below the taps, behind each gate and on hclk
 # the names go over as one plain string, because list quoting would double the escapes in them
 set tree_nets {}
 foreach quadrant {0 1 2 3} {
@@ -197,6 +208,7 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list {sg13g2_buf_4 sg1
 report_cts
 
 # sram clocks join their capture gate, so reads launch a gate delay and a subtree ahead of capture
+set sram_gates {}
 foreach sram $srams {
   set wrapper [file dirname [$sram getName]]
   set gate [$block findInst $wrapper/u_capture_gate/u_cell]
@@ -204,38 +216,204 @@ foreach sram $srams {
     error "[$sram getName]: no capture gate at $wrapper/u_capture_gate/u_cell"
   }
   [$sram findITerm A_CLK] connect [[$gate findITerm CLK] getNet]
+  dict set sram_gates [$gate getName] [$sram findITerm A_CLK]
 }
+
+# fanout of the tree
+# the tree builder leaves the first buffer of a small H driving all its leaf buffers, up to 32, so
+# each clock net over the kit's limit of 8 is cut into groups by place. Where its input net has room
+# the driver is copied for each group, which keeps the depth, else each group gets a buffer below it.
+# An sram clock pin stays with its capture gate.
+proc clock_nets {roots} {
+  set found {}
+  set queue $roots
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_buf} $master]} {
+        set output [$inst findITerm X]
+      } elseif {[regexp {^sg13g2_inv} $master]} {
+        set output [$inst findITerm Y]
+      } elseif {$master eq $::clock_gate_master && [[$iterm getMTerm] getName] eq "CLK"} {
+        set output [$inst findITerm GCLK]
+      } else {
+        continue
+      }
+      if {[$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc load_count {units} {
+  set count 0
+  foreach unit $units {
+    incr count [llength [lindex $unit 2]]
+  }
+  return $count
+}
+
+# halves across the longer side until each group fits
+proc load_groups {units limit} {
+  set count [load_count $units]
+  if {$count <= $limit} {
+    return [list $units]
+  }
+  set xs [lsort -integer [lmap unit $units {lindex $unit 0}]]
+  set ys [lsort -integer [lmap unit $units {lindex $unit 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set first {}
+  set second {}
+  set taken 0
+  foreach unit [lsort -integer -index $axis $units] {
+    if {$taken < $count / 2} {
+      lappend first $unit
+      incr taken [llength [lindex $unit 2]]
+    } else {
+      lappend second $unit
+    }
+  }
+  return [concat [load_groups $first $limit] [load_groups $second $limit]]
+}
+
+proc centroid {units} {
+  set sum_x 0
+  set sum_y 0
+  foreach unit $units {
+    incr sum_x [lindex $unit 0]
+    incr sum_y [lindex $unit 1]
+  }
+  return [list [expr {$sum_x / [llength $units]}] [expr {$sum_y / [llength $units]}]]
+}
+
+proc split_fanout {net limit} {
+  set units {}
+  set macros 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[$inst getMaster] isBlock]} {
+      incr macros
+      continue
+    }
+    set pins [list $iterm]
+    if {[dict exists $::sram_gates [$inst getName]]} {
+      lappend pins [dict get $::sram_gates [$inst getName]]
+      incr macros -1
+    }
+    lappend units [list {*}[center $inst] $pins]
+  }
+  if {[load_count $units] + $macros <= $limit} {
+    return
+  }
+  set groups [load_groups $units $limit]
+  set driver [[$net getFirstOutput] getInst]
+  set master [[$driver getMaster] getName]
+  set copies 0
+  if {[regexp {^sg13g2_buf} $master]} {
+    set input [[$driver findITerm A] getNet]
+    set loads 0
+    foreach iterm [$input getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set copies [expr {$loads + [llength $groups] - 1 <= $limit}]
+  }
+  if {$copies} {
+    $driver setLocation {*}[centroid [lindex $groups 0]]
+    set groups [lrange $groups 1 end]
+  }
+  foreach group $groups {
+    lassign [centroid $group] x y
+    set name clock_split_[incr ::split_count]
+    set output [new_net $name]
+    if {$copies} {
+      clock_buffer $name $master [microns $x] [microns $y] $input $output
+    } else {
+      clock_buffer $name sg13g2_buf_8 [microns $x] [microns $y] $net $output
+    }
+    foreach unit $group {
+      foreach iterm [lindex $unit 2] {
+        $iterm connect $output
+      }
+    }
+  }
+  split_fanout $net $limit
+}
+
+set split_count 0
+foreach net [clock_nets [list $clock_net [[$block findBTerm hclk] getNet]]] {
+  split_fanout $net 8
+}
+puts "clock nets split for fanout: $split_count buffers"
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
-# free registers wait for the gated ones
-# a gated register sees the gate and its own subtree on top of the tap's tree, so each free tree
-# gets delay buffers at its root until its mean latency is within one buffer of the gated mean
+# subtrees meet one target
+# buf_2 stages go ahead of each subtree's root until its mean latency meets a common target.
+# Legalization spreads a chain and adds wire, so the first round pads 70% of each gap and the second
+# finishes it with the delay that a stage showed in place.
+proc delay_pin {iterm master} {
+  set inst [$iterm getInst]
+  set index 0
+  while {[[ord::get_db_block] findInst [$inst getName]_delay_$index] ne "NULL"} {
+    incr index
+  }
+  set name [$inst getName]_delay_$index
+  lassign [center $inst] x y
+  set delayed [new_net $name]
+  clock_buffer $name $master [microns $x] [microns $y] [$iterm getNet] $delayed
+  $iterm connect $delayed
+}
+
+proc legalized_means {groups} {
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  estimate_parasitics -placement
+  set means {}
+  dict for {pin flops} $groups {
+    dict set means $pin [mean_latency $flops]
+  }
+  set sorted [lsort -real [dict values $means]]
+  puts [format "%d clock pins, mean latency %.3f to %.3f ns" [llength $sorted] [lindex $sorted 0] [lindex $sorted end]]
+  return $means
+}
+
 set ::clock_tree_built 1
 read_sdc $sdc(func)
-estimate_parasitics -placement
-set gated_mean [mean_latency $gated_flops]
-puts [format "gated mean before balancing %.3f ns" $gated_mean]
-set delay_cell sg13g2_buf_2
-foreach quadrant {0 1 2 3} {
-  set count 0
-  while {[llength $free_flops($quadrant)] && $count < 12} {
-    set free_mean [mean_latency $free_flops($quadrant)]
-    puts [format "quadrant %d free mean %.3f ns after %d delay buffers" $quadrant $free_mean $count]
-    if {$free_mean > $gated_mean - 0.08} {
-      break
-    }
-    set root_input [[$free_root($quadrant) findITerm A] getNet]
-    set delayed [new_net clock_free_${quadrant}_delay_$count]
-    lassign [center $free_root($quadrant)] x y
-    clock_buffer clock_free_${quadrant}_delay_$count $delay_cell [microns $x] [expr {[microns $y] + 4}] $root_input $delayed
-    [$free_root($quadrant) findITerm A] connect $delayed
-    estimate_parasitics -placement
-    incr count
+set first [legalized_means $subtrees]
+# the deepest subtrees are left up to 0.2 ns above the target, within the skew limit, since padding
+# every other subtree up to them takes the insertion delay over its limit
+set target [expr {[tcl::mathfunc::max {*}[dict values $first]] - 0.2}]
+set stages {}
+dict for {pin mean} $first {
+  dict set stages $pin [expr {max(0, int(0.7 * ($target - $mean) / 0.1))}]
+  for {set k 0} {$k < [dict get $stages $pin]} {incr k} {
+    delay_pin $pin sg13g2_buf_2
   }
 }
-set_placement_padding -global -left 1 -right 1
-detailed_placement
+
+set second [legalized_means $subtrees]
+dict for {pin mean} $second {
+  set count [dict get $stages $pin]
+  set step [expr {$count ? max(0.05, ($mean - [dict get $first $pin]) / $count) : 0.1}]
+  for {set k 0} {$k < round(($target - $mean) / $step)} {incr k} {
+    delay_pin $pin sg13g2_buf_2
+  }
+}
+legalized_means $subtrees
 
 # slew, capacitance and fanout of the signal nets, which the tree and its legalization moved
 read_sdc $sdc(func)
