@@ -211,8 +211,9 @@ named by their plusarg.
        jobs of sets that are not early.
      - ``boundary`` at ``LANES`` = 1 and 2, whose last chirp takes its first
        sample 32 cycles after its chirp-start beat and follows a chirp of the
-       same profile that ends on the snapshot of channel 3; assertion
-       ``late_before_job`` in every run
+       same profile that ends on the snapshot of channel 3. It fails at
+       ``LANES`` = 2 on a copy whose late copy ignores the early flag (out3
+       differs in that chirp). Assertion ``late_before_job`` in every run
    * - R19
      - The unit interface gave a late update the apply set E and carried the
        stamp of the RX beat with the window, so the change built from it
