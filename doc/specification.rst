@@ -509,9 +509,17 @@ The tree is built in flow/cts.tcl in these steps:
 #. Memories. Each SRAM clock pin joins the clock net of its capture gate, so
    a read launches one gate delay and one subtree ahead of its capture
    register. The address and write paths give up that time from their slack.
-#. Balance. Delay buffers are added at the root of each quadrant's free
-   registers until their mean latency is within 0.08 ns of the mean of the
-   gated registers.
+#. Fanout. Every clock net with more than eight loads is split by location
+   into groups of eight at most, by a copy of its driver where the net above
+   has room and by a ``sg13g2_buf_8`` for each group elsewhere. An SRAM clock
+   pin stays on its capture gate's net.
+#. Balance. The mean latency of every subtree (each gate and clone at its
+   clock pin, and each free root) is measured after legalization, and
+   ``sg13g2_buf_2`` stages are added ahead of its root until it reaches one
+   target, 0.2 ns below the latest subtree's mean. The first round fills 70%
+   of each gap and the second the rest, with the delay that a stage showed
+   once legalized. Padding every subtree up to the deepest one would put the
+   insertion delay at the limit.
 
 The figures of each run are in runs/.
 
