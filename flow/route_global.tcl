@@ -4,10 +4,12 @@ set ::clock_tree_built 1
 read_sdc $sdc(func)
 
 # layers
-# clock nets stay on Metal4 and above, where the trunk's long runs meet the least resistance, and
-# Metal2 and Metal3 are kept freer than in the placement estimate, which shortens detailed routing
+# clock nets stay on Metal4 and above, where the trunk's long runs meet the least capacitance, and
+# Metal2 and Metal3 are kept freer than in the placement estimate, which shortens detailed routing;
+# Metal5 keeps more room, since the memory registers in their rows below the north macros left one
+# gcell over at 0.15
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-$max_routing_layer
-foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15} {
+foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.1 TopMetal1 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
