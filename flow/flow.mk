@@ -85,7 +85,7 @@ ci-flow: flow-stitch
 ci-floorplan-check: flow-stitch
 	tests/flow/run.sh $(FLOW_BUILD)
 
-.PHONY: flow-cts flow-groute flow-route flow-finish flow-gds views
+.PHONY: flow-cts flow-groute flow-route flow-eco flow-finish flow-gds views
 
 FLOW_CLOCK = $(FLOW_DIR)/clock_report.tcl
 
@@ -105,9 +105,13 @@ flow-route: flow-groute
 	  $(FLOW_COMMON) -- env FLOW_INPUT=$(FLOW_BUILD)/5_1_groute.odb FLOW_OUTPUT=$(FLOW_BUILD)/5_2_route.odb \
 	  $(OPENROAD) -log $(FLOW_LOGS)/route_detail.log $(FLOW_DIR)/route_detail.tcl
 
-flow-finish: flow-route
-	$(STAGE) finish $(FLOW_BUILD)/6_1_final.odb $(FLOW_BUILD)/5_2_route.odb $(FLOW_DIR)/finish.tcl $(FLOW_CLOCK) \
-	  $(FLOW_COMMON) constraints/slc_shift.sdc -- env FLOW_INPUT=$(FLOW_BUILD)/5_2_route.odb FLOW_OUTPUT=$(FLOW_BUILD)/6_1_final.odb \
+# repair on the routed database against its own extraction
+flow-eco: flow-route
+	$(call stage,eco,$(FLOW_BUILD)/5_2_route.odb,$(FLOW_BUILD)/5_3_eco.odb,constraints/slc_shift.sdc)
+
+flow-finish: flow-eco
+	$(STAGE) finish $(FLOW_BUILD)/6_1_final.odb $(FLOW_BUILD)/5_3_eco.odb $(FLOW_DIR)/finish.tcl $(FLOW_CLOCK) \
+	  $(FLOW_COMMON) constraints/slc_shift.sdc -- env FLOW_INPUT=$(FLOW_BUILD)/5_3_eco.odb FLOW_OUTPUT=$(FLOW_BUILD)/6_1_final.odb \
 	  $(OPENROAD) -log $(FLOW_LOGS)/finish.log $(FLOW_DIR)/finish.tcl
 	$(STAGE) image_final $(FLOW_REPORTS)/6_1_final.png $(FLOW_BUILD)/6_1_final.odb $(FLOW_DIR)/image.tcl -- \
 	  env FLOW_INPUT=$(FLOW_BUILD)/6_1_final.odb FLOW_OUTPUT=$(FLOW_REPORTS)/6_1_final.png QT_QPA_PLATFORM=offscreen \
