@@ -5,8 +5,8 @@ proc fail {message} {
 }
 
 # flow settings
-if {$utilization != 0.52 || $aspect_ratio != 1.5} {
-  fail "settings: utilization $utilization and aspect ratio $aspect_ratio, expected 0.52 and 1.5"
+if {$utilization != 0.52 || $die_width != 2154.60 || $die_height != 1436.40} {
+  fail "settings: utilization $utilization and die $die_width x $die_height um, expected 0.52 and the frozen 2154.60 x 1436.40"
 }
 if {$macro_halo < 20} {
   fail "settings: macro halo of $macro_halo um, at least 20 expected"
