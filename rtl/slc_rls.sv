@@ -765,6 +765,8 @@ module slc_rls #(
   logic       c_queue;
   logic [1:0] channel7;
   logic [1:0] profile7;
+  logic [3:0] shift7;
+  logic       restart7;
 
   always_comb begin
     channel7 = 2'd0;
@@ -1253,7 +1255,6 @@ module slc_rls #(
   logic [23:0] w_new_q;
   logic [23:0] v_new_i;
   logic [23:0] v_new_q;
-  logic [3:0]  shift7;
 
   assign u_new_i = sat24({{8{accu_i[43]}}, accu_i[43:15]});
   assign u_new_q = sat24({{8{accu_q[43]}}, accu_q[43:15]});
@@ -1279,7 +1280,6 @@ module slc_rls #(
   // Matrix restart. A diagonal entry outside [0, 4) or a negative alpha means that P has
   // left its range, so the update keeps the taps and commits the restart matrix instead.
   logic diagonal_out;
-  logic restart7;
 
   assign diagonal_out = alive[3] && stage_op[3].kind == OP_DIAG && (rdata3[23] || rdata3[22]);
 
