@@ -98,7 +98,7 @@ proc net_pins {} {
 
 # global route of the routed database
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-$max_routing_layer
-foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15} {
+foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.1 TopMetal1 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
@@ -119,6 +119,42 @@ estimate_parasitics -global_routing
 annotate shift
 set places_before [cell_places]
 set pins_before [net_pins]
+
+# scan input buffers
+# the chains were stitched after buffer_ports, so a scan input whose repair added no buffer
+# still meets its first flop directly; it gets a buffer at the port
+set port_buffer [[ord::get_db] findMaster sg13g2_buf_1]
+set core [$block getCoreArea]
+foreach port [$block getBTerms] {
+  if {![string match scan_in* [$port getName]]} {
+    continue
+  }
+  set net [$port getNet]
+  set direct {}
+  foreach iterm [$net getITerms] {
+    if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend direct $iterm
+    }
+  }
+  if {![llength $direct]} {
+    continue
+  }
+  set name [string map {[ _ ] ""} [$port getName]]
+  set buffer [odb::dbInst_create $block $port_buffer ${name}_buffer]
+  set output [odb::dbNet_create $block ${name}_buffer_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  foreach iterm $direct {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  set pin [$port getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "[$port getName]: buffer at the port for [llength $direct] direct loads"
+}
 
 # shift first, with hold only, since its setup has slack to spare and repair_design on nets that
 # func repair_timing had changed stopped with RSZ-0074
