@@ -115,14 +115,12 @@ set changes {}
 # global route estimates stand in for the nets that repair changes, and the extraction is read
 # over them for every other net; estimated any earlier, they stop repair_design with EST-0104
 remove_fillers
-estimate_parasitics -global_routing
-annotate shift
 set places_before [cell_places]
 set pins_before [net_pins]
 
 # scan input buffers
-# the chains were stitched after buffer_ports, so a scan input whose repair added no buffer
-# still meets its first flop directly; it gets a buffer at the port
+# the chains were stitched after buffer_ports, so a scan input still meets its first flop directly
+# and gets a buffer at the port here; an edit after the estimate below stops repair with EST-0104
 set port_buffer [[ord::get_db] findMaster sg13g2_buf_1]
 set core [$block getCoreArea]
 foreach port [$block getBTerms] {
@@ -155,6 +153,10 @@ foreach port [$block getBTerms] {
   $buffer setPlacementStatus PLACED
   puts "[$port getName]: buffer at the port for [llength $direct] direct loads"
 }
+
+estimate_parasitics -global_routing
+annotate shift
+
 
 # shift first, with hold only, since its setup has slack to spare and repair_design on nets that
 # func repair_timing had changed stopped with RSZ-0074
