@@ -118,44 +118,35 @@ remove_fillers
 set places_before [cell_places]
 set pins_before [net_pins]
 
+estimate_parasitics -global_routing
+annotate shift
+
 # scan input buffers
 # the chains were stitched after buffer_ports, so a scan input still meets its first flop directly
-# and gets a buffer at the port here; an edit after the estimate below stops repair with EST-0104
-set port_buffer [[ord::get_db] findMaster sg13g2_buf_1]
+# and gets a buffer at the port here, through the resizer so that the estimate stays consistent
+set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 foreach port [$block getBTerms] {
   if {![string match scan_in* [$port getName]]} {
     continue
   }
-  set net [$port getNet]
   set direct {}
-  foreach iterm [$net getITerms] {
+  foreach iterm [[$port getNet] getITerms] {
     if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-      lappend direct $iterm
+      lappend direct [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
   }
   if {![llength $direct]} {
     continue
   }
-  set name [string map {[ _ ] ""} [$port getName]]
-  set buffer [odb::dbInst_create $block $port_buffer ${name}_buffer]
-  set output [odb::dbNet_create $block ${name}_buffer_net]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $output
-  foreach iterm $direct {
-    $iterm disconnect
-    $iterm connect $output
-  }
   set pin [$port getBBox]
-  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
-  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - 2000) / double($dbu)}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - 4000) / double($dbu)}]
+  set name [string map {[ "" ] ""} [$port getName]]
+  insert_buffer -buffer_cell sg13g2_buf_1 -net [sta::find_net [[$port getNet] getName]] -load_pins $direct \
+    -location [list $x $y] -buffer_name ${name}_buffer -net_name ${name}_buffer_net
   puts "[$port getName]: buffer at the port for [llength $direct] direct loads"
 }
-
-estimate_parasitics -global_routing
-annotate shift
 
 
 # shift first, with hold only, since its setup has slack to spare and repair_design on nets that
