@@ -121,34 +121,6 @@ set pins_before [net_pins]
 estimate_parasitics -global_routing
 annotate shift
 
-# scan input buffers
-# the chains were stitched after buffer_ports, so a scan input still meets its first flop directly
-# and gets a buffer at the port here, through the resizer so that the estimate stays consistent
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-foreach port [$block getBTerms] {
-  if {![string match scan_in* [$port getName]]} {
-    continue
-  }
-  set direct {}
-  foreach iterm [[$port getNet] getITerms] {
-    if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-      lappend direct [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    }
-  }
-  if {![llength $direct]} {
-    continue
-  }
-  set pin [$port getBBox]
-  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - 2000) / double($dbu)}]
-  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - 4000) / double($dbu)}]
-  set name [string map {[ "" ] ""} [$port getName]]
-  insert_buffer -buffer_cell sg13g2_buf_1 -net [sta::find_net [[$port getNet] getName]] -load_pins $direct \
-    -location [list $x $y] -buffer_name ${name}_buffer -net_name ${name}_buffer_net
-  puts "[$port getName]: buffer at the port for [llength $direct] direct loads"
-}
-
-
 # shift first, with hold only, since its setup has slack to spare and repair_design on nets that
 # func repair_timing had changed stopped with RSZ-0074
 repair_timing -hold -hold_margin 0.03
@@ -166,6 +138,43 @@ repair_design -slew_margin 20 -cap_margin 20
 # strung 38 buffers onto one path in u_rls/u_mac and took it to -3.4 ns once routed
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal -skip_buffering
 repair_timing -hold -hold_margin 0.03
+
+# scan input buffers
+# the chains were stitched after buffer_ports, so a scan input still meets its first flop directly
+# and gets a buffer at the port here; it is added after the repairs, since an odb edit before the
+# estimate left no route to estimate from (EST-0005) and insert_buffer crashed on a single load
+set port_buffer [[ord::get_db] findMaster sg13g2_buf_1]
+set core [$block getCoreArea]
+foreach port [$block getBTerms] {
+  if {![string match scan_in* [$port getName]]} {
+    continue
+  }
+  set net [$port getNet]
+  set direct {}
+  foreach iterm [$net getITerms] {
+    if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend direct $iterm
+    }
+  }
+  if {![llength $direct]} {
+    continue
+  }
+  set name [string map {[ "" ] ""} [$port getName]]
+  set buffer [odb::dbInst_create $block $port_buffer ${name}_buffer]
+  set output [odb::dbNet_create $block ${name}_buffer_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  foreach iterm $direct {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  set pin [$port getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "[$port getName]: buffer at the port for [llength $direct] direct loads"
+}
 
 # legalize only new and resized cells
 set locked {}
