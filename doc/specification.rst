@@ -598,10 +598,14 @@ end on a synchronizer's first stage has that flop moved one place up.
 =====  ==========  ======
 Chain  Clock       Flops
 =====  ==========  ======
-0-5    core_clk    1,177
-6      core_clk    1,174
+0-5    core_clk    1,183
+6      core_clk    1,178
 7      hclk        93
 =====  ==========  ======
+
+Stitching comes after ``buffer_ports``, so each ``scan_out`` gets its port
+buffer in the stitching stage and each ``scan_in`` in the ECO stage on the
+routed database.
 
 In ``scan_mode`` the reset synchronizers are bypassed from the reset ports and
 the SRAM enables are held low.

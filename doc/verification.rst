@@ -558,6 +558,15 @@ value; the scan simulation therefore reads a copy of the netlist whose scan
 flops are replaced by checks/scan_flop.sv, the same function with a
 clock-to-Q delay of 100 ps.
 
+One unit bench covers what register simulation of the whole block cannot
+show. In the netlist ``hresetn`` reaches the AHB response registers about
+0.9 ns before the synchronized reset reaches the rest of the slave (design
+review R23), while in RTL both act at once. ``make unit-test`` (in CI) drives
+``slc_ahb`` in Icarus with the synchronized reset 1.0 ns late, presents a
+transfer during the wait state of a write, drops ``hresetn`` 0.1 to 2.0 ns
+before an ``hclk`` edge, and fails if ``h_start`` is ever high with the
+request up. It failed at 10 of 20 points on the RTL before the fix.
+
 Each check was seen to fail on a bad input, and ``make check-negative`` and
 ``make check-negative-power-scan`` repeat this:
 
