@@ -38,20 +38,20 @@ takes that delay out again (an output read 0.16 ns from the clock instead of
 2.5 ns). The read-back gave:
 
 =======  ======================================================================
-Tool     Read back
+Tool     Read back (r09)
 =======  ======================================================================
-KLayout  top cell ``slc``, 2,154.60 x 1,436.40 um; TopMetal1 and Metal5 shapes
-         present, no shape on TopMetal2
+KLayout  top cell ``slc``, 2,154.60 x 1,436.40 um; 10,066 TopMetal1 and 62,611
+         Metal5 shapes, no shape on TopMetal2
 OpenROAD LEF: 412 signal pins, ``VDD`` and ``VSS`` on TopMetal1 only
-OpenSTA  slow model: ``out0_tdata`` 2.56 ns from the clock pin against the
-         4.12 ns that the 3.4 ns output budget leaves; ``rx0_tdata`` needs
-         its data 8.22 ns after the clock edge against 3.0 ns of budget
-OpenSTA  fast model: ``out0_tdata`` 1.17 ns, ``rx0_tdata`` 7.91 ns
+OpenSTA  slow model, 2,919,304 um2, 431 pins: ``out0_tdata`` 2.97 ns from the
+         clock pin against the 4.12 ns that the 3.4 ns output budget leaves;
+         ``rx0_tdata`` has 5.51 ns of slack with its 3.0 ns input budget;
+         ``hrdata`` 1.57 ns against 5.0 ns; ``hwdata`` 4.13 ns of slack
+OpenSTA  fast model: ``out0_tdata`` 1.34 ns, ``hrdata`` 0.66 ns
 =======  ======================================================================
 
 The exact lines are in ``readback_gds.txt``, ``readback_slow.txt`` and
-``readback_fast.txt``. They were first read on the views of r08 and are
-rewritten by every ``make views``.
+``readback_fast.txt``, which every ``make views`` rewrites.
 
 Outline and pins
 ----------------

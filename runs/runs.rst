@@ -30,8 +30,22 @@ r07   sign-off         2       -0.746       -31.24      met        0         n/a
 r08   clock tree       2       -0.574       -18.23      +0.142     n/a       n/a  1,161,686            r08_signoff.rst
 r08   global route     2       -1.154       -155.4      +0.071     0         n/a  1,161,686            r08_signoff.rst
 r08   sign-off         2       -0.680       -34.12      met        0         0    1,161,686            r08_signoff.rst
+r09a  global place     2       -0.511       -10.36      -0.307     n/a       n/a  n/a                  r09_release.rst
+r09   global place     2       -0.225       -4.508      -0.510     n/a       n/a  1,167,189            r09_release.rst
+r09b  global place     2       -2.557       -90.04      -0.316     n/a       n/a  n/a                  r09_release.rst
+r09c  synthesis        2       n/a          n/a         n/a        n/a       n/a  n/a                  r09_release.rst
+r09   detailed place   2       +0.008       0           -0.468     0         n/a  1,167,189            r09_release.rst
+r09   clock tree       2       +0.001       0           +0.183     n/a       n/a  1,167,189            r09_release.rst
+r09   global route     2       n/a          n/a         n/a        1         n/a  1,167,189            r09_release.rst
+r09   global route     2       -2.256       -103.6      +0.167     0         n/a  1,167,189            r09_release.rst
+r09   ECO              2       -0.239       -0.823      +0.189     0         n/a  1,167,189            r09_release.rst
+r09   sign-off         2       -0.239       -0.823      met        0         0    1,167,189            r09_release.rst
 ====  ===============  ======  ===========  ==========  =========  ========  ===  ===================  ============================
 
-DRC is not run before routing. The sign-off rows take timing from the
+r09a placed the RTL with only the MAC change (db31a4e) on the r08 scripts.
+r09b and r09c are synthesis trials on that RTL: Booth multipliers, and
+wrapped arithmetic operators, which ABC aborted on whole modules. The first
+r09 global route stopped on one overflowed gcell. DRC is not run before
+routing. The sign-off rows take timing from the
 sign-off command's own extraction; hold there is met in both modes at every
 corner.
