@@ -153,30 +153,49 @@ module slc_rls_mac (
     end
   end
 
-  // partial products against the upper and lower halves of b
+  // four partial products against 6-bit slices of b, summed in the product stage
   for (genvar m = 0; m < 4; m++) begin : g_multiplier
     logic signed [23:0] a;
     logic signed [23:0] b;
-    logic signed [35:0] part_high;
-    logic signed [35:0] part_low;
+    logic signed [3:0][29:0] part;
+    logic signed [3:0][29:0] part_next;
+    logic signed [3:0][47:0] row;
     logic signed [47:0] product_q;
-    logic signed [11:0] b_high;
-    logic signed [12:0] b_low;
-    logic signed [35:0] high_next;
-    logic signed [35:0] low_next;
+    logic signed [47:0] save_1;
+    logic signed [47:0] carry_1;
+    logic signed [47:0] save_2;
+    logic signed [47:0] carry_2;
     logic signed [47:0] product_next;
     logic               partial_load;
     logic               product_load;
     logic               partial_clk;
     logic               product_clk;
 
-    assign a            = (m == 1) ? op_a_1 : (m == 3) ? op_a_3 : op_a_even;
-    assign b            = (m == 0) ? op_b_0 : (m == 1) ? op_b_1 : (m == 2) ? op_b_2 : op_b_3;
-    assign b_high       = b[23:12];
-    assign b_low        = {1'b0, b[11:0]};
-    assign high_next    = a * b_high;
-    assign low_next     = a * b_low;
-    assign product_next = {part_high, 12'd0} + {{12{part_low[35]}}, part_low};
+    assign a = (m == 1) ? op_a_1 : (m == 3) ? op_a_3 : op_a_even;
+    assign b = (m == 0) ? op_b_0 : (m == 1) ? op_b_1 : (m == 2) ? op_b_2 : op_b_3;
+
+    // the top slice carries the sign of b, the others are unsigned
+    for (genvar k = 0; k < 3; k++) begin : g_slice
+      logic signed [6:0] slice;
+      assign slice        = {1'b0, b[6*k+5:6*k]};
+      assign part_next[k] = a * slice;
+    end
+    logic signed [5:0] slice_top;
+    assign slice_top    = b[23:18];
+    assign part_next[3] = a * slice_top;
+
+    for (genvar k = 0; k < 4; k++) begin : g_row
+      logic signed [29:0] value;
+      assign value  = part[k];
+      assign row[k] = {{18{value[29]}}, value} << (6 * k);
+    end
+
+    // two carry-save rows, then one carry-propagate add
+    assign save_1       = row[0] ^ row[1] ^ row[2];
+    assign carry_1      = {(row[0][46:0] & row[1][46:0]) | (row[0][46:0] & row[2][46:0]) | (row[1][46:0] & row[2][46:0]), 1'b0};
+    assign save_2       = save_1 ^ carry_1 ^ row[3];
+    assign carry_2      = {(save_1[46:0] & carry_1[46:0]) | (save_1[46:0] & row[3][46:0]) | (carry_1[46:0] & row[3][46:0]), 1'b0};
+    assign product_next = save_2 + carry_2;
 
     if (m % 2 == 0) begin : g_even
       assign partial_load = partial_even;
@@ -192,8 +211,7 @@ module slc_rls_mac (
 
     always_ff @(posedge partial_clk) begin
       if (partial_load) begin
-        part_high <= high_next;
-        part_low  <= low_next;
+        part <= part_next;
       end
     end
 
