@@ -5,10 +5,11 @@ VERDICT = checks/verdict.sh
 
 # inputs
 FINAL_ODB = $(wildcard $(CHECKS_FLOW)/6_1_final.odb)
-FINAL_SPEF = $(wildcard $(CHECKS_FLOW)/6_1_final.spef)
 GATING_INPUTS ?= $(CHECKS_FLOW)/1_synth.v $(CHECKS_FLOW)/3_2_detail.odb
 CLOCKTREE_ODB ?= $(or $(FINAL_ODB),$(CHECKS_FLOW)/5_1_groute.odb)
-CLOCKTREE_SPEF ?= $(FINAL_SPEF)
+# the latency is judged at slow on the eco stage's extraction of the same database, whose
+# capacitance is scaled as sign-off scales it, rather than on the typical one of the final stage
+CLOCKTREE_SPEF ?= $(if $(FINAL_ODB),$(wildcard $(CHECKS_FLOW)/5_3_eco_slow.spef))
 CLOCKTREE_PARASITICS ?= $(if $(CLOCKTREE_SPEF),spef,global_route)
 CLOCKTREE_LIMITS ?=
 # the outline is sized for 52% at scan replacement, before repair, tree and hold buffers

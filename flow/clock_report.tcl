@@ -23,9 +23,19 @@ proc latency {pin edge clock corner} {
   return {}
 }
 
+# memory clock pins run ahead of their capture registers by design, so they are reported apart
 proc register_latencies {clock corner} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      dict set macros [$inst getName] 1
+    }
+  }
   set found {}
   foreach pin [sta::all_registers -clock_pins] {
+    if {[dict exists $macros [get_full_name [$pin instance]]]} {
+      continue
+    }
     set edge [::clock_arrival::active_edge [lindex [$pin vertices] 0]]
     if {$edge ne ""} {
       lappend found {*}[latency $pin $edge $clock $corner]

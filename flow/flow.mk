@@ -110,7 +110,8 @@ flow-eco: flow-route
 	$(call stage,eco,$(FLOW_BUILD)/5_2_route.odb,$(FLOW_BUILD)/5_3_eco.odb,constraints/slc_shift.sdc)
 
 flow-finish: flow-eco
-	$(STAGE) finish $(FLOW_BUILD)/6_1_final.odb $(FLOW_BUILD)/5_3_eco.odb $(FLOW_DIR)/finish.tcl $(FLOW_CLOCK) \
+	$(STAGE) finish $(FLOW_BUILD)/6_1_final.odb $(FLOW_BUILD)/5_3_eco.odb $(FLOW_BUILD)/5_3_eco_slow.spef \
+	  $(FLOW_BUILD)/5_3_eco_fast.spef $(FLOW_DIR)/finish.tcl $(FLOW_CLOCK) \
 	  $(FLOW_COMMON) constraints/slc_shift.sdc -- env FLOW_INPUT=$(FLOW_BUILD)/5_3_eco.odb FLOW_OUTPUT=$(FLOW_BUILD)/6_1_final.odb \
 	  $(OPENROAD) -log $(FLOW_LOGS)/finish.log $(FLOW_DIR)/finish.tcl
 	$(STAGE) image_final $(FLOW_REPORTS)/6_1_final.png $(FLOW_BUILD)/6_1_final.odb $(FLOW_DIR)/image.tcl -- \
