@@ -3,7 +3,38 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 
+# matrix channels
+# the channel between the two macros of a matrix pair is blocked for global placement only. Left
+# open, it took the high end of a multiplier whose other cells sat beyond the lower macro, and the
+# router, with no layer below TopMetal1 free over an SRAM, took each crossing net round the
+# macro's end at three to four times its estimated length. The rows take the memory registers
+# after placement
+set channels {}
+set matrices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match *u_matrix_ram* [$inst getName]]} {
+    lappend matrices [$inst getBBox]
+  }
+}
+foreach lower $matrices {
+  foreach upper $matrices {
+    if {[$upper yMin] <= [$lower yMax] || [$upper xMin] >= [$lower xMax] || [$upper xMax] <= [$lower xMin]} {
+      continue
+    }
+    set x0 [expr {max(min([$lower xMin], [$upper xMin]) - $macro_halo * $dbu, [$core xMin]) / double($dbu)}]
+    set x1 [expr {min(max([$lower xMax], [$upper xMax]) + $macro_halo * $dbu, [$core xMax]) / double($dbu)}]
+    set y0 [expr {([$lower yMax] + $macro_halo * $dbu) / double($dbu)}]
+    set y1 [expr {([$upper yMin] - $macro_halo * $dbu) / double($dbu)}]
+    lappend channels [create_blockage -region [list $x0 $y0 $x1 $y1]]
+    puts [format "channel blocked for global placement: %.2f %.2f %.2f %.2f" $x0 $y0 $x1 $y1]
+  }
+}
+
 global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
+
+foreach channel $channels {
+  odb::dbBlockage_destroy $channel
+}
 
 # memory registers at the pins
 # each memory's capture registers and the cells that drive its data, address and enable pins are

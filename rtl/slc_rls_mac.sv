@@ -153,18 +153,27 @@ module slc_rls_mac (
     end
   end
 
-  // four partial products against 6-bit slices of b, summed in the product stage
+  // each multiplier reduces its partial products to a carry-save pair in the partial stage, and
+  // the product stage adds the pair; the partial stage ends in no carry chain, since synthesis
+  // turned the final adder of a multiplier into a ripple of nand gates
+  localparam int TreeLevels = 7;
+
+  function automatic int tree_rows(int level);
+    int rows;
+    rows = 24;
+    for (int i = 0; i < level; i++) begin
+      rows = 2 * (rows / 3) + rows % 3;
+    end
+    return rows;
+  endfunction
+
   for (genvar m = 0; m < 4; m++) begin : g_multiplier
     logic signed [23:0] a;
     logic signed [23:0] b;
-    logic signed [3:0][29:0] part;
-    logic signed [3:0][29:0] part_next;
-    logic signed [3:0][47:0] row;
+    logic [TreeLevels:0][23:0][47:0] tree;
+    logic [47:0] part_save;
+    logic [47:0] part_carry;
     logic signed [47:0] product_q;
-    logic signed [47:0] save_1;
-    logic signed [47:0] carry_1;
-    logic signed [47:0] save_2;
-    logic signed [47:0] carry_2;
     logic signed [47:0] product_next;
     logic               partial_load;
     logic               product_load;
@@ -174,28 +183,46 @@ module slc_rls_mac (
     assign a = (m == 1) ? op_a_1 : (m == 3) ? op_a_3 : op_a_even;
     assign b = (m == 0) ? op_b_0 : (m == 1) ? op_b_1 : (m == 2) ? op_b_2 : op_b_3;
 
-    // the top slice carries the sign of b, the others are unsigned
-    for (genvar k = 0; k < 3; k++) begin : g_slice
-      logic signed [6:0] slice;
-      assign slice        = {1'b0, b[6*k+5:6*k]};
-      assign part_next[k] = a * slice;
+    // baugh-wooley rows, with the sign terms inverted and their constant 2^47 + 2^24 in row 0
+    for (genvar i = 0; i < 24; i++) begin : g_row
+      logic [23:0] bits;
+      for (genvar j = 0; j < 24; j++) begin : g_bit
+        if ((i == 23) != (j == 23)) begin : g_sign
+          assign bits[j] = ~(a[j] & b[i]);
+        end else begin : g_plain
+          assign bits[j] = a[j] & b[i];
+        end
+      end
+      if (i == 0) begin : g_constant
+        assign tree[0][i] = {1'b1, 22'd0, 1'b1, bits};
+      end else begin : g_shifted
+        assign tree[0][i] = 48'(bits) << i;
+      end
     end
-    logic signed [5:0] slice_top;
-    assign slice_top    = b[23:18];
-    assign part_next[3] = a * slice_top;
 
-    for (genvar k = 0; k < 4; k++) begin : g_row
-      logic signed [29:0] value;
-      assign value  = part[k];
-      assign row[k] = {{18{value[29]}}, value} << (6 * k);
+    // carry-save rows, three into two at each level
+    for (genvar level = 0; level < TreeLevels; level++) begin : g_level
+      localparam int Rows = tree_rows(level);
+      localparam int Groups = Rows / 3;
+      for (genvar g = 0; g < Groups; g++) begin : g_adder
+        logic [47:0] x;
+        logic [47:0] y;
+        logic [47:0] z;
+        assign x                      = tree[level][3 * g];
+        assign y                      = tree[level][3 * g + 1];
+        assign z                      = tree[level][3 * g + 2];
+        assign tree[level + 1][2 * g]     = x ^ y ^ z;
+        assign tree[level + 1][2 * g + 1] = {(x[46:0] & y[46:0]) | (x[46:0] & z[46:0]) | (y[46:0] & z[46:0]), 1'b0};
+      end
+      for (genvar r = 0; r < Rows % 3; r++) begin : g_pass
+        assign tree[level + 1][2 * Groups + r] = tree[level][3 * Groups + r];
+      end
+      for (genvar r = 2 * Groups + Rows % 3; r < 24; r++) begin : g_unused
+        assign tree[level + 1][r] = '0;
+      end
     end
 
-    // two carry-save rows, then one carry-propagate add
-    assign save_1       = row[0] ^ row[1] ^ row[2];
-    assign carry_1      = {(row[0][46:0] & row[1][46:0]) | (row[0][46:0] & row[2][46:0]) | (row[1][46:0] & row[2][46:0]), 1'b0};
-    assign save_2       = save_1 ^ carry_1 ^ row[3];
-    assign carry_2      = {(save_1[46:0] & carry_1[46:0]) | (save_1[46:0] & row[3][46:0]) | (carry_1[46:0] & row[3][46:0]), 1'b0};
-    assign product_next = save_2 + carry_2;
+    assign product_next = part_save + part_carry;
 
     if (m % 2 == 0) begin : g_even
       assign partial_load = partial_even;
@@ -211,7 +238,8 @@ module slc_rls_mac (
 
     always_ff @(posedge partial_clk) begin
       if (partial_load) begin
-        part <= part_next;
+        part_save  <= tree[TreeLevels][0];
+        part_carry <= tree[TreeLevels][1];
       end
     end
 
