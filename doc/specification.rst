@@ -299,9 +299,11 @@ matrix             32        28 complex products, 8 real pairs
 An operation decided in cycle i reads its memory in cycle i + 1, has the data
 in i + 3 and loads the operand registers at the end of i + 3. The partial
 products follow in i + 4, the products in i + 5 and the complex sum and
-accumulation in i + 6. The narrowing stages end in i + 7 (u, w' and alpha),
-i + 8 and i + 9 (k and P'), and P' is written in i + 10, or a cycle later in
-a bus slot.
+accumulation in i + 6. In the partial stage each multiplier forms its 24
+Baugh-Wooley rows and reduces them by seven levels of 3:2 rows to a
+carry-save pair, with no carry chain, and the product stage adds the pair.
+The narrowing stages end in i + 7 (u, w' and alpha), i + 8 and i + 9 (k and
+P'), and P' is written in i + 10, or a cycle later in a bus slot.
 
 The u step reads every stored entry twice, in 64 operations, and takes 73
 cycles without contention. From alpha to the last new tap takes 40 cycles,

@@ -1,6 +1,6 @@
 FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 LANES ?= 2
-FLOW_THREADS ?= 8
+FLOW_THREADS ?= 6
 FLOW_BUILD ?= build/flow
 FLOW_REPORTS = $(FLOW_BUILD)/reports
 FLOW_LOGS = $(FLOW_BUILD)/logs

@@ -25,7 +25,7 @@ foreach lower $matrices {
     set x1 [expr {min(max([$lower xMax], [$upper xMax]) + $macro_halo * $dbu, [$core xMax]) / double($dbu)}]
     set y0 [expr {([$lower yMax] + $macro_halo * $dbu) / double($dbu)}]
     set y1 [expr {([$upper yMin] - $macro_halo * $dbu) / double($dbu)}]
-    lappend channels [create_blockage -region [list $x0 $y0 $x1 $y1]]
+    lappend channels [create_blockage -region [list $x0 $y0 $x1 $y1] -max_density 40]
     puts [format "channel blocked for global placement: %.2f %.2f %.2f %.2f" $x0 $y0 $x1 $y1]
   }
 }
