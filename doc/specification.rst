@@ -567,6 +567,12 @@ array fills the middle band from the RX input registers at the west edge to
 the output registers at the east edge. Halos are at least 20 um, and no logic
 is placed in a halo.
 
+During global placement each matrix channel is a partial blockage of 40%.
+Open, it took part of a multiplier whose other cells lay beyond the lower
+macro, and each net between them went round the macro's end, since an SRAM
+leaves only TopMetal1 free over it. Fully blocked, it sent every memory net of
+the pair out through the open end, which overflowed in global routing.
+
 The power grid uses Metal1 rails, Metal5 straps over the memories, which
 cross their supply pins on Metal4, and TopMetal1 straps at a pitch of 75.6 um,
 which are the block's supply pins. Metal5 runs in the same direction as the
@@ -600,8 +606,8 @@ end on a synchronizer's first stage has that flop moved one place up.
 =====  ==========  ======
 Chain  Clock       Flops
 =====  ==========  ======
-0-5    core_clk    1,183
-6      core_clk    1,178
+0-5    core_clk    1,192
+6      core_clk    1,188
 7      hclk        93
 =====  ==========  ======
 
