@@ -10,6 +10,12 @@ synth = "build/flow/1_synth.v"
 odb = "build/flow/6_1_final.odb"
 gds = "build/flow/6_1_final.gds"
 
+# full-load window, the same as the workload window of make check-power
+[power]
+workload = "test=workload"
+from_ns = 100000
+to_ns = 400000
+
 [[mode]]
 name = "func"
 sdc = ["constraints/slc_func.sdc"]
