@@ -361,6 +361,38 @@ puts "clock nets split for fanout: $split_count buffers"
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
+# gate outputs
+# the gate cell is small, and a tree root placed a few hundred um away left it 0.54 ns into a
+# 0.08 pF net with a 0.52 ns edge (u_k_gate in r10), so a long gated net gets a buf_8 at the gate
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_master} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  lassign [center $inst] x0 y0
+  set x1 $x0
+  set y1 $y0
+  foreach iterm [$gated getITerms] {
+    lassign [center [$iterm getInst]] x y
+    set x0 [expr {min($x0, $x)}]
+    set x1 [expr {max($x1, $x)}]
+    set y0 [expr {min($y0, $y)}]
+    set y1 [expr {max($y1, $y)}]
+  }
+  if {[microns [expr {$x1 - $x0 + $y1 - $y0}]] < 60} {
+    continue
+  }
+  lassign [center $inst] x y
+  set driven [new_net [$inst getName]_out]
+  [$inst findITerm GCLK] connect $driven
+  clock_buffer [$inst getName]_out sg13g2_buf_8 [microns $x] [microns $y] $driven $gated
+  incr gate_buffers
+}
+puts "gate output buffers: $gate_buffers"
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
 # subtrees meet one target
 # buf_2 stages go ahead of each subtree's root until its mean latency meets a common target.
 # Legalization spreads a chain and adds wire, so the first round pads 70% of each gap and the second
