@@ -4,7 +4,7 @@ Llucmajor-SLC integration notes
 The ``slc`` block is delivered as one flat hard macro for the chip's top
 level, built at ``LANES`` = 2 (16 cycles a sample set, 63,000 logic cells and
 six SRAM macros). This page gives what the chip needs to place, power, clock
-and constrain it. Figures come from run r09 on commit a2f14bc.
+and constrain it. Figures come from run r10 on commit 83ec937.
 
 Views
 -----
@@ -38,16 +38,16 @@ takes that delay out again (an output read 0.16 ns from the clock instead of
 2.5 ns). The read-back gave:
 
 =======  ======================================================================
-Tool     Read back (r09)
+Tool     Read back (r10)
 =======  ======================================================================
-KLayout  top cell ``slc``, 2,154.60 x 1,436.40 um; 10,066 TopMetal1 and 62,611
+KLayout  top cell ``slc``, 2,154.60 x 1,436.40 um; 9,802 TopMetal1 and 62,657
          Metal5 shapes, no shape on TopMetal2
 OpenROAD LEF: 412 signal pins, ``VDD`` and ``VSS`` on TopMetal1 only
-OpenSTA  slow model, 2,919,304 um2, 431 pins: ``out0_tdata`` 2.97 ns from the
+OpenSTA  slow model, 2,919,029 um2, 431 pins: ``out0_tdata`` 2.92 ns from the
          clock pin against the 4.12 ns that the 3.4 ns output budget leaves;
-         ``rx0_tdata`` has 5.51 ns of slack with its 3.0 ns input budget;
-         ``hrdata`` 1.57 ns against 5.0 ns; ``hwdata`` 4.13 ns of slack
-OpenSTA  fast model: ``out0_tdata`` 1.34 ns, ``hrdata`` 0.66 ns
+         ``rx0_tdata`` has 5.60 ns of slack with its 3.0 ns input budget;
+         ``hrdata`` 1.49 ns against 5.0 ns; ``hwdata`` 4.23 ns of slack
+OpenSTA  fast model: ``out0_tdata`` 1.33 ns, ``hrdata`` 0.63 ns
 =======  ======================================================================
 
 The exact lines are in ``readback_gds.txt``, ``readback_slow.txt`` and
@@ -87,10 +87,11 @@ Clocks and resets
 
 ``core_clk`` (7.52 ns) enters at the southwest corner and ``hclk`` (10 ns) on
 the north edge; the two are asynchronous. The ``core_clk`` insertion delay
-from the pin to the registers is 2.116 to 2.570 ns (mean 2.357 ns) at the
-slow corner in r09, and the SRAM clock pins see 1.322 to 1.491 ns; the chip
-balances its other ``core_clk`` sinks against the mean. ``hclk`` reaches its
-registers after 0.683 to 0.784 ns. The port
+from the pin to the registers is 2.185 to 2.852 ns (mean 2.496 ns) at the
+slow corner in r10, with the sign-off extraction's capacitance, and the SRAM
+clock pins see 1.403 to 1.613 ns. The 2.852 ns is over the block's limit of
+2.7 ns, which r10 misses. The chip balances its other ``core_clk`` sinks
+against the mean. ``hclk`` reaches its registers after 0.673 to 0.769 ns. The port
 timing assumes the clock arrives at the block pin with the latency that the
 block's own tree adds to it, so port budgets are given against the mean
 clock arrival at the registers (see the constraints). ``core_rst_n`` and

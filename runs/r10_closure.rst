@@ -1,7 +1,8 @@
 r10: setup closed on the multipliers and the matrix channels
 ==========================================================
 
-r10 is the build of commit 83ec937 at ``LANES`` = 2, 6 threads throughout.
+r10 is the build of commit 83ec937 at ``LANES`` = 2, with synthesis at 8
+threads (its stage does not depend on the count) and every later stage at 6.
 Its stages were built in one checkout: up to global routing at 8883e6a, the
 later stages at the same scripts, and the whole sign-off run with
 ``--record`` at 83ec937, whose only changes after 8883e6a are documents, the
@@ -125,13 +126,102 @@ On the routed design with the slow extraction, the registers see 2.185 to
   u_rls/u_mac/u_partial_odd_gate/u_cell        74    1.575  2.712  2.737
   u_rls/u_mac/u_bias_gate/u_cell               75    1.865  2.636  2.663
 
-Both hang 1.2 to 1.3 ns of tree below one gate whose registers spread over
-the RLS engine. r09 read 2.661 and 0.481 ns on the same measure. The fix is
-to clone a gate once more for each strip of at most 64 registers within a
-quadrant, which needs the flow from the clock tree on; it is not in this
-build.
+r09 read 2.661 and 0.481 ns on the same measure. On the latest register
+(``u_rls/k_bank[6]``) the gate cell, the size-1 ``sg13g2_slgcp_1``, drove
+0.082 pF to a tree root placed a few hundred um away and took 0.537 ns with a
+0.520 ns edge, and the buf_8 after it 0.340 ns::
+
+     2    0.082    0.520    0.537    9.414 ^ u_rls/u_k_gate/u_cell/GCLK (sg13g2_slgcp_1)
+     8    0.154    0.153    0.340    9.754 ^ clkbuf_0_u_rls/k_clk/X (sg13g2_buf_8)
+
+A first trial that cloned every gate once more for each strip of at most 64
+registers made the estimate after the tree worse (2.878 ns), and was dropped.
+The fix, a buf_8 at the output of each gate whose gated net spans 60 um or
+more, went into r11.
 
 Sign-off
 --------
 
-(figures follow the whole run)
+The whole run (``build/signoff/full``, with ``--record``, 117 minutes) ended
+``SIGNOFF FAIL`` for ``slc-l2``: 28 checks passed and clocks failed. The
+clock slew row was added to the pending list while the run was going, so the
+run did not count it::
+
+  PASS  lock, design, size, structure, bench, antenna, equiv, crossings,
+        placement, coverage, grid, parasitics, electrical, slack, corners,
+        macros, power, routing, gatesim, exceptions, constrained, sdc, rtl,
+        ir, lvs, mutants, drc, goals
+  FAIL  clocks  slew/func/typ_1p20V_25C: 183.67 ps (at most 150),
+                u_rls/en_partial_even$_DFF_PN0_/CLK; 10 of 8433 pins over
+  N/A   frozen, rebuilt, levels, faults; record (18 figures written to
+        runs/signoff.csv)
+
+Setup at slow is +0.0435 ns and hold +0.032 ns at the fast corner. DRC ran
+the kit's 862 rules with its extra decks and found no marker in 6,817 s; the
+deck did not check density. Power on the full-load window is 52.24 mW.
+
+Setup and hold are met in both modes at every corner, and no pin is over a
+slew, capacitance or fanout limit. Bench 16 of 16 runs and gatesim 24 of 24.
+IR drop is 0.094% on each rail on the full-load window. The 10 pins hang on
+one free-register leaf net in quadrant 2
+(``clknet_3_3__leaf_clock_free_2_net``), a buf_8 driving 8 loads over 810 um,
+among them the ``capture_en`` flops of matrix 0 and 2 in the channel rows.
+It is on the pending list.
+
+Own checks on the same build::
+
+  gating        93.04% of flops behind clock gates (at least 90%)      pass
+  clocktree     insertion delay 2.852 ns (2.7), skew 0.667 ns (0.6)   miss
+  utilization   51.67% after scan replacement, die ratio 1.5000        pass
+  xprop         no control output unknown after reset                  pass
+  scan          eight chains, 1,192 x 6, 1,188 and 93, 96 bits each   pass
+  power         full 189.5 mW, partial 34.4%, idle 5.2% (typical)     pass
+
+r11: gate output buffers
+------------------------
+
+r11 is commit d6a36f4, the r10 build from the clock tree on with a buf_8 at
+the output of 13 clock gates. It was judged with the sign-off command's
+timing, electrical and clock checks only (``--only
+clocks,slack,electrical,corners,parasitics``); DRC, LVS and the other checks
+were not run on it.
+
+========================================  ========  =========  ========  =========
+Stage (slow corner, func)                 WNS (ns)  TNS (ns)   Hold      Overflow
+========================================  ========  =========  ========  =========
+clock tree, placement parasitics          +0.010    0          +0.107
+global route estimate                     -0.566    -49.06     +0.153    0
+ECO stage, before, own extraction         -0.185    -1.053     +0.117
+ECO stage, after, own extraction          +0.050    0          +0.119
+========================================  ========  =========  ========  =========
+
+The own clock tree check reads 2.431 ns of insertion delay and 0.419 ns of
+skew, and passes. Sign-off's slack, corners and parasitics pass. The clock
+slew at the same 10 register clock pins is 188.8 ps, since the free leaf net
+is unchanged, and electrical fails on one pin, ``u_matrix_ram0`` ``A_REN`` at
+0.6268 ns against 0.5952 ns at the slow corner, which the ECO stage left over
+(one slew pin after its repair).
+
+Not done
+--------
+
+* The clock slew on the free leaf net and the ``A_REN`` slew of r11 need a
+  change from the clock tree and in the ECO stage's repair, and then a whole
+  sign-off run; ``signoff run --release`` was not run.
+* The power ratios rest on the timer's propagated activity; reports from a
+  gate-level run of the routed netlist are not done.
+
+===================  ==============  ==============
+Figure               r09             r10
+===================  ==============  ==============
+setup, func, slow    -0.239 ns, 10   +0.0435 ns
+hold, worst          met             +0.032 ns
+clock slew, typical  met             183.67 ps, 10
+insertion delay      2.661 ns        2.852 ns
+core_clk skew        0.481 ns        0.667 ns
+synthesized cells    80,851          77,341
+utilization          52.07%          51.67%
+===================  ==============  ==============
+
+The r09 clock figures are its routed database measured the r10 way, with
+the ECO stage's extraction scaled for the slow corner.

@@ -40,6 +40,21 @@ r09   global route     2       n/a          n/a         n/a        1         n/a
 r09   global route     2       -2.256       -103.6      +0.167     0         n/a  1,167,189            r09_release.rst
 r09   ECO              2       -0.239       -0.823      +0.189     0         n/a  1,167,189            r09_release.rst
 r09   sign-off         2       -0.239       -0.823      met        0         0    1,167,189            r09_release.rst
+r10a  global place     2       -0.393       -10.09      -0.511     n/a       n/a  n/a                  r10_closure.rst
+r10b  global place     2       -1.211       -50.13      -0.508     n/a       n/a  n/a                  r10_closure.rst
+r10c  global place     2       -0.326       -5.167      -0.515     n/a       n/a  n/a                  r10_closure.rst
+r10c  detailed place   2       +0.056       0           -0.461     n/a       n/a  n/a                  r10_closure.rst
+r10c  clock tree       2       +0.010       0           +0.139     n/a       n/a  n/a                  r10_closure.rst
+r10c  global route     2       n/a          n/a         n/a        107       n/a  n/a                  r10_closure.rst
+r10   global place     2       -0.289       -0.289      -0.514     n/a       n/a  1,155,229            r10_closure.rst
+r10   detailed place   2       +0.016       0           -0.461     n/a       n/a  1,155,229            r10_closure.rst
+r10   clock tree       2       +0.001       0           +0.145     n/a       n/a  1,155,229            r10_closure.rst
+r10   global route     2       -0.595       -47.55      +0.141     0         n/a  1,155,229            r10_closure.rst
+r10   ECO              2       +0.043       0           +0.060     0         n/a  1,155,229            r10_closure.rst
+r10   sign-off         2       +0.044       0           met        0         0    1,155,229            r10_closure.rst
+r11   clock tree       2       +0.010       0           +0.107     n/a       n/a  1,155,229            r10_closure.rst
+r11   global route     2       -0.566       -49.06      +0.153     0         n/a  1,155,229            r10_closure.rst
+r11   ECO              2       +0.050       0           +0.119     0         n/a  1,155,229            r10_closure.rst
 ====  ===============  ======  ===========  ==========  =========  ========  ===  ===================  ============================
 
 r09a placed the RTL with only the MAC change (db31a4e) on the r08 scripts.
@@ -49,3 +64,24 @@ r09 global route stopped on one overflowed gcell. DRC is not run before
 routing. The sign-off rows take timing from the
 sign-off command's own extraction; hold there is met in both modes at every
 corner.
+
+r10a is commit 73367d4 (four 6-bit slices), r10b a working copy with
+unsigned slices that was not committed, and r10c commit 3679fd5 (carry-save
+partial stage, matrix channels fully blocked), whose global routes overflowed
+at the channel mouths and were stopped. r10 is commit 83ec937, built at 6
+threads from the floorplan on.
+
+Releases
+--------
+
+=======  ========  =======  ==================================================
+Release  Commit    Run      Sign-off
+=======  ========  =======  ==================================================
+1.0      a2f14bc   r09      ``SIGNOFF OPEN``, setup at slow -0.239 ns
+=======  ========  =======  ==================================================
+
+Releases are named by commit. r10 on 83ec937 closed setup but is not a
+release: its whole run ends ``SIGNOFF FAIL`` on the clock slew at 10 register
+clock pins, and it misses the block's insertion delay and skew limits. r11
+(d6a36f4) meets those two, and was judged only for timing, electrical and
+clocks (see r10_closure.rst).

@@ -6,66 +6,87 @@ complex FIR filter on the delayed transmit replica and adapts the taps by
 recursive least squares. The block `slc` is hardened flat on IHP SG13G2 at
 133 MHz, with six SRAM macros and an AHB-Lite settings port, at `LANES` = 2.
 
-**The block is not signed off.** Release 1.0 is run r09 on commit a2f14bc
-(tag `v1.0`): its whole sign-off run ends `SIGNOFF OPEN`, with setup at the slow
-corner 0.239 ns short on 10 endpoints as the one open item of the delivered
-build. `LANES` = 4 is not delivered and misses the repeated-profile rule.
+**The block is not signed off.** The latest whole sign-off run is run r10 on
+commit 83ec937. Setup and hold are met in both modes at every corner, but its whole
+sign-off run ends `SIGNOFF FAIL` on the clock slew at 10 register clock pins,
+and the clock tree misses the block's insertion delay and skew limits. The
+last release is 1.0, run r09 on commit a2f14bc (`SIGNOFF OPEN` on setup).
+`LANES` = 4 is not delivered and misses the repeated-profile rule.
 
-![routed layout](runs/r09_routed.png)
+![routed layout](runs/r10_routed.png)
 
 ## Targets and results
 
-Figures at `LANES` = 2 from run r09 (runs/r09_release.rst) on commit a2f14bc,
+Figures at `LANES` = 2 from run r10 (runs/r10_closure.rst) on commit 83ec937,
 from the sign-off command's whole run and the project's own checks on the
 same build.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| sample-set interval x lanes | at most 32 cycles | 16 x 2 = 32 | r09, a2f14bc |
-| latency over the interval | at most 12 cycles | 21 - 16 = 5 | r09, a2f14bc |
-| bench runs, RTL and both netlists | every run passes | 16 of 16 at LANES 2, 8 of 8 at LANES 1; at LANES 4 `boundary` fails | r09, a2f14bc |
-| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 16 of 20 | r09, a2f14bc |
-| coverage | 90% of lines and branches | 99.5% and 91.9% | r09, a2f14bc |
-| func setup, slow, extracted | at least 0 | **-0.239 ns**, 10 of 17,178 endpoints, TNS -0.823 ns | r09, a2f14bc |
-| hold, both modes, slow and fast | at least 0 | met | r09, a2f14bc |
-| shift setup | at least 0 | met | r09, a2f14bc |
-| slew, capacitance, fanout | the kit's limits | none over | r09, a2f14bc |
-| routing, antennas | none | no router violation, no antenna | r09, a2f14bc |
-| DRC, the kit's deck with its extra rules | no marker | no marker (density not checked by the deck) | r09, a2f14bc |
-| LVS | clean | clean | r09, a2f14bc |
-| static IR drop | 3% per rail | 0.070% (VDD), 0.069% (VSS) | r09, a2f14bc |
-| equivalence, crossings, structure | pass | pass | r09, a2f14bc |
-| standard cells | 32,000 planned, at most 96,000 | 63,280 logic cells (80,851 with synthesis buffers and ties) | r09, a2f14bc |
-| utilization | 52% | 52.07% after scan replacement | r09, a2f14bc |
-| die | 3:2, fixed at RTL freeze | 2,154.60 x 1,436.40 um | r09, a2f14bc |
-| flops behind clock gates | at least 90% | 92.99% | r09, a2f14bc |
-| core_clk insertion delay | at most 2.7 ns | 2.570 ns | r09, a2f14bc |
-| core_clk skew | at most 0.6 ns | 0.454 ns | r09, a2f14bc |
-| idle and partial power | at most 15% and 45% of full | 4.1% and 28.9% of 234.0 mW (typical) | r09, a2f14bc |
-| scan shift, eight chains | every chain shifts | pass, 96 bits through each | r09, a2f14bc |
-| four-state run after reset | no control output unknown | pass | r09, a2f14bc |
+| sample-set interval x lanes | at most 32 cycles | 16 x 2 = 32 | r10, 83ec937 |
+| latency over the interval | at most 12 cycles | 21 - 16 = 5 | r10, 83ec937 |
+| bench runs, RTL and both netlists | every run passes | 16 of 16 at LANES 2, 8 of 8 at LANES 1; at LANES 4 `boundary` fails | r10, 83ec937 |
+| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 16 of 20 | r10, 83ec937 |
+| coverage | 90% of lines and branches | 99.5% and 91.9% | r10, 83ec937 |
+| func setup, slow, extracted | at least 0 | +0.0435 ns | r10, 83ec937 |
+| hold, both modes, slow and fast | at least 0 | met, worst +0.032 ns (fast) | r10, 83ec937 |
+| shift setup | at least 0 | met | r10, 83ec937 |
+| slew, capacitance, fanout | the kit's limits | none over | r10, 83ec937 |
+| clock slew at register clock pins, typical | at most 150 ps | **183.67 ps**, 10 of 8,433 pins | r10, 83ec937 |
+| routing, antennas | none | no router violation, no antenna | r10, 83ec937 |
+| DRC, the kit's deck with its extra rules | no marker | no marker (density not checked by the deck) | r10, 83ec937 |
+| LVS | clean | clean | r10, 83ec937 |
+| static IR drop, full-load window | 3% per rail | 0.094% (VDD), 0.094% (VSS) | r10, 83ec937 |
+| equivalence, crossings, structure | pass | pass | r10, 83ec937 |
+| standard cells | 32,000 planned, at most 96,000 | 63,299 logic cells (77,341 with synthesis buffers and ties) | r10, 83ec937 |
+| utilization | 52% | 51.67% after scan replacement | r10, 83ec937 |
+| die | 3:2, fixed at RTL freeze | 2,154.60 x 1,436.40 um | r10, 83ec937 |
+| flops behind clock gates | at least 90% | 93.04% | r10, 83ec937 |
+| core_clk insertion delay | at most 2.7 ns | **2.852 ns** | r10, 83ec937 |
+| core_clk skew over the registers | at most 0.6 ns | **0.667 ns** | r10, 83ec937 |
+| idle and partial power | at most 15% and 45% of full | 5.2% and 34.4% of 189.5 mW (typical, propagated activity; the sign-off command reads 52.2 mW from the netlist run) | r10, 83ec937 |
+| scan shift, eight chains | every chain shifts | pass, 96 bits through each | r10, 83ec937 |
+| four-state run after reset | no control output unknown | pass | r10, 83ec937 |
+
+The skew is over the registers. The SRAM clock pins are fed 0.9 to 1.2 ns
+ahead of their capture registers by design (1.403 to 1.613 ns in r10), so
+that the read paths gain the time that their address paths can give, and
+they are reported apart.
 
 ## Status
 
 Closed: specification, interface, review table, reference model and
 vectors, RTL of every unit (frozen at d2dc4b2; later changes name their
 reason in their commits), testbench, constraints for `func` and `shift`, the
-flow to GDS with scan stitching, the designed and balanced clock tree,
-routing, the ECO stage on the routed database, the hand-off views with their
-read-back, the power reports, the own checks, and CI through global
-placement. At `LANES` 1 and 2 a chirp that repeats the profile of the one
-before starts from the taps of its last update (design review R16).
+flow to GDS with scan stitching, the designed clock tree, routing, the ECO
+stage on the routed database, the hand-off views with their read-back, the
+power reports, the own checks, and CI through global placement. At `LANES`
+1 and 2 a chirp that repeats the profile of the one before starts from the
+taps of its last update (design review R16). Setup at the slow corner, open
+in release 1.0, is met in r10: the RLS multipliers end their partial stage in
+carry-save form, and the global placer no longer splits a multiplier across a
+matrix macro.
 
-Open, each with its figure in signoff/pending:
+Open, each with its figure in signoff/pending or in runs/r10_closure.rst:
 
-- Setup at the slow corner misses by 0.239 ns on 10 endpoints, all in the
-  one-cycle 24 by 12 partial products of the RLS multipliers. Three attempts
-  are recorded in runs/r09_release.rst; the fix left is a further multiplier
-  stage, which moves the engine schedule by a cycle.
+- Clock slew at the registers' clock pins is 183.67 ps against 150 ps at the
+  typical corner on 10 pins, at the far end of one free-register leaf net
+  that spans 810 um.
+- The core_clk insertion delay (2.852 ns) and skew (0.667 ns) of r10 are over
+  their limits, because the small gate cell of `u_k_gate` drove a long net.
+  Commit d6a36f4 puts a buf_8 at the output of such gates; its build r11,
+  judged only for timing, electrical and clocks, reads 2.431 and 0.419 ns
+  and meets setup and hold, but leaves one SRAM `A_REN` pin over its slew
+  limit (runs/r10_closure.rst).
+- The power ratios rest on activity that the timer propagates from the
+  registers of an RTL run. Reports from a gate-level run of the routed
+  netlist are not done yet.
 - At `LANES` = 4 the `boundary` run fails: a late update reaches the next
   chirp of its profile at set E, not at set 0, so 480 outputs differ (R16).
 - The design is twice the planned size (r01); the RLS engine is 2.8 times its
   estimate.
+
+Releases are named by commit in the release list of runs/runs.rst.
 
 ## Use
 
@@ -85,10 +106,10 @@ Verilator, Icarus Verilog and Python 3.
 | `make unit-test` | the AHB reset-window unit bench |
 | `make check-negative`, `make check-negative-power-scan` | the own checks on bad inputs |
 
-`build/` is a scratch folder and is not committed. At 8 threads the flow's
-stages took about 75 minutes from synthesis to GDS in r09, and the whole sign-off
-run about 108 minutes, most of it in two of the kit's extra DRC
-decks.
+`build/` is a scratch folder and is not committed. The flow runs at 6
+threads (`FLOW_THREADS`). In r10 its stages from global routing to GDS took
+about 40 minutes, and the whole sign-off run about 117 minutes, most of it
+in two of the kit's extra DRC decks.
 
 ## Documents
 
