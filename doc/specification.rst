@@ -487,8 +487,12 @@ corner, and port registers stay within 0.3 ns of the mean arrival.
 Clock gates are ``sg13g2_slgcp_1`` cells behind ``slc_clock_gate``, with the
 test enable on ``scan_en``. At least 90% of the flops sit behind a gate. Each
 enable comes straight from a register and is computed a cycle ahead, because
-the gate sees the clock earlier than the leaves it drives. ``hclk`` has its own
-small tree from its port in the north.
+the gate sees the clock earlier than the leaves it drives. The sample
+registers of the RX and replica streams are the exception. Their gates take
+``TVALID`` straight from the port, so that they hold still between beats and
+while the streams are idle. The input delays of 3.0 and 3.8 ns leave these
+gates over a nanosecond of setup slack against their early clock. ``hclk``
+has its own small tree from its port in the north.
 
 The tree is built in flow/cts.tcl in these steps:
 

@@ -174,17 +174,35 @@ module slc_fir #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rx_valid_q <= '0;
-      rx_data_q  <= '0;
       rx_any_q   <= 1'b0;
     end else begin
       rx_valid_q <= rx_tvalid;
       rx_any_q   <= |rx_tvalid;
-      for (int c = 0; c < 4; c++) begin
-        if (rx_tvalid[c]) begin
-          rx_data_q[c] <= rx_tdata[c];
-        end
+    end
+  end
+
+  // The sample registers are gated by TVALID straight from the port. The
+  // input budget leaves the gate over 2 ns against its early clock.
+  for (genvar c = 0; c < 4; c++) begin : g_port
+    logic        sample_clk;
+    logic [31:0] sample;
+
+    slc_clock_gate u_sample_gate (
+      .clk        (clk),
+      .enable     (rx_tvalid[c]),
+      .test_enable(scan_en),
+      .gated_clk  (sample_clk)
+    );
+
+    always_ff @(posedge sample_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sample <= '0;
+      end else if (rx_tvalid[c]) begin
+        sample <= rx_tdata[c];
       end
     end
+
+    assign rx_data_q[c] = sample;
   end
 
   // acceptance against the settings of the beat's set

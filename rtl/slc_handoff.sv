@@ -58,6 +58,7 @@ module slc_handoff (
   logic [3:0]        write_segment;
   logic [2:0]        write_index;
   logic [31:0]       write_data;
+  logic              write_clk;
 
   logic              apply_valid;
   logic [1:0]        apply_channel;
@@ -144,17 +145,28 @@ module slc_handoff (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_segment <= '0;
-      write_index   <= '0;
-      write_data    <= '0;
     end else begin
       for (int c = 0; c < 4; c++) begin
         write_segment[c] <= load2_valid ? (load2_word[4:3] == 2'(c))
                                         : (rls_tap_valid & (rls_tap_channel == 2'(c)));
       end
-      if (load2_valid || rls_tap_valid) begin
-        write_index <= load2_valid ? load2_word[2:0] : rls_tap_index;
-        write_data  <= {round_tap(write_source[47:24]), round_tap(write_source[23:0])};
-      end
+    end
+  end
+
+  slc_clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (load2_valid | rls_tap_valid),
+    .test_enable(scan_en),
+    .gated_clk  (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_index <= '0;
+      write_data  <= '0;
+    end else if (load2_valid || rls_tap_valid) begin
+      write_index <= load2_valid ? load2_word[2:0] : rls_tap_index;
+      write_data  <= {round_tap(write_source[47:24]), round_tap(write_source[23:0])};
     end
   end
 

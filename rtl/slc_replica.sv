@@ -42,6 +42,7 @@ module slc_replica (
   logic [31:0] rep_data_q;
   logic [1:0]  rep_profile_q;
 
+  logic        beat_clk;
   logic        set_clk;
   logic        set_live;
   logic [7:0]  set_index;
@@ -89,17 +90,30 @@ module slc_replica (
   // port registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rep_sample_q  <= 1'b0;
-      rep_chirp_q   <= 1'b0;
-      rep_data_q    <= '0;
-      rep_profile_q <= '0;
+      rep_sample_q <= 1'b0;
+      rep_chirp_q  <= 1'b0;
     end else begin
       rep_sample_q <= rep_tvalid & ~rep_tuser[0];
       rep_chirp_q  <= rep_tvalid & rep_tuser[0];
-      if (rep_tvalid) begin
-        rep_data_q    <= rep_tdata;
-        rep_profile_q <= rep_tuser[2:1];
-      end
+    end
+  end
+
+  // The beat registers are gated by TVALID straight from the port. The
+  // input budget leaves the gate over 1 ns against its early clock.
+  slc_clock_gate u_beat_gate (
+    .clk        (clk),
+    .enable     (rep_tvalid),
+    .test_enable(scan_en),
+    .gated_clk  (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rep_data_q    <= '0;
+      rep_profile_q <= '0;
+    end else if (rep_tvalid) begin
+      rep_data_q    <= rep_tdata;
+      rep_profile_q <= rep_tuser[2:1];
     end
   end
 
@@ -149,23 +163,27 @@ module slc_replica (
   assign rx_forget_shift   = rep_sample_q ? cfg_forget_shift : forget_shift;
 
   // chirp state
+  always_ff @(posedge held_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay      <= '0;
+      chirp_seen <= 1'b0;
+      profile    <= '0;
+    end else if (rep_chirp_q) begin
+      delay      <= cfg_delay;
+      chirp_seen <= 1'b1;
+      profile    <= rep_profile_q;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       set_restart <= 1'b1;
-      delay       <= '0;
-      chirp_seen  <= 1'b0;
-      profile     <= '0;
       chirp_age   <= '0;
     end else begin
       if (rep_chirp_q) begin
         set_restart <= 1'b1;
       end else if (rep_sample_q) begin
         set_restart <= 1'b0;
-      end
-      if (rep_chirp_q) begin
-        delay      <= cfg_delay;
-        chirp_seen <= 1'b1;
-        profile    <= rep_profile_q;
       end
       if (rep_chirp_q) begin
         chirp_age <= 8'd1;
