@@ -8,14 +8,14 @@ proc read_report {file} {
   set notes {}
   set channel [open $file r]
   while {[gets $channel line] >= 0} {
-    if {[regexp {^(standard_cell_w|macro_w|registers_propagated) (\S+)$} $line -> key value]} {
+    if {[regexp {^(standard_cell_w|macro_w|nets_unannotated) (\S+)$} $line -> key value]} {
       dict set figures $key $value
-    } elseif {[regexp {^(window|database|registers annotated|registers changing|primary inputs|clock gate|input pins|pins annotated)} $line]} {
+    } elseif {[regexp {^(window|database|activity|nets annotated|pins annotated|pins at|pins differing)} $line]} {
       lappend notes $line
     }
   }
   close $channel
-  foreach key {standard_cell_w macro_w registers_propagated} {
+  foreach key {standard_cell_w macro_w nets_unannotated} {
     if {![dict exists $figures $key]} {
       error "no $key in $file"
     }
@@ -28,7 +28,7 @@ set runs [dict create workload [read_report $full_file] partial [read_report $pa
 set full [dict get $runs workload standard_cell_w]
 
 set result [open $result_file w]
-puts $result "Standard-cell power at the typical corner (1.20 V, 25 C), from the testbench activity"
+puts $result "Standard-cell power at the typical corner (1.20 V, 25 C), from the gate-level testbench activity"
 puts $result ""
 puts $result [format "%-9s %12s %10s %10s %8s" run "cells (mW)" "macros (mW)" "of full" limit]
 set misses {}
@@ -50,15 +50,16 @@ dict for {run figures} $runs {
   }
 }
 puts $result ""
-puts $result "Macros are reported apart and left out of the shares. Combinational nets and clock buffers"
-puts $result "carry activity that OpenSTA propagates from the annotated registers, inputs, clock gates and"
-puts $result "memories, and the gated clocks follow the annotated clock gate outputs."
-set propagated 0
+puts $result "Macros are reported apart and left out of the shares. Every net takes its activity from a"
+puts $result "gate-level run of the routed netlist. OpenSTA keeps the clock's own activity on the ungated"
+puts $result "clock nets, which equals the simulated one, and no activity on the SRAM output nets, whose"
+puts $result "switching and capture-register power is therefore missing from the figures."
+set unannotated 0
 dict for {run figures} $runs {
-  incr propagated [dict get $figures registers_propagated]
+  incr unannotated [dict get $figures nets_unannotated]
 }
-if {$propagated > 0} {
-  lappend misses "$propagated registers without simulated activity"
+if {$unannotated > 0} {
+  lappend misses "$unannotated nets without simulated activity"
 }
 
 if {[llength $misses] > 0} {

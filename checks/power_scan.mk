@@ -7,15 +7,15 @@ POWER_SCAN_SRAMS = $(POWER_SCAN_PDK)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_beha
   $(POWER_SCAN_PDK)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
   $(POWER_SCAN_PDK)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v
 
-.PHONY: check-power check-scan check-negative-power-scan power-reports power-views
+.PHONY: check-power check-scan check-negative-power-scan power-reports power-views power-breakdown
 
 # power
 POWER_ODB ?= build/flow/6_1_final.odb
 POWER_SPEF ?= build/flow/6_1_final.spef
+POWER_NETLIST ?= build/flow/6_1_final.v
 POWER_BUILD ?= $(CHECKS_BUILD)/power
 POWER_MODEL_BUILD ?= $(CHECKS_BUILD)/power/model
 POWER_RESULT ?= $(CHECKS_BUILD)/power.txt
-POWER_RTL = $(shell sed -n 's/^ *"\(rtl\/[^"]*\.sv\)",*$$/\1/p' designs/slc_l2.json)
 POWER_RUNS := workload partial idle
 
 # windows, start and length in ns, inside the steady phase of each run
@@ -23,18 +23,17 @@ POWER_WINDOW_workload := 100000 300000
 POWER_WINDOW_partial := 30000 130000
 POWER_WINDOW_idle := 10000 100000
 
-# activity of each run, as a path without the .saif and .window endings
-POWER_ACTIVITY_workload ?= $(POWER_BUILD)/workload
-POWER_ACTIVITY_partial ?= $(POWER_BUILD)/partial
-POWER_ACTIVITY_idle ?= $(POWER_BUILD)/idle
+# activity of each run, as a path without the .activity and .window endings
+POWER_ACTIVITY_BUILD ?= $(POWER_BUILD)
+POWER_ACTIVITY_workload ?= $(POWER_ACTIVITY_BUILD)/workload
+POWER_ACTIVITY_partial ?= $(POWER_ACTIVITY_BUILD)/partial
+POWER_ACTIVITY_idle ?= $(POWER_ACTIVITY_BUILD)/idle
 
-# the runs are short, so the c++ is compiled without optimization, which takes a minute instead of four
-POWER_VERILATOR = timeout 1200 verilator --timing --timescale 1ns/1ps --binary -j 1 -MAKEFLAGS OPT_FAST=-O0 \
+POWER_VERILATOR = timeout 2400 verilator --timing --timescale 1ns/1ps --cc --exe --build -j 4 -MAKEFLAGS OPT_FAST=-O1 \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
-  -DFUNCTIONAL -DUNIT_DELAY= -DSLC_LANES=2 --x-initial unique --x-assign unique \
-  --trace-max-width 65536 --trace-max-array 4096 --top-module power_window
-POWER_SOURCES = $(POWER_SCAN_CELLS) $(POWER_SCAN_SRAMS) $(POWER_RTL) tb/slc_tb.sv \
-  $(POWER_SCAN_DIR)/power_trace.vlt $(POWER_SCAN_DIR)/power_window.sv
+  -DFUNCTIONAL -DUNIT_DELAY= -DSLC_LANES=2 --x-initial unique --x-assign unique --top-module power_window
+POWER_SOURCES = $(POWER_SCAN_CELLS) $(POWER_SCAN_SRAMS) $(POWER_SCAN_DIR)/power_cells.sv $(POWER_MODEL_BUILD)/netlist.v \
+  tb/slc_tb.sv $(POWER_SCAN_DIR)/power_window.sv $(POWER_SCAN_DIR)/power_public.vlt $(POWER_SCAN_DIR)/power_activity.cpp
 POWER_OPENROAD = timeout 1800 openroad -threads 1 -no_init -no_splash -exit
 
 check-power:
@@ -57,35 +56,44 @@ power-views: power-reports
 	cp $(POWER_BUILD)/partial.txt build/flow/views/power_partial.txt
 	cp $(POWER_BUILD)/idle.txt build/flow/views/power_idle.txt
 
-$(POWER_MODEL_BUILD)/saif/power_sim: $(POWER_SOURCES)
+# power of each instance, by kind and unit
+power-breakdown: $(foreach run,$(POWER_RUNS),$(POWER_BUILD)/$(run)_breakdown.txt)
+
+# fill and decap cells have no pins
+$(POWER_MODEL_BUILD)/netlist.v: $(POWER_NETLIST)
 	@mkdir -p $(POWER_MODEL_BUILD)
-	$(POWER_VERILATOR) --trace-saif --Mdir $(POWER_MODEL_BUILD)/saif -o power_sim $(POWER_SOURCES) \
-	  > $(POWER_MODEL_BUILD)/saif.log 2>&1 || { tail -20 $(POWER_MODEL_BUILD)/saif.log; exit 1; }
+	grep -v '^ *sg13g2_\(fill\|decap\)_[0-9]* [^ ]* ();$$' $< > $@.new
+	@mv $@.new $@
 
-# a model with a vcd writer gives the declared ranges of every vector
-$(POWER_MODEL_BUILD)/vcd/power_sim: $(POWER_SOURCES)
+# The activity is counted by power_activity.cpp from the nets themselves, not by Verilator's own
+# tracing: once the netlist's nets are traced, the bench's forked tasks trip an internal error in
+# V3Localize of 5.046.
+$(POWER_MODEL_BUILD)/gate/power_sim: $(POWER_SOURCES)
 	@mkdir -p $(POWER_MODEL_BUILD)
-	$(POWER_VERILATOR) --trace-vcd --Mdir $(POWER_MODEL_BUILD)/vcd -o power_sim $(POWER_SOURCES) \
-	  > $(POWER_MODEL_BUILD)/vcd.log 2>&1 || { tail -20 $(POWER_MODEL_BUILD)/vcd.log; exit 1; }
+	$(POWER_VERILATOR) --Mdir $(POWER_MODEL_BUILD)/gate -o power_sim $(abspath $(POWER_SOURCES)) \
+	  > $(POWER_MODEL_BUILD)/gate.log 2>&1 || { tail -20 $(POWER_MODEL_BUILD)/gate.log; exit 1; }
 
-$(POWER_MODEL_BUILD)/names.vcd: $(POWER_MODEL_BUILD)/vcd/power_sim
-	timeout 600 $< +test=idle +window_start_ns=0 +window_ns=0 +activity=$@ +window_file=$(POWER_MODEL_BUILD)/names.window \
-	  > $(POWER_MODEL_BUILD)/names.log 2>&1
-
-# the window file is written last, so it marks a complete activity file
-$(POWER_BUILD)/%.window: $(POWER_MODEL_BUILD)/saif/power_sim
-	@mkdir -p $(POWER_BUILD)
-	@rm -f $@ $(POWER_BUILD)/$*.saif
-	timeout 600 $< +test=$* +window_start_ns=$(word 1,$(POWER_WINDOW_$*)) +window_ns=$(word 2,$(POWER_WINDOW_$*)) \
-	  +activity=$(POWER_BUILD)/$*.saif +window_file=$@.new > $(POWER_BUILD)/$*.log 2>&1
+# the window file is moved into place last, so it marks a complete activity file
+$(POWER_ACTIVITY_BUILD)/%.window: $(POWER_MODEL_BUILD)/gate/power_sim
+	@mkdir -p $(POWER_ACTIVITY_BUILD)
+	@rm -f $@ $(POWER_ACTIVITY_BUILD)/$*.activity
+	timeout 3600 $< +test=$* +window_start_ns=$(word 1,$(POWER_WINDOW_$*)) +window_ns=$(word 2,$(POWER_WINDOW_$*)) \
+	  +activity=$(POWER_ACTIVITY_BUILD)/$*.activity +window_file=$@.new > $(POWER_ACTIVITY_BUILD)/$*.log 2>&1
+	@grep -qx 'errors 0' $@.new || { echo "power: the bench counted errors in the window of the gate-level $* run"; exit 1; }
 	@mv $@.new $@
 
 define power_report
-$(POWER_BUILD)/$(1).txt: $(POWER_ACTIVITY_$(1)).window $(POWER_MODEL_BUILD)/names.vcd $(POWER_ODB) $(POWER_SPEF) \
+$(POWER_BUILD)/$(1).txt: $(POWER_ACTIVITY_$(1)).window $(POWER_ODB) $(POWER_SPEF) $(POWER_NETLIST) \
   $(POWER_SCAN_DIR)/power_report.tcl
-	POWER_ODB=$(POWER_ODB) POWER_SPEF=$(POWER_SPEF) POWER_NAMES=$(POWER_MODEL_BUILD)/names.vcd \
-	  POWER_ACTIVITY=$(POWER_ACTIVITY_$(1)).saif POWER_WINDOW=$(POWER_ACTIVITY_$(1)).window POWER_OUTPUT=$$@.new \
-	  $(POWER_OPENROAD) -log $(POWER_BUILD)/$(1)_report.log $(POWER_SCAN_DIR)/power_report.tcl > /dev/null
+	POWER_ODB=$(POWER_ODB) POWER_SPEF=$(POWER_SPEF) POWER_NETLIST=$(POWER_NETLIST) \
+	  POWER_ACTIVITY=$(POWER_ACTIVITY_$(1)).activity POWER_WINDOW=$(POWER_ACTIVITY_$(1)).window POWER_OUTPUT=$$@.new \
+	  POWER_INSTANCES=$(POWER_BUILD)/$(1)_instances.tsv \
+	  $(POWER_OPENROAD) $(POWER_SCAN_DIR)/power_report.tcl > $(POWER_BUILD)/$(1)_report.log 2>&1
+	@mv $$@.new $$@
+
+$(POWER_BUILD)/$(1)_breakdown.txt: $(POWER_BUILD)/$(1).txt $(POWER_SCAN_DIR)/power_breakdown.tcl
+	POWER_ODB=$(POWER_ODB) POWER_INSTANCES=$(POWER_BUILD)/$(1)_instances.tsv POWER_OUTPUT=$$@.new \
+	  $(POWER_OPENROAD) $(POWER_SCAN_DIR)/power_breakdown.tcl > $(POWER_BUILD)/$(1)_breakdown.log 2>&1
 	@mv $$@.new $$@
 endef
 $(foreach run,$(POWER_RUNS),$(eval $(call power_report,$(run))))

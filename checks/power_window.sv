@@ -16,20 +16,15 @@ module power_window;
       $finish;
     end
 
-    #(start_ns);
-    $dumpfile(activity_file);
-    $dumpvars(0, bench.dut);
-    #(length_ns);
-
-    // the saif duration runs from time 0 while toggles and high time count from $dumpvars, so the
-    // window is written to a file of its own
+    // power_activity.cpp counts the window and writes the activity file once the run has ended
+    #(start_ns + length_ns);
     record = $fopen(window_file, "w");
     $fdisplay(record, "run %s", bench.test_name);
     $fdisplay(record, "start_ns %0.3f", start_ns);
-    $fdisplay(record, "end_ns %0.3f", $realtime);
+    $fdisplay(record, "end_ns %0.3f", start_ns + length_ns);
     $fdisplay(record, "errors %0d", bench.errors);
     $fclose(record);
-    $display("POWER WINDOW %0.3f to %0.3f ns", start_ns, $realtime);
+    $display("POWER WINDOW %0.3f to %0.3f ns", start_ns, start_ns + length_ns);
     $finish;
   end
 

@@ -536,8 +536,9 @@ missing or has no verdict. ``make signoff`` runs them after the sign-off run.
        within one point, and a die of 3:2 within 0.5%
    * - ``check-power``
      - standard-cell power at the typical corner on the final database, from
-       the activity of the ``workload``, ``partial`` and ``idle`` runs; idle
-       at most 15% and partial at most 45% of full load
+       the activity of the ``workload``, ``partial`` and ``idle`` runs on the
+       routed netlist, each with no bench error in its window; idle at most
+       15% and partial at most 45% of full load
    * - ``check-scan``
      - traces every chain from ``scan_in`` to ``scan_out`` on the final
        netlist and shifts a pattern through all eight in an Icarus gate-level
@@ -548,11 +549,13 @@ missing or has no verdict. ``make signoff`` runs them after the sign-off run.
 Icarus cannot parse the RTL's concurrent assertions, nor four loops that
 index a packed array by the loop variable, so the xprop run reads a copy
 under ``build/`` with the assertions blanked and those loops unrolled, and
-says so in its result. The power check takes the activity of every register,
-input, clock-gate pin and SRAM pin from a Verilator run of the bench, written
-as SAIF over a window of each run; the combinational nets and clock buffers
-get their activity by propagation in OpenSTA, and the result says so. The
-kit's flop models switch in zero time, so behind the clock tree a flop whose
+says so in its result. The power check runs the bench on the routed netlist in
+Verilator and counts the toggles and high time of every net over a window of
+each run (doc/power.rst). Verilator 5.046 leaves the delayed signals of
+``$recrem`` in the kit's flop models undriven, which would hold every flop in
+reset, so checks/power_cells.sv binds a copy of ``RESET_B`` onto them. Its own
+tracing is not used, because tracing the netlist's nets makes the bench's
+forked tasks trip an internal error in V3Localize. The kit's flop models switch in zero time, so behind the clock tree a flop whose
 clock passes more buffers than its neighbour's took the neighbour's new
 value; the scan simulation therefore reads a copy of the netlist whose scan
 flops are replaced by checks/scan_flop.sv, the same function with a
@@ -580,7 +583,9 @@ Check                  Bad input and result
 ``check-clocktree``    four delay cells ahead of one leaf net: insertion delay
                        5.915 ns, skew 3.076 ns
 ``check-utilization``  the die 5% wider: ratio 1.5750
-``check-power``        the idle run given the workload's activity: idle 100%
+``check-power``        the idle run given the workload's activity: idle 100%;
+                       an idle window whose record counts 3 bench errors:
+                       the report stops
 ``check-scan``         one scan data pin left open: chain broken; one scan
                        enable tied low: shift length wrong
 floorplan check (CI)   one scan data pin left open: chain 3 has no successor
