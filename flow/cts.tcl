@@ -295,7 +295,8 @@ proc centroid {units} {
   return [list [expr {$sum_x / [llength $units]}] [expr {$sum_y / [llength $units]}]]
 }
 
-proc split_fanout {net limit} {
+# loads of a clock net by place; an sram clock pin goes with its capture gate
+proc load_units {net} {
   set units {}
   set macros 0
   foreach iterm [$net getITerms] {
@@ -314,10 +315,12 @@ proc split_fanout {net limit} {
     }
     lappend units [list {*}[center $inst] $pins]
   }
-  if {[load_count $units] + $macros <= $limit} {
-    return
-  }
-  set groups [load_groups $units $limit]
+  return [list $units $macros]
+}
+
+# where the driver's input net has room the driver is copied for each group, which keeps the
+# depth, else each group gets a buffer below it
+proc drive_groups {net groups limit} {
   set driver [[$net getFirstOutput] getInst]
   set master [[$driver getMaster] getName]
   set copies 0
@@ -350,6 +353,14 @@ proc split_fanout {net limit} {
       }
     }
   }
+}
+
+proc split_fanout {net limit} {
+  lassign [load_units $net] units macros
+  if {[load_count $units] + $macros <= $limit} {
+    return
+  }
+  drive_groups $net [load_groups $units $limit] $limit
   split_fanout $net $limit
 }
 
@@ -392,6 +403,56 @@ foreach inst [$block getInsts] {
 puts "gate output buffers: $gate_buffers"
 set_placement_padding -global -left 1 -right 1
 detailed_placement
+
+# clock slew at the registers
+# a leaf net that reaches a few registers far apart, such as the capture registers of the srams
+# in the channels, gave a 0.18 ns edge at the typical corner (r10), against 0.15 ns. Such a net
+# is halved by place until the slow corner's estimate at its registers is under 0.18 ns.
+proc register_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock]} {
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+set ::clock_tree_built 1
+set slew_splits 0
+for {set round 0} {$round < 3} {incr round} {
+  read_sdc $sdc(func)
+  estimate_parasitics -placement
+  worst_slack -max
+  set slow_nets {}
+  foreach net [clock_nets [list $clock_net]] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] getPlacementStatus] eq "FIRM"} {
+      continue
+    }
+    if {[register_slew $net] > 0.18} {
+      lappend slow_nets $net
+    }
+  }
+  puts [format "clock slew round %d: %d nets over 0.18 ns" $round [llength $slow_nets]]
+  if {![llength $slow_nets]} {
+    break
+  }
+  foreach net $slow_nets {
+    lassign [load_units $net] units macros
+    set count [load_count $units]
+    if {[llength $units] < 2} {
+      continue
+    }
+    drive_groups $net [load_groups $units [expr {$count - 1}]] 8
+    incr slew_splits
+  }
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+}
+puts "clock nets halved for slew: $slew_splits"
 
 # subtrees meet one target
 # buf_2 stages go ahead of each subtree's root until its mean latency meets a common target.

@@ -129,8 +129,9 @@ repair_timing -hold -hold_margin 0.03
 read_sdc $sdc(func)
 
 # the extracted sram output and data input nets carry more capacitance than the estimate that
-# repair_design buffers by, so it works to a 20% margin
-repair_design -slew_margin 20 -cap_margin 20
+# repair_design buffers by, so it works to a margin; at 20% on slew, the read enable of
+# u_matrix_ram0 still came out 5% over its limit once rerouted (r11)
+repair_design -slew_margin 30 -cap_margin 20
 
 # setup repair only sizes and swaps pins
 # buffer removal merges nets that the incremental global route has not seen yet, which stops
