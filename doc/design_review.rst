@@ -278,3 +278,18 @@ named by their plusarg.
      - ``make unit-test``: ``hresetn`` falls 0.1 to 2.0 ns before an edge
        with the synchronized reset 1.0 ns late; it failed at 10 of 20 points
        before the fix. Assertion ``held_request_still``
+   * - R24
+     - The clock gates added for idle power (commit eef6229) were reviewed
+       the same way. The write gate of the tap banks' shadow port takes the
+       OR of two registered valids, one of them from the RLS engine, and the
+       specification's rule that each enable comes from one register, with
+       its one exception for the stream sample registers, did not cover it.
+       The timing budget table still gave every gate enable as a registered
+       copy.
+     - minor
+     - The two valids never come in the same cycle (assertion
+       ``single_writer``) and the gate opens exactly when the old register
+       enable did, so the function is unchanged. The specification now names
+       both exceptions and gives their setup slack.
+     - bench runs at ``LANES`` 1, 2 and 4 on eef6229; setup and hold of the
+       six new gate enables in the sign-off timing of r12
