@@ -487,12 +487,16 @@ corner, and port registers stay within 0.3 ns of the mean arrival.
 Clock gates are ``sg13g2_slgcp_1`` cells behind ``slc_clock_gate``, with the
 test enable on ``scan_en``. At least 90% of the flops sit behind a gate. Each
 enable comes straight from a register and is computed a cycle ahead, because
-the gate sees the clock earlier than the leaves it drives. The sample
-registers of the RX and replica streams are the exception. Their gates take
+the gate sees the clock earlier than the leaves it drives. There are two
+exceptions. The sample registers of the RX and replica streams are gated by
 ``TVALID`` straight from the port, so that they hold still between beats and
-while the streams are idle. The input delays of 3.0 and 3.8 ns leave these
-gates over a nanosecond of setup slack against their early clock. ``hclk``
-has its own small tree from its port in the north.
+while the streams are idle. The write data and index of the tap banks' shadow
+port are gated by the OR of the two registered valids that can write them,
+the load from the tap memory and the engine's tap output, which never come in
+the same cycle. In r12, on the ECO stage's extraction, the setup slack of these enables at the slow corner is
+1.68 to 2.49 ns for the four RX gates, 0.82 ns for the replica gate and 3.43
+ns for the shadow write gate, and their hold slack at the fast corner is at
+least 0.37 ns. ``hclk`` has its own small tree from its port in the north.
 
 The tree is built in flow/cts.tcl in these steps:
 
@@ -545,6 +549,8 @@ replica input                                  3.8 ns outside, 3.4 ns inside
 outputs                                        3.4 ns outside, 3.9 ns inside
 AHB-Lite                                       5.5 ns in, 5.0 ns out, of 10 ns
 swap select, gate enables                      registered copies, one cycle
+stream sample gates                            TVALID inside the RX and
+                                               replica budgets above
 crossings and reset inputs                     at most 7.52 ns, no hold check
 =============================================  ==================================
 
