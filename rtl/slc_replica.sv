@@ -99,7 +99,7 @@ module slc_replica (
   end
 
   // The beat registers are gated by TVALID straight from the port. The
-  // input budget leaves the gate over 1 ns against its early clock.
+  // 3.8 ns input delay leaves the gate 0.8 ns of setup slack in r12.
   slc_clock_gate u_beat_gate (
     .clk        (clk),
     .enable     (rep_tvalid),
