@@ -493,10 +493,11 @@ exceptions. The sample registers of the RX and replica streams are gated by
 while the streams are idle. The write data and index of the tap banks' shadow
 port are gated by the OR of the two registered valids that can write them,
 the load from the tap memory and the engine's tap output, which never come in
-the same cycle. In r12, on the ECO stage's extraction, the setup slack of these enables at the slow corner is
-1.68 to 2.49 ns for the four RX gates, 0.82 ns for the replica gate and 3.43
-ns for the shadow write gate, and their hold slack at the fast corner is at
-least 0.37 ns. ``hclk`` has its own small tree from its port in the north.
+the same cycle. On the extraction of r12's first ECO round the setup slack
+of these enables at the slow corner is 1.68 to 2.49 ns for the four RX
+gates, 0.82 ns for the replica gate and 3.43 ns for the shadow write gate,
+and their hold slack at the fast corner is at least 0.37 ns. ``hclk`` has
+its own small tree from its port in the north.
 
 The tree is built in flow/cts.tcl in these steps:
 
@@ -523,6 +524,13 @@ The tree is built in flow/cts.tcl in these steps:
    into groups of eight at most, by a copy of its driver where the net above
    has room and by a ``sg13g2_buf_8`` for each group elsewhere. An SRAM clock
    pin stays on its capture gate's net.
+#. Gate outputs. A gate whose gated net spans 60 um or more drives it
+   through a ``sg13g2_buf_8`` beside the gate, since the small gate cell
+   gave a slow edge into a long net.
+#. Clock slew. A clock net whose registers see an edge over 0.18 ns in the
+   slow corner's placement estimate is halved by location, in up to three
+   rounds, which keeps the registers' clock edges under 150 ps at the
+   typical corner once routed.
 #. Balance. The mean latency of every subtree (each gate and clone at its
    clock pin, and each free root) is measured after legalization, and
    ``sg13g2_buf_2`` stages are added ahead of its root until it reaches one
