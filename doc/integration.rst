@@ -4,7 +4,7 @@ Llucmajor-SLC integration notes
 The ``slc`` block is delivered as one flat hard macro for the chip's top
 level, built at ``LANES`` = 2 (16 cycles a sample set, 72,000 logic cells and
 six SRAM macros). This page gives what the chip needs to place, power, clock
-and constrain it. Figures come from run r10 on commit 83ec937.
+and constrain it. Figures come from run r12 on commit f1c2486.
 
 Views
 -----
@@ -38,16 +38,16 @@ takes that delay out again (an output read 0.16 ns from the clock instead of
 2.5 ns). The read-back gave:
 
 =======  ======================================================================
-Tool     Read back (r10)
+Tool     Read back (r12)
 =======  ======================================================================
-KLayout  top cell ``slc``, 2,154.60 x 1,436.40 um; 9,802 TopMetal1 and 62,657
+KLayout  top cell ``slc``, 2,154.60 x 1,436.40 um; 9,824 TopMetal1 and 63,124
          Metal5 shapes, no shape on TopMetal2
 OpenROAD LEF: 412 signal pins, ``VDD`` and ``VSS`` on TopMetal1 only
-OpenSTA  slow model, 2,919,029 um2, 431 pins: ``out0_tdata`` 2.92 ns from the
+OpenSTA  slow model, 2,919,051 um2, 431 pins: ``out0_tdata`` 2.80 ns from the
          clock pin against the 4.12 ns that the 3.4 ns output budget leaves;
-         ``rx0_tdata`` has 5.60 ns of slack with its 3.0 ns input budget;
-         ``hrdata`` 1.49 ns against 5.0 ns; ``hwdata`` 4.23 ns of slack
-OpenSTA  fast model: ``out0_tdata`` 1.33 ns, ``hrdata`` 0.63 ns
+         ``rx0_tdata`` has 5.36 ns of slack with its 3.0 ns input budget;
+         ``hrdata`` 1.54 ns against 5.0 ns; ``hwdata`` 4.09 ns of slack
+OpenSTA  fast model: ``out0_tdata`` 1.27 ns, ``hrdata`` 0.65 ns
 =======  ======================================================================
 
 The exact lines are in ``readback_gds.txt``, ``readback_slow.txt`` and

@@ -55,6 +55,13 @@ r10   sign-off         2       +0.044       0           met        0         0  
 r11   clock tree       2       +0.010       0           +0.107     n/a       n/a  1,155,229            r10_closure.rst
 r11   global route     2       -0.566       -49.06      +0.153     0         n/a  1,155,229            r10_closure.rst
 r11   ECO              2       +0.050       0           +0.119     0         n/a  1,155,229            r10_closure.rst
+r12   global place     2       -0.022       -0.045      -0.505     n/a       n/a  1,154,706            r12_release.rst
+r12   detailed place   2       +0.010       0           -0.474     n/a       n/a  1,154,706            r12_release.rst
+r12   clock tree       2       +0.003       0           +0.154     n/a       n/a  1,154,706            r12_release.rst
+r12   global route     2       -0.670       -58.60      +0.139     0         n/a  1,154,706            r12_release.rst
+r12a  ECO              2       -0.115       -0.244      +0.181     0         n/a  1,154,706            r12_release.rst
+r12   ECO              2       +0.011       0           +0.181     0         n/a  1,154,706            r12_release.rst
+r12   sign-off         2       +0.011       0           met        0         0    1,154,706            r12_release.rst
 ====  ===============  ======  ===========  ==========  =========  ========  ===  ===================  ============================
 
 r09a placed the RTL with only the MAC change (db31a4e) on the r08 scripts.
@@ -78,10 +85,13 @@ Releases
 Release  Commit    Run      Sign-off
 =======  ========  =======  ==================================================
 1.0      a2f14bc   r09      ``SIGNOFF OPEN``, setup at slow -0.239 ns
+1.1      f1c2486   r12      ``SIGNOFF PASS``, whole run with ``--record`` and
+                            ``signoff run --release``
 =======  ========  =======  ==================================================
 
 Releases are named by commit. r10 on 83ec937 closed setup but is not a
 release: its whole run ends ``SIGNOFF FAIL`` on the clock slew at 10 register
 clock pins, and it misses the block's insertion delay and skew limits. r11
 (d6a36f4) meets those two, and was judged only for timing, electrical and
-clocks (see r10_closure.rst).
+clocks (see r10_closure.rst). r12a is the r12 build with one ECO round
+(e48bfa5), and r12 adds the second round (f1c2486).

@@ -6,50 +6,54 @@ complex FIR filter on the delayed transmit replica and adapts the taps by
 recursive least squares. The block `slc` is hardened flat on IHP SG13G2 at
 133 MHz, with six SRAM macros and an AHB-Lite settings port, at `LANES` = 2.
 
-**The block is not signed off.** The latest whole sign-off run is run r10 on
-commit 83ec937. Setup and hold are met in both modes at every corner, but its whole
-sign-off run ends `SIGNOFF FAIL` on the clock slew at 10 register clock pins,
-and the clock tree misses the block's insertion delay and skew limits. The
-last release is 1.0, run r09 on commit a2f14bc (`SIGNOFF OPEN` on setup).
-`LANES` = 4 is not delivered and misses the repeated-profile rule.
+The block is signed off at release 1.1, run r12 on commit f1c2486: one
+`make signoff SIGNOFF_FLAGS=--record` in a checkout of that commit ended
+`SIGNOFF PASS` for `slc-l2` with every own check passing, and `signoff run
+--release` on the same build passed too. The build's stages up to the first
+ECO round had been made earlier from identical inputs (runs/r12_release.rst),
+so that run did not start from an empty build folder. The commits after f1c2486 change only comments and
+documents; a comment in two RTL files makes a build of a later commit
+repeat the flow from synthesis. `LANES` = 4 is not delivered and misses the
+repeated-profile rule.
 
-![routed layout](runs/r10_routed.png)
+![routed layout](runs/r12_routed.png)
 
 ## Targets and results
 
-Figures at `LANES` = 2 from run r10 (runs/r10_closure.rst) on commit 83ec937,
-from the sign-off command's whole run and the project's own checks on the
-same build.
+Figures at `LANES` = 2 from run r12 (runs/r12_release.rst) on commit
+f1c2486, from the sign-off command's whole run and the project's own checks
+on the same build.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| sample-set interval x lanes | at most 32 cycles | 16 x 2 = 32 | r10, 83ec937 |
-| latency over the interval | at most 12 cycles | 21 - 16 = 5 | r10, 83ec937 |
-| bench runs, RTL and both netlists | every run passes | 16 of 16 at LANES 2, 8 of 8 at LANES 1; at LANES 4 `boundary` fails | r10, 83ec937 |
-| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 16 of 20 | r10, 83ec937 |
-| coverage | 90% of lines and branches | 99.5% and 91.9% | r10, 83ec937 |
-| func setup, slow, extracted | at least 0 | +0.0435 ns | r10, 83ec937 |
-| hold, both modes, slow and fast | at least 0 | met, worst +0.032 ns (fast) | r10, 83ec937 |
-| shift setup | at least 0 | met | r10, 83ec937 |
-| slew, capacitance, fanout | the kit's limits | none over | r10, 83ec937 |
-| clock slew at register clock pins, typical | at most 150 ps | **183.67 ps**, 10 of 8,433 pins | r10, 83ec937 |
-| routing, antennas | none | no router violation, no antenna | r10, 83ec937 |
-| DRC, the kit's deck with its extra rules | no marker | no marker (density not checked by the deck) | r10, 83ec937 |
-| LVS | clean | clean | r10, 83ec937 |
-| static IR drop, full-load window | 3% per rail | 0.094% (VDD), 0.094% (VSS) | r10, 83ec937 |
-| equivalence, crossings, structure | pass | pass | r10, 83ec937 |
-| standard cells | 32,000 planned, at most 96,000 | 63,299 logic cells (77,341 with synthesis buffers and ties) | r10, 83ec937 |
-| utilization | 52% | 51.67% after scan replacement | r10, 83ec937 |
-| die | 3:2, fixed at RTL freeze | 2,154.60 x 1,436.40 um | r10, 83ec937 |
-| flops behind clock gates | at least 90% | 93.04% | r10, 83ec937 |
-| core_clk insertion delay | at most 2.7 ns | **2.852 ns** | r10, 83ec937 |
-| core_clk skew over the registers | at most 0.6 ns | **0.667 ns** | r10, 83ec937 |
-| idle and partial power | at most 15% and 45% of full | 5.2% and 34.4% of 189.5 mW (typical, propagated activity; the sign-off command reads 52.2 mW from the netlist run) | r10, 83ec937 |
-| scan shift, eight chains | every chain shifts | pass, 96 bits through each | r10, 83ec937 |
-| four-state run after reset | no control output unknown | pass | r10, 83ec937 |
+| sample-set interval x lanes | at most 32 cycles | 16 x 2 = 32 | r12, f1c2486 |
+| latency over the interval | at most 12 cycles | 21 - 16 = 5 | r12, f1c2486 |
+| bench runs, RTL and both netlists | every run passes | 16 of 16 at LANES 2, 8 of 8 at LANES 1; at LANES 4 `boundary` fails | r12, f1c2486 |
+| mutants | 85% and 70% | 28 of 30 and 16 of 20 | r12, f1c2486 |
+| coverage | 90% of lines and branches | 99.5% and 91.3% | r12, f1c2486 |
+| func setup, slow, extracted | at least 0 | +0.0108 ns | r12, f1c2486 |
+| hold, both modes, slow and fast | at least 0 | met, worst +0.043 ns (fast) | r12, f1c2486 |
+| shift setup | at least 0 | met, +6.07 ns | r12, f1c2486 |
+| slew, capacitance, fanout | the kit's limits | none over | r12, f1c2486 |
+| clock slew at register clock pins, typical | at most 150 ps | 93.9 ps | r12, f1c2486 |
+| routing, antennas | none | no router violation, no antenna | r12, f1c2486 |
+| DRC, the kit's deck with its extra rules | no marker | no marker (density not checked by the deck) | r12, f1c2486 |
+| LVS | clean | clean | r12, f1c2486 |
+| static IR drop, full-load window | 3% per rail | 0.083% (VDD), 0.128% (VSS) | r12, f1c2486 |
+| equivalence, crossings, structure | pass | pass | r12, f1c2486 |
+| standard cells | 32,000 planned, at most 96,000 | 71,742 without buffers and ties (77,328 synthesized) | r12, f1c2486 |
+| utilization | 52% | 51.66% after scan replacement | r12, f1c2486 |
+| die | 3:2, fixed at RTL freeze | 2,154.60 x 1,436.40 um | r12, f1c2486 |
+| flops behind clock gates | at least 90% | 95.51% | r12, f1c2486 |
+| core_clk insertion delay | at most 2.7 ns | 2.514 ns | r12, f1c2486 |
+| core_clk skew over the registers | at most 0.6 ns | 0.456 ns | r12, f1c2486 |
+| power, full load (typical) | none | 50.26 mW of standard cells from gate-level activity; the sign-off command reads 50.94 mW with the macros | r12, f1c2486 |
+| idle and partial power | at most 15% and 45% of full | 14.6% and 44.3% | r12, f1c2486 |
+| scan shift, eight chains | every chain shifts | pass, 96 bits through each | r12, f1c2486 |
+| four-state run after reset | no control output unknown | pass | r12, f1c2486 |
 
 The skew is over the registers. The SRAM clock pins are fed 0.9 to 1.2 ns
-ahead of their capture registers by design (1.403 to 1.613 ns in r10), so
+ahead of their capture registers by design (1.392 to 1.592 ns in r12), so
 that the read paths gain the time that their address paths can give, and
 they are reported apart.
 
@@ -58,31 +62,20 @@ they are reported apart.
 Closed: specification, interface, review table, reference model and
 vectors, RTL of every unit (frozen at d2dc4b2; later changes name their
 reason in their commits), testbench, constraints for `func` and `shift`, the
-flow to GDS with scan stitching, the designed clock tree, routing, the ECO
-stage on the routed database, the hand-off views with their read-back, the
-power reports, the own checks, and CI through global placement. At `LANES`
-1 and 2 a chirp that repeats the profile of the one before starts from the
-taps of its last update (design review R16). Setup at the slow corner, open
-in release 1.0, is met in r10: the RLS multipliers end their partial stage in
-carry-save form, and the global placer no longer splits a multiplier across a
-matrix macro.
+flow to GDS with scan stitching, the designed clock tree with its clock slew
+repair, routing, the two ECO rounds on the routed database, the hand-off
+views with their read-back, the power reports from gate-level activity of
+the routed netlist, the own checks, and CI through global placement. At
+`LANES` 1 and 2 a chirp that repeats the profile of the one before starts
+from the taps of its last update (design review R16).
 
-Open, each with its figure in signoff/pending or in runs/r10_closure.rst:
+Open, each with its figure in signoff/pending or in the run records:
 
-- Clock slew at the registers' clock pins is 183.67 ps against 150 ps at the
-  typical corner on 10 pins, at the far end of one free-register leaf net
-  that spans 810 um.
-- The core_clk insertion delay (2.852 ns) and skew (0.667 ns) of r10 are over
-  their limits, because the small gate cell of `u_k_gate` drove a long net.
-  Commit d6a36f4 puts a buf_8 at the output of such gates; its build r11,
-  judged only for timing, electrical and clocks, reads 2.431 and 0.419 ns
-  and meets setup and hold, but leaves one SRAM `A_REN` pin over its slew
-  limit (runs/r10_closure.rst).
-- The power ratios rest on activity that the timer propagates from the
-  registers of an RTL run. Reports from a gate-level run of the routed
-  netlist are not done yet.
 - At `LANES` = 4 the `boundary` run fails: a late update reaches the next
   chirp of its profile at set E, not at set 0, so 480 outputs differ (R16).
+- The idle and partial power ratios are met with 0.4 and 0.7 points to
+  spare. The control registers of the RLS engine are the largest share of
+  idle power left outside the clock gates (doc/power.rst).
 - The design is twice the planned size (r01); the RLS engine is 2.8 times its
   estimate.
 
@@ -101,15 +94,17 @@ Verilator, Icarus Verilog and Python 3.
 | `make signoff` | the flow from synthesis to GDS, the whole sign-off run, the hand-off views, the power reports and the own checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make views` | GDS, LEF, Liberty at slow and fast, netlist, SPEF and the SDC of each mode in build/flow/views, each read back once |
 | `make power-views` | the full, partial and idle power reports beside the views |
+| `make power-breakdown` | the power of every instance of each power run, by kind and unit |
 | `make vectors` | regenerates tests/cases from the reference model |
 | `make model-test`, `make tone-test` | the model's own checks |
 | `make unit-test` | the AHB reset-window unit bench |
 | `make check-negative`, `make check-negative-power-scan` | the own checks on bad inputs |
 
 `build/` is a scratch folder and is not committed. The flow runs at 6
-threads (`FLOW_THREADS`). In r10 its stages from global routing to GDS took
-about 40 minutes, and the whole sign-off run about 117 minutes, most of it
-in two of the kit's extra DRC decks.
+threads (`FLOW_THREADS`). In r12 its stages from synthesis to GDS took
+about 85 minutes, most of it in detailed routing and the two ECO rounds, and
+the whole sign-off run about 107 minutes, most of it in two of the
+kit's extra DRC decks.
 
 ## Documents
 
