@@ -11,9 +11,10 @@ The block is signed off at release 1.1, run r12 on commit f1c2486: one
 `SIGNOFF PASS` for `slc-l2` with every own check passing, and `signoff run
 --release` on the same build passed too. The build's stages up to the first
 ECO round had been made earlier from identical inputs (runs/r12_release.rst),
-so that run did not start from an empty build folder. The commits after f1c2486 change only comments and
-documents; a comment in two RTL files makes a build of a later commit
-repeat the flow from synthesis. `LANES` = 4 is not delivered and misses the
+so that run did not start from an empty build folder. The commits after
+f1c2486 change only comments, documents and runs/signoff.csv. Because two
+RTL files have new comments, a build of a later commit repeats the flow from
+synthesis. `LANES` = 4 is not delivered and misses the
 repeated-profile rule.
 
 ![routed layout](runs/r12_routed.png)
