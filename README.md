@@ -11,7 +11,15 @@ The block is signed off at release 1.1, run r12 on commit f1c2486: one
 `SIGNOFF PASS` for `slc-l2` with every own check passing, and `signoff run
 --release` on the same build passed too. The build's stages up to the first
 ECO round had been made earlier from identical inputs (runs/r12_release.rst),
-so that run did not start from an empty build folder. The commits after
+so that run did not start from an empty build folder. That PASS holds on the
+build that r12 records. A repeat of `make signoff` from a clean checkout of
+83c168a with an empty build folder, on a machine about half as fast, rebuilt
+every stage to r12's figures but ended `SIGNOFF FAIL`: the kit's extra DRC
+deck `extra4.drc` had not finished when the command's time-out of 180
+minutes ran out, and every other check of the command passed. The own power
+check that followed stopped without a figure, because the Verilator build
+of the routed netlist's model reached its own time-out of 40 minutes. The
+commits after
 f1c2486 change only comments, documents and runs/signoff.csv. Because two
 RTL files have new comments, a build of a later commit repeats the flow from
 synthesis. `LANES` = 4 is not delivered and misses the
@@ -77,6 +85,9 @@ Open, each with its figure in signoff/pending or in the run records:
 - The idle and partial power ratios are met with 0.4 and 0.7 points to
   spare. The control registers of the RLS engine are the largest share of
   idle power left outside the clock gates (doc/power.rst).
+- On a machine about half as fast as the one that ran r12, the sign-off
+  command's DRC and the own power check's model build run past their
+  time-outs, so release 1.1 does not yet pass there.
 - The design is twice the planned size (r01); the RLS engine is 2.8 times its
   estimate.
 
