@@ -29,12 +29,15 @@ POWER_ACTIVITY_workload ?= $(POWER_ACTIVITY_BUILD)/workload
 POWER_ACTIVITY_partial ?= $(POWER_ACTIVITY_BUILD)/partial
 POWER_ACTIVITY_idle ?= $(POWER_ACTIVITY_BUILD)/idle
 
-POWER_VERILATOR = timeout 2400 verilator --timing --timescale 1ns/1ps --cc --exe --build -j 4 -MAKEFLAGS OPT_FAST=-O1 \
+# The time-outs leave room for a machine about half as fast as the one that ran r12. On such a
+# machine the model build at -j 4 ran past 40 minutes. A time-out is still a failure.
+POWER_JOBS ?= 8
+POWER_VERILATOR = timeout 7200 verilator --timing --timescale 1ns/1ps --cc --exe --build -j $(POWER_JOBS) -MAKEFLAGS OPT_FAST=-O1 \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
   -DFUNCTIONAL -DUNIT_DELAY= -DSLC_LANES=2 --x-initial unique --x-assign unique --top-module power_window
 POWER_SOURCES = $(POWER_SCAN_CELLS) $(POWER_SCAN_SRAMS) $(POWER_SCAN_DIR)/power_cells.sv $(POWER_MODEL_BUILD)/netlist.v \
   tb/slc_tb.sv $(POWER_SCAN_DIR)/power_window.sv $(POWER_SCAN_DIR)/power_public.vlt $(POWER_SCAN_DIR)/power_activity.cpp
-POWER_OPENROAD = timeout 1800 openroad -threads 1 -no_init -no_splash -exit
+POWER_OPENROAD = timeout 5400 openroad -threads 1 -no_init -no_splash -exit
 
 check-power:
 	@mkdir -p $(dir $(POWER_RESULT)) $(POWER_BUILD)
@@ -77,7 +80,7 @@ $(POWER_MODEL_BUILD)/gate/power_sim: $(POWER_SOURCES)
 $(POWER_ACTIVITY_BUILD)/%.window: $(POWER_MODEL_BUILD)/gate/power_sim
 	@mkdir -p $(POWER_ACTIVITY_BUILD)
 	@rm -f $@ $(POWER_ACTIVITY_BUILD)/$*.activity
-	timeout 3600 $< +test=$* +window_start_ns=$(word 1,$(POWER_WINDOW_$*)) +window_ns=$(word 2,$(POWER_WINDOW_$*)) \
+	timeout 10800 $< +test=$* +window_start_ns=$(word 1,$(POWER_WINDOW_$*)) +window_ns=$(word 2,$(POWER_WINDOW_$*)) \
 	  +activity=$(POWER_ACTIVITY_BUILD)/$*.activity +window_file=$@.new > $(POWER_ACTIVITY_BUILD)/$*.log 2>&1
 	@grep -qx 'errors 0' $@.new || { echo "power: the bench counted errors in the window of the gate-level $* run"; exit 1; }
 	@mv $@.new $@

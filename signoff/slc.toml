@@ -2,6 +2,11 @@ name = "slc-l$lanes"
 include = ["signoff/slc.limits.toml", "signoff/slc.power.toml"]
 design = "designs/slc_l$lanes.json"
 
+# Every tool's time-out is tripled. The kit's extra DRC rules get 180 minutes on a die of this
+# size, and in r12 they took 108 minutes, most of it in the extra0 and extra4 parts. On a machine
+# about half as fast extra4 ran past the 180 minutes and extra0 took 162.
+patience = 3
+
 [vars]
 lanes = "2"
 
