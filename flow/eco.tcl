@@ -4,6 +4,11 @@ set block [ord::get_db_block]
 set stage [file rootname [file tail $::env(FLOW_OUTPUT)]]
 set reports [file join [file dirname $::env(FLOW_OUTPUT)] reports]
 
+# settings of the round
+if {![info exists repair_design_round]} {
+  set repair_design_round 1
+}
+
 # extraction
 # the rules file holds one model, so the corners differ only in capacitance, scaled as the
 # sign-off extraction scales it: 1.12 at slow, 0.88 at fast, resistance as extracted
@@ -131,7 +136,11 @@ read_sdc $sdc(func)
 # the extracted sram output and data input nets carry more capacitance than the estimate that
 # repair_design buffers by, so it works to a margin; at 20% on slew, the read enable of
 # u_matrix_ram0 still came out 5% over its limit once rerouted (r11)
-repair_design -slew_margin 30 -cap_margin 20
+if {$repair_design_round} {
+  repair_design -slew_margin 30 -cap_margin 20
+} else {
+  puts "eco: repair_design left out in this round"
+}
 
 # setup repair only sizes and swaps pins
 # buffer removal merges nets that the incremental global route has not seen yet, which stops
