@@ -538,6 +538,13 @@ The tree is built in flow/cts.tcl in these steps:
    of each gap and the second the rest, with the delay that a stage showed
    once legalized. Padding every subtree up to the deepest one would put the
    insertion delay at the limit.
+#. Padding below the gates. A stage ahead of a gate runs in every cycle,
+   while a stage between the gate and its registers stops with them. The
+   padding of each gate therefore moves below the gate, as many stages as
+   the setup slack of its enable allows with 0.6 ns kept. The gate then
+   sees the clock earlier by the stages moved, which its enable pays for.
+   The capture gates keep their padding ahead of them, because their SRAM
+   clock pins hang on the gate's clock net.
 
 The figures of each run are in runs/.
 

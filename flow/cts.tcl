@@ -508,6 +508,74 @@ dict for {pin mean} $second {
 }
 legalized_means $subtrees
 
+# padding below the gates
+# A stage ahead of a gate runs in every cycle, while one between the gate and its registers stops
+# with them, so a gate's padding moves below it as far as its enable's setup slack allows. The gate
+# then sees the clock earlier by the stages moved, and 0.6 ns of that slack is kept. The capture
+# gates keep their padding ahead, because their memory clock pins hang on the gate's clock net.
+proc gate_padding {gate} {
+  set chain {}
+  set net [[$gate findITerm CLK] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match "[$gate getName]_delay_*" [[$driver getInst] getName]]} {
+      break
+    }
+    lappend chain [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $chain
+}
+
+proc delay_below {gate master} {
+  set index 0
+  while {[[ord::get_db_block] findInst [$gate getName]_delay_$index] ne "NULL"} {
+    incr index
+  }
+  set name [$gate getName]_delay_$index
+  lassign [center $gate] x y
+  set gated [[$gate findITerm GCLK] getNet]
+  set driven [new_net $name]
+  [$gate findITerm GCLK] connect $driven
+  clock_buffer $name $master [microns $x] [microns $y] $driven $gated
+}
+
+read_sdc $sdc(func)
+estimate_parasitics -placement
+worst_slack -max
+set moved_stages 0
+set moved_gates 0
+dict for {pin flops} $subtrees {
+  set gate [$pin getInst]
+  if {[[$gate getMaster] getName] ne $clock_gate_master || [dict exists $sram_gates [$gate getName]]} {
+    continue
+  }
+  set chain [gate_padding $gate]
+  if {![llength $chain]} {
+    continue
+  }
+  set gate_clock [sta::find_pin [$gate getName]/CLK]
+  set head [sta::find_pin [[lindex $chain end] getName]/A]
+  set step [expr {([latency $gate_clock rise core_clk slow] - [latency $head rise core_clk slow]) / [llength $chain]}]
+  set slack [expr {[get_property [sta::find_pin [$gate getName]/GATE] slack_max] * 1e9}]
+  set count [expr {min([llength $chain], int(($slack - 0.6) / max($step, 0.05)))}]
+  for {set k 0} {$k < $count} {incr k} {
+    set stage [lindex $chain $k]
+    set input [[$stage findITerm A] getNet]
+    set output [[$stage findITerm X] getNet]
+    [$gate findITerm CLK] connect $input
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $output
+    delay_below $gate sg13g2_buf_2
+  }
+  if {$count > 0} {
+    incr moved_stages $count
+    incr moved_gates
+  }
+}
+puts "padding stages moved below their gates: $moved_stages at $moved_gates gates"
+legalized_means $subtrees
+
 # slew, capacitance and fanout of the signal nets, which the tree and its legalization moved
 read_sdc $sdc(func)
 estimate_parasitics -placement
