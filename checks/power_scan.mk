@@ -29,8 +29,9 @@ POWER_ACTIVITY_workload ?= $(POWER_ACTIVITY_BUILD)/workload
 POWER_ACTIVITY_partial ?= $(POWER_ACTIVITY_BUILD)/partial
 POWER_ACTIVITY_idle ?= $(POWER_ACTIVITY_BUILD)/idle
 
-# The time-outs leave room for a machine about half as fast as the one that ran r12. On such a
-# machine the model build at -j 4 ran past 40 minutes. A time-out is still a failure.
+# The time-outs leave room for a machine about half as fast as the one that ran r12, where the
+# model build took 11 minutes at -j 4 and the whole check 23. On the slower machine the model build
+# at -j 4 ran past 40 minutes. A time-out is still a failure.
 POWER_JOBS ?= 8
 POWER_VERILATOR = timeout 7200 verilator --timing --timescale 1ns/1ps --cc --exe --build -j $(POWER_JOBS) -MAKEFLAGS OPT_FAST=-O1 \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
