@@ -499,6 +499,24 @@ gates, 0.82 ns for the replica gate and 3.43 ns for the shadow write gate,
 and their hold slack at the fast corner is at least 0.37 ns. ``hclk`` has
 its own small tree from its port in the north.
 
+The control registers of the RLS engine (the bank flags, the sequencers of
+u, k, the prefetch and both commits, the pipeline valids and enables, and
+the memory port registers, 191 flops at ``LANES`` = 2) sit behind one gate,
+``u_control_gate``. Its enable is the OR of ``control_awake`` and the three
+snapshot strobes ``snap_start``, ``snap_valid`` and ``snap_abandon``, all
+register outputs, the strobes from the FIR array. ``control_awake`` is set
+while any bank is live or any sequencer runs, and stays set for 10 cycles
+after the last such cycle. The longest tail is an abort while k is in its
+sum step: the reciprocal has already started and raises ``soon`` 9 cycles
+later, which the pipeline's busy flag takes and drops in the 10th. Once the
+hold has run out every gated register keeps its value, and the assertion
+``control_closed`` checks in every cycle of the RTL runs that no load
+condition of these registers holds while the gate is closed. Seven flops of
+the engine stay on the free clock. The reciprocal's step counter and its
+``active`` and ``soon`` flags run on their own, and ``c_hold_last`` copies
+the last flag of the unreset operation pipeline, so after a core reset it
+must take that flag at the first edge, as it did before the gate.
+
 The tree is built in flow/cts.tcl in these steps:
 
 #. Trunk. ``sg13g2_buf_16`` cells stand at the port, at the turn on the west

@@ -60,6 +60,11 @@ module slc_rls #(
 
   localparam logic [23:0] RESTART_DIAGONAL = 24'h10_0000;
 
+  // The control gate stays open this many cycles after the last busy one. The longest tail is
+  // a front abort in K_SUM: the reciprocal still raises soon 9 cycles later, and pipe_busy
+  // takes it and drops it again in cycle 10.
+  localparam logic [3:0] CONTROL_HOLD = 4'd10;
+
   localparam logic [2:0] OP_CROSS  = 3'd0;
   localparam logic [2:0] OP_DIAG   = 3'd1;
   localparam logic [2:0] OP_ALPHA  = 3'd2;
@@ -380,8 +385,43 @@ module slc_rls #(
   assign accept         = (EARLY_START ? snap_start : snap_valid) && !live_at_alloc;
   assign tap_done       = en_tap_write && stage_op[7].last && !front_abort;
 
+  // control clock
+  // While no flag below is set and the hold has run out, every control register holds.
+  // chirp_start loads nothing then, since it acts only on a live bank or a running prefetch.
+  // snap_abandon with no live bank loads only in its own cycle, so it opens the gate alone.
+  logic       control_busy;
+  logic [3:0] control_count;
+  logic       control_awake;
+  logic       control_on;
+  logic       control_clk;
+
+  assign control_busy = snap_start || snap_valid || (|live) || u_run || u_tail || (k_state != K_IDLE) ||
+                        pf_run || c_wait || c_active || tc_run;
+  assign control_on   = control_awake || snap_start || snap_valid || snap_abandon;
+
+  slc_clock_gate u_control_gate (
+    .clk        (clk),
+    .enable     (control_on),
+    .test_enable(scan_en),
+    .gated_clk  (control_clk)
+  );
+
+  // hold after the last busy cycle; control_awake is high while the count is not 0
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      control_count <= 4'd0;
+      control_awake <= 1'b0;
+    end else if (control_busy) begin
+      control_count <= CONTROL_HOLD;
+      control_awake <= 1'b1;
+    end else begin
+      control_count <= control_count - 4'(control_awake);
+      control_awake <= (control_count > 4'd1);
+    end
+  end
+
   // bank lifetime
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       live             <= '0;
       joined           <= '0;
@@ -436,7 +476,7 @@ module slc_rls #(
 
   // bank pointers; U and K take the banks in the order of allocation
   if (BANKS > 1) begin : g_pointers
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clk or negedge rst_n) begin
       if (!rst_n) begin
         alloc_ptr <= 1'b0;
         u_ptr     <= 1'b0;
@@ -540,7 +580,7 @@ module slc_rls #(
   assign read_row     = (la_busy && u_step == 3'd7) ? u_row + 3'd1 : u_row;
   assign read_col     = (read_step == 3'd7) ? read_row : read_row + 3'd1 + read_step;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       la_busy  <= 1'b0;
       la_stage <= '0;
@@ -592,7 +632,7 @@ module slc_rls #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       u_run  <= 1'b0;
       u_tail <= 1'b0;
@@ -637,7 +677,7 @@ module slc_rls #(
     k_op.chan = channel_k;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       k_state    <= K_IDLE;
       k_index    <= 3'd0;
@@ -720,7 +760,7 @@ module slc_rls #(
   assign pf_issue = pf_run && (pf_count != 4'd8) && !bus_slot_next && !front_abort && !chirp_start &&
                     !swap_pending;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       pf_run     <= 1'b0;
       pf_count   <= 4'd0;
@@ -797,13 +837,12 @@ module slc_rls #(
     c_op.chan  = c_channel;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       c_active     <= 1'b0;
       c_issuing    <= 1'b0;
       c_last_issue <= 1'b0;
       c_hold       <= 1'b0;
-      c_hold_last  <= 1'b0;
       c_final      <= 1'b0;
       c_row        <= 3'd0;
       c_col        <= 3'd0;
@@ -832,7 +871,6 @@ module slc_rls #(
         c_wait <= 1'b0;
       end
       c_hold       <= en_c_write && bus_slot_next;
-      c_hold_last  <= stage_op[9].last;
       c_final      <= (en_c_write && !bus_slot_next && stage_op[9].last) || (c_hold && c_hold_last);
       if (c_final) begin
         c_active <= 1'b0;
@@ -863,10 +901,20 @@ module slc_rls #(
     end
   end
 
+  // Stays on clk: stage_op has no reset, so after a reset c_hold_last takes its last flag
+  // at the first edge. Behind the control gate it would keep 0 until the engine woke.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c_hold_last <= 1'b0;
+    end else begin
+      c_hold_last <= stage_op[9].last;
+    end
+  end
+
   // tap commit
   assign tc_write = tc_open && !bus_slot_next;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       tc_run          <= 1'b0;
       tc_open         <= 1'b0;
@@ -952,7 +1000,7 @@ module slc_rls #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid     <= '0;
       pipe_busy       <= 1'b0;
@@ -1292,7 +1340,7 @@ module slc_rls #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       restart_bank <= '0;
     end else begin
@@ -1448,7 +1496,7 @@ module slc_rls #(
   end
 
   // memory ports, registered and quiet in the bus slot
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_enable_q  <= 4'd0;
       mem_write_q   <= 4'd0;
@@ -1538,6 +1586,69 @@ module slc_rls #(
 
   bus_slot_quiet: assert property (@(posedge clk) disable iff (!rst_n)
     rst_n |=> !(bus_slot && ((|matrix_enable) || tap_enable)));
+
+  // While the control gate is closed no control register may load: each load condition is
+  // false, and each register assigned in every cycle is given its present value.
+  control_closed: assert property (@(posedge clk) disable iff (!rst_n)
+    rst_n |=> control_on || (
+      !(control_busy ||
+        front_abort || accept || commit || (EARLY_START && snap_abandon) ||
+        ((|live) && ((EARLY_START && snap_valid) || chirp_start)) || u_issue_alpha || tap_done ||
+        start_u || u_read_ahead || u_issue || (u_tail && u_wait != 3'd0) ||
+        start_k || en_alpha_write || k_state == K_SUM || k_state == K_GAIN ||
+        (k_state == K_RECIP && recip_soon) || k_issue ||
+        pf_start || pf_issue || (pf_valid[3] && pf_index[3] == 3'd7) ||
+        c_queue || c_start || c_final || c_issue ||
+        tc_write || (tc_run && !tc_open) ||
+        diagonal_out || (en_alpha_write && alpha_sum[43]) ||
+        u_read || en_c_write || c_hold) &&
+      control_count == control_count - 4'(control_awake) &&
+      control_awake == (control_count > 4'd1) &&
+      update_committed == commit &&
+      update_restarted == (commit && due_restart) &&
+      overdue == (due & ~(BANKS'(commit) << due_bank_index) & {BANKS{!front_abort}}) &&
+      la_stage == {la_stage[2:1], u_read_ahead} &&
+      g_clock_on == start_k &&
+      w_clock_on == (pf_valid[2] || (alive[6] && stage_op[6].kind == OP_TAP)) &&
+      pf_valid == {pf_valid[2:1], pf_issue} &&
+      pf_index == {pf_index[2:1], pf_count[2:0]} &&
+      c_last_issue == c_issue &&
+      c_hold == (en_c_write && bus_slot_next) &&
+      c_final == ((en_c_write && !bus_slot_next && stage_op[9].last) || (c_hold && c_hold_last)) &&
+      rls_tap_valid == tc_write &&
+      rls_tap_apply == (tc_run && !tc_open) &&
+      stage_valid == {alive[8:1], issue} &&
+      pipe_busy == (start_u || u_run || u_tail || recip_soon || (k_state == K_GAIN) ||
+                    (k_state == K_TAP) || c_start || c_issuing || issue || (|stage_valid[8:1])) &&
+      en_operand_even == (alive[2] && stage_op[2].kind != OP_ALPHA) &&
+      en_operand_odd == (alive[2] && uses_odd(stage_op[2].kind, stage_op[2].row)) &&
+      en_p1 == (alive[2] && stage_op[2].kind == OP_MATRIX) &&
+      en_partial_even == (alive[3] && stage_op[3].kind != OP_ALPHA) &&
+      en_partial_odd == (alive[3] && uses_odd(stage_op[3].kind, stage_op[3].row)) &&
+      en_p2 == (alive[3] && stage_op[3].kind == OP_MATRIX) &&
+      en_product_even == (alive[4] && stage_op[4].kind != OP_ALPHA) &&
+      en_product_odd == (alive[4] && uses_odd(stage_op[4].kind, stage_op[4].row)) &&
+      en_bias == (alive[4] && (stage_op[4].kind == OP_GAIN || stage_op[4].kind == OP_TAP ||
+                               stage_op[4].kind == OP_MATRIX ||
+                               ((stage_op[4].kind == OP_CROSS || stage_op[4].kind == OP_DIAG) &&
+                                stage_op[4].first))) &&
+      en_lane == (alive[5] && (stage_op[5].kind == OP_GAIN || stage_op[5].kind == OP_TAP ||
+                               stage_op[5].kind == OP_MATRIX)) &&
+      en_accu == (alive[5] && (stage_op[5].kind == OP_CROSS || stage_op[5].kind == OP_DIAG)) &&
+      en_alpha == (alive[5] && (stage_op[5].kind == OP_ALPHA ||
+                                (stage_op[5].kind == OP_DIAG && stage_op[5].row != 3'd0))) &&
+      en_u_write == (alive[6] && stage_op[6].kind == OP_DIAG) &&
+      en_tap_write == (alive[6] && stage_op[6].kind == OP_TAP) &&
+      en_alpha_write == (alive[6] && stage_op[6].kind == OP_ALPHA) &&
+      en_n1 == (alive[6] && (stage_op[6].kind == OP_GAIN || stage_op[6].kind == OP_MATRIX)) &&
+      en_n2 == (alive[7] && (stage_op[7].kind == OP_GAIN || stage_op[7].kind == OP_MATRIX)) &&
+      en_k_write == (alive[8] && stage_op[8].kind == OP_GAIN) &&
+      en_c_write == (alive[8] && stage_op[8].kind == OP_MATRIX) &&
+      mem_enable_q == ((4'(u_read) << channel_u) |
+                       (4'(c_issue || (en_c_write && !bus_slot_next) || c_hold) << c_channel)) &&
+      mem_write_q == (4'((en_c_write && !bus_slot_next) || c_hold) << c_channel) &&
+      tap_enable_q == (pf_issue || tc_write) &&
+      tap_write_q == tc_write));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule
