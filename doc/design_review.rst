@@ -293,3 +293,20 @@ named by their plusarg.
        both exceptions and gives their setup slack.
      - bench runs at ``LANES`` 1, 2 and 4 on eef6229; setup and hold of the
        six new gate enables in the sign-off timing of r12
+   * - R25
+     - The control gate of the RLS engine and the padding below the gates
+       were read the same way, by a reviewer outside the change, through
+       an abort in each k state, a snapshot strobe in the first cycle after
+       the gate closes, a chirp start while the engine is idle, a core reset
+       in mid-update, scan shift, two banks at ``LANES`` = 4, and setup and
+       hold of the enables against the earlier gate clock. No case failed.
+       An abort in the sum step fits the 10-cycle hold with no cycle to
+       spare, and a gate whose name holds a bracket, such as the FIR lane
+       gates, keeps its padding ahead because the stage search matches
+       names as patterns (16 gates in r13).
+     - minor
+     - None for function. The hold is exact and any later change to the
+       reciprocal's timing would trip the assertion. The bracket case loses
+       only power.
+     - assertion ``control_closed`` in every RTL run, seen to fire in 9 runs
+       with ``snap_start`` left out of the enable; sign-off timing of r13

@@ -116,7 +116,21 @@ partial      22.282      44.3%      45%        met
 idle         7.336       14.6%      15%        met
 ===========  ==========  =========  =========  =======
 
-Both shares are met, with little margin. On r09, before the stream sample
+Run r13 (the flow inputs of commit 9a897a1, not yet a release) moves each
+clock gate's balancing stages below the gate and puts the RLS engine's
+control registers behind a gate. Its reports read:
+
+===========  ==========  =========  =========  =========
+Run          Cells (mW)  Of full    Limit      Target
+===========  ==========  =========  =========  =========
+workload     50.092      100.0%                50.256 mW
+partial      20.025      40.0%      45%        42%
+idle         4.863       9.7%       15%        12%
+===========  ==========  =========  =========  =========
+
+``make check-power`` holds these release targets beside the limits. The
+breakdowns of r12 and r13 by kind are in runs/r13_power.rst. On r12 both
+shares were met, with little margin. On r09, before the stream sample
 registers and the shadow write port were gated, the same reports read 45.5%
 and 17.3%. The earlier reports, which took the combinational and clock-buffer
 activity from OpenSTA's propagation, gave 189.5 mW at full load on r10 and

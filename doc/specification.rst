@@ -513,9 +513,11 @@ hold has run out every gated register keeps its value, and the assertion
 ``control_closed`` checks in every cycle of the RTL runs that no load
 condition of these registers holds while the gate is closed. Seven flops of
 the engine stay on the free clock. The reciprocal's step counter and its
-``active`` and ``soon`` flags run on their own, and ``c_hold_last`` copies
-the last flag of the unreset operation pipeline, so after a core reset it
-must take that flag at the first edge, as it did before the gate.
+``active`` and ``soon`` flags run on their own. ``c_hold_last`` copies the
+last flag of the operation pipeline, which has no reset, so behind the gate
+it would differ from its earlier value after a core reset until the engine
+woke. It is read only together with ``c_hold``, so no output would change,
+but it stays on the free clock to keep its value as before.
 
 The tree is built in flow/cts.tcl in these steps:
 

@@ -62,6 +62,12 @@ r12   global route     2       -0.670       -58.60      +0.139     0         n/a
 r12a  ECO              2       -0.115       -0.244      +0.181     0         n/a  1,154,706            r12_release.rst
 r12   ECO              2       +0.011       0           +0.181     0         n/a  1,154,706            r12_release.rst
 r12   sign-off         2       +0.011       0           met        0         0    1,154,706            r12_release.rst
+r13   global place     2       +0.009       0           -0.503     n/a       n/a  1,157,340            r13_power.rst
+r13   detailed place   2       +0.033       0           -0.454     n/a       n/a  1,157,340            r13_power.rst
+r13   clock tree       2       +0.001       0           +0.132     n/a       n/a  1,157,340            r13_power.rst
+r13   global route     2       -0.631       -36.25      +0.138     0         n/a  1,157,340            r13_power.rst
+r13   ECO              2       +0.001       0           +0.129     0         n/a  1,157,340            r13_power.rst
+r13   sign-off, part   2       +0.001       0           met        0         n/a  1,157,340            r13_power.rst
 ====  ===============  ======  ===========  ==========  =========  ========  ===  ===================  ============================
 
 r09a placed the RTL with only the MAC change (db31a4e) on the r08 scripts.
@@ -94,4 +100,7 @@ release: its whole run ends ``SIGNOFF FAIL`` on the clock slew at 10 register
 clock pins, and it misses the block's insertion delay and skew limits. r11
 (d6a36f4) meets those two, and was judged only for timing, electrical and
 clocks (see r10_closure.rst). r12a is the r12 build with one ECO round
-(e48bfa5), and r12 adds the second round (f1c2486).
+(e48bfa5), and r12 adds the second round (f1c2486). r13 is a build of the flow inputs of 9a897a1
+(padding below the gates, and the engine's control registers behind a gate);
+its sign-off run left out DRC and the bench checks, and its electrical check
+fails on one SRAM read enable, so it is not a release.

@@ -61,6 +61,23 @@ on the same build.
 | scan shift, eight chains | every chain shifts | pass, 96 bits through each | r12, f1c2486 |
 | four-state run after reset | no control output unknown | pass | r12, f1c2486 |
 
+Release 1.2 is not made yet. Run r13 (runs/r13_power.rst) is a build of the
+flow inputs of commit 9a897a1, which moves each clock gate's balancing stages
+below the gate and puts the RLS engine's control registers behind a gate. Its
+figures, from the project's own checks and a sign-off run without DRC and the
+bench checks:
+
+| Target | Limit, release target | r13, 9a897a1 | r12, f1c2486 |
+| --- | --- | --- | --- |
+| full load, standard cells | at most 50.256 mW | 50.092 mW | 50.256 mW |
+| partial load, of full | 45%, target 42% | 40.0% | 44.3% |
+| idle, of full | 15%, target 12% | 9.7% | 14.6% |
+| flops behind clock gates | at least 90% | 97.71% | 95.51% |
+| core_clk insertion delay, skew | 2.7 ns, 0.6 ns | 2.528 ns, 0.392 ns | 2.514 ns, 0.456 ns |
+| func setup at slow, hold at fast | at least 0 | +0.0012 ns, +0.043 ns | +0.0108 ns, +0.043 ns |
+| slew, capacitance, fanout | the kit's limits | A_REN of u_matrix_ram3 0.6023 ns against 0.5952 | none over |
+| DRC | no marker | not run | no marker |
+
 The skew is over the registers. The SRAM clock pins are fed 0.9 to 1.2 ns
 ahead of their capture registers by design (1.392 to 1.592 ns in r12), so
 that the read paths gain the time that their address paths can give, and
@@ -82,9 +99,10 @@ Open, each with its figure in signoff/pending or in the run records:
 
 - At `LANES` = 4 the `boundary` run fails: a late update reaches the next
   chirp of its profile at set E, not at set 0, so 480 outputs differ (R16).
-- The idle and partial power ratios are met with 0.4 and 0.7 points to
-  spare. The control registers of the RLS engine are the largest share of
-  idle power left outside the clock gates (doc/power.rst).
+- Release 1.2: r13 meets the power targets of the release, but its
+  electrical check fails on the read enable of `u_matrix_ram3` (1.2% over
+  its slew limit, in signoff/pending), and no whole sign-off run or release
+  run has been made on a clean checkout of 9a897a1 or a later commit.
 - On a machine about half as fast as the one that ran r12, the sign-off
   command's DRC and the own power check's model build run past their
   time-outs, so release 1.1 does not yet pass there.
@@ -116,7 +134,10 @@ Verilator, Icarus Verilog and Python 3.
 threads (`FLOW_THREADS`). In r12 its stages from synthesis to GDS took
 about 85 minutes, most of it in detailed routing and the two ECO rounds, and
 the whole sign-off run about 107 minutes, most of it in two of the
-kit's extra DRC decks.
+kit's extra DRC decks (extra0 and extra4, about two hours each on one core,
+runs/r13_power.rst). The sign-off configuration triples every time-out, and
+the own power check's time-outs leave the same room, so that both finish on a
+machine about half as fast. r13's flow took 83 minutes and its power check 18.
 
 ## Documents
 
