@@ -131,7 +131,10 @@ power reads 50.779 mW (r12: 50.943). LVS, IR drop, equivalence, the RTL match
 and gate-level simulation pass. The read enable of ``u_matrix_ram3`` is 1.2%
 over its slew limit. The first ECO round's ``repair_design`` works on
 global-route estimates with a 30% margin, and the second round does not run
-it, so nothing repaired the pin once extracted. It stands in signoff/pending.
+it, so nothing repaired the pin once extracted. The net is driven by an
+``sg13g2_nor2_2`` at (1842, 1232) um that also feeds the ``capture_en``
+register 130 um further east, so the drive or the placement of that gate is
+the place to fix it. It stands in signoff/pending.
 The bench, mutants and coverage were run on the RTL of 9a897a1 (16 of 16,
 8 of 8, LANES 4 with its listed miss, mutants 29 of 30 and 16 of 20, coverage
 99.52% and 91.33%).
