@@ -410,9 +410,14 @@ run never converges. The noise replica passes with and without the restart.
 Mutants and known gaps
 ----------------------
 
-The mutants check of the sign-off command catches 28 of 30 mutants over all
-modules and 16 of 20 in control logic at ``LANES`` = 2, above both bars.
-Six mutants survive, and no legal stimulus at ``LANES`` = 2 can catch them:
+The mutants check of the sign-off command catches 29 of 30 mutants over all
+modules and 16 of 20 in control logic at ``LANES`` = 2 on commit 9a897a1,
+above both bars. Five mutants survive. With the RLS engine's control
+registers behind their gate, the two reset mutants of ``w_clock_on`` and
+``en_k_write`` listed below for f1c2486 are now caught, and ``en_lane``
+stuck at 1, which the command had proved equivalent before, survives
+unsettled; it was not analysed further. For the others no legal stimulus at
+``LANES`` = 2 can catch them:
 
 =====================================  ==============================================
 Mutant                                 Why no test catches it
