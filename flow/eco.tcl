@@ -149,6 +149,75 @@ if {$repair_design_round} {
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal -skip_buffering
 repair_timing -hold -hold_margin 0.03
 
+# slew at the inputs, on the extraction
+# repair_design buffers by global-route estimates and the second round does not run it, so an
+# extracted input that comes within slew_guard of its limit gets a buffer of its own beside it:
+# on r13 the read enable A_REN of u_matrix_ram3 reached 0.6023 ns against 0.5952 at the slow corner,
+# the slew of 300 um of wire from a nor2_2 whose other load sits beside it. The check reads the
+# worst slew_rows pins of each corner and fails if the report cannot be read; the report gives
+# slew and limit to two decimals, well inside the guard's 0.06 ns at the slow corner.
+set slew_guard 0.10
+set slew_rows 200
+set slew_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+annotate func
+set slew_pins {}
+foreach corner $corners {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_count $slew_rows -corner $corner
+  set text [sta::redirect_string_end]
+  set rows 0
+  foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> name limit slew slack]} {
+      continue
+    }
+    incr rows
+    if {$slew > (1.0 - $slew_guard) * $limit} {
+      dict set slew_pins $name "$corner $slew $limit"
+    }
+  }
+  if {!$rows} {
+    error "eco: no slew rows read at $corner from report_check_types:\n$text"
+  }
+}
+set slew_added 0
+set core [$block getCoreArea]
+dict for {name reading} $slew_pins {
+  set iterm [$block findITerm [string map {\\ ""} $name]]
+  if {$iterm eq "NULL" || [$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] eq "CLOCK"
+      || [[$iterm getNet] getSigType] eq "CLOCK"} {
+    puts "eco: slew at $name ($reading) left, not a data input"
+    lappend changes "slew left at $name: $reading"
+    continue
+  }
+  set net [$iterm getNet]
+  set suffix [incr slew_added]
+  set buffer [odb::dbInst_create $block $slew_buffer slew_buffer_$suffix]
+  set output [odb::dbNet_create $block slew_buffer_net_$suffix]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $iterm disconnect
+  $iterm connect $output
+  # beside the pin, outside the macro's halo; the legalization below moves it to a free site
+  set pin_box [$iterm getBBox]
+  set px [$pin_box xMin]
+  set py [$pin_box yMin]
+  set master_box [[$iterm getInst] getBBox]
+  set halo_dbu [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    if {$py - [$master_box yMin] < [$master_box yMax] - $py} {
+      set py [expr {[$master_box yMin] - $halo_dbu - [$slew_buffer getHeight]}]
+    } else {
+      set py [expr {[$master_box yMax] + $halo_dbu}]
+    }
+  }
+  set x [expr {min(max($px, [$core xMin]), [$core xMax] - [$slew_buffer getWidth])}]
+  set y [expr {min(max($py, [$core yMin]), [$core yMax] - [$slew_buffer getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "eco: slew at $name ($reading), sg13g2_buf_4 slew_buffer_$suffix beside it"
+  lappend changes "slew buffer at $name: $reading"
+}
+
 # scan input buffers
 # the chains were stitched after buffer_ports, so a scan input still meets its first flop directly
 # and gets a buffer at the port here; it is added after the repairs, since an odb edit before the
