@@ -153,13 +153,14 @@ repair_timing -hold -hold_margin 0.03
 # repair_design buffers by global-route estimates and the second round does not run it, so an
 # extracted input that comes within slew_guard of its limit gets a buffer of its own beside it:
 # on r13 the read enable A_REN of u_matrix_ram3 reached 0.6023 ns against 0.5952 at the slow corner,
-# the slew of 300 um of wire from a nor2_2 whose other load sits beside it. The check reads the
+# from 0.45 ns at its nor2_2, which also drives a register 130 um away. The check reads the
 # worst slew_rows pins of each corner and fails if the report cannot be read; the report gives
-# slew and limit to two decimals, well inside the guard's 0.06 ns at the slow corner.
+# slew and limit to two decimals, well inside the guard's 0.06 ns at the slow corner. The
+# extraction is not read again here: over the nets that repair_design split it brings back the
+# whole wire, which put 20 buffers on false slews of 2.5 to 3.2 ns in a trial.
 set slew_guard 0.10
 set slew_rows 200
 set slew_buffer [[ord::get_db] findMaster sg13g2_buf_4]
-annotate func
 set slew_pins {}
 foreach corner $corners {
   sta::redirect_string_begin
