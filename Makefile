@@ -43,6 +43,14 @@ unit-test:
 	timeout 120 vvp -n $(UNIT_BUILD)/ahb_reset_window.vvp > $(UNIT_BUILD)/ahb_reset_window.log 2>&1; \
 	  status=$$?; tail -3 $(UNIT_BUILD)/ahb_reset_window.log; \
 	  [ $$status -eq 0 ] && grep -qx "ahb reset window: pass" $(UNIT_BUILD)/ahb_reset_window.log
+	timeout 120 verilator --binary --timing --assert -j 2 --timescale 1ns/1ps -Wno-fatal --top-module rls_control_hold_tb \
+	  --Mdir $(UNIT_BUILD)/rls_control_hold -o rls_control_hold tests/units/rls_control_hold_tb.sv tests/units/rls_control_hold.cpp \
+	  rtl/slc_rls.sv rtl/slc_rls_mac.sv rtl/slc_recip.sv rtl/slc_clock_gate.sv $(UNIT_CELLS)/sg13g2_udp.v $(UNIT_CELLS)/sg13g2_stdcell.v \
+	  > $(UNIT_BUILD)/rls_control_hold.build.log 2>&1 || { tail -5 $(UNIT_BUILD)/rls_control_hold.build.log; exit 1; }
+	timeout 120 $(UNIT_BUILD)/rls_control_hold/rls_control_hold +verilator+error+limit+1000000 +verilator+quiet \
+	  > $(UNIT_BUILD)/rls_control_hold.log 2>&1; \
+	  status=$$?; tail -3 $(UNIT_BUILD)/rls_control_hold.log; \
+	  [ $$status -eq 0 ] && grep -qx "rls control hold: pass" $(UNIT_BUILD)/rls_control_hold.log
 
 SIGNOFF_STEPS := signoff-run views check-xprop check-gating check-clocktree check-utilization check-power power-views check-scan
 

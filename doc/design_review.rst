@@ -309,4 +309,6 @@ named by their plusarg.
        reciprocal's timing would trip the assertion. The bracket case loses
        only power.
      - assertion ``control_closed`` in every RTL run, seen to fire in 9 runs
-       with ``snap_start`` left out of the enable; sign-off timing of r13
+       with ``snap_start`` left out of the enable; sign-off timing of r13;
+       ``make unit-test`` abandons an update at each of 3,320 points, and
+       fails at the 32 sum-step points with the hold cut to 9 cycles

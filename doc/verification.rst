@@ -566,7 +566,7 @@ value; the scan simulation therefore reads a copy of the netlist whose scan
 flops are replaced by checks/scan_flop.sv, the same function with a
 clock-to-Q delay of 100 ps.
 
-One unit bench covers what register simulation of the whole block cannot
+Two unit benches cover what register simulation of the whole block cannot
 show. In the netlist ``hresetn`` reaches the AHB response registers about
 0.9 ns before the synchronized reset reaches the rest of the slave (design
 review R23), while in RTL both act at once. ``make unit-test`` (in CI) drives
@@ -574,6 +574,25 @@ review R23), while in RTL both act at once. ``make unit-test`` (in CI) drives
 transfer during the wait state of a write, drops ``hresetn`` 0.1 to 2.0 ns
 before an ``hclk`` edge, and fails if ``h_start`` is ever high with the
 request up. It failed at 10 of 20 points on the RTL before the fix.
+
+The control gate of the RLS engine stays open for ``CONTROL_HOLD`` cycles
+after the last busy cycle, and an update abandoned in k's sum step needs
+all ten of them (design review R25). The block bench never abandons an
+update there. The second unit bench drives ``slc_rls`` alone in Verilator
+at ``LANES`` = 2, with a memory model of two cycles' read latency, and
+abandons an update at every cycle from one after ``snap_start`` to four
+cycles after k starts to wait for the error, in each of the 16 phases of
+the bus slot, once on a sample beat and once on a chirp-start beat. For
+each point it fails if any engine assertion fires, if the gate is not
+closed and the engine idle afterwards, if the abandoned update wrote
+anything, or if the next update does not commit at its commit point with
+the reference update's memory contents. The delivered RTL passes at 3,320
+points. Copies of the RTL with the hold lowered fail: at 9 cycles the 32
+sum-step points (``control_closed`` fires, since ``pipe_busy`` cannot fall
+once the gate has shut), at 8 cycles 64 points, and one more reciprocal
+cycle for each cycle less. An abort in the same cycle as ``snap_start`` is
+left out, because the FIR array cannot produce one, and a snapshot strobe
+in the first cycle after the gate closes is not covered.
 
 Each check was seen to fail on a bad input, and ``make check-negative`` and
 ``make check-negative-power-scan`` repeat this:

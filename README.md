@@ -127,7 +127,7 @@ Verilator, Icarus Verilog and Python 3.
 | `make power-breakdown` | the power of every instance of each power run, by kind and unit |
 | `make vectors` | regenerates tests/cases from the reference model |
 | `make model-test`, `make tone-test` | the model's own checks |
-| `make unit-test` | the AHB reset-window unit bench |
+| `make unit-test` | the AHB reset-window unit bench and the RLS control-gate hold bench |
 | `make check-negative`, `make check-negative-power-scan` | the own checks on bad inputs |
 
 `build/` is a scratch folder and is not committed. The flow runs at 6
