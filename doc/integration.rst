@@ -4,7 +4,7 @@ Llucmajor-SLC integration notes
 The ``slc`` block is delivered as one flat hard macro for the chip's top
 level, built at ``LANES`` = 2 (16 cycles a sample set, 72,000 logic cells and
 six SRAM macros). This page gives what the chip needs to place, power, clock
-and constrain it. Figures come from run r12 on commit f1c2486.
+and constrain it. Figures come from run r14 on commit c5e4f32 (release 1.2).
 
 Views
 -----
@@ -37,18 +37,18 @@ chip must time them with propagated clocks. Under ideal clocks the timer
 takes that delay out again (an output read 0.16 ns from the clock instead of
 2.5 ns). The read-back gave:
 
-=======  ======================================================================
-Tool     Read back (r12)
-=======  ======================================================================
-KLayout  top cell ``slc``, 2,154.60 x 1,436.40 um; 9,824 TopMetal1 and 63,124
-         Metal5 shapes, no shape on TopMetal2
-OpenROAD LEF: 412 signal pins, ``VDD`` and ``VSS`` on TopMetal1 only
-OpenSTA  slow model, 2,919,051 um2, 431 pins: ``out0_tdata`` 2.80 ns from the
-         clock pin against the 4.12 ns that the 3.4 ns output budget leaves;
-         ``rx0_tdata`` has 5.36 ns of slack with its 3.0 ns input budget;
-         ``hrdata`` 1.54 ns against 5.0 ns; ``hwdata`` 4.09 ns of slack
-OpenSTA  fast model: ``out0_tdata`` 1.27 ns, ``hrdata`` 0.65 ns
-=======  ======================================================================
+========  ======================================================================
+Tool      Read back (r14)
+========  ======================================================================
+KLayout   top cell ``slc``, 2,154.60 x 1,436.40 um; 9,706 TopMetal1 and 64,035
+          Metal5 shapes, no shape on TopMetal2
+OpenROAD  LEF: 412 signal pins, ``VDD`` and ``VSS`` on TopMetal1 only
+OpenSTA   slow model, 2,919,100 um2, 431 pins: ``out0_tdata`` 2.84 ns from the
+          clock pin against the 4.12 ns that the 3.4 ns output budget leaves;
+          ``rx0_tdata`` has 5.84 ns of slack with its 3.0 ns input budget;
+          ``hrdata`` 1.54 ns against 5.0 ns; ``hwdata`` 4.15 ns of slack
+OpenSTA   fast model: ``out0_tdata`` 1.28 ns, ``hrdata`` 0.65 ns
+========  ======================================================================
 
 The exact lines are in ``readback_gds.txt``, ``readback_slow.txt`` and
 ``readback_fast.txt``, which every ``make views`` rewrites.
@@ -87,10 +87,10 @@ Clocks and resets
 
 ``core_clk`` (7.52 ns) enters at the southwest corner and ``hclk`` (10 ns) on
 the north edge; the two are asynchronous. The ``core_clk`` insertion delay
-from the pin to the registers is 2.058 to 2.514 ns (mean 2.330 ns) at the
-slow corner in r12, with the ECO stage's extraction, and the SRAM clock pins
-see 1.392 to 1.592 ns. The chip balances its other ``core_clk`` sinks
-against the mean. ``hclk`` reaches its registers after 0.696 to 0.808 ns. The port
+from the pin to the registers is 2.136 to 2.528 ns (mean 2.360 ns) at the
+slow corner in r14, with the ECO stage's extraction, and the SRAM clock pins
+see 1.468 to 1.586 ns. The chip balances its other ``core_clk`` sinks
+against the mean. ``hclk`` reaches its registers after 0.681 to 0.774 ns. The port
 timing assumes the clock arrives at the block pin with the latency that the
 block's own tree adds to it, so port budgets are given against the mean
 clock arrival at the registers (see the constraints). ``core_rst_n`` and

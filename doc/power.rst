@@ -6,8 +6,8 @@ with the parasitics that the final stage extracts, from the activity of three
 bench runs on the routed netlist. ``make check-power`` writes the reports and
 ``make power-views`` copies them beside the hand-off views as
 ``power_full.txt``, ``power_partial.txt`` and ``power_idle.txt``. The figures
-below come from run r12 (commit f1c2486), with the gate-level netlist of that
-build (``6_1_final.v``).
+below come from run r14, release 1.2 (commit c5e4f32), with the gate-level
+netlist of that build (``6_1_final.v``).
 
 Activity
 --------
@@ -26,12 +26,12 @@ OpenSTA sets the activity of every pin of each net from these counts. The
 share that OpenSTA actually uses is read back from each pin:
 
 =================================================  =========  ========
-Pins of the 90,271 nets                            Pins       Share
+Pins of the 90,493 nets                            Pins       Share
 =================================================  =========  ========
-activity from the simulation                       290,428    99.33%
-clock activity of OpenSTA on ungated clock nets    1,410      0.48%
+activity from the simulation                       291,719    99.55%
+clock activity of OpenSTA on ungated clock nets    765        0.26%
 no activity (SRAM outputs and their registers)     544        0.19%
-total                                              292,382
+total                                              293,028
 =================================================  =========  ========
 
 On the ungated clock nets OpenSTA keeps the clock's own activity, two
@@ -56,14 +56,14 @@ The ``workload`` run, all four channels enabled and adapting, from 100 to
 =================  ==========  ===========  =========  =========
 Group (mW)         Internal    Switching    Leakage    Total
 =================  ==========  ===========  =========  =========
-clock network      6.496       5.220        0.002      11.718
-registers          13.825      2.007        0.006      15.838
-combinational      7.348       15.343       0.010      22.700
+clock network      6.407       5.197        0.002      11.606
+registers          13.734      2.119        0.006      15.859
+combinational      7.254       15.363       0.009      22.626
 memories           0.623       0.000        0.001      0.624
-total              28.291      22.569       0.018      50.879
+total              28.018      22.679       0.018      50.715
 =================  ==========  ===========  =========  =========
 
-Standard cells take 50.256 mW.
+Standard cells take 50.092 mW.
 
 Partial load
 ------------
@@ -74,14 +74,16 @@ The ``partial`` run, two receivers enabled and adaptation frozen, from 30 to
 =================  ==========  ===========  =========  =========
 Group (mW)         Internal    Switching    Leakage    Total
 =================  ==========  ===========  =========  =========
-clock network      4.008       3.236        0.002      7.246
-registers          6.261       0.668        0.006      6.935
-combinational      2.614       5.477        0.009      8.101
+clock network      3.266       2.795        0.002      6.063
+registers          5.196       0.704        0.006      5.906
+combinational      2.584       5.462        0.009      8.056
 memories           0.076       0.000        0.001      0.077
-total              12.960      9.381        0.018      22.359
+total              11.123      8.961        0.018      20.102
 =================  ==========  ===========  =========  =========
 
-Standard cells take 22.282 mW, 44.3% of full load against a limit of 45%.
+Standard cells take 20.025 mW, 40.0% of full load against a limit of 45%
+and the release target of 42%. The FIR array takes 14.945 mW of it, the
+work of the two enabled channels.
 The multiplier inputs of the disabled channels' slots hold still: the
 assertions ``operand_live`` (FIR array), ``operand_hold`` (each FIR lane) and
 ``operands_live`` (RLS engine) check in every cycle of the RTL runs that the
@@ -96,42 +98,37 @@ The ``idle`` run, no valid samples and the bus quiet, from 10 to 110 us
 =================  ==========  ===========  =========  =========
 Group (mW)         Internal    Switching    Leakage    Total
 =================  ==========  ===========  =========  =========
-clock network      2.784       2.283        0.002      5.069
-registers          2.224       0.011        0.006      2.240
-combinational      0.007       0.011        0.009      0.027
+clock network      1.912       1.744        0.002      3.659
+registers          1.159       0.011        0.006      1.175
+combinational      0.007       0.012        0.009      0.028
 memories           0.000       0.000        0.001      0.001
-total              5.014       2.305        0.018      7.337
+total              3.078       1.768        0.018      4.863
 =================  ==========  ===========  =========  =========
 
-Standard cells take 7.336 mW, 14.6% of full load against a limit of 15%.
+Standard cells take 4.862 mW, 9.7% of full load against a limit of 15% and
+the release target of 12%.
 
 Limits
 ------
 
-===========  ==========  =========  =========  =======
-Run          Cells (mW)  Of full    Limit      Result
-===========  ==========  =========  =========  =======
-workload     50.256      100.0%
-partial      22.282      44.3%      45%        met
-idle         7.336       14.6%      15%        met
-===========  ==========  =========  =========  =======
+=============  ==========  ==========  =========  =========
+Run            r14 (mW)    Of full     Limit      Target
+=============  ==========  ==========  =========  =========
+workload       50.092      100.0%                 50.256 mW
+partial        20.025      40.0%       45%        42%
+idle           4.862       9.7%        15%        12%
+=============  ==========  ==========  =========  =========
 
-Run r13 (the flow inputs of commit 9a897a1, not yet a release) moves each
-clock gate's balancing stages below the gate and puts the RLS engine's
-control registers behind a gate. Its reports read:
-
-===========  ==========  =========  =========  =========
-Run          Cells (mW)  Of full    Limit      Target
-===========  ==========  =========  =========  =========
-workload     50.092      100.0%                50.256 mW
-partial      20.025      40.0%      45%        42%
-idle         4.863       9.7%       15%        12%
-===========  ==========  =========  =========  =========
+Release 1.1 (r12) read 50.256, 22.282 and 7.336 mW, so 44.3% and 14.6%.
+Two changes of r13 brought the ratios down. Each clock gate's balancing
+stages were moved below the gate, and the RLS engine's control registers
+were put behind a gate of their own (``u_control_gate``, specification,
+clock tree section). r14 adds only a buffer at one SRAM read enable. Its
+figures are r13's, except idle at 4.862 against 4.863 mW.
 
 ``make check-power`` holds these release targets beside the limits. The
-breakdowns of r12 and r13 by kind are in runs/r13_power.rst. On r12 both
-shares were met, with little margin. On r09, before the stream sample
-registers and the shadow write port were gated, the same reports read 45.5%
+breakdowns of r12 and r13 by kind are in runs/r13_power.rst. On r09, before
+the stream sample registers and the shadow write port were gated, the same reports read 45.5%
 and 17.3%. The earlier reports, which took the combinational and clock-buffer
 activity from OpenSTA's propagation, gave 189.5 mW at full load on r10 and
 shares of 34.4% and 5.2%, because propagation overstated the combinational
@@ -141,52 +138,46 @@ What idle power is made of
 --------------------------
 
 ``make power-breakdown`` sorts the power of every instance by kind and unit.
-In the idle window of r12 the clock trees and the registers outside the
+In the idle window of r14 the clock trees and the registers outside the
 clock gates take almost all of it:
 
 ==============================================  =========  ========  =======
 Kind                                            Instances  mW        Share
 ==============================================  =========  ========  =======
-clock buffer feeding only ungated registers     154        2.502     34.1%
-clock buffer above the clock gates              286        2.283     31.1%
-register without a clock gate                   379        2.169     29.6%
-clock gate                                      116        0.234     3.2%
-register behind a clock gate                    8,054      0.071     1.0%
-clock buffer below a clock gate                 2,760      0.036     0.5%
-logic                                           74,103     0.027     0.4%
+clock buffer above the clock gates              100        1.717     35.3%
+clock buffer feeding only ungated registers     116        1.664     34.2%
+register without a clock gate                   193        1.110     22.8%
+clock gate                                      116        0.230     4.7%
+register behind a clock gate                    8,245      0.066     1.4%
+clock buffer below a clock gate                 3,058      0.037     0.8%
+logic                                           74,255     0.028     0.6%
 ==============================================  =========  ========  =======
 
-Of the 379 ungated registers, 193 are the control registers of ``u_rls``
-(1.106 mW with their share of 0.625 mW of free-tree buffers). The free trees
-still span the die, so gating 208 registers in r12 removed 22 of their leaf
-buffers and left the trees' cost in idle at 2.5 mW. Gating the engine's
-control registers is where further idle power would come from.
+Of the 193 registers left on the free clock, those of ``u_handoff`` take
+0.356 mW, ``u_replica`` 0.230, ``u_fir`` 0.208, ``u_cdc`` 0.108 and
+``u_store`` 0.092 mW, and 1.117 mW of their tree buffers are shared between
+units. In r12, before the control registers of ``u_rls`` were gated, there
+were 379 free registers and they took 2.169 mW, with 2.502 mW of free-tree
+buffers and 2.283 mW of buffers above the gates. The free trees still span
+the die, so grouping the remaining free registers by unit, or a unit gate
+above the leaf gates, is where further idle power would come from.
 
 Comparison with the sign-off run
 --------------------------------
 
 ``signoff/slc.toml`` gives the sign-off's power check the same window
-(``[power]``: ``test=workload``, 100,000 to 400,000 ns). On r12 it reports
-50.943 mW, of which 50.311 mW are standard cells (11.718 clock, 15.893
-sequential, 22.700 combinational) and 0.632 mW macros.
-
-===================  =========  =========  =========
-Group (mW)           Sign-off   Reports    Difference
-===================  =========  =========  =========
-clock network        11.718     11.718     0.000
-registers            15.893     15.838     -0.055
-combinational        22.700     22.700     0.000
-memories             0.632      0.624      -0.008
-total                50.943     50.879     -0.064
-===================  =========  =========  =========
+(``[power]``: ``test=workload``, 100,000 to 400,000 ns). On r14 it reports
+50.779 mW, of which 50.147 mW are standard cells and 0.632 mW macros,
+against 50.715 mW in the reports.
 
 Both use the typical Liberty views, extracted parasitics of the routed
 database and activity from a zero-delay run of the same netlist and bench.
 The difference lies in the registers and the macros, where the reports keep
-no activity on the SRAM output nets and their capture registers. On r09 the
-same comparison was made instance by instance, and every standard cell
-agreed to rounding except the 272 SRAM capture registers (0.055 mW) and the
-six macros (0.008 mW). On r12 only the group totals were compared.
+no activity on the SRAM output nets and their capture registers. On r14 the
+two instance tables were compared instance by instance. Of the 428,022
+instances, 277 differ by more than 1%: the 272 SRAM capture registers
+(0.055 mW more in sign-off) and five of the six macros (0.007 mW), 0.062 mW
+in all.
 
 Run times
 ---------

@@ -68,6 +68,12 @@ r13   clock tree       2       +0.001       0           +0.132     n/a       n/a
 r13   global route     2       -0.631       -36.25      +0.138     0         n/a  1,157,340            r13_power.rst
 r13   ECO              2       +0.001       0           +0.129     0         n/a  1,157,340            r13_power.rst
 r13   sign-off, part   2       +0.001       0           met        0         n/a  1,157,340            r13_power.rst
+r14   global place     2       +0.009       0           -0.503     n/a       n/a  1,157,340            r14_release.rst
+r14   detailed place   2       +0.033       0           -0.454     n/a       n/a  1,157,340            r14_release.rst
+r14   clock tree       2       +0.001       0           +0.132     n/a       n/a  1,157,340            r14_release.rst
+r14   global route     2       -0.631       -36.25      +0.138     0         n/a  1,157,340            r14_release.rst
+r14   ECO              2       +0.001       0           +0.130     0         n/a  1,157,340            r14_release.rst
+r14   sign-off         2       +0.001       0           met        0         0    1,157,340            r14_release.rst
 ====  ===============  ======  ===========  ==========  =========  ========  ===  ===================  ============================
 
 r09a placed the RTL with only the MAC change (db31a4e) on the r08 scripts.
@@ -93,6 +99,9 @@ Release  Commit    Run      Sign-off
 1.0      a2f14bc   r09      ``SIGNOFF OPEN``, setup at slow -0.239 ns
 1.1      f1c2486   r12      ``SIGNOFF PASS``, whole run with ``--record`` and
                             ``signoff run --release``
+1.2      c5e4f32   r14      ``SIGNOFF PASS``, whole run with ``--record`` and
+                            ``signoff run --release``, from an empty build
+                            folder
 =======  ========  =======  ==================================================
 
 Releases are named by commit. r10 on 83ec937 closed setup but is not a
@@ -103,4 +112,6 @@ clocks (see r10_closure.rst). r12a is the r12 build with one ECO round
 (e48bfa5), and r12 adds the second round (f1c2486). r13 is a build of the flow inputs of 9a897a1
 (padding below the gates, and the engine's control registers behind a gate);
 its sign-off run left out DRC and the bench checks, and its electrical check
-fails on one SRAM read enable, so it is not a release.
+fails on one SRAM read enable, so it is not a release. r14 is r13 with a
+buffer at that read enable, built and signed off from an empty build folder
+in a fresh clone of c5e4f32.

@@ -6,80 +6,61 @@ complex FIR filter on the delayed transmit replica and adapts the taps by
 recursive least squares. The block `slc` is hardened flat on IHP SG13G2 at
 133 MHz, with six SRAM macros and an AHB-Lite settings port, at `LANES` = 2.
 
-The block is signed off at release 1.1, run r12 on commit f1c2486: one
-`make signoff SIGNOFF_FLAGS=--record` in a checkout of that commit ended
-`SIGNOFF PASS` for `slc-l2` with every own check passing, and `signoff run
---release` on the same build passed too. The build's stages up to the first
-ECO round had been made earlier from identical inputs (runs/r12_release.rst),
-so that run did not start from an empty build folder. That PASS holds on the
-build that r12 records. A repeat of `make signoff` from a clean checkout of
-83c168a with an empty build folder, on a machine about half as fast, rebuilt
-every stage to r12's figures but ended `SIGNOFF FAIL`: the kit's extra DRC
-deck `extra4.drc` had not finished when the command's time-out of 180
-minutes ran out, and every other check of the command passed. The own power
-check that followed stopped without a figure, because the Verilator build
-of the routed netlist's model reached its own time-out of 40 minutes. The
-commits after
-f1c2486 change only comments, documents and runs/signoff.csv. Because two
-RTL files have new comments, a build of a later commit repeats the flow from
-synthesis. `LANES` = 4 is not delivered and misses the
-repeated-profile rule.
+The block is signed off at release 1.2, run r14 on commit c5e4f32: one
+`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of that commit with
+an empty build folder ended `SIGNOFF PASS` for `slc-l2` with every own check
+passing, and `signoff run --release` on the same build passed too
+(runs/r14_release.rst). The commits after c5e4f32 change only documents,
+run records and runs/signoff.csv. `LANES` = 4 is not delivered and misses
+the repeated-profile rule.
 
-![routed layout](runs/r12_routed.png)
+![routed layout](runs/r14_routed.png)
 
 ## Targets and results
 
-Figures at `LANES` = 2 from run r12 (runs/r12_release.rst) on commit
-f1c2486, from the sign-off command's whole run and the project's own checks
-on the same build.
+Figures at `LANES` = 2 from run r14 (runs/r14_release.rst) on commit
+c5e4f32, from the sign-off command's whole run and the project's own checks
+on the same build. The bench at `LANES` 1 and 4 is from `make ci` on the
+same commit.
 
-| Target | Limit | Measured | Run, commit |
-| --- | --- | --- | --- |
-| sample-set interval x lanes | at most 32 cycles | 16 x 2 = 32 | r12, f1c2486 |
-| latency over the interval | at most 12 cycles | 21 - 16 = 5 | r12, f1c2486 |
-| bench runs, RTL and both netlists | every run passes | 16 of 16 at LANES 2, 8 of 8 at LANES 1; at LANES 4 `boundary` fails | r12, f1c2486 |
-| mutants | 85% and 70% | 28 of 30 and 16 of 20 | r12, f1c2486 |
-| coverage | 90% of lines and branches | 99.5% and 91.3% | r12, f1c2486 |
-| func setup, slow, extracted | at least 0 | +0.0108 ns | r12, f1c2486 |
-| hold, both modes, slow and fast | at least 0 | met, worst +0.043 ns (fast) | r12, f1c2486 |
-| shift setup | at least 0 | met, +6.07 ns | r12, f1c2486 |
-| slew, capacitance, fanout | the kit's limits | none over | r12, f1c2486 |
-| clock slew at register clock pins, typical | at most 150 ps | 93.9 ps | r12, f1c2486 |
-| routing, antennas | none | no router violation, no antenna | r12, f1c2486 |
-| DRC, the kit's deck with its extra rules | no marker | no marker (density not checked by the deck) | r12, f1c2486 |
-| LVS | clean | clean | r12, f1c2486 |
-| static IR drop, full-load window | 3% per rail | 0.083% (VDD), 0.128% (VSS) | r12, f1c2486 |
-| equivalence, crossings, structure | pass | pass | r12, f1c2486 |
-| standard cells | 32,000 planned, at most 96,000 | 71,742 without buffers and ties (77,328 synthesized) | r12, f1c2486 |
-| utilization | 52% | 51.66% after scan replacement | r12, f1c2486 |
-| die | 3:2, fixed at RTL freeze | 2,154.60 x 1,436.40 um | r12, f1c2486 |
-| flops behind clock gates | at least 90% | 95.51% | r12, f1c2486 |
-| core_clk insertion delay | at most 2.7 ns | 2.514 ns | r12, f1c2486 |
-| core_clk skew over the registers | at most 0.6 ns | 0.456 ns | r12, f1c2486 |
-| power, full load (typical) | none | 50.26 mW of standard cells from gate-level activity; the sign-off command reads 50.94 mW with the macros | r12, f1c2486 |
-| idle and partial power | at most 15% and 45% of full | 14.6% and 44.3% | r12, f1c2486 |
-| scan shift, eight chains | every chain shifts | pass, 96 bits through each | r12, f1c2486 |
-| four-state run after reset | no control output unknown | pass | r12, f1c2486 |
+| Target | Limit | Measured |
+| --- | --- | --- |
+| sample-set interval x lanes | at most 32 cycles | 16 x 2 = 32 |
+| latency over the interval | at most 12 cycles | 21 - 16 = 5 |
+| bench runs, RTL and both netlists | every run passes | 16 of 16 at LANES 2, 8 of 8 at LANES 1; at LANES 4 `boundary` fails |
+| mutants | 85% and 70% | 29 of 30 and 16 of 20 |
+| coverage | 90% of lines and branches | 99.5% and 91.3% |
+| func setup, slow, extracted | at least 0 | +0.0013 ns |
+| hold, both modes, slow and fast | at least 0 | met, worst +0.043 ns (fast) |
+| shift setup | at least 0 | met, +6.19 ns |
+| slew, capacitance, fanout | the kit's limits | none over |
+| clock slew at register clock pins, typical | at most 150 ps | 107.7 ps |
+| routing, antennas | none | no router violation, no antenna |
+| DRC, the kit's deck with its extra rules | no marker | no marker (density not checked by the deck) |
+| LVS | clean | clean |
+| static IR drop, full-load window | 3% per rail | 0.082% (VDD), 0.079% (VSS) |
+| equivalence, crossings, structure | pass | pass |
+| standard cells | 32,000 planned, at most 96,000 | 72,122 without buffers and ties (77,719 synthesized) |
+| utilization | 52% | 51.74% after scan replacement |
+| die | 3:2, fixed at RTL freeze | 2,154.60 x 1,436.40 um |
+| flops behind clock gates | at least 90% | 97.71% |
+| core_clk insertion delay | at most 2.7 ns | 2.528 ns |
+| core_clk skew over the registers | at most 0.6 ns | 0.391 ns |
+| power, full load (typical) | none; release target not above 50.256 mW | 50.09 mW of standard cells from gate-level activity; the sign-off command reads 50.78 mW with the macros |
+| partial power, of full load | at most 45%; release target 42% | 40.0% (20.025 mW) |
+| idle power, of full load | at most 15%; release target 12% | 9.7% (4.862 mW) |
+| scan shift, eight chains | every chain shifts | pass, 96 bits through each |
+| four-state run after reset | no control output unknown | pass |
 
-Release 1.2 is not made yet. Run r13 (runs/r13_power.rst) is a build of the
-flow inputs of commit 9a897a1, which moves each clock gate's balancing stages
-below the gate and puts the RLS engine's control registers behind a gate. Its
-figures, from the project's own checks and a sign-off run without DRC and the
-bench checks:
+Release 1.1 (r12) read 50.256 mW, 44.3% and 14.6% for the three power
+figures. Release 1.2 moves each clock gate's balancing stages below the
+gate, puts the RLS engine's control registers behind a gate of their own,
+and gives the read enable of `u_matrix_ram3` a buffer in the ECO
+(runs/r13_power.rst, runs/r14_release.rst).
 
-| Target | Limit, release target | r13, 9a897a1 | r12, f1c2486 |
-| --- | --- | --- | --- |
-| full load, standard cells | at most 50.256 mW | 50.092 mW | 50.256 mW |
-| partial load, of full | 45%, target 42% | 40.0% | 44.3% |
-| idle, of full | 15%, target 12% | 9.7% | 14.6% |
-| flops behind clock gates | at least 90% | 97.71% | 95.51% |
-| core_clk insertion delay, skew | 2.7 ns, 0.6 ns | 2.528 ns, 0.392 ns | 2.514 ns, 0.456 ns |
-| func setup at slow, hold at fast | at least 0 | +0.0012 ns, +0.043 ns | +0.0108 ns, +0.043 ns |
-| slew, capacitance, fanout | the kit's limits | A_REN of u_matrix_ram3 0.6023 ns against 0.5952 | none over |
-| DRC | no marker | not run | no marker |
-
-The skew is over the registers. The SRAM clock pins are fed 0.9 to 1.2 ns
-ahead of their capture registers by design (1.392 to 1.592 ns in r12), so
+The skew is over the registers. The SRAM clock pins are fed ahead of their
+capture registers by design (1.468 to 1.586 ns in r14, against 2.136 to
+2.528 ns at the registers), so
 that the read paths gain the time that their address paths can give, and
 they are reported apart.
 
@@ -91,7 +72,8 @@ reason in their commits), testbench, constraints for `func` and `shift`, the
 flow to GDS with scan stitching, the designed clock tree with its clock slew
 repair, routing, the two ECO rounds on the routed database, the hand-off
 views with their read-back, the power reports from gate-level activity of
-the routed netlist, the own checks, and CI through global placement. At
+the routed netlist, the own checks, CI through global placement, and the
+power targets of release 1.2 (partial 40.0% and idle 9.7% of full load). At
 `LANES` 1 and 2 a chirp that repeats the profile of the one before starts
 from the taps of its last update (design review R16).
 
@@ -99,13 +81,16 @@ Open, each with its figure in signoff/pending or in the run records:
 
 - At `LANES` = 4 the `boundary` run fails: a late update reaches the next
   chirp of its profile at set E, not at set 0, so 480 outputs differ (R16).
-- Release 1.2: r13 meets the power targets of the release, but its
-  electrical check fails on the read enable of `u_matrix_ram3` (1.2% over
-  its slew limit, in signoff/pending), and no whole sign-off run or release
-  run has been made on a clean checkout of 9a897a1 or a later commit.
-- On a machine about half as fast as the one that ran r12, the sign-off
-  command's DRC and the own power check's model build run past their
-  time-outs, so release 1.1 does not yet pass there.
+- Release 1.1's repeat from a clean checkout on a machine about half as
+  fast ran past the sign-off command's DRC time-out and the own power
+  check's model-build time-out. Both time-outs are now tripled, and r14's
+  DRC took 104 minutes here, but no release has been repeated on such a
+  machine.
+- The padding step of the clock tree stage matches gate names as patterns,
+  so 16 gates whose names hold brackets keep their balancing stages ahead of
+  the gate. This costs idle and partial power only.
+- Design review rows R21 and R22 have no tests, and five mutants survive
+  (doc/verification.rst).
 - The design is twice the planned size (r01); the RLS engine is 2.8 times its
   estimate.
 
@@ -131,13 +116,13 @@ Verilator, Icarus Verilog and Python 3.
 | `make check-negative`, `make check-negative-power-scan` | the own checks on bad inputs |
 
 `build/` is a scratch folder and is not committed. The flow runs at 6
-threads (`FLOW_THREADS`). In r12 its stages from synthesis to GDS took
-about 85 minutes, most of it in detailed routing and the two ECO rounds, and
-the whole sign-off run about 107 minutes, most of it in two of the
-kit's extra DRC decks (extra0 and extra4, about two hours each on one core,
-runs/r13_power.rst). The sign-off configuration triples every time-out, and
-the own power check's time-outs leave the same room, so that both finish on a
-machine about half as fast. r13's flow took 83 minutes and its power check 18.
+threads (`FLOW_THREADS`). In r14 its stages from synthesis to GDS took 53
+minutes, most of it in detailed routing and the two ECO rounds, the whole
+sign-off run 104 minutes, set by two of the kit's extra DRC decks (extra0
+and extra4, about two hours each on one core, runs/r13_power.rst), and the
+own checks 21 minutes. The sign-off configuration triples every time-out,
+and the own power check's time-outs leave the same room, so that both
+should finish on a machine about half as fast.
 
 ## Documents
 
