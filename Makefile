@@ -30,8 +30,8 @@ bench-lanes:
 	$(SIGNOFF) run $(CONFIG) -D lanes=1 --only design,bench --out build/signoff/bench-l1 -j $(THREADS)
 	$(SIGNOFF) run $(CONFIG) -D lanes=4 --only design,bench --out build/signoff/bench-l4 -j $(THREADS)
 
-# unit benches with Icarus, for what the top bench cannot reach, such as the skew between
-# a reset port and its synchronized copy
+# unit benches in Icarus and Verilator, for what the top bench cannot reach, such as the
+# skew between a reset port and its synchronized copy
 UNIT_BUILD = build/units
 UNIT_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
@@ -49,8 +49,16 @@ unit-test:
 	  > $(UNIT_BUILD)/rls_control_hold.build.log 2>&1 || { tail -5 $(UNIT_BUILD)/rls_control_hold.build.log; exit 1; }
 	timeout 120 $(UNIT_BUILD)/rls_control_hold/rls_control_hold +verilator+error+limit+1000000 +verilator+quiet \
 	  > $(UNIT_BUILD)/rls_control_hold.log 2>&1; \
-	  status=$$?; tail -3 $(UNIT_BUILD)/rls_control_hold.log; \
+	  status=$$?; grep "points, " $(UNIT_BUILD)/rls_control_hold.log; tail -2 $(UNIT_BUILD)/rls_control_hold.log; \
 	  [ $$status -eq 0 ] && grep -qx "rls control hold: pass" $(UNIT_BUILD)/rls_control_hold.log
+	timeout 120 verilator --binary --timing --assert -j 2 --timescale 1ns/1ps -Wno-fatal --top-module rls_control_hold_tb -GLANES=4 \
+	  --Mdir $(UNIT_BUILD)/rls_control_hold_l4 -o rls_control_hold tests/units/rls_control_hold_tb.sv tests/units/rls_control_hold.cpp \
+	  rtl/slc_rls.sv rtl/slc_rls_mac.sv rtl/slc_recip.sv rtl/slc_clock_gate.sv $(UNIT_CELLS)/sg13g2_udp.v $(UNIT_CELLS)/sg13g2_stdcell.v \
+	  > $(UNIT_BUILD)/rls_control_hold_l4.build.log 2>&1 || { tail -5 $(UNIT_BUILD)/rls_control_hold_l4.build.log; exit 1; }
+	timeout 120 $(UNIT_BUILD)/rls_control_hold_l4/rls_control_hold +verilator+error+limit+1000000 +verilator+quiet \
+	  > $(UNIT_BUILD)/rls_control_hold_l4.log 2>&1; \
+	  status=$$?; grep "points, " $(UNIT_BUILD)/rls_control_hold_l4.log; tail -2 $(UNIT_BUILD)/rls_control_hold_l4.log; \
+	  [ $$status -eq 0 ] && grep -qx "rls control hold: pass" $(UNIT_BUILD)/rls_control_hold_l4.log
 
 SIGNOFF_STEPS := signoff-run views check-xprop check-gating check-clocktree check-utilization check-power power-views check-scan
 

@@ -311,4 +311,8 @@ named by their plusarg.
      - assertion ``control_closed`` in every RTL run, seen to fire in 9 runs
        with ``snap_start`` left out of the enable; sign-off timing of r13;
        ``make unit-test`` abandons an update at each of 3,320 points, and
-       fails at the 32 sum-step points with the hold cut to 9 cycles
+       fails at the 32 sum-step points with the hold cut to 9 cycles; it
+       also sends each snapshot strobe from two cycles before the gate
+       closes to three after (384 points at ``LANES`` = 2, 96 at 4), and
+       fails with that strobe left out of the enable; assertion
+       ``start_apart_from_abandon`` for an abort with ``snap_start``

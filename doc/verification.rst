@@ -578,8 +578,8 @@ request up. It failed at 10 of 20 points on the RTL before the fix.
 The control gate of the RLS engine stays open for ``CONTROL_HOLD`` cycles
 after the last busy cycle, and an update abandoned in k's sum step needs
 all ten of them (design review R25). The block bench never abandons an
-update there. The second unit bench drives ``slc_rls`` alone in Verilator
-at ``LANES`` = 2, with a memory model of two cycles' read latency, and
+update there. The second unit bench drives ``slc_rls`` alone in Verilator,
+with a memory model of two cycles' read latency. At ``LANES`` = 2 it
 abandons an update at every cycle from one after ``snap_start`` to four
 cycles after k starts to wait for the error, in each of the 16 phases of
 the bus slot, once on a sample beat and once on a chirp-start beat. For
@@ -590,9 +590,63 @@ the reference update's memory contents. The delivered RTL passes at 3,320
 points. Copies of the RTL with the hold lowered fail: at 9 cycles the 32
 sum-step points (``control_closed`` fires, since ``pipe_busy`` cannot fall
 once the gate has shut), at 8 cycles 64 points, and one more reciprocal
-cycle for each cycle less. An abort in the same cycle as ``snap_start`` is
-left out, because the FIR array cannot produce one, and a snapshot strobe
-in the first cycle after the gate closes is not covered.
+cycle for each cycle less.
+
+The same bench sends a snapshot strobe at every cycle from two before the
+gate closes to three after it, where cycle 0 is the first with
+``control_awake`` low. The gate is closed first by a committed update and,
+below ``LANES`` = 4, by an update abandoned in k's sum step, in each of the
+16 phases. Each strobe that the gate's enable takes is sent where it can
+meet a closed gate:
+
+* ``snap_start`` at ``LANES`` = 2, which starts the checked update.
+* ``snap_abandon`` at ``LANES`` = 2 with no update in flight, followed by a
+  checked update at the next phase. The FIR array never sends such an
+  abort, but the enable takes it.
+* ``snap_valid`` at ``LANES`` = 4, where it brings the whole snapshot.
+  Below that it only joins a live update, while the gate is open. ``make
+  unit-test`` therefore builds the bench a second time at ``LANES`` = 4, and
+  that build leaves out the abort points.
+
+The checked update must match the reference update, and the reference must
+match the same update run with ``scan_en`` high, which holds every clock
+gate of the engine open. The delivered RTL passes at 384 points at
+``LANES`` = 2 and 96 at ``LANES`` = 4, and ``make unit-test`` takes about
+35 s. Copies of ``slc_rls`` with one strobe left out of the gate's enable,
+and one with the hold at 9 cycles, gave these results:
+
+======================  ======================================================
+Copy                    Result
+======================  ======================================================
+no ``snap_abandon``     the 3,320 abort points pass, and the 128 strobe points
+                        of ``snap_abandon`` from cycle 0 on fail, each as one
+                        firing of ``control_closed``
+no ``snap_valid``       passes at ``LANES`` = 2, and at ``LANES`` = 4 the
+                        reference update is not accepted and all 96 points
+                        fail
+no ``snap_start``       the reference update is not accepted and every point
+                        fails at ``LANES`` = 2, and ``LANES`` = 4 passes
+hold of 9 cycles        the 32 sum-step abort points fail, and 128 strobe
+                        points after the sum-step abort (``snap_start`` from
+                        cycle 1, ``snap_abandon`` at every cycle but 0), and
+                        ``LANES`` = 4 passes
+======================  ======================================================
+
+With the hold at 9 cycles a strobe in cycle 0 passes, because it gives the
+gate the edge that the shorter hold lacks. The hold is checked by the abort
+points and by the later strobes.
+
+An abort in the same cycle as ``snap_start`` is left out of the unit bench,
+because the FIR array cannot produce one. ``snap_start`` comes two cycles
+after the replica sample beat that starts the update, and ``snap_abandon``
+one cycle after the next replica beat, while the replica stream carries at
+most one beat every T cycles. The engine has no guard for the case, in
+which its accept would win over the abort and keep the bank live. The
+assertion ``start_apart_from_abandon`` in ``slc_fir`` states that the two
+never come together. It fired once in a bench that is not kept, which drove
+``slc_fir`` alone at ``LANES`` = 2 with a chirp-start beat in the cycle after
+the replica beat of a snapshot set, and it was silent there with the two
+beats 16 cycles apart and in the block bench at ``LANES`` = 2.
 
 Each check was seen to fail on a bad input, and ``make check-negative`` and
 ``make check-negative-power-scan`` repeat this:

@@ -690,6 +690,12 @@ module slc_fir #(
     /* verilator lint_off SYNCASYNCNET */
     snapshot_started: assert property (@(posedge clk) disable iff (!rst_n)
       rst_n |=> !((|snap_hit) && !armed && !(|start_hit)));
+
+    // snap_start comes two cycles after a replica beat and snap_abandon one cycle after the
+    // next, so the two together need replica beats in consecutive cycles. The engine does not
+    // guard against it, and its accept would win over the abort.
+    start_apart_from_abandon: assert property (@(posedge clk) disable iff (!rst_n)
+      rst_n |=> !(snap_start && snap_abandon));
     /* verilator lint_on SYNCASYNCNET */
   end
 

@@ -1,9 +1,11 @@
 `timescale 1ns/1ps
 
-module rls_control_hold_tb;
+module rls_control_hold_tb #(
+  parameter int LANES = 2
+);
 
-  localparam int LANES = 2;
   localparam real PERIOD = 7.52;
+  localparam bit  EARLY_START = (LANES != 4);
 
   localparam logic [1:0] CHANNEL = 2'd1;
   localparam logic [1:0] PROFILE = 2'd2;
@@ -15,6 +17,10 @@ module rls_control_hold_tb;
   localparam int RX_DELAY = 1;
   localparam int ERROR_DELAY = 13;
   localparam int COMMIT_DELAY = 193;
+
+  // at LANES = 4 snap_valid follows its rx beat through the FIR job
+  localparam int VALID_DELAY = 12;
+  localparam logic [31:0] ERROR = {16'hFD40, 16'h0380};
 
   localparam int SWAP_DELAY = 48;
   localparam int SETTLE = 160;
@@ -32,10 +38,18 @@ module rls_control_hold_tb;
   localparam int SAMPLE = 0;
   localparam int CHIRP = 1;
 
+  localparam int LEAD_COMMIT = 0;
+  localparam int LEAD_SUM = 1;
+  localparam int STROBE_START = 0;
+  localparam int STROBE_ABANDON = 1;
+  localparam int FIRST_OFFSET = -2;
+  localparam int LAST_OFFSET = 3;
+
   import "DPI-C" function int rls_control_hold_errors();
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
 
   logic             snap_start = 1'b0;
   logic             snap_abandon = 1'b0;
@@ -86,7 +100,7 @@ module rls_control_hold_tb;
   ) dut (
     .clk              (clk),
     .rst_n            (rst_n),
-    .scan_en          (1'b0),
+    .scan_en          (scan_en),
     .snap_start       (snap_start),
     .snap_abandon     (snap_abandon),
     .snap_valid       (snap_valid),
@@ -297,13 +311,20 @@ module rls_control_hold_tb;
     end
   endtask
 
+  // snap_start opens the update below LANES = 4, and snap_valid brings all of it at 4
   function automatic void present_start();
-    snap_start        = 1'b1;
+    snap_start        = EARLY_START;
     snap_channel      = CHANNEL;
     snap_profile      = PROFILE;
     snap_set          = SET;
     snap_forget_shift = SHIFT;
     snap_window       = window();
+    if (!EARLY_START) begin
+      snap_valid = 1'b1;
+      snap_stamp = cycle_count - 8'(VALID_DELAY);
+      snap_error = ERROR;
+      snap_late  = 1'b0;
+    end
   endfunction
 
   function automatic string state_name();
@@ -325,6 +346,8 @@ module rls_control_hold_tb;
   // results
   int          points = 0;
   int          failures = 0;
+  int          strobe_points = 0;
+  int          strobe_failures = 0;
   int          sum_points [2] = '{0, 0};
   int          sum_offset;
   int          wait_offset;
@@ -402,27 +425,35 @@ module rls_control_hold_tb;
   endtask
 
   task automatic checked_update(input bit record, output string problem);
+    wait_phase();
+    update_now(record, problem);
+  endtask
+
+  task automatic update_now(input bit record, output string problem);
     int         quiet;
     logic [7:0] stamp;
     bit         accepted;
     problem  = "";
     accepted = 1'b0;
     quiet    = 0;
-    wait_phase();
     mark_counts();
     present_start();
+    stamp = snap_stamp;
     for (int i = 0; i < UPDATE_LIMIT && quiet < QUIET_CYCLES; i++) begin
       if (i == 1) begin
         snap_start = 1'b0;
+        snap_valid = 1'b0;
         accepted   = (dut.live != '0);
       end
-      if (i == RX_DELAY) begin
+      if (EARLY_START && i == RX_DELAY) begin
         stamp = cycle_count;
       end
-      snap_valid = (i == ERROR_DELAY);
-      if (i == ERROR_DELAY) begin
+      if (EARLY_START) begin
+        snap_valid = (i == ERROR_DELAY);
+      end
+      if (EARLY_START && i == ERROR_DELAY) begin
         snap_stamp = stamp;
-        snap_error = {16'hFD40, 16'h0380};
+        snap_error = ERROR;
         snap_late  = 1'b0;
       end
       quiet = (new_commits() != 0 && !dut.control_awake) ? quiet + 1 : 0;
@@ -489,6 +520,122 @@ module rls_control_hold_tb;
     end
   endtask
 
+  function automatic string strobe_name(int strobe);
+    if (strobe == STROBE_ABANDON) return "snap_abandon";
+    return EARLY_START ? "snap_start" : "snap_valid";
+  endfunction
+
+  function automatic string offset_name(int offset);
+    return (offset < 0) ? $sformatf("%0d", offset) : $sformatf("+%0d", offset);
+  endfunction
+
+  function automatic string lead_name(int lead);
+    return (lead == LEAD_SUM) ? "a sum-step abort" : "a commit";
+  endfunction
+
+  // an update that commits, or one abandoned in k's sum step, left in its first cycle with
+  // no busy flag, where the hold starts to count down
+  task automatic lead_update(input int lead, output string problem);
+    logic [7:0] stamp;
+    bit         ended;
+    problem = "";
+    ended   = 1'b0;
+    wait_phase();
+    mark_counts();
+    present_start();
+    for (int i = 0; i < UPDATE_LIMIT && !(ended && !dut.control_busy); i++) begin
+      if (i == 1) begin
+        snap_start = 1'b0;
+        snap_valid = 1'b0;
+      end
+      if (EARLY_START && i == RX_DELAY) begin
+        stamp = cycle_count;
+      end
+      if (EARLY_START && lead == LEAD_COMMIT) begin
+        snap_valid = (i == ERROR_DELAY);
+        if (i == ERROR_DELAY) begin
+          snap_stamp = stamp;
+          snap_error = ERROR;
+          snap_late  = 1'b0;
+        end
+      end
+      snap_abandon = (lead == LEAD_SUM) && !ended && dut.k_state == K_SUM;
+      ended        = ended || snap_abandon || new_commits() != 0;
+      next_cycle();
+    end
+    snap_valid   = 1'b0;
+    snap_abandon = 1'b0;
+
+    if (!ended) begin
+      problem = (lead == LEAD_SUM) ? "the lead update never reached k sum" : "the lead update did not commit";
+    end else if (dut.control_busy) begin
+      problem = "the engine stays busy after the lead update";
+    end else if (lead == LEAD_SUM && (new_writes() != 0 || new_commits() != 0)) begin
+      problem = "the abandoned lead update wrote to memory";
+    end else if (lead == LEAD_COMMIT) begin
+      problem = memory_difference();
+    end
+  endtask
+
+  // a strobe at offset cycles from the first cycle in which control_awake is low, then the
+  // update that it starts, or the next one, against the reference
+  task automatic strobe_point(input int lead, input int strobe, input int offset);
+    string problem;
+    int    errors_before;
+    int    fired;
+    int    position;
+    int    closed_for;
+    errors_before = rls_control_hold_errors();
+    reload_memories();
+    lead_update(lead, problem);
+    reload_memories();
+
+    closed_for = 0;
+    position   = LAST_OFFSET + 1;
+    if (problem == "" && !dut.control_awake) begin
+      problem = "the control gate closed before the strobe could be placed";
+    end
+    for (int i = 0; i < SETTLE && problem == ""; i++) begin
+      position = dut.control_awake ? -int'(dut.control_count) : closed_for;
+      if (position == offset) begin
+        break;
+      end
+      closed_for += int'(!dut.control_awake);
+      next_cycle();
+    end
+    if (problem == "" && position != offset) begin
+      problem = "the control gate did not close";
+    end
+
+    if (problem == "" && strobe == STROBE_START) begin
+      update_now(1'b0, problem);
+    end else if (problem == "") begin
+      snap_abandon = 1'b1;
+      next_cycle();
+      snap_abandon = 1'b0;
+      if (dut.control_busy || (offset >= 0 && dut.control_awake)) begin
+        problem = "the abort with no update in flight woke the engine";
+      end else begin
+        checked_update(1'b0, problem);
+      end
+    end
+
+    fired = rls_control_hold_errors() - errors_before;
+    if (fired != 0) begin
+      problem = (problem == "") ? $sformatf("%0d assertion failures", fired) :
+                                  $sformatf("%0d assertion failures, %s", fired, problem);
+    end
+    strobe_points++;
+    if (problem == "") begin
+      $display("phase %0d, %s at %s from the close after %s: pass", phase, strobe_name(strobe),
+               offset_name(offset), lead_name(lead));
+    end else begin
+      strobe_failures++;
+      $display("phase %0d, %s at %s from the close after %s: fail, %s", phase, strobe_name(strobe),
+               offset_name(offset), lead_name(lead), problem);
+    end
+  endtask
+
   initial begin
     string problem;
     int    last;
@@ -506,35 +653,64 @@ module rls_control_hold_tb;
       $display("reference update: %0d words written, %0d restarts", reference_writes, reference_restarts);
     end
 
-    // every phase of the bus slot, each with a probe for the sum step and the wait for the error
-    for (int p = 0; p < 16; p++) begin
-      phase       = 4'(p);
-      sum_offset  = -1;
-      wait_offset = -1;
-      abort_point(SAMPLE, PROBE_LIMIT);
-      if (sum_offset < 0 || wait_offset < 0) begin
-        failures++;
-        $display("phase %0d, probe: fail, k missed its sum step or the wait for the error", p);
-        continue;
+    // the same update with every clock gate of the engine held open
+    reload_memories();
+    scan_en = 1'b1;
+    checked_update(1'b0, problem);
+    scan_en = 1'b0;
+    if (problem != "" || rls_control_hold_errors() != 0) begin
+      failures++;
+      $display("open gate update: fail, %s", problem);
+    end else begin
+      $display("open gate update: matches the reference");
+    end
+
+    // the abort strobe exists only below LANES = 4
+    if (EARLY_START) begin
+      // every phase of the bus slot, each with a probe for the sum step and the wait for the error
+      for (int p = 0; p < 16; p++) begin
+        phase       = 4'(p);
+        sum_offset  = -1;
+        wait_offset = -1;
+        abort_point(SAMPLE, PROBE_LIMIT);
+        if (sum_offset < 0 || wait_offset < 0) begin
+          failures++;
+          $display("phase %0d, probe: fail, k missed its sum step or the wait for the error", p);
+          continue;
+        end
+        $display("phase %0d, probe: k sum at +%0d, waits for the error from +%0d", p, sum_offset, wait_offset);
+        last = wait_offset + TAIL_MARGIN;
+        for (int kind = SAMPLE; kind <= CHIRP; kind++) begin
+          for (int offset = 1; offset <= last; offset++) begin
+            abort_point(kind, offset);
+          end
+        end
       end
-      $display("phase %0d, probe: k sum at +%0d, waits for the error from +%0d", p, sum_offset, wait_offset);
-      last = wait_offset + TAIL_MARGIN;
+
       for (int kind = SAMPLE; kind <= CHIRP; kind++) begin
-        for (int offset = 1; offset <= last; offset++) begin
-          abort_point(kind, offset);
+        if (sum_points[kind] != 16) begin
+          failures++;
+          $display("%0d %s aborts fell in k sum, one for each phase expected", sum_points[kind], kind_name(kind));
+        end
+      end
+
+      $display("%0d abort points, %0d in k sum, %0d failed", points, sum_points[SAMPLE] + sum_points[CHIRP], failures);
+    end
+
+    // a strobe from two cycles before the control gate closes to three after it
+    for (int p = 0; p < 16; p++) begin
+      phase = 4'(p);
+      for (int lead = LEAD_COMMIT; lead <= (EARLY_START ? LEAD_SUM : LEAD_COMMIT); lead++) begin
+        for (int strobe = STROBE_START; strobe <= (EARLY_START ? STROBE_ABANDON : STROBE_START); strobe++) begin
+          for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
+            strobe_point(lead, strobe, offset);
+          end
         end
       end
     end
+    $display("%0d strobe points, %0d failed", strobe_points, strobe_failures);
 
-    for (int kind = SAMPLE; kind <= CHIRP; kind++) begin
-      if (sum_points[kind] != 16) begin
-        failures++;
-        $display("%0d %s aborts fell in k sum, one for each phase expected", sum_points[kind], kind_name(kind));
-      end
-    end
-
-    $display("%0d abort points, %0d in k sum, %0d failed", points, sum_points[SAMPLE] + sum_points[CHIRP], failures);
-    if (failures == 0 && rls_control_hold_errors() == 0) begin
+    if (failures == 0 && strobe_failures == 0 && rls_control_hold_errors() == 0) begin
       $display("rls control hold: pass");
     end else begin
       $display("rls control hold: fail");
