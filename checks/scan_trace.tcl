@@ -33,11 +33,14 @@ proc plain_name {name} {
   string map {\\ "" / .} $name
 }
 
+# names are compared exactly, since a path from the netlist may hold brackets
 proc is_first_stage {inst} {
   set name [plain_name [$inst getName]]
   foreach stage $::first_stages {
-    if {[string match "$stage\\\[*" $name] || [string match "$stage\$*" $name]} {
-      return 1
+    foreach prefix [list "$stage\[" "$stage\$"] {
+      if {[string equal -length [string length $prefix] $prefix $name]} {
+        return 1
+      }
     }
   }
   return 0

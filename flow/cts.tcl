@@ -513,12 +513,20 @@ legalized_means $subtrees
 # with them, so a gate's padding moves below it as far as its enable's setup slack allows. The gate
 # then sees the clock earlier by the stages moved, and 0.6 ns of that slack is kept. The capture
 # gates keep their padding ahead, because their memory clock pins hang on the gate's clock net.
+# A stage is found by its exact name. Gate names hold escaped brackets, which a glob pattern
+# would read as a character class.
+proc is_gate_stage {gate name} {
+  set prefix [$gate getName]_delay_
+  set length [string length $prefix]
+  expr {[string equal -length $length $prefix $name] && [string is digit -strict [string range $name $length end]]}
+}
+
 proc gate_padding {gate} {
   set chain {}
   set net [[$gate findITerm CLK] getNet]
   while {1} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match "[$gate getName]_delay_*" [[$driver getInst] getName]]} {
+    if {$driver eq "NULL" || ![is_gate_stage $gate [[$driver getInst] getName]]} {
       break
     }
     lappend chain [$driver getInst]
@@ -557,8 +565,10 @@ dict for {pin flops} $subtrees {
   set gate_clock [sta::find_pin [$gate getName]/CLK]
   set head [sta::find_pin [[lindex $chain end] getName]/A]
   set step [expr {([latency $gate_clock rise core_clk slow] - [latency $head rise core_clk slow]) / [llength $chain]}]
-  set slack [expr {[get_property [sta::find_pin [$gate getName]/GATE] slack_max] * 1e9}]
+  # the property is in ns already
+  set slack [get_property [sta::find_pin [$gate getName]/GATE] slack_max]
   set count [expr {min([llength $chain], int(($slack - 0.6) / max($step, 0.05)))}]
+  puts [format "gate %s: %d stages of %.3f ns, enable slack %.3f ns, %d moved" [$gate getName] [llength $chain] $step $slack $count]
   for {set k 0} {$k < $count} {incr k} {
     set stage [lindex $chain $k]
     set input [[$stage findITerm A] getNet]
