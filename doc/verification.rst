@@ -412,41 +412,87 @@ Mutants and known gaps
 
 The mutants check of the sign-off command catches 29 of 30 mutants over all
 modules and 16 of 20 in control logic at ``LANES`` = 2 on commit 9a897a1,
-above both bars. Five mutants survive. With the RLS engine's control
-registers behind their gate, the two reset mutants of ``w_clock_on`` and
-``en_k_write`` listed below for f1c2486 are now caught, and ``en_lane``
-stuck at 1, which the command had proved equivalent before, survives
-unsettled; it was not analysed further. For the others no legal stimulus at
-``LANES`` = 2 can catch them:
+above both bars, and takes about four minutes with four threads. The reset
+mutants of ``w_clock_on`` and ``en_k_write``, which survived on f1c2486, are
+caught since the RLS engine's control registers moved behind their gate.
+``en_lane`` stuck at 1, which the command had proved equivalent before, is
+now left unsettled by its proof. Five mutants survive, and none of them can
+change an output port under a stimulus that keeps to the interface document
+at ``LANES`` = 2:
 
-=====================================  ==============================================
-Mutant                                 Why no test catches it
-=====================================  ==============================================
-``w_clock_on`` in the RLS engine       the gate of ``w_taps`` opens, but its writes
-never reset                            also need ``pf_valid[3]`` or ``en_tap_write``,
-                                       which are reset, so power alone changes
-``en_k_write`` in the RLS engine       one stray write of ``k_bank`` after a core
-never reset                            reset, but every update writes all eight rows
-                                       of k before its tap operations read them
-``capture_en`` of a memory wrapper     opens the capture gate in every cycle, which
-stuck at 1                             changes power only
-``overdue`` in the RLS engine stuck    below ``LANES`` = 4 a late update stays due by
-at 0                                   itself, so the flag only feeds the assertion
-                                       ``late_before_load``, which the mutants check
-                                       leaves out
-``kind != OP_MATRIX`` in the RLS       matters only when an update is abandoned while
-engine stuck at 1                      a matrix commit is in the pipeline, but at
-                                       ``LANES`` = 1 and 2 that commit ends before
-                                       the next update starts u (R17), and the
-                                       abandon comes at least T later
-``u_wait != 0`` in the RLS engine      matters only when the alpha operation of u is
-stuck at 1                             held back by another update's k or alpha or by
-                                       a matrix commit; at ``LANES`` = 1 and 2 one
-                                       update is in flight and the matrix commit
-                                       ends before u starts (R17), so only
-                                       ``LANES`` = 4 reaches it, where the mutants
-                                       check does not run
-=====================================  ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Mutant
+     - Why no test catches it
+   * - ``capture_en`` of the matrix memory of channel 3 stuck at 1
+     - The capture register takes the macro output at every edge instead of
+       only in the cycle after a read. In the kit's model of the macro the
+       output changes only at the edge of a read, and the wrapper never
+       raises ``A_REN`` together with ``A_WEN``, so both versions hold the
+       last word read in every cycle. The proof cuts out the macro and
+       cannot see this.
+   * - ``overdue`` in the RLS engine stuck at 0
+     - Below ``LANES`` = 4 a late update is due by itself while it is live,
+       and ``overdue`` clears with ``live``. An update that is not late sets
+       the flag only when its commit point passes without a commit or an
+       abort. That needs a chirp-start beat in the same cycle, after which
+       the update is late, or a pending swap. A pending swap cannot meet it,
+       because an update that is not late has seen no chirp-start beat since
+       its snapshot set, which is set 15 or later of the chirp. Its commit
+       point therefore comes 448 or more cycles after the last chirp-start
+       beat, and the swap ends within 120 (interface, section Chirp
+       boundary). Apart from ``due`` the flag feeds
+       only the assertions ``late_before_load`` and ``control_closed``, which
+       the mutants check leaves out.
+   * - ``kind != OP_MATRIX`` in ``alive`` of the RLS engine stuck at 1
+     - An abort then also drops the operations of a matrix commit in the
+       pipeline, which the specification lets run on. Below ``LANES`` = 4 one
+       update is in flight. Its matrix commit starts when its taps are ready,
+       and from then on it can no longer be aborted, so only an abort of the
+       next update can meet the commit. That update starts at the replica
+       beat of the next snapshot set, 16 T = 256 or more cycles later, and is
+       abandoned no earlier than the next replica or chirp-start beat, T
+       later, or at its own commit point. The matrix commit ends before it
+       starts (design review R17). A chirp-start beat can hold the tap
+       prefetch back until the swap, 120 cycles after the beat at most, but
+       the next snapshot set then comes 256 or more cycles after the beat
+       and its abort 256 + T or more. The prefetch takes eight reads and
+       three stages, and in the runs the tap step and the matrix commit
+       ended at most 127 cycles after it, so the update ends about 260
+       cycles after the beat at worst.
+   * - ``u_wait != 0`` in the RLS engine stuck at 1
+     - ``u_wait`` then wraps from 0 to 7 when the alpha operation of u cannot
+       issue at 0, which delays it by eight cycles. Apart from an abort, which
+       ends the tail first, the alpha operation waits only for ``alpha_full``,
+       a k operation or a matrix commit. Below ``LANES`` = 4 the first two
+       belong to the one update in flight and are idle during its tail, and
+       the matrix commit of the update before has ended before u starts, as
+       above. Only ``LANES`` = 4 reaches it, where the mutants check does not
+       run.
+   * - ``en_lane`` in the RLS engine stuck at 1
+     - The lane register of ``slc_rls_mac`` then loads in every cycle. It is
+       read only by the write of ``w_taps`` under ``en_tap_write`` and by
+       ``v_i`` and ``v_q`` under ``en_n1``. Each of these enables is high only
+       in the cycle after ``en_lane`` was high for the same operation one
+       stage earlier, and the control gate is open while an update is live
+       or a matrix commit is active. Every read therefore sees a load that
+       the design makes as well, and the extra loads are overwritten before
+       any read.
+
+These reasons were also checked by simulation. A copy of the RTL, not kept,
+with monitors added ran the twelve runs at ``LANES`` = 2, and the
+condition that each mutant needs never arose. The capture register of none
+of the six memory wrappers differed from one loaded at every edge, a set
+``overdue`` always came with a late, live and joined update, the alpha
+operation always issued when ``u_wait`` reached 0, and ``en_tap_write`` and
+``en_n1`` always followed ``en_lane``. A front abort came in four cycles
+(one in ``rxphase`` and three in ``preload``), none of them during a matrix
+commit. The matrix commit ended at most 221 cycles after its update started,
+35 cycles before the next could start, and the swap ended at most 50 cycles
+after a chirp-start beat, well inside the 120 used above. Whether any run
+holds the tap prefetch back behind a swap was not measured.
 
 Known misses
 ------------
