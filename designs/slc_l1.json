@@ -61,7 +61,9 @@
       "+test=workload",
       "+test=boundary",
       "+test=reload",
-      "+test=resets"
+      "+test=resets",
+      "+test=corereset",
+      "+test=latewrite"
     ]
   },
   "spec": "doc/specification.rst",

@@ -251,8 +251,11 @@ named by their plusarg.
        channel and profile are undefined after such a reset until software
        writes them again. At ``LANES`` = 1 and 2 this also covers the matrix
        commit that now runs before the commit point.
-     - none; the ``resets`` and ``preload`` runs rewrite the profile after a
-       core reset
+     - ``corereset`` at every ``LANES``: ``core_rst_n`` after four tap words
+       of a commit and in a matrix commit, both in running traffic with
+       adaptation on, then the undefined words rewritten, an access in the
+       first ``hclk`` cycle after the release, and every output and the
+       profile read back against the model
    * - R22
      - Software writes a tap word of the profile of the chirp that has just
        ended while its late update is still in flight, and the update either
@@ -260,8 +263,11 @@ named by their plusarg.
      - minor
      - The interface lists this case as order free and tells software to wait
        for the count of the late updates, or for the next chirp-start beat.
-     - the model refuses a bus access to a word of an update in flight, so
-       no run contains the race
+     - ``latewrite`` at every ``LANES``: Q of a tap word written just after
+       the chirp-start beat, read back as one of the two outcomes, and the
+       next chirp of the profile checked against the model for that outcome.
+       The RTL gives the update on the written value, and the other outcome
+       is accepted only as the model computes it
    * - R23
      - ``hresetn`` falls while a write waits for the core with its request
        up and the next transfer waits in its address phase. In the r08

@@ -99,6 +99,15 @@ The model settles the following points, on which the RTL must agree.
 #. A DELAY write of the value already in effect causes no reload.
 #. In the reload, the window entry with D + i = 256 reads sample s - 256,
    which is the sample that the write of sample s replaces.
+#. A core reset leaves undefined the tap and matrix words of every update in
+   flight and of every update whose commit point lies less than 256 cycles
+   before the reset. This is wider than the interface requires, because the
+   model does not know where the engine's matrix commit stands. The read
+   buffer and the write buffer are taken as unknown after the reset.
+#. A raced tap write (see Stimulus rules) has two outcomes. Either it lands
+   before the late update reads its taps, and the update builds on the
+   written value, or it lands after that read, and the tap commit overwrites
+   it. The model is run once for each outcome from the write on.
 
 Stimulus rules
 --------------
@@ -124,7 +133,13 @@ stops the generator with an error when it is broken.
   or more cycles apart, and the first sample beat 16 or more cycles after a
   chirp-start beat.
 * No tap or matrix word is used before the stimulus has written it, because
-  memory contents are not defined after power-up.
+  memory contents are not defined after power-up. After a core reset this
+  holds again for the words that the reset leaves undefined.
+* A write of the Q half of a tap word of a late update is allowed only within
+  48 cycles of the RX beat of its snapshot, with the I half written before
+  the snapshot. It completes within 40 ``hclk`` cycles, about 54 core cycles,
+  and the late update commits 116 or more cycles after its snapshot, so the
+  write always lands before the tap commit.
 
 Runs
 ----
@@ -185,15 +200,34 @@ l2/reload     8,552   84         1,824     0          0          eight changes o
 l2/tone       49,880  643        12,288    192        8          a steady tone (1/16 of the sample
                                                                  rate) on one chirp of 3,072 sets,
                                                                  P = 2 I, m = 4, all channels adapting
+l2/corereset  4,562   1,771      860       6          0          ``core_rst_n`` in running traffic
+                                                                 after four tap words of channel 1 and
+                                                                 in the matrix commit of channel 2,
+                                                                 each followed by an access in the
+                                                                 first ``hclk`` cycle, the rewrite of
+                                                                 the undefined words and the readback
+                                                                 of profile 1, then chirps of 80 and 24
+                                                                 sets
+l2/latewrite  4,528   862        736       11         0          Q of tap 2 of channel 3, profile 1,
+                                                                 written just after the chirp-start
+                                                                 beat that makes its update late, then
+                                                                 a chirp of profile 2, the readback of
+                                                                 the word, and a chirp of 80 sets of
+                                                                 profile 1
 l4/workload   7,260   807        2,944     42         1          6 chirps of 120 sets
 l4/boundary   10,440  936        4,216     65         0          11 chirps of 48 to 256 sets, one on
                                                                  profile 2
 l4/reload     4,848   84         1,824     0          0          as ``l2/reload``
+l4/corereset  3,093   1,947      983       6          0          as ``l2/corereset``, the second reset
+                                                                 40 cycles after the commit point
+l4/latewrite  3,056   862        736       11         0          as ``l2/latewrite``
 l1/workload   11,868  807        1,344     20         0          4 chirps of 80 sets
 l1/boundary   29,880  1,024      3,480     54         0          12 chirps of 16 to 256 sets, one on
                                                                  profile 2, early sets in the last as
                                                                  in ``l2/boundary``
 l1/reload     11,404  84         1,248     0          0          as ``l2/reload`` with 24 sets a delay
+l1/corereset  7,634   1,595      816       6          0          as ``l2/corereset``
+l1/latewrite  7,472   862        736       11         0          as ``l2/latewrite``
 ============  ======  =========  ========  =========  =========  ======================================
 
 The boundary runs check that the last update of every chirp commits and
@@ -215,6 +249,53 @@ come between a snapshot and a chirp-start beat before its commit point.
 
 The reload runs compare every output with the model, including the jobs of
 the last set that still run when the line is reloaded for the new D.
+
+The corereset runs drop ``core_rst_n`` twice while the streams run and every
+channel adapts. With t the cycle of the RX beat of a snapshot, the tap commit
+starts at the commit point t + 192, and its eight words reach the memory at
+the edges of cycles t + 194 to t + 201, one a cycle, or one cycle later after
+a bus slot. The first reset falls before the edge of t + 198 of the snapshot
+of channel 1, which stops the commit after four words. The second falls in
+the matrix commit of channel 2, 165 cycles after its RX beat at ``LANES`` = 1
+and 2 and 232 at 4. The bench has no internal names, because it also runs on
+the netlists, so these points were confirmed once on the RTL by a probe bound
+into a separate build. It printed every write to the words of profile 1 and
+the fall of ``core_rst_n``:
+
+=========  ============================================  =======================
+``LANES``  First reset                                   Second reset
+=========  ============================================  =======================
+1          words 40 to 43 at t + 194 to t + 197, no bus  16 of 36 entries of
+           slot among them, words 44 to 47 not written   channel 2 written
+2          as at 1                                       14 of 36 entries
+4          as at 1                                       12 of 36 entries, tap
+                                                         commit complete
+=========  ============================================  =======================
+
+After each release the first access, a write of ``DELAY`` and then a read of
+``CTRL``, comes in the first ``hclk`` cycle and must get ERROR, and the
+register must then read zero, as must ``UPDATES`` after the first reset.
+Software rewrites every word that the model holds undefined and reads back all
+tap and matrix words of profile 1, which checks that the reset kept the
+others. ``DELAY`` and ``CTRL`` are written again, a few sets run on the zero
+bank before the first chirp-start beat, and the chirps after it adapt from the
+rewritten words. Every output is compared with the model, and ``UPDATES`` and
+the whole profile are read back at the end.
+
+The latewrite runs race a bus write against a late update. Channel 3 ends a
+chirp of 64 sets of profile 1 on its snapshot, with its RX beat at offset 0,
+and the chirp-start beat of a chirp of profile 2 follows T later. The I half
+of tap 2 of channel 3 (word 58) is written before the chirp and the Q half
+at once after the chirp-start beat. The write lands before the tap commit
+(see Stimulus rules), so the word reads back either as the update built on
+the written value, if the write came before the engine read the taps, or as
+the update's own value. The engine reads them only after the swap. The probe
+saw the write land 39 cycles before that read at ``LANES`` = 1, 55 at 2 and
+105 at 4, so the runs check the first outcome exactly and accept the second
+only as the model computes it. After the readback the next chirp of profile 1
+loads the word, and the outputs of channel 3 and its later taps must equal
+the model's for the outcome that was read. The chirp of profile 2 between
+them keeps the late update out of the active bank.
 
 The tone run leaves the first eight blocks of 256 sets to converge. In each of
 the last four the mean output power of every channel must stay below 10 times
@@ -323,6 +404,20 @@ Line                                             Meaning
                                                  ``P`` line must be at most limit (decimal,
                                                  LSB squared per part)
 ``B``                                            start of background readback
+``X n addr write``                               ``core_rst_n`` low from the next cycle for
+                                                 n cycles (decimal n), streams idle, then
+                                                 released 2.1 ns after a rising edge of
+                                                 ``hclk``. A transfer to addr (write 0 or 1,
+                                                 data 0xA5) in the first ``hclk`` cycle
+                                                 after the release must get ERROR, and
+                                                 ``ID`` is then read until it gets OKAY,
+                                                 within 60 ``hclk`` cycles
+``F addr v0 v1 mask``                            blocking AHB read after a raced tap write
+                                                 that expects OKAY and (``hrdata`` & mask)
+                                                 equal to v0 (the update built on the
+                                                 written value) or v1 (the update overwrote
+                                                 it). The first ``F`` line fixes the
+                                                 outcome, and later ones must give its value
 ``N name``                                       start of a named phase, for messages only
 ===============================================  ===========================================
 
@@ -338,6 +433,8 @@ meanwhile, cycle by cycle.
 ``expect.txt`` holds one line for each RX beat, in order within each channel,
 while the channels may interleave. ``O ch data`` is an output beat, and
 ``O ch data alt`` gives a second acceptable value for an early beat.
+``F ch v0 v1`` is an output beat whose value depends on a raced tap write:
+v0 if the ``F`` reads gave the first outcome, and v1 otherwise.
 ``D ch`` is an RX beat that the block drops. The bench pairs the n-th RX beat
 of a channel with the n-th line of that channel.
 
@@ -497,6 +594,24 @@ preload run                    copy of the RTL without the chirp-start condition
 ``hresetn`` sweep              copy of the RTL that resets the held write data:
                                ``CTRL`` reads 0 after a write of 0x2E4 over 0x20F
                                with the reset 20.5 ns after the request edge
+``l2/corereset``               copy of the RTL whose tap commit registers ignore
+                               ``core_rst_n``: the assertion ``control_closed``
+                               fires from the first reset on, and with the
+                               assertions let through out1 gives c8f60394 for
+                               cda80b53 in set 0 of the first chirp after the
+                               reset, and every channel differs from then on
+``X`` access                   copy of the bench that starts the access 20 ``hclk``
+                               cycles after the release: the write of ``DELAY``
+                               gets OKAY where ERROR is expected, ``DELAY`` then
+                               reads 000000A5 for 0, and the read of ``CTRL`` after
+                               the second reset also gets OKAY
+``latewrite`` read             both values of the first ``F`` line raised by one:
+                               the read of 11d0 gives 001ed6c0, the model's first
+                               outcome, and the bench refuses it
+``latewrite`` outputs          the two values of every ``F`` line of expect.txt
+                               swapped: the readback gives the first outcome, and
+                               out3 gives cec2f64e for e46406dc in set 0 of the
+                               next chirp of profile 1
 =============================  ====================================================
 
 Other gaps of the bench: Verilator is two-state, so the bench's checks for
@@ -505,6 +620,26 @@ preload run has a core reset with taps in use); the
 bus master never issues BUSY or SEQ transfers; STATUS bit 1 is never read;
 and the stimulus is not checked against the stream rules by the bench
 itself (the model refuses stimulus that breaks them).
+
+The sign-off command allows twelve bench runs, and the design file of
+``LANES`` = 2 (``designs/slc_l2.json``) already lists twelve. The corereset
+and latewrite runs are therefore listed only at ``LANES`` = 1 and 4. At
+``LANES`` = 2 they were run from the bench that the sign-off run had built,
+and passed, but the sign-off bench check does not run them until a place is
+freed in that list.
+
+The first reset of the corereset runs stops the tap commit after four words
+only while no bus slot falls among them. The phase of the bus slot follows the
+bus lines before the reset, which the model cannot time, so a change of the
+stimulus ahead of the reset can make it three words. The probe was run on the
+delivered vectors alone.
+
+In the latewrite runs the RTL always gives the first outcome. The second, in
+which the tap commit overwrites the written value, is accepted as the model
+computes it but is never seen on the design. A write that lands between the
+engine's tap read and the tap commit would have to start 40 to 100 cycles
+after the chirp-start beat, where it could also land after the commit, and
+the ``F`` lines cannot hold that third order.
 
 Checks on the netlist and the layout
 ------------------------------------

@@ -1,4 +1,4 @@
-from arith import (TAPS, ENTRIES, applied_tap, cancel, out_of_range, pack16, pack24,
+from arith import (TAPS, ENTRIES, applied_tap, cancel, out_of_range, pack16, pack24, sat,
                    sign_extend, unpack16, update)
 
 CHANNELS = 4
@@ -17,8 +17,24 @@ EARLY_START_LANES = (1, 2)
 # matrix write-back ends well inside it.
 ENGINE_GUARD = 512
 
+# a tap write that races a late update must land before its tap commit, which
+# comes at least 116 cycles after the snapshot. the write may start this many
+# cycles after the snapshot and takes at most 40 hclk cycles (54 core cycles)
+RACE_WINDOW = 48
+
+# after a core reset the words of every update within this many cycles of its
+# commit point are undefined, which covers the matrix commit at LANES = 4
+COMMIT_TAIL = 256
+
 
 class StimulusError(Exception):
+    pass
+
+
+# the order of a tap write and a late update is free, so the caller runs the
+# model once for each outcome: 0 when the update builds on the written value,
+# 1 when the update overwrites it
+class RaceWrite(Exception):
     pass
 
 
@@ -34,6 +50,11 @@ class Update:
         self.restart = restart
         self.late = False
         self.bus_crossed = False
+        self.inputs = None
+
+    def tap_steps(self):
+        window, error, stored, shift = self.inputs
+        return update(window, error, [(0, 0)] * TAPS, stored, shift)[0]
 
     def words(self):
         taps = [(TAP_MEMORY, self.profile * 32 + self.channel * 8 + i) for i in range(TAPS)]
@@ -106,6 +127,9 @@ class Block:
         self.last_rx = [None] * CHANNELS
         self.bus_in_set = False
         self.bus_since_chirp = False
+
+        # outcome of a raced tap write, None until the caller forks the model
+        self.outcome = None
 
         # results
         self.expect = []
@@ -274,6 +298,7 @@ class Block:
         new_taps, new_matrix = update(self.window, error, taps, stored, self.shift)
         restart = out_of_range(self.window, stored)
         job = Update(t, channel, p, self.set_index, new_taps, new_matrix, restart)
+        job.inputs = (self.window, error, stored, self.shift)
         self.pending.append(job)
         self.recent.append(job)
 
@@ -306,8 +331,36 @@ class Block:
             if memory is None or (memory, word) in job.words():
                 self.fail("bus access races an update of channel %d" % job.channel)
 
+    def racing_job(self, address):
+        target = decode(address)
+        if target is None or target[0] != TAP_MEMORY or target[2] != 1:
+            return None
+        for job in self.recent:
+            if (job.late and (TAP_MEMORY, target[1]) in job.words()
+                    and self.cycle - job.cycle <= RACE_WINDOW and self.write_buffer is not None):
+                return job
+        return None
+
+    def race(self, job, address, data):
+        word = decode(address)[1]
+        index = word % TAPS
+        if self.outcome == 0:
+            written = (self.write_buffer, sign_extend(data, 24))
+            step = job.tap_steps()[index]
+            built = (sat(written[0] + step[0], 24), sat(written[1] + step[1], 24))
+            if job in self.pending:
+                job.taps[index] = built
+            else:
+                self.store(TAP_MEMORY, word, built, True)
+
     def write(self, address, data):
+        job = self.racing_job(address)
+        if job is not None and self.outcome is None:
+            raise RaceWrite()
         self.bus_line("W")
+        if job is not None:
+            self.race(job, address, data)
+            return
         target = decode(address)
         if target is None or target[0] == "register" and address in (0x00, 0x10):
             self.fail("write to %04x must be an E line" % address)
@@ -370,6 +423,28 @@ class Block:
                                              and address in (0x00, 0x10))
         if legal:
             self.fail("%04x is a legal target" % address)
+
+    # words that an update may have written in part are left undefined
+    def core_reset(self, cycles, address, write):
+        self.close_window()
+        target = decode(address)
+        if target is None or write and target[0] == "register" and address in (0x00, 0x10):
+            self.fail("the access after a core reset must have a legal target")
+        undefined = set()
+        for job in self.recent:
+            if job in self.pending or self.cycle - job.commit < COMMIT_TAIL:
+                undefined.update(job.words())
+        kept = (self.memories, self.expect, self.outputs, self.history, self.log,
+                self.chirp_count, self.outcome)
+        cycle = self.cycle + cycles
+        self.__init__(self.lanes)
+        (self.memories, self.expect, self.outputs, self.history, self.log,
+         self.chirp_count, self.outcome) = kept
+        self.cycle = cycle
+        for memory, word in sorted(undefined):
+            self.memories[memory][word] = None
+        self.read_buffer = "unknown"
+        return sorted(undefined)
 
     def background(self, words):
         self.bus_line("B")

@@ -5,8 +5,10 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from arith import sign_extend
-from block import CHANNELS, Block
-from stimulus import MODEL_GIVES
+import copy
+
+from block import CHANNELS, Block, RaceWrite
+from stimulus import MODEL_GIVES, merge_outcomes
 
 
 # a line that a requirement sets is compared as the model line in the comment
@@ -28,7 +30,7 @@ def content(path):
 
 
 def replay(folder, lanes):
-    block = Block(lanes)
+    blocks = [Block(lanes)]
     history = content(os.path.join(folder, "history.txt"))
     watched = [(int(line.split()[1]), int(line.split()[2])) for line in history]
     problems = []
@@ -36,36 +38,58 @@ def replay(folder, lanes):
         fields = line.split()
         kind = fields[0]
         if kind == "I":
-            block.idle(int(fields[1]))
+            for block in blocks:
+                block.idle(int(fields[1]))
         elif kind == "C":
             valid, user, data, mask = (int(field, 16) for field in fields[1:5])
             rx = {channel: int(fields[5 + channel], 16)
                   for channel in range(CHANNELS) if (mask >> channel) & 1}
-            block.step((user, data) if valid else None, rx)
+            for block in blocks:
+                block.step((user, data) if valid else None, rx)
         elif kind == "W":
-            block.write(int(fields[1], 16), int(fields[2], 16))
-        elif kind == "R":
-            expect, mask = int(fields[2], 16), int(fields[3], 16)
-            value = block.read(int(fields[1], 16)) & mask
-            if value != expect:
-                problems.append("stim line %d: read %08x, file expects %08x" % (number, value, expect))
+            address, data = int(fields[1], 16), int(fields[2], 16)
+            try:
+                for block in blocks:
+                    block.write(address, data)
+            except RaceWrite:
+                blocks = [blocks[0], copy.deepcopy(blocks[0])]
+                for outcome, block in enumerate(blocks):
+                    block.outcome = outcome
+                    block.write(address, data)
+        elif kind in "RF":
+            expect = [int(field, 16) for field in fields[2:-1]]
+            mask = int(fields[-1], 16)
+            values = [block.read(int(fields[1], 16)) & mask for block in blocks]
+            wrong = values != expect if kind == "F" else any(value != expect[0] for value in values)
+            if wrong:
+                problems.append("stim line %d: read %s, file expects %s"
+                                % (number, " ".join("%08x" % v for v in values),
+                                   " ".join("%08x" % v for v in expect)))
         elif kind == "M":
-            value = sign_extend(block.read(int(fields[1], 16)), 32)
+            value = sign_extend(blocks[0].read(int(fields[1], 16)), 32)
             low, high = (sign_extend(int(field, 16), 32) for field in fields[2:4])
             if not low <= value <= high:
                 problems.append("stim line %d: read %d, file bounds it to %d .. %d" % (number, value, low, high))
         elif kind == "E":
-            block.error(int(fields[1], 16), fields[2] == "1")
+            for block in blocks:
+                block.error(int(fields[1], 16), fields[2] == "1")
+        elif kind == "X":
+            for block in blocks:
+                block.core_reset(int(fields[1]), int(fields[2], 16), fields[3] == "1")
         elif kind == "B":
-            block.background(watched)
-    block.finish()
+            blocks[0].background(watched)
+    for block in blocks:
+        block.finish()
 
     expected = content(os.path.join(folder, "expect.txt"))
-    if block.expect != expected:
-        index = next((i for i, (a, b) in enumerate(zip(block.expect, expected)) if a != b),
-                     min(len(block.expect), len(expected)))
+    lines = blocks[0].expect
+    if len(blocks) > 1:
+        lines = merge_outcomes(blocks[0].expect, blocks[1].expect)
+    if lines != expected:
+        index = next((i for i, (a, b) in enumerate(zip(lines, expected)) if a != b),
+                     min(len(lines), len(expected)))
         problems.append("expect.txt differs from line %d on" % index)
-    if block.history != history:
+    if blocks[0].history != history:
         problems.append("history.txt differs")
     return problems
 

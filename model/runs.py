@@ -2,8 +2,9 @@ import random
 
 from arith import ENTRIES, TAPS, entry
 from block import CHANNELS, TAP_MEMORY
-from stimulus import (Scene, Stimulus, aligned_set, chirp, chirp_start, memory_address,
-                      q420, sample_set, sets_until, snapshot_cycle, wait_until, word_set)
+from stimulus import (Scene, Stimulus, aligned_set, chirp, chirp_start, earliest_set,
+                      memory_address, q420, sample_set, sets_until, snapshot_cycle, wait_until,
+                      word_set)
 
 ENGINE_IDLE = 600
 DELTA = 3.5
@@ -681,4 +682,163 @@ def tone(lanes, seed, shift=4, delta=2.0, blocks=12, judged=4, block_sets=256):
             low = 1 if e in diagonal else -MATRIX_LIMIT
             stimulus.bounded(memory_address(channel, profile * 64 + e, 0), low, MATRIX_LIMIT, why)
             stimulus.bounded(memory_address(channel, profile * 64 + e, 1), -MATRIX_LIMIT, MATRIX_LIMIT, why)
+    return stimulus
+
+
+# sets up to the given cycle, the last one cut short there, so that a core
+# reset lands in running traffic
+def traffic_until(stimulus, scene, profile, offsets, cycle):
+    while True:
+        start = earliest_set(stimulus, offsets)
+        if start >= cycle:
+            wait_until(stimulus, cycle)
+            return
+        wait_until(stimulus, start)
+        data = scene.next_replica()
+        beats = {}
+        for channel, offset in offsets.items():
+            beats.setdefault(offset, {})[channel] = scene.rx(profile, channel)
+        for t in range(stimulus.interval):
+            if stimulus.block.cycle == cycle:
+                return
+            stimulus.cycle((0, data) if t == 0 else None, beats.get(t))
+
+
+def rewrite(stimulus, rng, words, delta):
+    diagonal = [entry(i, i) for i in range(TAPS)]
+    for memory, word in words:
+        if memory == TAP_MEMORY:
+            value = (q420(0.2 * (2 * rng.random() - 1)) << 2, q420(0.2 * (2 * rng.random() - 1)) << 2)
+        elif word % 64 in diagonal:
+            value = (q420(delta), 0)
+        else:
+            value = (0, 0)
+        stimulus.write_word(memory, word, value)
+
+
+def profile_readback(stimulus, profile):
+    for word in range(32):
+        stimulus.read_word(TAP_MEMORY, profile * 32 + word)
+    for channel in range(CHANNELS):
+        for e in range(ENTRIES):
+            stimulus.read_word(channel, profile * 64 + e)
+
+
+# the tap commit starts at the commit point t + 192 and its words reach the
+# memory at the edges of t + 194 to t + 201, one a cycle unless a bus slot
+# falls in between, so a reset that falls before the edge of t + 198 stops it
+# after four words. at LANES = 1 and 2 the matrix commit runs from the ready
+# taps, 116 to 129 cycles after the replica beat of the snapshot set, for at
+# least 89 cycles, and at 4 from the commit point for 89 to 123 cycles
+TAP_RESET = 192 + 6
+MATRIX_RESET = {1: 165, 2: 165, 4: 192 + 40}
+
+
+def core_reset(lanes, seed, shift=4, delay=5, delta=1.0):
+    rng = random.Random(seed)
+    stimulus = Stimulus(lanes)
+    interval = stimulus.interval
+    profile = 1
+    scene = Scene(rng, delay)
+    scene.spillover(profile)
+    offsets = {0: interval - 1, 1: 0, 2: 0, 3: interval // 2}
+
+    stimulus.phase("preload")
+    stimulus.preload(profile, range(CHANNELS), small_taps(rng), delta=delta)
+    stimulus.write(0x0008, delay)
+    stimulus.write(0x0004, ctrl_value(ALL, ALL, shift))
+
+    # reset after four of the eight tap words of channel 1
+    stimulus.phase("tap-commit")
+    chirp(stimulus, scene, profile, 32, offsets)
+    snapshot = snapshot_cycle(stimulus, 1)
+    traffic_until(stimulus, scene, profile, offsets, snapshot + TAP_RESET)
+    undefined = stimulus.core_reset(6, 0x0008, True)
+
+    stimulus.phase("rewrite-after-tap-commit")
+    stimulus.read(0x0008)
+    stimulus.read(0x0010)
+    rewrite(stimulus, rng, undefined, delta)
+    profile_readback(stimulus, profile)
+    stimulus.write(0x0008, delay)
+    stimulus.write(0x0004, ctrl_value(ALL, ALL, shift))
+
+    # sets before the chirp start run on a zero bank
+    stimulus.phase("restart")
+    sets(stimulus, scene, profile, 6, offsets)
+    chirp(stimulus, scene, profile, 48, offsets)
+
+    # reset in the matrix commit of channel 2
+    stimulus.phase("matrix-commit")
+    snapshot = snapshot_cycle(stimulus, 2)
+    traffic_until(stimulus, scene, profile, offsets, snapshot + MATRIX_RESET[lanes])
+    undefined = stimulus.core_reset(9, 0x0004, False)
+
+    stimulus.phase("rewrite-after-matrix-commit")
+    stimulus.read(0x0004)
+    rewrite(stimulus, rng, undefined, delta)
+    profile_readback(stimulus, profile)
+    stimulus.write(0x0008, delay)
+    stimulus.write(0x0004, ctrl_value(ALL, ALL, shift))
+
+    stimulus.phase("after-resets")
+    sets(stimulus, scene, profile, 4, offsets)
+    chirp(stimulus, scene, profile, 80, offsets)
+    chirp(stimulus, scene, profile, 24, offsets)
+    settle(stimulus)
+    stimulus.phase("readback")
+    stimulus.read(0x0010)
+    stimulus.read(0x000C)
+    profile_readback(stimulus, profile)
+    return stimulus
+
+
+# channel 3 ends chirp A with a late update of profile 1, the next chirp runs
+# on profile 2, and right after its chirp-start beat software writes Q of a tap
+# word of that update, whose I was written before chirp A
+RACE_CHANNEL = 3
+RACE_TAP = 2
+
+
+def late_write(lanes, seed, shift=4, delay=5, delta=1.0):
+    rng = random.Random(seed)
+    stimulus = Stimulus(lanes)
+    interval = stimulus.interval
+    scene = Scene(rng, delay)
+    for profile in (1, 2):
+        scene.spillover(profile)
+    offsets = {0: 2, 1: interval - 1, 2: 1, 3: 0}
+    word = 32 + RACE_CHANNEL * 8 + RACE_TAP
+    written = random_word(rng)
+
+    stimulus.phase("preload")
+    for profile in (1, 2):
+        stimulus.preload(profile, range(CHANNELS), small_taps(rng), delta=delta)
+    stimulus.write(0x0008, delay)
+    stimulus.write(memory_address(TAP_MEMORY, word, 0), written[0] & 0xFFFFFF)
+    stimulus.write(0x0004, ctrl_value(ALL, ALL, shift))
+
+    stimulus.phase("chirp-a")
+    chirp(stimulus, scene, 1, 64, offsets)
+
+    stimulus.phase("race")
+    chirp_start(stimulus, 2)
+    stimulus.write(memory_address(TAP_MEMORY, word, 1), written[1] & 0xFFFFFF)
+    stimulus.idle(127)
+    sets(stimulus, scene, 2, 40, offsets)
+    settle(stimulus)
+    stimulus.read(0x0010)
+    stimulus.read_word(TAP_MEMORY, word)
+    for i in range(TAPS):
+        stimulus.read_word(TAP_MEMORY, 32 + RACE_CHANNEL * 8 + i)
+
+    # the next chirp of profile 1 loads the word as it was read back
+    stimulus.phase("chirp-c")
+    chirp(stimulus, scene, 1, 80, offsets)
+    settle(stimulus)
+    stimulus.phase("readback")
+    stimulus.read(0x0010)
+    readback(stimulus, (1, 2), range(CHANNELS))
+    for i in range(32):
+        stimulus.read_word(TAP_MEMORY, 32 + i)
     return stimulus

@@ -46,6 +46,12 @@ def main():
         ("l1/workload", lambda: runs.workload(1, chirps=4, sets=80, seed=23)),
         ("l1/boundary", lambda: runs.boundary(1, seed=47, plan=BOUNDARY_L1)),
         ("l1/reload", lambda: runs.reload(1, seed=53, length=24)),
+        ("l2/corereset", lambda: runs.core_reset(2, seed=59)),
+        ("l2/latewrite", lambda: runs.late_write(2, seed=61)),
+        ("l1/corereset", lambda: runs.core_reset(1, seed=67)),
+        ("l1/latewrite", lambda: runs.late_write(1, seed=71)),
+        ("l4/corereset", lambda: runs.core_reset(4, seed=73)),
+        ("l4/latewrite", lambda: runs.late_write(4, seed=79)),
     ]
     for name, build in plan:
         if arguments.only and name not in arguments.only:

@@ -34,6 +34,7 @@ module slc_tb;
     logic write;
     logic [31:0] data;
     logic [31:0] mask;
+    logic [31:0] alternative;
     logic replica_valid;
     logic [2:0] replica_user;
     logic [31:0] replica_data;
@@ -44,6 +45,7 @@ module slc_tb;
 
   typedef struct packed {
     logic drop;
+    logic free;
     logic has_alt;
     logic [31:0] data;
     logic [31:0] alt;
@@ -52,6 +54,7 @@ module slc_tb;
   } expected_t;
 
   typedef struct packed {
+    logic free;
     logic has_alt;
     logic [31:0] data;
     logic [31:0] alt;
@@ -241,7 +244,7 @@ module slc_tb;
         drops_seen++;
         return;
       end
-      line = '{drop: 1'b0, has_alt: 1'b0, data: data, alt: '0, line: '0, bound: bound_mode ? 16'(output_bound) : 16'd0};
+      line = '{drop: 1'b0, free: 1'b0, has_alt: 1'b0, data: data, alt: '0, line: '0, bound: bound_mode ? 16'(output_bound) : 16'd0};
     end else begin
       if (expected[channel].size() == 0) begin
         fail($sformatf("rx%0d beat %0d at cycle %0d has no line left in expect.txt", channel, rx_beats[channel], cycle));
@@ -253,6 +256,7 @@ module slc_tb;
         return;
       end
     end
+    entry.free = line.free;
     entry.has_alt = line.has_alt;
     entry.data = line.data;
     entry.alt = line.alt;
@@ -284,6 +288,10 @@ module slc_tb;
     end
   end
 
+  // outcome of a raced tap write as read back: 0 when the update built on the written value,
+  // 1 when it overwrote it
+  int race_outcome = -1;
+
   // stream output monitor
   function automatic void output_beat(int channel, logic [31:0] data, longint out_cycle);
     pending_t entry;
@@ -308,6 +316,12 @@ module slc_tb;
       if (signed'(data[15:0]) > int'(entry.bound) || signed'(data[15:0]) < -int'(entry.bound) ||
           signed'(data[31:16]) > int'(entry.bound) || signed'(data[31:16]) < -int'(entry.bound))
         fail($sformatf("out%0d gives %h for the RX beat of cycle %0d, a part beyond %0d", channel, data, entry.cycle, entry.bound));
+    end else if (entry.free) begin
+      if (race_outcome < 0)
+        fail($sformatf("out%0d gives %h, expect.txt line %0d depends on a raced write that was not read back", channel, data, entry.line));
+      else if (data !== (race_outcome == 0 ? entry.data : entry.alt))
+        fail($sformatf("out%0d gives %h, expect.txt line %0d wants %h for outcome %0d of the raced write (RX beat at cycle %0d)",
+                       channel, data, entry.line, race_outcome == 0 ? entry.data : entry.alt, race_outcome, entry.cycle));
     end else if (data !== entry.data && !(entry.has_alt && data === entry.alt)) begin
       if (echo_mode)
         fail($sformatf("out%0d gives %h for the RX beat of cycle %0d, expected the RX sample %h", channel, data, entry.cycle, entry.data));
@@ -663,6 +677,24 @@ module slc_tb;
         entry.address = value[0][15:0];
         entry.write = value[1][0];
       end
+      "F": begin
+        good = words.size() == 5;
+        for (int i = 0; i < 4 && good; i++)
+          good = parse_hex(words[i + 1], 8, value[i]);
+        good = good && value[0] <= 64'hFFFF;
+        entry.address = value[0][15:0];
+        entry.data = value[1][31:0];
+        entry.alternative = value[2][31:0];
+        entry.mask = value[3][31:0];
+      end
+      "X": begin
+        good = words.size() == 4 && parse_decimal(words[1], count) && count > 0;
+        good = good && parse_hex(words[2], 8, value[0]) && parse_hex(words[3], 1, value[1]);
+        good = good && value[0] <= 64'hFFFF && value[1] <= 1;
+        entry.count = count;
+        entry.address = value[0][15:0];
+        entry.write = value[1][0];
+      end
       "M": begin
         good = words.size() == 4;
         for (int i = 0; i < 3 && good; i++)
@@ -756,6 +788,11 @@ module slc_tb;
           good = parse_hex(words[i], 8, value[i - 2]);
         entry.data = value[0][31:0];
         entry.has_alt = words.size() == 4;
+        entry.alt = value[1][31:0];
+      end else if (good && words[0] == "F") begin
+        good = words.size() == 4 && parse_hex(words[2], 8, value[0]) && parse_hex(words[3], 8, value[1]);
+        entry.free = 1'b1;
+        entry.data = value[0][31:0];
         entry.alt = value[1][31:0];
       end else begin
         good = 1'b0;
@@ -900,7 +937,11 @@ module slc_tb;
         "B": readback_needed = 1'b1;
         "I": stream_cycles += stimulus[i].count;
         "C": stream_cycles++;
-        "W", "R", "E", "M": bus_lines++;
+        "W", "R", "E", "M", "F": bus_lines++;
+        "X": begin
+          stream_cycles += stimulus[i].count;
+          bus_lines++;
+        end
         default: ;
       endcase
     end
@@ -909,6 +950,7 @@ module slc_tb;
     note($sformatf("%s: %0d events, %0d stream cycles, %0d bus lines", folder, stimulus.size(), stream_cycles, bus_lines));
     watchdog_deadline = $realtime + 2.0 * (real'(stream_cycles) * core_period + real'(bus_lines) * 500.0) + 200000.0;
 
+    race_outcome = -1;
     fork
       readback_loop();
     join_none
@@ -949,6 +991,30 @@ module slc_tb;
           else if (signed'(rdata) < signed'(entry.data) || signed'(rdata) > signed'(entry.mask))
             fail($sformatf("stim.txt line %0d: read of %h gives %0d, outside %0d to %0d", entry.line, entry.address, signed'(rdata), signed'(entry.data), signed'(entry.mask)));
         end
+        "F": begin
+          bus_result_t result;
+          logic [31:0] rdata;
+          bit overlap;
+          realtime when;
+          int seen;
+          drive_idle();
+          readback_stop();
+          bus_transfer(entry.address, 1'b0, '0, HSIZE_WORD, result, rdata, overlap, when);
+          seen = (rdata & entry.mask) === entry.data ? 0 : (rdata & entry.mask) === entry.alternative ? 1 : -1;
+          if (result != BUS_OKAY)
+            fail($sformatf("stim.txt line %0d: read of %h gets %s, expected OKAY", entry.line, entry.address, result.name()));
+          else if (seen < 0)
+            fail($sformatf("stim.txt line %0d: read of %h gives %h, expected %h (update on the written value) or %h (write overwritten)",
+                           entry.line, entry.address, rdata, entry.data, entry.alternative));
+          else if (race_outcome < 0) begin
+            race_outcome = seen;
+            note($sformatf("raced write read back as outcome %0d at stim.txt line %0d", seen, entry.line));
+          end else if (seen != race_outcome) begin
+            fail($sformatf("stim.txt line %0d: read of %h gives %h, the value of outcome %0d after outcome %0d was read",
+                           entry.line, entry.address, rdata, seen, race_outcome));
+          end
+        end
+        "X": core_reset_line(entry);
         "P": begin
           // the beats of the last set are monitored on the next rising edge
           @(posedge core_clk);
@@ -968,6 +1034,41 @@ module slc_tb;
     drain_streams();
     note($sformatf("%0d background readback pairs", readback_pairs));
     check_power_windows();
+  endtask
+
+  // core_rst_n falls at the edge that would drive the next stream cycle and stays low for the
+  // given cycles; the release comes 2.1 ns after a rising edge of hclk, so that the access has
+  // its address phase on the first rising edge after it
+  task automatic core_reset_line(stimulus_t entry);
+    bus_result_t result;
+    logic [31:0] rdata;
+    bit overlap;
+    realtime when;
+    realtime release_time;
+    readback_stop();
+    @(negedge core_clk);
+    rep_tvalid = 1'b0;
+    rx_tvalid = '0;
+    core_rst_n = 1'b0;
+    repeat (entry.count - 1)
+      drive_idle();
+    @(posedge hclk);
+    #2.1;
+    core_rst_n = 1'b1;
+    release_time = $realtime;
+    bus_transfer(entry.address, entry.write, entry.write ? 32'h0000_00A5 : '0, HSIZE_WORD, result, rdata, overlap, when);
+    if (result != BUS_ERROR)
+      fail($sformatf("stim.txt line %0d: %s of %h in the first hclk cycle after the core_rst_n release gets %s, expected ERROR",
+                     entry.line, direction(entry.write), entry.address, result.name()));
+    do begin
+      bus_transfer(ADDRESS_ID, 1'b0, '0, HSIZE_WORD, result, rdata, overlap, when);
+      if (result != BUS_OKAY && $realtime - release_time > SETTLE_CYCLE_LIMIT * 10.0) begin
+        fail($sformatf("stim.txt line %0d: transfers still get ERROR %0d hclk cycles after the release", entry.line, SETTLE_CYCLE_LIMIT));
+        break;
+      end
+    end while (result != BUS_OKAY);
+    if (result == BUS_OKAY && rdata !== {16'h05C1, 8'h01, 8'(lanes)})
+      fail($sformatf("stim.txt line %0d: ID reads %h after the release", entry.line, rdata));
   endtask
 
   function automatic real decibel(real power);
