@@ -66,7 +66,7 @@
       "+test=settings",
       "+test=bus",
       "+test=boundary",
-      "+test=reload",
+      "+test=reload +then=corereset:latewrite",
       "+test=tone",
       "+test=preload",
       "+test=resets"

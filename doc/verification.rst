@@ -612,6 +612,11 @@ preload run                    copy of the RTL without the chirp-start condition
                                swapped: the readback gives the first outcome, and
                                out3 gives cec2f64e for e46406dc in set 0 of the
                                next chirp of profile 1
+``+then`` runs                 one O line of ``l2/latewrite`` changed from
+                               25a60fa5 to f5a60fa5: the run that follows reload
+                               fails with out1 giving 25a60fa5 for f5a60fa5; a
+                               following run named ``nosuch`` fails on its
+                               missing stim file, and ``resets`` is refused
 =============================  ====================================================
 
 Other gaps of the bench: Verilator is two-state, so the bench's checks for
@@ -621,12 +626,13 @@ bus master never issues BUSY or SEQ transfers; STATUS bit 1 is never read;
 and the stimulus is not checked against the stream rules by the bench
 itself (the model refuses stimulus that breaks them).
 
-The sign-off command allows twelve bench runs, and the design file of
-``LANES`` = 2 (``designs/slc_l2.json``) already lists twelve. The corereset
-and latewrite runs are therefore listed only at ``LANES`` = 1 and 4. At
-``LANES`` = 2 they were run from the bench that the sign-off run had built,
-and passed, but the sign-off bench check does not run them until a place is
-freed in that list.
+The sign-off command takes at most twelve bench runs, and ``LANES`` = 2
+already has twelve. There the corereset and latewrite runs follow the reload
+run in the same simulation (``+test=reload +then=corereset:latewrite``),
+each after a reset of both domains, so that they keep their own vectors and
+checks while the reload run is unchanged. A following run loads its own stim
+and expect files and its own power windows, and the resets and preload runs
+cannot follow another run. At ``LANES`` = 1 and 4 the two runs stand alone.
 
 The first reset of the corereset runs stops the tap commit after four words
 only while no bus slot falls among them. The phase of the bus slot follows the

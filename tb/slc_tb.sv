@@ -922,6 +922,8 @@ module slc_tb;
     end
   endtask
 
+  bit readback_started = 1'b0;
+
   task automatic run_vectors(string name);
     string folder;
     bit readback_needed = 1'b0;
@@ -951,9 +953,12 @@ module slc_tb;
     watchdog_deadline = $realtime + 2.0 * (real'(stream_cycles) * core_period + real'(bus_lines) * 500.0) + 200000.0;
 
     race_outcome = -1;
-    fork
-      readback_loop();
-    join_none
+    if (!readback_started) begin
+      readback_started = 1'b1;
+      fork
+        readback_loop();
+      join_none
+    end
 
     foreach (stimulus[i]) begin
       stimulus_t entry = stimulus[i];
@@ -2134,7 +2139,42 @@ module slc_tb;
     $finish;
   endtask
 
+  // vector runs that follow the first one in the same simulation, each after a reset of both
+  // domains, since the sign-off command takes at most twelve runs and LANES 2 has twelve
+  task automatic run_following(string list);
+    string names [$];
+    int start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list.getc(i) == ":") begin
+        if (i > start)
+          names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    foreach (names[n]) begin
+      if (errors != 0)
+        break;
+      if (names[n] == "resets" || names[n] == "preload") begin
+        fail($sformatf("run %s cannot follow another run", names[n]));
+        break;
+      end
+      test_name = names[n];
+      note($sformatf("run %s follows", test_name));
+      for (int w = 0; w < WINDOW_COUNT; w++)
+        for (int c = 0; c < 4; c++) begin
+          window_power[w][c] = 0.0;
+          window_count[w][c] = 0;
+        end
+      power_window = 0;
+      power_on_reset();
+      read_identity();
+      if (errors == 0)
+        run_vectors(test_name);
+    end
+  endtask
+
   initial begin
+    string following;
     if (!$value$plusargs("test=%s", test_name)) begin
       fail("no +test=<run> given");
       finish_run();
@@ -2152,6 +2192,8 @@ module slc_tb;
       else
         run_vectors(test_name);
     end
+    if ($value$plusargs("then=%s", following))
+      run_following(following);
     finish_run();
   end
 
