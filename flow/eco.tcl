@@ -8,6 +8,9 @@ set reports [file join [file dirname $::env(FLOW_OUTPUT)] reports]
 if {![info exists repair_design_round]} {
   set repair_design_round 1
 }
+if {![info exists setup_margin]} {
+  set setup_margin 0.0
+}
 
 # extraction
 # the rules file holds one model, so the corners differ only in capacitance, scaled as the
@@ -146,7 +149,7 @@ if {$repair_design_round} {
 # buffer removal merges nets that the incremental global route has not seen yet, which stops
 # repair_timing with GRT-0013, and new nets have no route to estimate from, so rebuffering
 # strung 38 buffers onto one path in u_rls/u_mac and took it to -3.4 ns once routed
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal -skip_buffering
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_buffering
 repair_timing -hold -hold_margin 0.03
 
 # slew at the inputs, on the extraction
