@@ -9,7 +9,7 @@ GATING_INPUTS ?= $(CHECKS_FLOW)/1_synth.v $(CHECKS_FLOW)/3_2_detail.odb
 CLOCKTREE_ODB ?= $(or $(FINAL_ODB),$(CHECKS_FLOW)/5_1_groute.odb)
 # the latency is judged at slow on the eco stage's extraction of the same database, whose
 # capacitance is scaled as sign-off scales it, rather than on the typical one of the final stage
-CLOCKTREE_SPEF ?= $(if $(FINAL_ODB),$(wildcard $(CHECKS_FLOW)/5_4_eco_slow.spef))
+CLOCKTREE_SPEF ?= $(if $(FINAL_ODB),$(wildcard $(CHECKS_FLOW)/5_5_eco_slow.spef))
 CLOCKTREE_PARASITICS ?= $(if $(CLOCKTREE_SPEF),spef,global_route)
 CLOCKTREE_LIMITS ?=
 # the outline is sized for 52% at scan replacement, before repair, tree and hold buffers
