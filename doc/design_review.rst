@@ -312,8 +312,11 @@ named by their plusarg.
        names as patterns (16 gates in r13).
      - minor
      - None for function. The hold is exact and any later change to the
-       reciprocal's timing would trip the assertion. The bracket case loses
-       only power.
+       reciprocal's timing would trip the assertion. The bracket case lost
+       only power, and the stage search now compares names exactly (commit
+       3856e1a). The same commit found that the step read the enable's
+       slack in ns as if in seconds, so the 0.6 ns kept had never bound; the
+       slack is now read in ns.
      - assertion ``control_closed`` in every RTL run, seen to fire in 9 runs
        with ``snap_start`` left out of the enable; sign-off timing of r13;
        ``make unit-test`` abandons an update at each of 3,320 points, and
@@ -321,4 +324,6 @@ named by their plusarg.
        also sends each snapshot strobe from two cycles before the gate
        closes to three after (384 points at ``LANES`` = 2, 96 at 4), and
        fails with that strobe left out of the enable; assertion
-       ``start_apart_from_abandon`` for an abort with ``snap_start``
+       ``start_apart_from_abandon`` for an abort with ``snap_start``; the
+       padding step's stages and enable slack in the clock tree stage of
+       r15

@@ -6,7 +6,7 @@ with the parasitics that the final stage extracts, from the activity of three
 bench runs on the routed netlist. ``make check-power`` writes the reports and
 ``make power-views`` copies them beside the hand-off views as
 ``power_full.txt``, ``power_partial.txt`` and ``power_idle.txt``. The figures
-below come from run r14, release 1.2 (commit c5e4f32), with the gate-level
+below come from run r15, release 1.3 (commit 2a3c4c2), with the gate-level
 netlist of that build (``6_1_final.v``).
 
 Activity
@@ -26,12 +26,12 @@ OpenSTA sets the activity of every pin of each net from these counts. The
 share that OpenSTA actually uses is read back from each pin:
 
 =================================================  =========  ========
-Pins of the 90,493 nets                            Pins       Share
+Pins of the 90,481 nets                            Pins       Share
 =================================================  =========  ========
-activity from the simulation                       291,719    99.55%
-clock activity of OpenSTA on ungated clock nets    765        0.26%
+activity from the simulation                       291,756    99.58%
+clock activity of OpenSTA on ungated clock nets    695        0.24%
 no activity (SRAM outputs and their registers)     544        0.19%
-total                                              293,028
+total                                              292,995
 =================================================  =========  ========
 
 On the ungated clock nets OpenSTA keeps the clock's own activity, two
@@ -56,14 +56,14 @@ The ``workload`` run, all four channels enabled and adapting, from 100 to
 =================  ==========  ===========  =========  =========
 Group (mW)         Internal    Switching    Leakage    Total
 =================  ==========  ===========  =========  =========
-clock network      6.407       5.197        0.002      11.606
-registers          13.734      2.119        0.006      15.859
-combinational      7.254       15.363       0.009      22.626
+clock network      6.337       5.175        0.002      11.514
+registers          13.734      2.131        0.006      15.871
+combinational      7.252       15.359       0.009      22.620
 memories           0.623       0.000        0.001      0.624
-total              28.018      22.679       0.018      50.715
+total              27.945      22.664       0.018      50.628
 =================  ==========  ===========  =========  =========
 
-Standard cells take 50.092 mW.
+Standard cells take 50.004 mW.
 
 Partial load
 ------------
@@ -74,15 +74,15 @@ The ``partial`` run, two receivers enabled and adaptation frozen, from 30 to
 =================  ==========  ===========  =========  =========
 Group (mW)         Internal    Switching    Leakage    Total
 =================  ==========  ===========  =========  =========
-clock network      3.266       2.795        0.002      6.063
-registers          5.196       0.704        0.006      5.906
-combinational      2.584       5.462        0.009      8.056
+clock network      3.195       2.771        0.002      5.968
+registers          5.196       0.709        0.006      5.911
+combinational      2.582       5.464        0.009      8.056
 memories           0.076       0.000        0.001      0.077
-total              11.123      8.961        0.018      20.102
+total              11.050      8.943        0.018      20.011
 =================  ==========  ===========  =========  =========
 
-Standard cells take 20.025 mW, 40.0% of full load against a limit of 45%
-and the release target of 42%. The FIR array takes 14.945 mW of it, the
+Standard cells take 19.934 mW, 39.9% of full load against a limit of 45%
+and the release target of 42%. The FIR array takes 14.821 mW of it, the
 work of the two enabled channels.
 The multiplier inputs of the disabled channels' slots hold still: the
 assertions ``operand_live`` (FIR array), ``operand_hold`` (each FIR lane) and
@@ -98,33 +98,35 @@ The ``idle`` run, no valid samples and the bus quiet, from 10 to 110 us
 =================  ==========  ===========  =========  =========
 Group (mW)         Internal    Switching    Leakage    Total
 =================  ==========  ===========  =========  =========
-clock network      1.912       1.744        0.002      3.659
-registers          1.159       0.011        0.006      1.175
+clock network      1.823       1.714        0.002      3.538
+registers          1.159       0.011        0.006      1.176
 combinational      0.007       0.012        0.009      0.028
 memories           0.000       0.000        0.001      0.001
-total              3.078       1.768        0.018      4.863
+total              2.988       1.737        0.018      4.743
 =================  ==========  ===========  =========  =========
 
-Standard cells take 4.862 mW, 9.7% of full load against a limit of 15% and
+Standard cells take 4.742 mW, 9.5% of full load against a limit of 15% and
 the release target of 12%.
 
 Limits
 ------
 
 =============  ==========  ==========  =========  =========
-Run            r14 (mW)    Of full     Limit      Target
+Run            r15 (mW)    Of full     Limit      Target
 =============  ==========  ==========  =========  =========
-workload       50.092      100.0%                 50.256 mW
-partial        20.025      40.0%       45%        42%
-idle           4.862       9.7%        15%        12%
+workload       50.004      100.0%                 50.256 mW
+partial        19.934      39.9%       45%        42%
+idle           4.742       9.5%        15%        12%
 =============  ==========  ==========  =========  =========
 
 Release 1.1 (r12) read 50.256, 22.282 and 7.336 mW, so 44.3% and 14.6%.
 Two changes of r13 brought the ratios down. Each clock gate's balancing
 stages were moved below the gate, and the RLS engine's control registers
 were put behind a gate of their own (``u_control_gate``, specification,
-clock tree section). r14 adds only a buffer at one SRAM read enable. Its
-figures are r13's, except idle at 4.862 against 4.863 mW.
+clock tree section). r14 added only a buffer at one SRAM read enable and
+read 50.092 mW, 40.0% and 9.7%. In r15 the padding step also finds the
+stages of the 16 gates whose names hold brackets, which moves 35 more stages
+below their gates, and idle falls by 0.120 mW to 4.742 mW.
 
 ``make check-power`` holds these release targets beside the limits. The
 breakdowns of r12 and r13 by kind are in runs/r13_power.rst. On r09, before
@@ -138,24 +140,24 @@ What idle power is made of
 --------------------------
 
 ``make power-breakdown`` sorts the power of every instance by kind and unit.
-In the idle window of r14 the clock trees and the registers outside the
+In the idle window of r15 the clock trees and the registers outside the
 clock gates take almost all of it:
 
 ==============================================  =========  ========  =======
 Kind                                            Instances  mW        Share
 ==============================================  =========  ========  =======
-clock buffer above the clock gates              100        1.717     35.3%
-clock buffer feeding only ungated registers     116        1.664     34.2%
-register without a clock gate                   193        1.110     22.8%
-clock gate                                      116        0.230     4.7%
+clock buffer feeding only ungated registers     116        1.660     35.0%
+clock buffer above the clock gates              65         1.602     33.8%
+register without a clock gate                   193        1.110     23.4%
+clock gate                                      116        0.229     4.8%
 register behind a clock gate                    8,245      0.066     1.4%
-clock buffer below a clock gate                 3,058      0.037     0.8%
-logic                                           74,255     0.028     0.6%
+clock buffer below a clock gate                 3,093      0.037     0.8%
+logic                                           74,243     0.028     0.6%
 ==============================================  =========  ========  =======
 
 Of the 193 registers left on the free clock, those of ``u_handoff`` take
-0.356 mW, ``u_replica`` 0.230, ``u_fir`` 0.208, ``u_cdc`` 0.108 and
-``u_store`` 0.092 mW, and 1.117 mW of their tree buffers are shared between
+0.356 mW, ``u_replica`` 0.230, ``u_fir`` 0.209 and ``u_cdc`` 0.108 mW,
+and 1.118 mW of their tree buffers are shared between
 units. In r12, before the control registers of ``u_rls`` were gated, there
 were 379 free registers and they took 2.169 mW, with 2.502 mW of free-tree
 buffers and 2.283 mW of buffers above the gates. The free trees still span
@@ -166,18 +168,20 @@ Comparison with the sign-off run
 --------------------------------
 
 ``signoff/slc.toml`` gives the sign-off's power check the same window
-(``[power]``: ``test=workload``, 100,000 to 400,000 ns). On r14 it reports
-50.779 mW, of which 50.147 mW are standard cells and 0.632 mW macros,
-against 50.715 mW in the reports.
+(``[power]``: ``test=workload``, 100,000 to 400,000 ns). On r15 it reports
+50.691 mW with the macros, against 50.628 mW in the reports. On r14 it
+reported 50.779 mW, of which 50.147 mW were standard cells and 0.632 mW
+macros, against 50.715 mW in the reports.
 
 Both use the typical Liberty views, extracted parasitics of the routed
 database and activity from a zero-delay run of the same netlist and bench.
 The difference lies in the registers and the macros, where the reports keep
 no activity on the SRAM output nets and their capture registers. On r14 the
 two instance tables were compared instance by instance. Of the 428,022
-instances, 277 differ by more than 1%: the 272 SRAM capture registers
+instances, 277 differed by more than 1%: the 272 SRAM capture registers
 (0.055 mW more in sign-off) and five of the six macros (0.007 mW), 0.062 mW
-in all.
+in all. On r15 the difference is 0.063 mW, and the instances were not
+compared.
 
 Run times
 ---------

@@ -74,6 +74,13 @@ r14   clock tree       2       +0.001       0           +0.132     n/a       n/a
 r14   global route     2       -0.631       -36.25      +0.138     0         n/a  1,157,340            r14_release.rst
 r14   ECO              2       +0.001       0           +0.130     0         n/a  1,157,340            r14_release.rst
 r14   sign-off         2       +0.001       0           met        0         0    1,157,340            r14_release.rst
+r15   global place     2       +0.009       0           -0.503     n/a       n/a  1,157,340            r15_release.rst
+r15   detailed place   2       +0.033       0           -0.454     n/a       n/a  1,157,340            r15_release.rst
+r15   clock tree       2       -0.002       -0.002      +0.132     n/a       n/a  1,157,340            r15_release.rst
+r15   global route     2       -0.631       -35.83      +0.145     0         n/a  1,157,340            r15_release.rst
+r15a  ECO              2       -0.017       -0.017      +0.120     0         n/a  1,157,340            r15_release.rst
+r15   ECO              2       +0.039       0           +0.120     0         n/a  1,157,340            r15_release.rst
+r15   sign-off         2       +0.039       0           met        0         0    1,157,340            r15_release.rst
 ====  ===============  ======  ===========  ==========  =========  ========  ===  ===================  ============================
 
 r09a placed the RTL with only the MAC change (db31a4e) on the r08 scripts.
@@ -102,6 +109,9 @@ Release  Commit    Run      Sign-off
 1.2      c5e4f32   r14      ``SIGNOFF PASS``, whole run with ``--record`` and
                             ``signoff run --release``, from an empty build
                             folder
+1.3      2a3c4c2   r15      ``SIGNOFF PASS``, whole run with ``--record`` and
+                            ``signoff run --release``, from an empty build
+                            folder
 =======  ========  =======  ==================================================
 
 Releases are named by commit. r10 on 83ec937 closed setup but is not a
@@ -114,4 +124,7 @@ clocks (see r10_closure.rst). r12a is the r12 build with one ECO round
 its sign-off run left out DRC and the bench checks, and its electrical check
 fails on one SRAM read enable, so it is not a release. r14 is r13 with a
 buffer at that read enable, built and signed off from an empty build folder
-in a fresh clone of c5e4f32.
+in a fresh clone of c5e4f32. r15a is the build of 575af0a, whose second ECO round ended at
+-0.017 ns and whose sign-off run was stopped; r15b, the build of 05a6539
+with a margin in that round, was stopped in its flow; r15 adds a third ECO
+round (2a3c4c2).

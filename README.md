@@ -6,35 +6,35 @@ complex FIR filter on the delayed transmit replica and adapts the taps by
 recursive least squares. The block `slc` is hardened flat on IHP SG13G2 at
 133 MHz, with six SRAM macros and an AHB-Lite settings port, at `LANES` = 2.
 
-The block is signed off at release 1.2, run r14 on commit c5e4f32: one
+The block is signed off at release 1.3, run r15 on commit 2a3c4c2: one
 `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of that commit with
 an empty build folder ended `SIGNOFF PASS` for `slc-l2` with every own check
 passing, and `signoff run --release` on the same build passed too
-(runs/r14_release.rst). The commits after c5e4f32 change only documents,
+(runs/r15_release.rst). The commits after 2a3c4c2 change only documents,
 run records and runs/signoff.csv. `LANES` = 4 is not delivered and misses
 the repeated-profile rule.
 
-![routed layout](runs/r14_routed.png)
+![routed layout](runs/r15_routed.png)
 
 ## Targets and results
 
-Figures at `LANES` = 2 from run r14 (runs/r14_release.rst) on commit
-c5e4f32, from the sign-off command's whole run and the project's own checks
-on the same build. The bench at `LANES` 1 and 4 is from `make ci` on the
-same commit.
+Figures at `LANES` = 2 from run r15 (runs/r15_release.rst) on commit
+2a3c4c2, from the sign-off command's whole run and the project's own checks
+on the same build. The bench at `LANES` 1 and 4 is from `make bench-lanes`
+on commit 575af0a, whose bench, RTL and vectors equal 2a3c4c2's.
 
 | Target | Limit | Measured |
 | --- | --- | --- |
 | sample-set interval x lanes | at most 32 cycles | 16 x 2 = 32 |
 | latency over the interval | at most 12 cycles | 21 - 16 = 5 |
-| bench runs, RTL and both netlists | every run passes | 16 of 16 at LANES 2, 8 of 8 at LANES 1; at LANES 4 `boundary` fails |
+| bench runs, RTL and both netlists | every run passes | 16 of 16 at LANES 2, 10 of 10 at LANES 1; at LANES 4 `boundary` fails |
 | mutants | 85% and 70% | 29 of 30 and 16 of 20 |
 | coverage | 90% of lines and branches | 99.5% and 91.3% |
-| func setup, slow, extracted | at least 0 | +0.0013 ns |
-| hold, both modes, slow and fast | at least 0 | met, worst +0.043 ns (fast) |
-| shift setup | at least 0 | met, +6.19 ns |
+| func setup, slow, extracted | at least 0 | +0.0392 ns |
+| hold, both modes, slow and fast | at least 0 | met, worst +0.038 ns (fast) |
+| shift setup | at least 0 | met, +6.18 ns |
 | slew, capacitance, fanout | the kit's limits | none over |
-| clock slew at register clock pins, typical | at most 150 ps | 107.7 ps |
+| clock slew at register clock pins, typical | at most 150 ps | 110.3 ps |
 | routing, antennas | none | no router violation, no antenna |
 | DRC, the kit's deck with its extra rules | no marker | no marker (density not checked by the deck) |
 | LVS | clean | clean |
@@ -44,23 +44,23 @@ same commit.
 | utilization | 52% | 51.74% after scan replacement |
 | die | 3:2, fixed at RTL freeze | 2,154.60 x 1,436.40 um |
 | flops behind clock gates | at least 90% | 97.71% |
-| core_clk insertion delay | at most 2.7 ns | 2.528 ns |
-| core_clk skew over the registers | at most 0.6 ns | 0.391 ns |
-| power, full load (typical) | none; release target not above 50.256 mW | 50.09 mW of standard cells from gate-level activity; the sign-off command reads 50.78 mW with the macros |
-| partial power, of full load | at most 45%; release target 42% | 40.0% (20.025 mW) |
-| idle power, of full load | at most 15%; release target 12% | 9.7% (4.862 mW) |
+| core_clk insertion delay | at most 2.7 ns | 2.535 ns |
+| core_clk skew over the registers | at most 0.6 ns | 0.377 ns |
+| power, full load (typical) | none; release target not above 50.256 mW | 50.00 mW of standard cells from gate-level activity; the sign-off command reads 50.69 mW with the macros |
+| partial power, of full load | at most 45%; release target 42% | 39.9% (19.934 mW) |
+| idle power, of full load | at most 15%; release target 12% | 9.5% (4.742 mW) |
 | scan shift, eight chains | every chain shifts | pass, 96 bits through each |
 | four-state run after reset | no control output unknown | pass |
 
 Release 1.1 (r12) read 50.256 mW, 44.3% and 14.6% for the three power
-figures. Release 1.2 moves each clock gate's balancing stages below the
-gate, puts the RLS engine's control registers behind a gate of their own,
-and gives the read enable of `u_matrix_ram3` a buffer in the ECO
-(runs/r13_power.rst, runs/r14_release.rst).
+figures, and release 1.2 (r14) 50.092 mW, 40.0% and 9.7%. Release 1.3 finds
+the padding stages of the clock gates whose names hold brackets, so that 16
+more gates move theirs below the gate, adds a third ECO round, and brings
+bench runs for design review rows R21 and R22 (runs/r15_release.rst).
 
 The skew is over the registers. The SRAM clock pins are fed ahead of their
-capture registers by design (1.468 to 1.586 ns in r14, against 2.136 to
-2.528 ns at the registers), so
+capture registers by design (1.484 to 1.589 ns in r15, against 2.157 to
+2.535 ns at the registers), so
 that the read paths gain the time that their address paths can give, and
 they are reported apart.
 
@@ -70,10 +70,11 @@ Closed: specification, interface, review table, reference model and
 vectors, RTL of every unit (frozen at d2dc4b2; later changes name their
 reason in their commits), testbench, constraints for `func` and `shift`, the
 flow to GDS with scan stitching, the designed clock tree with its clock slew
-repair, routing, the two ECO rounds on the routed database, the hand-off
+repair, routing, the three ECO rounds on the routed database, the hand-off
 views with their read-back, the power reports from gate-level activity of
 the routed netlist, the own checks, CI through global placement, and the
-power targets of release 1.2 (partial 40.0% and idle 9.7% of full load). At
+power targets of release 1.2, held in 1.3 (partial 39.9% and idle 9.5% of
+full load), and the bench runs of design review rows R21 and R22. At
 `LANES` 1 and 2 a chirp that repeats the profile of the one before starts
 from the taps of its last update (design review R16).
 
@@ -81,16 +82,18 @@ Open, each with its figure in signoff/pending or in the run records:
 
 - At `LANES` = 4 the `boundary` run fails: a late update reaches the next
   chirp of its profile at set E, not at set 0, so 480 outputs differ (R16).
-- Release 1.1's repeat from a clean checkout on a machine about half as
-  fast ran past the sign-off command's DRC time-out and the own power
-  check's model-build time-out. Both time-outs are now tripled, and r14's
-  DRC took 104 minutes here, but no release has been repeated on such a
-  machine.
-- The padding step of the clock tree stage matches gate names as patterns,
-  so 16 gates whose names hold brackets keep their balancing stages ahead of
-  the gate. This costs idle and partial power only.
-- Design review rows R21 and R22 have no tests, and five mutants survive
-  (doc/verification.rst).
+- No release has been repeated on a machine about half as fast. Both
+  time-outs were tripled for release 1.2, and r15's DRC took 119
+  minutes here.
+- Five mutants survive. No legal stimulus at `LANES` = 2 tells them apart
+  (doc/verification.rst), but the reason for `kind != OP_MATRIX` rests in
+  part on margins measured in the runs, not on the RTL alone.
+- The `corereset` run stops the tap commit after four words only while no
+  bus slot falls among them, which holds for its vectors and was checked
+  once by a probe. The `latewrite` run sees only one of the two orders that
+  the interface allows; the other is accepted as the model computes it.
+- At `LANES` = 2 the `corereset` and `latewrite` runs follow the `reload`
+  run in one simulation, since the sign-off command takes twelve runs.
 - The design is twice the planned size (r01); the RLS engine is 2.8 times its
   estimate.
 
@@ -112,17 +115,19 @@ Verilator, Icarus Verilog and Python 3.
 | `make power-breakdown` | the power of every instance of each power run, by kind and unit |
 | `make vectors` | regenerates tests/cases from the reference model |
 | `make model-test`, `make tone-test` | the model's own checks |
-| `make unit-test` | the AHB reset-window unit bench and the RLS control-gate hold bench |
+| `make unit-test` | the AHB reset-window unit bench and the RLS control-gate bench at `LANES` 2 and 4 |
 | `make check-negative`, `make check-negative-power-scan` | the own checks on bad inputs |
 
 `build/` is a scratch folder and is not committed. The flow runs at 6
-threads (`FLOW_THREADS`). In r14 its stages from synthesis to GDS took 53
-minutes, most of it in detailed routing and the two ECO rounds, the whole
-sign-off run 104 minutes, set by two of the kit's extra DRC decks (extra0
-and extra4, about two hours each on one core, runs/r13_power.rst), and the
-own checks 21 minutes. The sign-off configuration triples every time-out,
-and the own power check's time-outs leave the same room, so that both
-should finish on a machine about half as fast.
+threads (`FLOW_THREADS`). In r15 its stages from synthesis to GDS took
+91 minutes, most of it in detailed routing and the three ECO rounds,
+and the whole sign-off run 119 minutes (both with another build beside them
+for part of the time), set by two of the kit's extra DRC
+decks (extra0 and extra4, about two hours each on one core,
+runs/r13_power.rst). The own checks took about 35 minutes alongside it. The
+sign-off configuration triples every time-out, and the own power check's
+time-outs leave the same room, so that both should finish on a machine
+about half as fast.
 
 ## Documents
 
