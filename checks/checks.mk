@@ -15,9 +15,14 @@ CLOCKTREE_LIMITS ?=
 # the outline is sized for 52% at scan replacement, before repair, tree and hold buffers
 UTILIZATION_ODB ?= $(CHECKS_FLOW)/2_4_scan.odb
 
-.PHONY: checks check-xprop check-gating check-clocktree check-utilization check-negative
+# the reset release is judged on the final database and its extraction, and before routing on
+# the synthesized netlist
+RELEASE_INPUT ?= $(or $(FINAL_ODB),$(CHECKS_FLOW)/1_synth.v)
+RELEASE_SPEF ?= $(if $(FINAL_ODB),$(CHECKS_FLOW)/5_5_eco_%c.spef)
 
-checks: check-xprop check-gating check-clocktree check-utilization
+.PHONY: checks check-xprop check-gating check-clocktree check-utilization check-reset-release check-negative
+
+checks: check-xprop check-gating check-clocktree check-utilization check-reset-release
 
 check-xprop:
 	$(VERDICT) xprop $(CHECKS_BUILD)/xprop.txt \
@@ -38,6 +43,12 @@ check-utilization:
 	$(VERDICT) utilization $(CHECKS_BUILD)/utilization.txt \
 	  env UTILIZATION_ODB=$(UTILIZATION_ODB) UTILIZATION_OUTPUT=$(CHECKS_BUILD)/utilization.txt \
 	  $(CHECKS_OPENROAD) -log $(CHECKS_BUILD)/logs/utilization.log checks/utilization.tcl
+
+check-reset-release:
+	@mkdir -p $(CHECKS_BUILD)/logs
+	$(VERDICT) reset_release $(CHECKS_BUILD)/reset_release.txt \
+	  env RELEASE_INPUT=$(RELEASE_INPUT) RELEASE_SPEF=$(RELEASE_SPEF) RELEASE_OUTPUT=$(CHECKS_BUILD)/reset_release.txt \
+	  $(CHECKS_OPENROAD) -log $(CHECKS_BUILD)/logs/reset_release.log checks/reset_release.tcl
 
 # every check must miss on its bad input
 check-negative:

@@ -62,11 +62,17 @@ set_input_delay {*}$bus_edge -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$bus_edge -max 3.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$bus_edge -min 0.0 [get_ports {scan_out[7]}]
 
-# resets
-# both resets are asserted asynchronously and released through two-stage synchronizers,
-# so the port is bounded to one core_clk period and has no hold check
-set_max_delay 7.52 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}]
-set_false_path -hold -from [get_ports {core_rst_n hresetn}]
+# core reset
+# core_rst_n is asserted asynchronously and reaches only its two-stage synchronizer, so the
+# port is bounded to one core_clk period and has no hold check
+set_max_delay 7.52 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+
+# bus reset
+# AHB-Lite releases hresetn in step with hclk. Besides its synchronizer it clears the two
+# response registers of the slave, so its release is timed as a bus input, recovery and removal.
+set_input_delay {*}$bus_edge -max 5.5 [get_ports hresetn]
+set_input_delay {*}$bus_edge -min 0.0 [get_ports hresetn]
 
 # clock domain crossings
 # the bus handshake crosses on levels with held address and data, so each crossing is

@@ -32,6 +32,9 @@ File                     Content
 
 Each timing model is written in a session with only its own corner loaded,
 because with both loaded the fast model takes the slow clock-to-output times.
+Each is timed on the parasitics of its corner: the extraction of the final
+wiring by the last ECO round, with the capacitance scaled by 1.12 at slow and
+0.88 at fast, as sign-off scales it.
 The models carry the block's clock insertion delay inside their arcs, so the
 chip must time them with propagated clocks. Under ideal clocks the timer
 takes that delay out again (an output read 0.16 ns from the clock instead of
@@ -95,8 +98,12 @@ timing assumes the clock arrives at the block pin with the latency that the
 block's own tree adds to it, so port budgets are given against the mean
 clock arrival at the registers (see the constraints). ``core_rst_n`` and
 ``hresetn`` are asserted asynchronously and released through synchronizers
-inside the block. ``hresetn`` must be released in step with ``hclk``, as
-AMBA requires, because the AHB response registers leave reset with the port.
+inside the block. ``hresetn`` must also be released in step with ``hclk``, as
+AHB-Lite requires, because the two AHB response registers leave reset with
+the port. Its release has the budget of an AHB-Lite input: at the block pin
+it comes at most 5.5 ns and at least 0 ns after the ``hclk`` edge, counted
+like the other AHB-Lite inputs, and the timing models carry its recovery and
+removal arcs.
 
 Each reset acts alone. ``core_rst_n`` clears the datapath, the settings, the
 tap banks and the RLS state, drops stream beats and holds the outputs
@@ -112,8 +119,10 @@ Constraints
 constraints/slc_func.sdc and constraints/slc_shift.sdc hold the block's
 modes. The input and output delays are the budgets of the specification:
 RX 3.0 ns, replica 3.8 ns, outputs 3.4 ns, AHB-Lite 5.5 ns in and 5.0 ns out.
-Every crossing between the clocks and both reset inputs are bounded by
+Every crossing between the clocks and the ``core_rst_n`` input are bounded by
 ``set_max_delay -ignore_clock_latency`` of 7.52 ns without a hold check.
+``hresetn`` is timed as an AHB-Lite input, so its release meets recovery and
+removal at the response registers.
 
 Chirp sequencer
 ---------------

@@ -47,7 +47,9 @@ Streams
 
 All streams are AXI4-Stream with TVALID only. There is no TREADY, so the block
 accepts every beat that arrives while ``core_clk`` is out of reset, and drops
-the beats that its settings say to drop.
+the beats that its settings say to drop. The core reset is released through a
+two-stage synchronizer, so beats at the first two rising edges of ``core_clk``
+after ``core_rst_n`` rises are dropped, and beats are taken from the third.
 
 A replica beat is either a sample beat (``rep_tuser[0]`` = 0) or a chirp-start
 beat (``rep_tuser[0]`` = 1). A sample beat carries a replica sample in
@@ -177,9 +179,10 @@ Address      Name     Access       Fields
 0x0004       CTRL     read/write   [3:0] channel enable, [7:4] adaptation
                                    enable, [11:8] forgetting shift m
 0x0008       DELAY    read/write   [7:0] replica delay D in samples
-0x000C       STATUS   see fields   [0] early (write 1 to clear), [1] in chirp
-                                   (read-only), [5:4] profile of the current
-                                   chirp (read-only)
+0x000C       STATUS   see fields   [0] early (write 1 to clear; an early beat
+                                   in the cycle of the clear leaves it set),
+                                   [1] in chirp (read-only), [5:4] profile of
+                                   the current chirp (read-only)
 0x0010       UPDATES  read-only    [15:0] committed updates,
                                    [31:16] restarted updates
 ===========  =======  ===========  ============================================
@@ -212,10 +215,11 @@ with the two-cycle ERROR response. A transfer gets ERROR when:
   reset of either domain.
 
 Errors of the first two kinds are decided in the ``hclk`` domain and change
-nothing. Every other transfer crosses to ``core_clk``. A memory transfer then
+nothing. A transfer that gets ERROR because of a reset may or may not have
+taken effect. Every other transfer crosses to ``core_clk``. A memory transfer then
 waits for its memory, which the block leaves to the bus at least one cycle in
 every 16 ``core_clk`` cycles, so the wait from the crossing to the memory
-access is at most 16 ``core_clk`` cycles. An OKAY transfer completes within 40
+access is at most 16 ``core_clk`` cycles. Every transfer completes within 40
 ``hclk`` cycles of its address phase.
 
 Where the bus, an update and the tap load meet on one memory word, the order
@@ -232,16 +236,25 @@ Resets
 ------
 
 ``core_rst_n`` and ``hresetn`` are asserted asynchronously and released
-through two-stage synchronizers in their own domains. In ``scan_mode`` the
-synchronizers are bypassed, and the ports reset the flops directly.
+through two-stage synchronizers in their own domains. ``hresetn`` must also
+be released in step with ``hclk``, as AHB-Lite requires, because the two
+response registers of the slave (``hreadyout`` and ``hresp``) take it
+straight from the port. They therefore answer a transfer in the first
+cycles after the release, while the rest of the slave is still held by the
+synchronizer. In ``scan_mode`` the synchronizers are bypassed, and the ports
+reset the flops directly.
 
 A reset of ``core_clk`` alone clears the datapath, the settings, both tap
 banks, the tap line and the adaptation state. Stream beats during it are
 dropped and the outputs stay low. The memories keep their contents. A bus
 transfer that overlaps it gets ERROR, apart from the two-cycle window given
 under Bus responses. After its release, core-side transfers
-get ERROR until the ``hclk`` side has seen the core side running, which takes
-at least three ``hclk`` cycles.
+get ERROR until the ``hclk`` side has seen the core side running. After a
+reset of at least four ``hclk`` cycles, the core side runs again five
+``core_clk`` cycles after the release, or six when the release misses the
+setup time of the first edge. Transfers whose address phase comes more than
+three and at most five ``hclk`` cycles after that get OKAY again, so at the
+rated clocks the window ends within ten ``hclk`` cycles of the release.
 
 A reset of ``hclk`` alone clears the AHB slave and its side of the handshake,
 and the core runs on. A request that the core side had already taken completes
@@ -250,9 +263,9 @@ request that the core side had not yet seen is either carried out once, with
 its own address, data and direction, or lost. The held address, data and
 direction are not reset and stay unchanged from the request until the
 ``hclk`` side opens again, which it does only once the core side is idle.
-During reset ``hreadyout`` is 1 and ``hresp`` is 0. For the first four
-``hclk`` cycles after the release, and after that until the core side is idle,
-core-side transfers get ERROR.
+During reset ``hreadyout`` is 1 and ``hresp`` is 0. Core-side transfers whose
+address phase falls on the first six rising edges of ``hclk`` after the
+release get ERROR, and so do later ones until the core side is idle.
 
 Scan
 ----

@@ -102,8 +102,9 @@ The model settles the following points, on which the RTL must agree.
 #. A core reset leaves undefined the tap and matrix words of every update in
    flight and of every update whose commit point lies less than 256 cycles
    before the reset. This is wider than the interface requires, because the
-   model does not know where the engine's matrix commit stands. The read
-   buffer and the write buffer are taken as unknown after the reset.
+   model does not know where the engine's matrix commit stands. After the
+   reset the read buffer is empty, so the next read of Q reads the memory,
+   and the write buffer holds the last I written.
 #. A raced tap write (see Stimulus rules) has two outcomes. Either it lands
    before the late update reads its taps, and the update builds on the
    written value, or it lands after that read, and the tap commit overwrites

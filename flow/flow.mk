@@ -152,11 +152,13 @@ flow-gds: flow-finish
 # each read back once by the tool that takes it at the chip
 VIEWS = $(FLOW_BUILD)/views
 
+# each timing model is timed on its own corner's parasitics: the last eco round's extraction of
+# the final wiring, with the capacitance scaled as sign-off scales it
 views: flow-gds
 	@mkdir -p $(VIEWS)
 	$(foreach corner,slow fast,$(STAGE) view_$(corner) $(VIEWS)/slc_$(corner).lib $(FLOW_BUILD)/6_1_final.odb \
-	  $(FLOW_BUILD)/6_1_final.spef $(FLOW_DIR)/views.tcl $(FLOW_DIR)/settings.tcl constraints/slc_func.sdc -- \
-	  env FLOW_INPUT=$(FLOW_BUILD)/6_1_final.odb FLOW_SPEF=$(FLOW_BUILD)/6_1_final.spef FLOW_CORNER=$(corner) \
+	  $(FLOW_BUILD)/5_5_eco_$(corner).spef $(FLOW_DIR)/views.tcl $(FLOW_DIR)/settings.tcl constraints/slc_func.sdc -- \
+	  env FLOW_INPUT=$(FLOW_BUILD)/6_1_final.odb FLOW_SPEF=$(FLOW_BUILD)/5_5_eco_$(corner).spef FLOW_CORNER=$(corner) \
 	  FLOW_OUTPUT=$(VIEWS)/slc_$(corner).lib $(OPENROAD) -log $(FLOW_LOGS)/view_$(corner).log $(FLOW_DIR)/views.tcl &&) true
 	cp $(FLOW_BUILD)/6_1_final.gds $(VIEWS)/slc.gds
 	cp $(FLOW_BUILD)/6_1_final.v $(VIEWS)/slc.v

@@ -435,15 +435,14 @@ class Block:
             if job in self.pending or self.cycle - job.commit < COMMIT_TAIL:
                 undefined.update(job.words())
         kept = (self.memories, self.expect, self.outputs, self.history, self.log,
-                self.chirp_count, self.outcome)
+                self.chirp_count, self.outcome, self.write_buffer)
         cycle = self.cycle + cycles
         self.__init__(self.lanes)
         (self.memories, self.expect, self.outputs, self.history, self.log,
-         self.chirp_count, self.outcome) = kept
+         self.chirp_count, self.outcome, self.write_buffer) = kept
         self.cycle = cycle
         for memory, word in sorted(undefined):
             self.memories[memory][word] = None
-        self.read_buffer = "unknown"
         return sorted(undefined)
 
     def background(self, words):

@@ -29,6 +29,12 @@ sdc = ["constraints/slc_func.sdc"]
 name = "shift"
 sdc = ["constraints/slc_shift.sdc"]
 
+# AHB-Lite releases HRESETn in step with hclk, and the response registers take it from the port
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_ns = [0.0, 5.5]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
@@ -75,7 +81,7 @@ scheme = "other"
 from = ["hresetn"]
 to = ["u_ahb.h_addr_window", "u_ahb.hresp"]
 modes = ["func"]
-reason = "the bus response registers take hresetn from the port, so that a transfer in the first hclk cycle after release is answered ERROR while the synchronized reset still holds the slave; hresetn is released in step with hclk by the system, as the interface document requires"
+reason = "the bus response registers take hresetn from the port, so that a transfer in the first hclk cycles after the release is answered ERROR while the synchronized reset still holds the slave; AHB-Lite releases hresetn in step with hclk, and the constraints time that release at these registers as a bus input, recovery and removal"
 
 [[allow]]
 what = "unread_input"

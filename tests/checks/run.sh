@@ -101,4 +101,26 @@ else
   echo "utilization: fill left out as expected: $filled_figure"
 fi
 
+# reset_release: hresetn bound by a path delay with no hold check, as a synchronized reset would be
+release_root=$tests/release_root
+rm -rf "$release_root"
+mkdir -p "$release_root/constraints"
+ln -s "$PWD/flow" "$release_root/flow"
+ln -s "$PWD/checks" "$release_root/checks"
+cp constraints/slc_shift.sdc "$release_root/constraints/"
+sed -e '/^set_input_delay .* \[get_ports hresetn\]$/d' \
+  -e '$a set_max_delay 7.52 -ignore_clock_latency -from [get_ports hresetn]' \
+  -e '$a set_false_path -hold -from [get_ports hresetn]' \
+  constraints/slc_func.sdc > "$release_root/constraints/slc_func.sdc"
+if [ "$(diff constraints/slc_func.sdc "$release_root/constraints/slc_func.sdc" | grep -c '^[<>]')" -ne 4 ]; then
+  echo "reset_release: the input delays of hresetn were not found twice"
+  failed=$((failed + 1))
+else
+  netlist=$(realpath "$flow/1_synth.v")
+  log=$(realpath "$tests/logs")/reset_release.log
+  (cd "$release_root" && env RELEASE_INPUT="$netlist" RELEASE_OUTPUT=reset_release.txt \
+    checks/verdict.sh reset_release reset_release.txt $openroad -log "$log" checks/reset_release.tcl > /dev/null)
+  expect reset_release "$release_root/reset_release.txt" "untimed or late" $?
+fi
+
 [ $failed -eq 0 ]
