@@ -246,7 +246,9 @@ reset the flops directly.
 
 A reset of ``core_clk`` alone clears the datapath, the settings, both tap
 banks, the tap line and the adaptation state. Stream beats during it are
-dropped and the outputs stay low. The memories keep their contents. A bus
+dropped and the outputs stay low. The memories keep their contents. The read
+buffer is emptied, so the next read of Q reads the memory, and the write
+buffer keeps the last I written. A bus
 transfer that overlaps it gets ERROR, apart from the two-cycle window given
 under Bus responses. After its release, core-side transfers
 get ERROR until the ``hclk`` side has seen the core side running. After a
@@ -263,6 +265,8 @@ request that the core side had not yet seen is either carried out once, with
 its own address, data and direction, or lost. The held address, data and
 direction are not reset and stay unchanged from the request until the
 ``hclk`` side opens again, which it does only once the core side is idle.
+The read and write buffers are left as they were, apart from the effect of a
+request that the core side had already taken, which still completes.
 During reset ``hreadyout`` is 1 and ``hresp`` is 0. Core-side transfers whose
 address phase falls on the first six rising edges of ``hclk`` after the
 release get ERROR, and so do later ones until the core side is idle.

@@ -727,6 +727,12 @@ missing or has no verdict. ``make signoff`` runs them after the sign-off run.
    * - ``check-utilization``
      - standard cells after scan replacement plus macros over the core, 52%
        within one point, and a die of 3:2 within 0.5%
+   * - ``check-reset-release``
+     - every register that a reset port clears without a synchronizer
+       (``hreadyout`` and ``hresp``, from ``hresetn``) has its recovery and
+       removal checks timed from the port against its clock, with no path
+       delay or false path, and met at slow and fast; on the final database
+       with its extraction, and in CI on the synthesized netlist
    * - ``check-power``
      - standard-cell power at the typical corner on the final database, from
        the activity of the ``workload``, ``partial`` and ``idle`` runs on the
@@ -839,20 +845,22 @@ beats 16 cycles apart and in the block bench at ``LANES`` = 2.
 Each check was seen to fail on a bad input, and ``make check-negative`` and
 ``make check-negative-power-scan`` repeat this:
 
-=====================  ========================================================
-Check                  Bad input and result
-=====================  ========================================================
-``check-xprop``        a copy of the RTL without the reset of ``out_valid``:
-                       4 of 7 control outputs unknown
-``check-gating``       the ``u_rls`` registers moved onto the ungated clock:
-                       55.60%
-``check-clocktree``    four delay cells ahead of one leaf net: insertion delay
-                       5.915 ns, skew 3.076 ns
-``check-utilization``  the die 5% wider: ratio 1.5750
-``check-power``        the idle run given the workload's activity: idle 100%;
-                       an idle window whose record counts 3 bench errors:
-                       the report stops
-``check-scan``         one scan data pin left open: chain broken; one scan
-                       enable tied low: shift length wrong
-floorplan check (CI)   one scan data pin left open: chain 3 has no successor
-=====================  ========================================================
+=======================  ========================================================
+Check                    Bad input and result
+=======================  ========================================================
+``check-xprop``          a copy of the RTL without the reset of ``out_valid``:
+                         4 of 7 control outputs unknown
+``check-gating``         the ``u_rls`` registers moved onto the ungated clock:
+                         55.60%
+``check-clocktree``      four delay cells ahead of one leaf net: insertion delay
+                         5.915 ns, skew 3.076 ns
+``check-utilization``    the die 5% wider: ratio 1.5750
+``check-reset-release``  the constraints with ``hresetn`` bounded by
+                         ``set_max_delay`` and no hold check: 8 untimed
+``check-power``          the idle run given the workload's activity: idle 100%;
+                         an idle window whose record counts 3 bench errors:
+                         the report stops
+``check-scan``           one scan data pin left open: chain broken; one scan
+                         enable tied low: shift length wrong
+floorplan check (CI)     one scan data pin left open: chain 3 has no successor
+=======================  ========================================================
