@@ -12,7 +12,7 @@ include flow/flow.mk
 include checks/checks.mk
 include checks/power_scan.mk
 
-CI_STEPS := bench bench-lanes unit-test ci-flow early ci-floorplan-check
+CI_STEPS := bench bench-lanes unit-test ci-flow check-macro-pins early ci-floorplan-check
 
 # checks run on every landing; every step runs, and the count closes the log
 ci:
@@ -60,7 +60,7 @@ unit-test:
 	  status=$$?; grep "points, " $(UNIT_BUILD)/rls_control_hold_l4.log; tail -2 $(UNIT_BUILD)/rls_control_hold_l4.log; \
 	  [ $$status -eq 0 ] && grep -qx "rls control hold: pass" $(UNIT_BUILD)/rls_control_hold_l4.log
 
-SIGNOFF_STEPS := signoff-run views check-xprop check-gating check-clocktree check-utilization check-power power-views check-scan
+SIGNOFF_STEPS := signoff-run views check-xprop check-gating check-clocktree check-utilization check-macro-pins check-power power-views check-scan
 
 # the whole sign-off from a clean build: every step runs, and the count closes the log
 signoff:

@@ -14,10 +14,11 @@ CLOCKTREE_PARASITICS ?= $(if $(CLOCKTREE_SPEF),spef,global_route)
 CLOCKTREE_LIMITS ?=
 # the outline is sized for 52% at scan replacement, before repair, tree and hold buffers
 UTILIZATION_ODB ?= $(CHECKS_FLOW)/2_4_scan.odb
+MACRO_PINS_INPUT ?= $(CHECKS_FLOW)/1_synth.v
 
-.PHONY: checks check-xprop check-gating check-clocktree check-utilization check-negative
+.PHONY: checks check-xprop check-gating check-clocktree check-utilization check-macro-pins check-negative
 
-checks: check-xprop check-gating check-clocktree check-utilization
+checks: check-xprop check-gating check-clocktree check-utilization check-macro-pins
 
 check-xprop:
 	$(VERDICT) xprop $(CHECKS_BUILD)/xprop.txt \
@@ -38,6 +39,12 @@ check-utilization:
 	$(VERDICT) utilization $(CHECKS_BUILD)/utilization.txt \
 	  env UTILIZATION_ODB=$(UTILIZATION_ODB) UTILIZATION_OUTPUT=$(CHECKS_BUILD)/utilization.txt \
 	  $(CHECKS_OPENROAD) -log $(CHECKS_BUILD)/logs/utilization.log checks/utilization.tcl
+
+check-macro-pins:
+	@mkdir -p $(CHECKS_BUILD)/logs
+	$(VERDICT) macro_pins $(CHECKS_BUILD)/macro_pins.txt \
+	  env MACRO_PINS_INPUT=$(MACRO_PINS_INPUT) MACRO_PINS_OUTPUT=$(CHECKS_BUILD)/macro_pins.txt \
+	  $(CHECKS_OPENROAD) -log $(CHECKS_BUILD)/logs/macro_pins.log checks/macro_pins.tcl
 
 # every check must miss on its bad input
 check-negative:

@@ -235,11 +235,24 @@ Resets
 through two-stage synchronizers in their own domains. In ``scan_mode`` the
 synchronizers are bypassed, and the ports reset the flops directly.
 
+The registers that drive the enable, write, address and data pins of the
+memories are the exception. They have no asynchronous reset, and those that
+need a value after reset are cleared by the synchronized ``core_rst_n`` at
+``core_clk`` edges. Each memory wrapper also holds its enable low from the
+first ``core_clk`` edge at which it sees the synchronized reset until the
+edge after the release. The memory pins therefore change only at clock
+edges, also when ``core_rst_n`` falls.
+
 A reset of ``core_clk`` alone clears the datapath, the settings, both tap
 banks, the tap line and the adaptation state. Stream beats during it are
-dropped and the outputs stay low. The memories keep their contents. A bus
-transfer that overlaps it gets ERROR, apart from the two-cycle window given
-under Bus responses. After its release, core-side transfers
+dropped and the outputs stay low. The memories keep their contents. An
+access that a memory's pins already hold when the reset falls is completed
+at the next ``core_clk`` edge, and no other access starts until the release.
+The tap and matrix words that can change are those of an update that is
+writing (specification, section Update timing) and the word of a bus write
+that the reset cuts, which can land although the write gets ERROR. A bus
+transfer that overlaps the reset gets ERROR, apart from the two-cycle window
+given under Bus responses. After its release, core-side transfers
 get ERROR until the ``hclk`` side has seen the core side running, which takes
 at least three ``hclk`` cycles.
 

@@ -172,8 +172,11 @@ onwards. At ``LANES`` = 1 and 2 it is written as soon as the taps are ready,
 which is before the commit point, so that the matrix commit of one update
 ends before the next update starts. A core reset discards every update in
 flight without counting it. If the reset comes while an update writes either
-memory, the words that it has written stay, so the tap and matrix words of
-that channel and profile are undefined until software writes them again.
+memory, the words that it has written stay, and the word whose write the
+memory pins already hold is written at the next ``core_clk`` edge. No other
+word changes (interface, section Resets). The tap and matrix words of that
+channel and profile are therefore undefined until software writes them
+again.
 
 An update commits at its commit point, unless a chirp-start beat is on the
 port in a cycle before it. The update is then late. The profile load of that
@@ -474,7 +477,39 @@ memories and 4 for taps, ``bus_word[7:0]``, ``bus_write``,
 ``bus_rdata[47:0]`` for a read.
 
 Every unit receives ``scan_en``, which opens its clock gates, and the memory
-wrappers receive ``scan_mode``.
+wrappers receive ``scan_mode`` and the synchronized core reset.
+
+Memory pins at reset
+--------------------
+
+The synchronized core reset is asserted at any time within a cycle. If it
+cleared a register behind a macro's enable, write or address pin at once,
+the pins would change inside the macro's setup window, and the macro could
+write another word than the one addressed. The pins therefore change only at
+``core_clk`` edges:
+
+* No register whose output reaches an enable, write, read or address pin,
+  or the select of a multiplexer in front of one, has an asynchronous reset.
+  This covers the engine's and the handoff's port registers, ``tc_run``, the
+  bus request and grant, the replica's sample flag, write pointer and read
+  port, and the bus copy of the crossing.
+* The enables, write strobes and read strobes among them are cleared by the
+  synchronized reset at clock edges. Those behind a clock gate that can be
+  closed in reset run on the free clock. The addresses have no reset.
+* Each memory wrapper copies the synchronized reset into a flop on the free
+  clock, without a reset of its own, and ANDs its inverse into the macro
+  enable. From the first edge that sees the reset no access starts,
+  whatever the other registers take at that edge. In ``scan_mode`` the copy
+  is held at 0, since ``scan_mode`` holds the enable low itself and the
+  bypassed reset would leave the flop without a clocked path in shift
+  timing.
+
+An access whose pins are set when the reset falls is thus completed whole at
+the next edge. The write data have no asynchronous reset either.
+``make check-macro-pins`` traces the fan-in cone of every macro input but
+the clocks on the synthesized netlist and fails if a register in it has its
+asynchronous set or reset in use, or if a port in it is not held by case
+analysis.
 
 Clocks and clock gating
 -----------------------
@@ -501,7 +536,7 @@ its own small tree from its port in the north.
 
 The control registers of the RLS engine (the bank flags, the sequencers of
 u, k, the prefetch and both commits, the pipeline valids and enables, and
-the memory port registers, 191 flops at ``LANES`` = 2) sit behind one gate,
+the memory addresses, 181 flops at ``LANES`` = 2) sit behind one gate,
 ``u_control_gate``. Its enable is the OR of ``control_awake`` and the three
 snapshot strobes ``snap_start``, ``snap_valid`` and ``snap_abandon``, all
 register outputs, the strobes from the FIR array. ``control_awake`` is set
@@ -511,13 +546,17 @@ sum step: the reciprocal has already started and raises ``soon`` 9 cycles
 later, which the pipeline's busy flag takes and drops in the 10th. Once the
 hold has run out every gated register keeps its value, and the assertion
 ``control_closed`` checks in every cycle of the RTL runs that no load
-condition of these registers holds while the gate is closed. Seven flops of
-the engine stay on the free clock. The reciprocal's step counter and its
+condition of these registers holds while the gate is closed. Eighteen flops
+of the engine stay on the free clock. The reciprocal's step counter and its
 ``active`` and ``soon`` flags run on their own. ``c_hold_last`` copies the
 last flag of the operation pipeline, which has no reset, so behind the gate
 it would differ from its earlier value after a core reset until the engine
 woke. It is read only together with ``c_hold``, so no output would change,
-but it stays on the free clock to keep its value as before.
+but it stays on the free clock to keep its value as before. The enables and
+write strobes of the memory ports and ``tc_run``, which holds off the
+handoff's profile load, reach the macro pins and are cleared by the core
+reset at clock edges (section Memory pins at reset). Behind the gate, which
+is closed while the engine sleeps, they would miss that clear.
 
 The tree is built in flow/cts.tcl in these steps:
 

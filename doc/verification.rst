@@ -254,23 +254,30 @@ The corereset runs drop ``core_rst_n`` twice while the streams run and every
 channel adapts. With t the cycle of the RX beat of a snapshot, the tap commit
 starts at the commit point t + 192, and its eight words reach the memory at
 the edges of cycles t + 194 to t + 201, one a cycle, or one cycle later after
-a bus slot. The first reset falls before the edge of t + 198 of the snapshot
-of channel 1, which stops the commit after four words. The second falls in
-the matrix commit of channel 2, 165 cycles after its RX beat at ``LANES`` = 1
-and 2 and 232 at 4. The bench has no internal names, because it also runs on
-the netlists, so these points were confirmed once on the RTL by a probe bound
-into a separate build. It printed every write to the words of profile 1 and
-the fall of ``core_rst_n``:
+a bus slot. The first reset falls in the cycle before the edge of t + 198 of
+the snapshot of channel 1. A word that the memory pins hold at the fall
+still lands at that edge, and the commit stops there. The second reset falls
+in the matrix commit of channel 2, 165 cycles after its RX beat at
+``LANES`` = 1 and 2 and 232 at 4. The bench has no internal names, because
+it also runs on the netlists, so these points were confirmed on the RTL by a
+probe bound into a separate build. It printed every write to the words of
+profile 1 and the fall of ``core_rst_n``:
 
 =========  ============================================  =======================
 ``LANES``  First reset                                   Second reset
 =========  ============================================  =======================
-1          words 40 to 43 at t + 194 to t + 197, no bus  16 of 36 entries of
-           slot among them, words 44 to 47 not written   channel 2 written
-2          as at 1                                       14 of 36 entries
-4          as at 1                                       12 of 36 entries, tap
-                                                         commit complete
+1          words 40 to 44 at t + 194 to t + 198, no bus  16 of 36 entries of
+           slot among them, word 44 at the first edge    channel 2 written
+           after the fall, words 45 to 47 not written
+2          as at 1                                       17 of 36 entries, the
+                                                         last at the first edge
+                                                         after the fall
+4          words 40 to 43 at t + 194 to t + 197, a bus   12 of 36 entries, tap
+           slot at t + 198, words 44 to 47 not written   commit complete
 =========  ============================================  =======================
+
+At ``LANES`` = 1 and 2 the matrix commit of channel 1 runs during the first
+reset as well, and one of its entries lands at the first edge after the fall.
 
 After each release the first access, a write of ``DELAY`` and then a read of
 ``CTRL``, comes in the first ``hclk`` cycle and must get ERROR, and the
@@ -680,11 +687,12 @@ checks while the reload run is unchanged. A following run loads its own stim
 and expect files and its own power windows, and the resets and preload runs
 cannot follow another run. At ``LANES`` = 1 and 4 the two runs stand alone.
 
-The first reset of the corereset runs stops the tap commit after four words
-only while no bus slot falls among them. The phase of the bus slot follows the
+At ``LANES`` = 1 and 2 the first reset of the corereset runs stops the tap
+commit after five words only while no bus slot falls among them, and at 4 the
+slot at t + 198 stops it after four. The phase of the bus slot follows the
 bus lines before the reset, which the model cannot time, so a change of the
-stimulus ahead of the reset can make it three words. The probe was run on the
-delivered vectors alone.
+stimulus ahead of the reset can change the count by one. The probe was run
+on the delivered vectors alone.
 
 In the latewrite runs the RTL always gives the first outcome. The second, in
 which the tap commit overwrites the written value, is accepted as the model
@@ -737,6 +745,22 @@ missing or has no verdict. ``make signoff`` runs them after the sign-off run.
        run at 50 MHz; every chain must give the pattern after exactly its
        length, hold only flops of its clock and not end on a synchronizer's
        first stage
+   * - ``check-macro-pins``
+     - the fan-in cone of every input pin but the clocks of the six SRAM
+       macros (enable, write, read, address, data, and the BIST, mask and
+       delay pins, which are tied) on the synthesized netlist, stopped at
+       registers and ports; every register in it must have its asynchronous
+       set and reset held inactive by a tie cell, and every port in it must
+       be held by case analysis in the ``func`` constraints
+
+``check-macro-pins`` takes the sequential cells, their asynchronous pins,
+the macros' clock pins and the tie cells from the Liberty files, and the
+ports held by case analysis from the ``func`` constraints, which gives
+``scan_mode`` and ``scan_en``. It lists every register and port that breaks
+the rule (specification, section Memory pins at reset) with the number of
+macro pins it reaches, and it fails when the netlist is missing, cannot be
+read or holds no macro. It takes a few seconds, and ``make ci`` runs it on
+the netlist of the flow's synthesis.
 
 Icarus cannot parse the RTL's concurrent assertions, nor four loops that
 index a packed array by the loop variable, so the xprop run reads a copy
@@ -853,5 +877,8 @@ Check                  Bad input and result
                        the report stops
 ``check-scan``         one scan data pin left open: chain broken; one scan
                        enable tied low: shift length wrong
+``check-macro-pins``   the synthesized netlist with ``RESET_B`` of
+                       ``u_rls/tap_write`` on the core reset: 1 register
+                       reported, reaching 2 pins of the tap memory
 floorplan check (CI)   one scan data pin left open: chain 3 has no successor
 =====================  ========================================================

@@ -726,10 +726,11 @@ def profile_readback(stimulus, profile):
 
 # the tap commit starts at the commit point t + 192 and its words reach the
 # memory at the edges of t + 194 to t + 201, one a cycle unless a bus slot
-# falls in between, so a reset that falls before the edge of t + 198 stops it
-# after four words. at LANES = 1 and 2 the matrix commit runs from the ready
-# taps, 116 to 129 cycles after the replica beat of the snapshot set, for at
-# least 89 cycles, and at 4 from the commit point for 89 to 123 cycles
+# falls in between. a reset that falls in the cycle before the edge of t + 198
+# lets the word of that edge land and stops the commit after five words. at
+# LANES = 1 and 2 the matrix commit runs from the ready taps, 116 to 129
+# cycles after the replica beat of the snapshot set, for at least 89 cycles,
+# and at 4 from the commit point for 89 to 123 cycles
 TAP_RESET = 192 + 6
 MATRIX_RESET = {1: 165, 2: 165, 4: 192 + 40}
 

@@ -92,13 +92,24 @@ module slc_handoff (
   assign load_enable     = load_issue & ~rls_commit_busy;
   assign load_count_next = load_count + {5'd0, load_enable};
 
+  // load port, without asynchronous reset as it drives the macro pins
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_issue <= 1'b0;
+    end else if (chirp_start) begin
+      load_issue   <= ~bus_slot_next & ~rls_commit_busy;
+      load_address <= {1'b0, chirp_profile, 5'd0};
+    end else begin
+      load_issue   <= load_wait & ~load_count_next[5] & ~bus_slot_next & ~rls_commit_busy;
+      load_address <= {1'b0, load_profile, load_count_next[4:0]};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_wait    <= 1'b0;
       load_count   <= '0;
       load_profile <= '0;
-      load_issue   <= 1'b0;
-      load_address <= '0;
       load1_valid  <= 1'b0;
       load1_word   <= '0;
       load2_valid  <= 1'b0;
@@ -110,13 +121,9 @@ module slc_handoff (
         load_wait    <= 1'b1;
         load_count   <= '0;
         load_profile <= chirp_profile;
-        load_issue   <= ~bus_slot_next & ~rls_commit_busy;
-        load_address <= {1'b0, chirp_profile, 5'd0};
       end else begin
         load_wait    <= load_wait & ~load_count_next[5];
         load_count   <= load_count_next;
-        load_issue   <= load_wait & ~load_count_next[5] & ~bus_slot_next & ~rls_commit_busy;
-        load_address <= {1'b0, load_profile, load_count_next[4:0]};
       end
       load1_valid <= load_enable & ~chirp_start;
       load1_word  <= load_address[4:0];

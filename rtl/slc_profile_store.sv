@@ -73,7 +73,8 @@ module slc_profile_store (
 
   assign bus_grant = {5{bus_wanted}} & bus_target & ~owner_busy;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // grant, cleared at clock edges only as it drives the macro pins
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       bus_issued <= 1'b0;
       bus_done   <= 1'b0;
@@ -111,6 +112,7 @@ module slc_profile_store (
 
   slc_sram_256x48 u_matrix_ram0 (
     .clk      (clk),
+    .rst_n    (rst_n),
     .scan_mode(scan_mode),
     .scan_en  (scan_en),
     .en       (matrix_ram_enable[0]),
@@ -122,6 +124,7 @@ module slc_profile_store (
 
   slc_sram_256x48 u_matrix_ram1 (
     .clk      (clk),
+    .rst_n    (rst_n),
     .scan_mode(scan_mode),
     .scan_en  (scan_en),
     .en       (matrix_ram_enable[1]),
@@ -133,6 +136,7 @@ module slc_profile_store (
 
   slc_sram_256x48 u_matrix_ram2 (
     .clk      (clk),
+    .rst_n    (rst_n),
     .scan_mode(scan_mode),
     .scan_en  (scan_en),
     .en       (matrix_ram_enable[2]),
@@ -144,6 +148,7 @@ module slc_profile_store (
 
   slc_sram_256x48 u_matrix_ram3 (
     .clk      (clk),
+    .rst_n    (rst_n),
     .scan_mode(scan_mode),
     .scan_en  (scan_en),
     .en       (matrix_ram_enable[3]),
@@ -155,6 +160,7 @@ module slc_profile_store (
 
   slc_sram_256x48 u_tap_ram (
     .clk      (clk),
+    .rst_n    (rst_n),
     .scan_mode(scan_mode),
     .scan_en  (scan_en),
     .en       (tap_ram_enable),

@@ -91,9 +91,19 @@ module slc_regs #(
   // request state
   assign early_clear = write_strobe & ~memory_access & (register_index == 3'd3) & c_req_wdata[0];
 
+  // bus request, cleared at clock edges only as it drives the macro enables
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bus_request <= 1'b0;
+    end else if (c_req_valid) begin
+      bus_request <= memory_cycle;
+    end else if (bus_done) begin
+      bus_request <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bus_request    <= 1'b0;
       buffer_fill    <= 1'b0;
       write_strobe   <= 1'b0;
       committed_seen <= 1'b0;
@@ -101,10 +111,8 @@ module slc_regs #(
       early          <= 1'b0;
     end else begin
       if (c_req_valid) begin
-        bus_request <= memory_cycle;
         buffer_fill <= memory_cycle & ~c_req_write & ~upper_half;
       end else if (bus_done) begin
-        bus_request <= 1'b0;
         buffer_fill <= 1'b0;
       end
 

@@ -87,14 +87,20 @@ module slc_replica (
   logic [31:0] line_head;
   logic        held_clk;
 
-  // port registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  // port registers, the sample flag cleared at clock edges only as it writes the delay memory
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       rep_sample_q <= 1'b0;
-      rep_chirp_q  <= 1'b0;
     end else begin
       rep_sample_q <= rep_tvalid & ~rep_tuser[0];
-      rep_chirp_q  <= rep_tvalid & rep_tuser[0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rep_chirp_q <= 1'b0;
+    end else begin
+      rep_chirp_q <= rep_tvalid & rep_tuser[0];
     end
   end
 
@@ -107,12 +113,16 @@ module slc_replica (
     .gated_clk  (beat_clk)
   );
 
+  always_ff @(posedge beat_clk) begin
+    if (rep_tvalid) begin
+      rep_data_q <= rep_tdata;
+    end
+  end
+
   always_ff @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n) begin
-      rep_data_q    <= '0;
       rep_profile_q <= '0;
     end else if (rep_tvalid) begin
-      rep_data_q    <= rep_tdata;
       rep_profile_q <= rep_tuser[2:1];
     end
   end
@@ -137,7 +147,6 @@ module slc_replica (
       channel_enable <= '0;
       adapt_enable   <= '0;
       forget_shift   <= '0;
-      write_pointer  <= '0;
       fill           <= '0;
     end else if (rep_sample_q) begin
       set_live       <= 1'b1;
@@ -147,8 +156,17 @@ module slc_replica (
       channel_enable <= cfg_channel_enable;
       adapt_enable   <= cfg_adapt_enable;
       forget_shift   <= cfg_forget_shift;
-      write_pointer  <= write_pointer + 8'd1;
       fill           <= fill_next;
+    end
+  end
+
+  // The write pointer addresses the delay memory and is cleared at clock edges only.
+  // It runs on the free clock, because the set gate stays closed during reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+    end else if (rep_sample_q) begin
+      write_pointer <= write_pointer + 8'd1;
     end
   end
 
@@ -220,10 +238,20 @@ module slc_replica (
   assign read_step  = rep_sample_q ? 3'd0 : reload_step;
   assign read_reach = {2'b00, delay} + {7'd0, read_step};
 
+  // read port, without asynchronous reset as it drives the macro pins
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_req <= 1'b0;
+    end else begin
+      read_req <= read_issue & ~rep_chirp_q;
+    end
+    if (read_issue) begin
+      read_address <= read_base - delay - 8'(read_step);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_req     <= 1'b0;
-      read_address <= '0;
       read_zero    <= 1'b0;
       read_step_q  <= '0;
       read1_valid  <= 1'b0;
@@ -233,9 +261,7 @@ module slc_replica (
       read2_zero   <= 1'b0;
       read2_step   <= '0;
     end else begin
-      read_req <= read_issue & ~rep_chirp_q;
       if (read_issue) begin
-        read_address <= read_base - delay - 8'(read_step);
         read_zero    <= (read_reach > {1'b0, read_fill});
         read_step_q  <= read_step;
       end
@@ -254,6 +280,7 @@ module slc_replica (
 
   slc_sram_256x32 u_delay_ram (
     .clk      (clk),
+    .rst_n    (rst_n),
     .scan_mode(scan_mode),
     .scan_en  (scan_en),
     .en       (mem_en),

@@ -916,7 +916,6 @@ module slc_rls #(
 
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
-      tc_run          <= 1'b0;
       tc_open         <= 1'b0;
       tc_index        <= 3'd0;
       tc_profile      <= 2'd0;
@@ -932,7 +931,6 @@ module slc_rls #(
       rls_tap_valid <= tc_write;
       rls_tap_apply <= tc_run && !tc_open;
       if (commit) begin
-        tc_run          <= 1'b1;
         tc_open         <= 1'b1;
         tc_index        <= 3'd0;
         tc_profile      <= due_profile;
@@ -946,7 +944,6 @@ module slc_rls #(
           tc_open <= 1'b0;
         end
       end else if (tc_run && !tc_open) begin
-        tc_run        <= 1'b0;
         rls_apply_set <= tc_late ? (EARLY_START ? 8'd0 : APPLY_DELAY) : tc_set + APPLY_DELAY;
         rls_apply_now <= EARLY_START && tc_late;
       end
@@ -1495,46 +1492,62 @@ module slc_rls #(
     end
   end
 
-  // memory ports, registered and quiet in the bus slot
-  always_ff @(posedge control_clk or negedge rst_n) begin
+  // Memory ports, registered and quiet in the bus slot. The enables, the write
+  // strobes and tc_run, which gates the handoff's load, drive macro pins and are
+  // cleared at clock edges only. They run on the free clock, where the clear also
+  // lands while the engine sleeps, and hold while the control gate is closed, as
+  // control_closed states.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mem_enable_q  <= 4'd0;
-      mem_write_q   <= 4'd0;
-      mem_c_q       <= 4'd0;
-      u_address_q   <= 8'd0;
-      c_address_q   <= 8'd0;
-      tap_enable_q  <= 1'b0;
-      tap_write_q   <= 1'b0;
-      tap_address_q <= 8'd0;
+      mem_enable_q <= 4'd0;
+      mem_write_q  <= 4'd0;
+      tap_enable_q <= 1'b0;
+      tap_write_q  <= 1'b0;
+      tc_run       <= 1'b0;
     end else begin
       mem_enable_q <= 4'd0;
       mem_write_q  <= 4'd0;
       tap_enable_q <= pf_issue || tc_write;
       tap_write_q  <= tc_write;
-      if (tc_write) begin
-        tap_address_q <= {1'b0, tc_profile, rls_tap_channel, tc_index};
-      end else if (pf_issue) begin
-        tap_address_q <= {1'b0, profile_k, channel_k, pf_count[2:0]};
-      end
       if (u_read) begin
         mem_enable_q[channel_u] <= 1'b1;
-        mem_c_q[channel_u]      <= 1'b0;
-        u_address_q             <= {profile_u, entry_of((read_col < read_row) ? read_col : read_row,
-                                                        (read_col < read_row) ? read_row : read_col)};
       end
       if (c_issue) begin
         mem_enable_q[c_channel] <= 1'b1;
-        mem_c_q[c_channel]      <= 1'b1;
-        c_address_q             <= {c_profile, c_entry};
-      end
-      if (en_c_write) begin
-        c_address_q <= {c_profile, entry_of(stage_op[9].row, stage_op[9].col)};
       end
       if ((en_c_write && !bus_slot_next) || c_hold) begin
         mem_enable_q[c_channel] <= 1'b1;
         mem_write_q[c_channel]  <= 1'b1;
-        mem_c_q[c_channel]      <= 1'b1;
       end
+      if (commit) begin
+        tc_run <= 1'b1;
+      end else if (tc_run && !tc_open) begin
+        tc_run <= 1'b0;
+      end
+    end
+  end
+
+  // addresses and their selects need no reset
+  always_ff @(posedge control_clk) begin
+    if (tc_write) begin
+      tap_address_q <= {1'b0, tc_profile, rls_tap_channel, tc_index};
+    end else if (pf_issue) begin
+      tap_address_q <= {1'b0, profile_k, channel_k, pf_count[2:0]};
+    end
+    if (u_read) begin
+      mem_c_q[channel_u] <= 1'b0;
+      u_address_q        <= {profile_u, entry_of((read_col < read_row) ? read_col : read_row,
+                                                 (read_col < read_row) ? read_row : read_col)};
+    end
+    if (c_issue) begin
+      mem_c_q[c_channel] <= 1'b1;
+      c_address_q        <= {c_profile, c_entry};
+    end
+    if (en_c_write) begin
+      c_address_q <= {c_profile, entry_of(stage_op[9].row, stage_op[9].col)};
+    end
+    if ((en_c_write && !bus_slot_next) || c_hold) begin
+      mem_c_q[c_channel] <= 1'b1;
     end
   end
 

@@ -1,5 +1,6 @@
 module slc_sram_256x32 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        scan_mode,
   input  logic        scan_en,
   input  logic        en,
@@ -9,6 +10,7 @@ module slc_sram_256x32 (
   output logic [31:0] rdata
 );
 
+  logic        reset_seen;
   logic        mem_en;
   logic        mem_write;
   logic        mem_read;
@@ -16,8 +18,16 @@ module slc_sram_256x32 (
   logic        capture_en;
   logic        capture_clk;
 
+  // The reset reaches the enable through this flop only. An access already set
+  // up when the reset falls ends whole at the next edge, and none starts after it.
+  // The copy stays 0 in scan_mode, where the reset comes straight from its port
+  // and would leave this flop without a clocked path in shift timing.
+  always_ff @(posedge clk) begin
+    reset_seen <= ~rst_n & ~scan_mode;
+  end
+
   // enables stay low during scan so that shift never touches the array
-  assign mem_en    = en & ~scan_mode;
+  assign mem_en    = en & ~reset_seen & ~scan_mode;
   assign mem_write = mem_en & write;
   assign mem_read  = mem_en & ~write;
 

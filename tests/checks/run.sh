@@ -101,4 +101,18 @@ else
   echo "utilization: fill left out as expected: $filled_figure"
 fi
 
+# macro_pins: the synthesized netlist passes, and misses once the tap port's write strobe takes the core reset
+macro_pins() {
+  env MACRO_PINS_INPUT="$1" MACRO_PINS_OUTPUT="$2" \
+    $openroad -log "$tests/logs/$(basename "$2" .txt).log" checks/macro_pins.tcl
+}
+export -f macro_pins
+checks/verdict.sh macro_pins "$tests/macro_pins_synth.txt" macro_pins "$flow/1_synth.v" "$tests/macro_pins_synth.txt" > /dev/null \
+  || { echo "macro_pins: missed on $flow/1_synth.v"; failed=$((failed + 1)); }
+FLOW_INPUT=$flow/1_synth.v FLOW_OUTPUT=$tests/reset_pin_register.odb \
+  $openroad -log "$tests/logs/reset_pin_register.log" tests/checks/reset_pin_register.tcl > /dev/null
+checks/verdict.sh macro_pins "$tests/macro_pins.txt" macro_pins "$tests/reset_pin_register.odb" "$tests/macro_pins.txt" > /dev/null
+expect macro_pins "$tests/macro_pins.txt" "1 asynchronous" $?
+grep -q '^register u_rls/tap_write' "$tests/macro_pins.txt" || { echo "macro_pins: u_rls/tap_write not reported"; failed=$((failed + 1)); }
+
 [ $failed -eq 0 ]

@@ -88,10 +88,10 @@ Open, each with its figure in signoff/pending or in the run records:
 - Five mutants survive. No legal stimulus at `LANES` = 2 tells them apart
   (doc/verification.rst), but the reason for `kind != OP_MATRIX` rests in
   part on margins measured in the runs, not on the RTL alone.
-- The `corereset` run stops the tap commit after four words only while no
-  bus slot falls among them, which holds for its vectors and was checked
-  once by a probe. The `latewrite` run sees only one of the two orders that
-  the interface allows; the other is accepted as the model computes it.
+- At `LANES` = 2 the `corereset` run stops the tap commit after five words
+  only while no bus slot falls among them, which holds for its vectors and
+  was checked by a probe. The `latewrite` run sees only one of the two orders
+  that the interface allows; the other is accepted as the model computes it.
 - At `LANES` = 2 the `corereset` and `latewrite` runs follow the `reload`
   run in one simulation, since the sign-off command takes twelve runs.
 - The design is twice the planned size (r01); the RLS engine is 2.8 times its
@@ -108,7 +108,7 @@ Verilator, Icarus Verilog and Python 3.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: lock, design, bench, mutants and coverage at LANES 2, design and bench at LANES 1 and 4, the unit bench, the flow to the stitched placement with its checks, the early sign-off run and the floorplan check |
+| `make ci` | the test command: lock, design, bench, mutants and coverage at LANES 2, design and bench at LANES 1 and 4, the unit bench, the flow to the stitched placement with its checks, the macro pin check on the synthesized netlist, the early sign-off run and the floorplan check |
 | `make signoff` | the flow from synthesis to GDS, the whole sign-off run, the hand-off views, the power reports and the own checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make views` | GDS, LEF, Liberty at slow and fast, netlist, SPEF and the SDC of each mode in build/flow/views, each read back once |
 | `make power-views` | the full, partial and idle power reports beside the views |
