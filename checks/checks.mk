@@ -14,15 +14,16 @@ CLOCKTREE_PARASITICS ?= $(if $(CLOCKTREE_SPEF),spef,global_route)
 CLOCKTREE_LIMITS ?=
 # the outline is sized for 52% at scan replacement, before repair, tree and hold buffers
 UTILIZATION_ODB ?= $(CHECKS_FLOW)/2_4_scan.odb
+MACRO_PINS_INPUT ?= $(CHECKS_FLOW)/1_synth.v
 
 # the reset release is judged on the final database and its extraction, and before routing on
 # the synthesized netlist
 RELEASE_INPUT ?= $(or $(FINAL_ODB),$(CHECKS_FLOW)/1_synth.v)
 RELEASE_SPEF ?= $(if $(FINAL_ODB),$(CHECKS_FLOW)/5_5_eco_%c.spef)
 
-.PHONY: checks check-xprop check-gating check-clocktree check-utilization check-reset-release check-negative
+.PHONY: checks check-xprop check-gating check-clocktree check-utilization check-macro-pins check-reset-release check-negative
 
-checks: check-xprop check-gating check-clocktree check-utilization check-reset-release
+checks: check-xprop check-gating check-clocktree check-utilization check-macro-pins check-reset-release
 
 check-xprop:
 	$(VERDICT) xprop $(CHECKS_BUILD)/xprop.txt \
@@ -43,6 +44,12 @@ check-utilization:
 	$(VERDICT) utilization $(CHECKS_BUILD)/utilization.txt \
 	  env UTILIZATION_ODB=$(UTILIZATION_ODB) UTILIZATION_OUTPUT=$(CHECKS_BUILD)/utilization.txt \
 	  $(CHECKS_OPENROAD) -log $(CHECKS_BUILD)/logs/utilization.log checks/utilization.tcl
+
+check-macro-pins:
+	@mkdir -p $(CHECKS_BUILD)/logs
+	$(VERDICT) macro_pins $(CHECKS_BUILD)/macro_pins.txt \
+	  env MACRO_PINS_INPUT=$(MACRO_PINS_INPUT) MACRO_PINS_OUTPUT=$(CHECKS_BUILD)/macro_pins.txt \
+	  $(CHECKS_OPENROAD) -log $(CHECKS_BUILD)/logs/macro_pins.log checks/macro_pins.tcl
 
 check-reset-release:
 	@mkdir -p $(CHECKS_BUILD)/logs

@@ -244,19 +244,32 @@ cycles after the release, while the rest of the slave is still held by the
 synchronizer. In ``scan_mode`` the synchronizers are bypassed, and the ports
 reset the flops directly.
 
+The registers that drive the enable, write, address and data pins of the
+memories are the exception. They have no asynchronous reset, and those that
+need a value after reset are cleared by the synchronized ``core_rst_n`` at
+``core_clk`` edges. Each memory wrapper also holds its enable low from the
+first ``core_clk`` edge at which it sees the synchronized reset until the
+edge after the release. The memory pins therefore change only at clock
+edges, also when ``core_rst_n`` falls.
+
 A reset of ``core_clk`` alone clears the datapath, the settings, both tap
 banks, the tap line and the adaptation state. Stream beats during it are
-dropped and the outputs stay low. The memories keep their contents. The read
+dropped and the outputs stay low. The memories keep their contents. An
+access that a memory's pins already hold when the reset falls is completed
+at the next ``core_clk`` edge, and no other access starts until the release.
+The tap and matrix words that can change are those of an update that is
+writing (specification, section Update timing) and the word of a bus write
+that the reset cuts, which can land although the write gets ERROR. The read
 buffer is emptied, so the next read of Q reads the memory, and the write
-buffer keeps the last I written. A bus
-transfer that overlaps it gets ERROR, apart from the two-cycle window given
-under Bus responses. After its release, core-side transfers
-get ERROR until the ``hclk`` side has seen the core side running. After a
-reset of at least four ``hclk`` cycles, the core side runs again five
-``core_clk`` cycles after the release, or six when the release misses the
-setup time of the first edge. Transfers whose address phase comes more than
-three and at most five ``hclk`` cycles after that get OKAY again, so at the
-rated clocks the window ends within ten ``hclk`` cycles of the release.
+buffer keeps the last I written. A bus transfer that overlaps the reset gets
+ERROR, apart from the two-cycle window given under Bus responses. After its
+release, core-side transfers get ERROR until the ``hclk`` side has seen the
+core side running. After a reset of at least four ``hclk`` cycles, the core
+side runs again five ``core_clk`` cycles after the release, or six when the
+release misses the setup time of the first edge. Transfers whose address
+phase comes more than three and at most five ``hclk`` cycles after that get
+OKAY again, so at the rated clocks the window ends within ten ``hclk`` cycles
+of the release.
 
 A reset of ``hclk`` alone clears the AHB slave and its side of the handshake,
 and the core runs on. A request that the core side had already taken completes
