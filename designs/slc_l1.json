@@ -63,7 +63,8 @@
       "+test=reload",
       "+test=resets",
       "+test=corereset",
-      "+test=latewrite"
+      "+test=latewrite",
+      "+test=heldwrite"
     ]
   },
   "spec": "doc/specification.rst",

@@ -263,6 +263,9 @@ named by their plusarg.
      - minor
      - The interface lists this case as order free and tells software to wait
        for the count of the late updates, or for the next chirp-start beat.
+       A write that comes after the update's tap prefetch is held until its
+       tap commit has ended (R26), so the second outcome keeps the written
+       value.
      - ``latewrite`` at every ``LANES``: Q of a tap word written just after
        the chirp-start beat, read back as one of the two outcomes, and the
        next chirp of the profile checked against the model for that outcome.
@@ -327,3 +330,25 @@ named by their plusarg.
        ``start_apart_from_abandon`` for an abort with ``snap_start``; the
        padding step's stages and enable slack in the clock tree stage of
        r15
+   * - R26
+     - At ``LANES`` = 2 channel 1 adapts alone with m = 10, and software
+       writes I and then Q of entry 13 of its matrix (P(1, 6)) so that the Q
+       write reaches the memory 26 cycles after the replica beat of the
+       snapshot set. The engine reads the entry for row 1 of u before the
+       write, for row 6 after it, and once more in the read-modify-write of
+       the matrix commit, which then overwrites the written value. The taps
+       and the matrix differ by a few LSB from both orders. A tap write
+       between the tap prefetch and the tap commit is lost in the same way.
+     - moderate
+     - The engine gives the profile store registered hold maps, by memory
+       and profile for the matrix and by profile and channel for the taps.
+       A write of Q to a word of an update in flight is not granted from the
+       start of the update, or from its tap prefetch, until its commit has
+       ended, so it lands after the update's last access. The hold is at
+       most 256 cycles at ``LANES`` = 1 and 2 and 640 at 4, and the
+       interface gives the wait states that it adds.
+     - ``heldwrite`` at every ``LANES``: entry 13 of channel 1 written just
+       after the snapshot of set 31 and tap 0 after the tap prefetch of set
+       95, every output and the channel's taps and matrix read back against
+       the model. It failed on the RTL before the fix at ``LANES`` 1, 2 and
+       4, and with the tap hold alone removed. Assertion ``bus_hold_bound``

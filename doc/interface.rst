@@ -215,18 +215,43 @@ Errors of the first two kinds are decided in the ``hclk`` domain and change
 nothing. Every other transfer crosses to ``core_clk``. A memory transfer then
 waits for its memory, which the block leaves to the bus at least one cycle in
 every 16 ``core_clk`` cycles, so the wait from the crossing to the memory
-access is at most 16 ``core_clk`` cycles. An OKAY transfer completes within 40
-``hclk`` cycles of its address phase.
+access is at most 16 ``core_clk`` cycles after any hold. An OKAY transfer
+completes within 40 ``hclk`` cycles of its address phase, or within 233
+``hclk`` cycles if it is a held write (522 at ``LANES`` = 4).
 
-Where the bus, an update and the tap load meet on one memory word, the order
-is free. This covers a write of a tap or matrix word of the profile in use
-while its channel adapts, a write of tap words of the next profile between
-the chirp-start beat and the swap, and a write of a word of the profile of
-the chirp that has just ended before ``UPDATES`` has counted its late
-updates. Each can land before or after the block's own access. Software
-writes a profile before it is used, or with adaptation disabled, and waits
-for the count of the late updates or for the next chirp-start beat before it
-writes the profile of the chirp that has just ended.
+An update reads each matrix entry of its channel and profile up to three times
+and each of its eight taps once, and writes them back later. A memory write to
+one of these words is held while the update is in flight:
+
+=============  ===============================  ===================  ====================
+Memory         Words                            Held from            Held until
+=============  ===============================  ===================  ====================
+matrix c       entries 0 to 35 of profile p     the start of the     the end of its
+                                                update               matrix commit
+tap            the eight taps of channel c and  the tap prefetch of  the end of its tap
+               profile p                        the update           commit
+=============  ===============================  ===================  ====================
+
+A held write therefore lands after the update's last access of the word. The
+update works on the value stored before the write, and the write replaces
+the update's result. An update that is abandoned or discarded by a reset ends
+the hold at once. The hold lasts at most 256 ``core_clk`` cycles at
+``LANES`` = 1 and 2, and 640 at ``LANES`` = 4, where the holds of two updates
+of one channel can follow each other across a chirp-start beat. The AHB
+master sees up to 193 more wait states for a held write, 482 at
+``LANES`` = 4. Reads, writes of I, which only fill the write buffer, and
+writes to other words are not held.
+
+Where the bus, an update and the tap load meet on one memory word in any other
+way, the order is free. This covers a read of a word of an update in flight, a
+write of a tap word of an update before its tap prefetch, a write of tap words
+of the next profile between the chirp-start beat and the swap, and a write of
+a word of the profile of the chirp that has just ended before ``UPDATES`` has
+counted its late updates. Each can land before or after the block's own
+access. Software writes a profile before it is used, or with adaptation
+disabled, and waits for the count of the late updates or for the next
+chirp-start beat before it writes the profile of the chirp that has just
+ended.
 
 Resets
 ------

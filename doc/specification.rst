@@ -230,9 +230,8 @@ engine's internal schedule. At full rate the tap commit ends near cycle
 t + 202, while the job of set n + E starts no earlier than 256 - T + 1 cycles
 after t, which leaves at least 23 cycles at ``LANES`` = 1. The next update of
 channel c reads P no earlier than 64 T cycles after t, long after the matrix
-commit ends. Because the matrix memory is written before the commit point at
-``LANES`` = 1 and 2, a bus access to a word of an update in flight is order
-free (interface, section Bus responses).
+commit ends. A bus write to a word of an update in flight is held until the
+update has written the word back (section Profile store and memories).
 
 Chirp boundary
 --------------
@@ -362,7 +361,24 @@ logic in between, and a read issued in cycle t gives its data in cycle t + 2.
 Each of the five profile memories is shared by the RLS engine, the handoff
 and the bus, in that order of priority. One cycle in every 16 is a bus slot in
 which neither the engine nor the handoff may access any memory, so a bus
-access waits at most 16 cycles.
+access waits at most 16 cycles once it is not held.
+
+The engine reads a matrix entry in the u step and again in the
+read-modify-write of the matrix commit, and a tap in the prefetch before the
+tap commit writes it. A bus write that landed between these accesses would
+give a result of neither order, so the store holds it back. The engine gives
+the store two hold maps from registers. ``matrix_hold[c][p]`` is set from the
+start of an update of channel c and profile p until its matrix commit has
+ended, and ``tap_hold[4p + c]`` from the tap prefetch of the update until its
+tap commit has ended. Both clear when the update is abandoned. A write of Q
+to a word that a set bit covers (matrix entries 0 to 35, or the eight taps)
+is not granted, while reads and all other writes are granted as before. The
+hold is at most 256 cycles at ``LANES`` = 1 and 2 and 640 at ``LANES`` = 4,
+which the assertion ``bus_hold_bound`` checks. The longest windows seen in
+the bench runs were 242 cycles for a matrix and 171 for taps at
+``LANES`` = 2, 220 and 149 at 1, and 560 and 112 at 4, where the matrix
+commit of a late update can run into the start of the next update of its
+channel in the next chirp.
 
 Unit interfaces
 ---------------
@@ -471,7 +487,9 @@ handoff's enables must be low. The bus port from ``slc_regs`` is a level
 request (``bus_request``, ``bus_memory[2:0]`` with 0 to 3 for the matrix
 memories and 4 for taps, ``bus_word[7:0]``, ``bus_write``,
 ``bus_wdata[47:0]``) held until the pulse ``bus_done``, which comes with
-``bus_rdata[47:0]`` for a read.
+``bus_rdata[47:0]`` for a read. The engine drives the hold maps
+``matrix_hold[3:0][3:0]``, by memory and profile, and ``tap_hold[15:0]``, by
+profile and channel, each from a register.
 
 Every unit receives ``scan_en``, which opens its clock gates, and the memory
 wrappers receive ``scan_mode``.

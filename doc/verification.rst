@@ -121,7 +121,13 @@ stops the generator with an error when it is broken.
   beat that comes before its commit point.
 * A bus access to a tap or matrix word, or a read of ``UPDATES``, must not
   fall within 512 cycles after a snapshot that writes that word, unless the
-  update was discarded.
+  update was discarded or the access is a write that the block holds. A
+  matrix write is held from the snapshot on, and at ``LANES`` = 4 from
+  T + 16 cycles after it, when the update has started. A tap write is held
+  from 150 cycles after the snapshot, when the engine has begun its tap
+  prefetch, provided that the update is not late. The model applies such a
+  write after the update's commit, and the stimulus gives it as an ``H``
+  line, as it does the raced write below.
 * A tap memory write and a ``STATUS`` read must come 128 or more cycles after
   the last chirp-start beat, and no bus line may come between a chirp-start
   beat and an early sample beat.
@@ -137,9 +143,8 @@ stops the generator with an error when it is broken.
   holds again for the words that the reset leaves undefined.
 * A write of the Q half of a tap word of a late update is allowed only within
   48 cycles of the RX beat of its snapshot, with the I half written before
-  the snapshot. It completes within 40 ``hclk`` cycles, about 54 core cycles,
-  and the late update commits 116 or more cycles after its snapshot, so the
-  write always lands before the tap commit.
+  the snapshot. It lands before the engine's tap prefetch, or after the tap
+  commit if it comes later and is held.
 
 Runs
 ----
@@ -214,6 +219,12 @@ l2/latewrite  4,528   862        736       11         0          Q of tap 2 of c
                                                                  a chirp of profile 2, the readback of
                                                                  the word, and a chirp of 80 sets of
                                                                  profile 1
+l2/heldwrite  3,407   447        672       3          0          channel 1 adapting alone on profile 1
+                                                                 with m = 10 at full rate, entry 13 of
+                                                                 its matrix written just after the RX
+                                                                 beat of set 31, tap 0 150 cycles after
+                                                                 that of set 95, and the readback of
+                                                                 its taps and matrix
 l4/workload   7,260   807        2,944     42         1          6 chirps of 120 sets
 l4/boundary   10,440  936        4,216     65         0          11 chirps of 48 to 256 sets, one on
                                                                  profile 2
@@ -221,6 +232,8 @@ l4/reload     4,848   84         1,824     0          0          as ``l2/reload`
 l4/corereset  3,093   1,947      983       6          0          as ``l2/corereset``, the second reset
                                                                  40 cycles after the commit point
 l4/latewrite  3,056   862        736       11         0          as ``l2/latewrite``
+l4/heldwrite  2,160   447        708       3          0          as ``l2/heldwrite``, the matrix
+                                                                 write 24 cycles after the RX beat
 l1/workload   11,868  807        1,344     20         0          4 chirps of 80 sets
 l1/boundary   29,880  1,024      3,480     54         0          12 chirps of 16 to 256 sets, one on
                                                                  profile 2, early sets in the last as
@@ -228,6 +241,7 @@ l1/boundary   29,880  1,024      3,480     54         0          12 chirps of 16
 l1/reload     11,404  84         1,248     0          0          as ``l2/reload`` with 24 sets a delay
 l1/corereset  7,634   1,595      816       6          0          as ``l2/corereset``
 l1/latewrite  7,472   862        736       11         0          as ``l2/latewrite``
+l1/heldwrite  5,935   447        652       3          0          as ``l2/heldwrite``
 ============  ======  =========  ========  =========  =========  ======================================
 
 The boundary runs check that the last update of every chirp commits and
@@ -286,16 +300,32 @@ The latewrite runs race a bus write against a late update. Channel 3 ends a
 chirp of 64 sets of profile 1 on its snapshot, with its RX beat at offset 0,
 and the chirp-start beat of a chirp of profile 2 follows T later. The I half
 of tap 2 of channel 3 (word 58) is written before the chirp and the Q half
-at once after the chirp-start beat. The write lands before the tap commit
-(see Stimulus rules), so the word reads back either as the update built on
-the written value, if the write came before the engine read the taps, or as
-the update's own value. The engine reads them only after the swap. The probe
+at once after the chirp-start beat. The word reads back either as the update
+built on the written value, if the write came before the engine read the
+taps, or as written, if the write came later and was held until the tap
+commit had ended. The engine reads the taps only after the swap. The probe
 saw the write land 39 cycles before that read at ``LANES`` = 1, 55 at 2 and
 105 at 4, so the runs check the first outcome exactly and accept the second
 only as the model computes it. After the readback the next chirp of profile 1
 loads the word, and the outputs of channel 3 and its later taps must equal
 the model's for the outcome that was read. The chirp of profile 2 between
 them keeps the late update out of the active bank.
+
+The heldwrite runs write a matrix word and a tap word of an update in flight,
+so that each write is held until the update has written the word back
+(interface, section Bus responses). All RX beats come with their replica
+beat, and only channel 1 adapts. Software writes I and then Q of entry 13 of
+profile 1 (P(1, 6), word 77) of channel 1 just after the RX beat of set 31,
+the snapshot of channel 1, or T + 16 cycles after it at ``LANES`` = 4. The
+engine reads the word for row 1 and row 6 of u and in the matrix commit, and
+the write must land after all three, so the taps and the matrix of the update
+come from the old entry and the next update, of set 95, starts from the
+written one. 150 cycles after the RX beat of set 95 software writes tap 0 of
+channel 1 (word 40), after the engine's tap prefetch and before its tap
+commit. The write must land after the commit, so the word reads back as
+written and the update of set 159 builds on it. The probe saw the Q write of
+the matrix word held for 184 cycles at ``LANES`` = 1 and 2 and 237 at 4, and
+that of the tap word for 31. Both writes are ``H`` lines.
 
 The tone run leaves the first eight blocks of 256 sets to converge. In each of
 the last four the mean output power of every channel must stay below 10 times
@@ -412,20 +442,26 @@ Line                                             Meaning
                                                  after the release must get ERROR, and
                                                  ``ID`` is then read until it gets OKAY,
                                                  within 60 ``hclk`` cycles
+``H addr data``                                  blocking AHB write that the block may hold
+                                                 for an update in flight, which expects
+                                                 OKAY within 233 ``hclk`` cycles (522 at
+                                                 ``LANES`` = 4)
 ``F addr v0 v1 mask``                            blocking AHB read after a raced tap write
                                                  that expects OKAY and (``hrdata`` & mask)
                                                  equal to v0 (the update built on the
-                                                 written value) or v1 (the update overwrote
-                                                 it). The first ``F`` line fixes the
-                                                 outcome, and later ones must give its value
+                                                 written value) or v1 (the write landed
+                                                 after the tap commit). The first ``F`` line
+                                                 fixes the outcome, and later ones must give
+                                                 its value
 ``N name``                                       start of a named phase, for messages only
 ===============================================  ===========================================
 
 ``C`` and ``I`` lines are driven on consecutive ``core_clk`` cycles, and
 cycle t of a ``C`` line is the cycle in which its beats are on the ports.
-During a ``W``, ``R`` or ``E`` line the streams stay idle until the transfer
-completes. From a ``B`` line until the next ``W``, ``R`` or ``E`` line, or the
-end of the stimulus, a second bench process reads every word listed in
+During a ``W``, ``H``, ``R`` or ``E`` line the streams stay idle until the
+transfer completes. From a ``B`` line until the next ``W``, ``H``, ``R`` or
+``E`` line, or the end of the stimulus, a second bench process reads every
+word listed in
 ``history.txt`` over and over, I half then Q half, and checks that the pair
 {Q, I} is one of the values listed for that word. The stream lines go on
 meanwhile, cycle by cycle.
@@ -658,6 +694,24 @@ preload run                    copy of the RTL without the chirp-start condition
                                swapped: the readback gives the first outcome, and
                                out3 gives cec2f64e for e46406dc in set 0 of the
                                next chirp of profile 1
+``l2/heldwrite``               RTL without the holds: out1 gives fbb912ee for
+                               fbcf1452 from the first set with the update's
+                               taps, and ``l1/heldwrite`` and ``l4/heldwrite``
+                               fail in the same way
+tap hold                       copy of the RTL whose store never holds a tap
+                               write: the readback of tap word 40 gives
+                               fff38d9d for 00355c55 in ``l2/heldwrite``
+``bus_hold_bound``             copy of the RTL with the bound at 100 cycles: the
+                               assertion fires in ``l2/heldwrite``
+``bus_wait_bound``             copy of the RTL that counts held cycles as a wait:
+                               the assertion fires in ``l2/heldwrite``
+``H`` lines                    the ``H`` line of the matrix write in
+                               ``l2/heldwrite`` made a ``W``: the transfer gets
+                               OKAY after 152 ``hclk`` cycles against a limit of
+                               40, and the replay of the model reports the kind
+hold release (unit bench)      copy of ``slc_rls`` whose matrix hold map never
+                               clears: every update and abort point reports a
+                               hold that stays set, as does ``control_closed``
 ``+then`` runs                 one O line of ``l2/latewrite`` changed from
                                25a60fa5 to f5a60fa5: the run that follows reload
                                fails with out1 giving 25a60fa5 for f5a60fa5; a
@@ -673,12 +727,13 @@ and the stimulus is not checked against the stream rules by the bench
 itself (the model refuses stimulus that breaks them).
 
 The sign-off command takes at most twelve bench runs, and ``LANES`` = 2
-already has twelve. There the corereset and latewrite runs follow the reload
-run in the same simulation (``+test=reload +then=corereset:latewrite``),
-each after a reset of both domains, so that they keep their own vectors and
-checks while the reload run is unchanged. A following run loads its own stim
-and expect files and its own power windows, and the resets and preload runs
-cannot follow another run. At ``LANES`` = 1 and 4 the two runs stand alone.
+already has twelve. There the corereset, latewrite and heldwrite runs follow
+the reload run in the same simulation
+(``+test=reload +then=corereset:latewrite:heldwrite``), each after a reset of
+both domains, so that they keep their own vectors and checks while the reload
+run is unchanged. A following run loads its own stim and expect files and its
+own power windows, and the resets and preload runs cannot follow another run.
+At ``LANES`` = 1 and 4 the three runs stand alone.
 
 The first reset of the corereset runs stops the tap commit after four words
 only while no bus slot falls among them. The phase of the bus slot follows the
@@ -687,11 +742,10 @@ stimulus ahead of the reset can make it three words. The probe was run on the
 delivered vectors alone.
 
 In the latewrite runs the RTL always gives the first outcome. The second, in
-which the tap commit overwrites the written value, is accepted as the model
-computes it but is never seen on the design. A write that lands between the
-engine's tap read and the tap commit would have to start 40 to 100 cycles
-after the chirp-start beat, where it could also land after the commit, and
-the ``F`` lines cannot hold that third order.
+which the write lands after the tap commit, is accepted as the model computes
+it but is never seen on the design. A write that reaches the tap memory
+between the engine's tap prefetch and the tap commit is held until the commit
+has ended, so it gives the second outcome and there is no third.
 
 Checks on the netlist and the layout
 ------------------------------------

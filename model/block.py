@@ -17,14 +17,22 @@ EARLY_START_LANES = (1, 2)
 # matrix write-back ends well inside it.
 ENGINE_GUARD = 512
 
-# a tap write that races a late update must land before its tap commit, which
-# comes at least 116 cycles after the snapshot. the write may start this many
-# cycles after the snapshot and takes at most 40 hclk cycles (54 core cycles)
+# a tap write that starts up to this many cycles after the snapshot of a late
+# update races it. it lands before the engine's tap prefetch, or it is held
+# until the tap commit has ended
 RACE_WINDOW = 48
 
 # after a core reset the words of every update within this many cycles of its
 # commit point are undefined, which covers the matrix commit at LANES = 4
 COMMIT_TAIL = 256
+
+# the block holds a bus write to a word of an update in flight until the update
+# has written it back, so such a write lands after the update. a matrix write is
+# held from the start of the update, which at LANES = 4 comes when the snapshot
+# job has left the FIR array, up to T + 15 cycles after its RX beat. a tap write
+# is held only from the tap prefetch, which has begun before the taps are ready,
+# at most 129 cycles after the snapshot at LANES = 1 and 2 and 145 at 4
+TAP_HOLD_FROM = 150
 
 
 class StimulusError(Exception):
@@ -33,7 +41,7 @@ class StimulusError(Exception):
 
 # the order of a tap write and a late update is free, so the caller runs the
 # model once for each outcome: 0 when the update builds on the written value,
-# 1 when the update overwrites it
+# 1 when the write lands after the tap commit
 class RaceWrite(Exception):
     pass
 
@@ -51,6 +59,7 @@ class Update:
         self.late = False
         self.bus_crossed = False
         self.inputs = None
+        self.held = []
 
     def tap_steps(self):
         window, error, stored, shift = self.inputs
@@ -77,6 +86,7 @@ class Block:
         self.lanes = lanes
         self.interval = 32 // lanes
         self.apply_offset = 8 * lanes
+        self.matrix_hold_from = 0 if lanes in EARLY_START_LANES else self.interval + 16
         self.cycle = 0
 
         # registers
@@ -130,6 +140,7 @@ class Block:
 
         # outcome of a raced tap write, None until the caller forks the model
         self.outcome = None
+        self.last_held = False
 
         # results
         self.expect = []
@@ -175,6 +186,8 @@ class Block:
             self.store(TAP_MEMORY, base + i, tap, True)
         for e, value in enumerate(job.matrix):
             self.store(job.channel, job.profile * 64 + e, value, True)
+        for memory, word, value in job.held:
+            self.store(memory, word, value)
         self.committed += 1
         self.restarted += job.restart
         taps = [applied_tap(w) for w in job.taps]
@@ -331,6 +344,15 @@ class Block:
             if memory is None or (memory, word) in job.words():
                 self.fail("bus access races an update of channel %d" % job.channel)
 
+    # the updates that hold a write to this word, or None where the order is not
+    # fixed and the write must be refused
+    def holding_jobs(self, memory, word):
+        start = TAP_HOLD_FROM if memory == TAP_MEMORY else self.matrix_hold_from
+        jobs = [job for job in self.recent if (memory, word) in job.words()]
+        if any(self.cycle - job.cycle < start or memory == TAP_MEMORY and job.late for job in jobs):
+            return None
+        return jobs
+
     def racing_job(self, address):
         target = decode(address)
         if target is None or target[0] != TAP_MEMORY or target[2] != 1:
@@ -344,20 +366,25 @@ class Block:
     def race(self, job, address, data):
         word = decode(address)[1]
         index = word % TAPS
+        written = (self.write_buffer, sign_extend(data, 24))
         if self.outcome == 0:
-            written = (self.write_buffer, sign_extend(data, 24))
             step = job.tap_steps()[index]
             built = (sat(written[0] + step[0], 24), sat(written[1] + step[1], 24))
             if job in self.pending:
                 job.taps[index] = built
             else:
                 self.store(TAP_MEMORY, word, built, True)
+        elif job in self.pending:
+            job.held.append((TAP_MEMORY, word, written))
+        else:
+            self.store(TAP_MEMORY, word, written)
 
     def write(self, address, data):
         job = self.racing_job(address)
         if job is not None and self.outcome is None:
             raise RaceWrite()
         self.bus_line("W")
+        self.last_held = job is not None
         if job is not None:
             self.race(job, address, data)
             return
@@ -373,7 +400,9 @@ class Block:
             elif address == 0x0C and data & 1:
                 self.early = 0
             return
-        self.check_quiet(memory, word)
+        holding = self.holding_jobs(memory, word)
+        if not holding:
+            self.check_quiet(memory, word)
         if memory == TAP_MEMORY and self.chirp_seen and self.cycle - self.chirp_cycle < SWAP_WINDOW:
             self.fail("tap write during the profile load")
         if half == 0:
@@ -381,7 +410,13 @@ class Block:
             return
         if self.write_buffer is None:
             self.fail("write of Q without I")
-        self.store(memory, word, (self.write_buffer, sign_extend(data, 24)))
+        value = (self.write_buffer, sign_extend(data, 24))
+        self.last_held = bool(holding)
+        pending = [job for job in holding or [] if job in self.pending]
+        if pending:
+            pending[-1].held.append((memory, word, value))
+            return
+        self.store(memory, word, value)
 
     def read(self, address):
         self.bus_line("R")

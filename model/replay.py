@@ -46,7 +46,7 @@ def replay(folder, lanes):
                   for channel in range(CHANNELS) if (mask >> channel) & 1}
             for block in blocks:
                 block.step((user, data) if valid else None, rx)
-        elif kind == "W":
+        elif kind in "WH":
             address, data = int(fields[1], 16), int(fields[2], 16)
             try:
                 for block in blocks:
@@ -56,6 +56,9 @@ def replay(folder, lanes):
                 for outcome, block in enumerate(blocks):
                     block.outcome = outcome
                     block.write(address, data)
+            if kind != ("H" if blocks[0].last_held else "W"):
+                problems.append("stim line %d: the model gives the write another kind than %s"
+                                % (number, kind))
         elif kind in "RF":
             expect = [int(field, 16) for field in fields[2:-1]]
             mask = int(fields[-1], 16)

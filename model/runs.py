@@ -1,7 +1,7 @@
 import random
 
 from arith import ENTRIES, TAPS, entry
-from block import CHANNELS, TAP_MEMORY
+from block import CHANNELS, TAP_HOLD_FROM, TAP_MEMORY
 from stimulus import (Scene, Stimulus, aligned_set, chirp, chirp_start, earliest_set,
                       memory_address, q420, sample_set, sets_until, snapshot_cycle, wait_until,
                       word_set)
@@ -841,4 +841,53 @@ def late_write(lanes, seed, shift=4, delay=5, delta=1.0):
     readback(stimulus, (1, 2), range(CHANNELS))
     for i in range(32):
         stimulus.read_word(TAP_MEMORY, 32 + i)
+    return stimulus
+
+
+# channel 1 adapts alone on profile 1. software writes entry 13 of its matrix,
+# P(1, 6), right after the RX beat of set 31, so that the write meets the
+# update of that set, and tap 0 of the channel after the tap prefetch of the
+# update of set 95 and before its tap commit
+HELD_CHANNEL = 1
+HELD_ENTRY = 13
+HELD_TAP = 0
+
+
+def held_write(lanes, seed, shift=10, delay=5, delta=1.0):
+    rng = random.Random(seed)
+    stimulus = Stimulus(lanes)
+    interval = stimulus.interval
+    profile = 1
+    scene = Scene(rng, delay)
+    scene.spillover(profile)
+    offsets = all_channels()
+    matrix_word = profile * 64 + HELD_ENTRY
+    tap_word = profile * 32 + HELD_CHANNEL * 8 + HELD_TAP
+
+    stimulus.phase("preload")
+    stimulus.preload(profile, range(CHANNELS), small_taps(rng), delta=delta)
+    stimulus.write(0x0008, delay)
+    stimulus.write(0x0004, ctrl_value(ALL, 1 << HELD_CHANNEL, shift))
+
+    stimulus.phase("matrix-write")
+    chirp_start(stimulus, profile)
+    stimulus.idle(127)
+    sets(stimulus, scene, profile, 32, offsets)
+    stimulus.idle(stimulus.block.matrix_hold_from)
+    stimulus.write_word(HELD_CHANNEL, matrix_word, (q420(0.25), q420(-0.15)))
+
+    stimulus.phase("tap-write")
+    sets(stimulus, scene, profile, 64, offsets)
+    snapshot = snapshot_cycle(stimulus, HELD_CHANNEL)
+    sets_until(stimulus, scene, profile, offsets, snapshot + TAP_HOLD_FROM)
+    stimulus.write_word(TAP_MEMORY, tap_word, random_word(rng))
+    sets(stimulus, scene, profile, 64, offsets)
+    settle(stimulus)
+
+    stimulus.phase("readback")
+    stimulus.read(0x0010)
+    for i in range(TAPS):
+        stimulus.read_word(TAP_MEMORY, profile * 32 + HELD_CHANNEL * 8 + i)
+    for e in range(ENTRIES):
+        stimulus.read_word(HELD_CHANNEL, profile * 64 + e)
     return stimulus

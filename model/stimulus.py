@@ -95,7 +95,8 @@ class Stimulus:
             self.blocks = [self.block, other]
             for block in self.blocks:
                 block.write(address, data)
-        self.lines.append("W %04x %08x" % (address, data & 0xFFFFFFFF))
+        kind = "H" if self.block.last_held else "W"
+        self.lines.append("%s %04x %08x" % (kind, address, data & 0xFFFFFFFF))
 
     # after a raced write a read may give either outcome's value; the first
     # F line that the bench meets tells it which outcome the design took

@@ -8,7 +8,7 @@ sys.path.insert(0, HERE)
 
 from arith import (applied_tap, cancel, entry, forget, reciprocal, restart_matrix, rnd, sat,
                    update)
-from block import Block
+from block import Block, StimulusError
 from replay import replay
 
 ONE = 1 << 20
@@ -164,6 +164,41 @@ class Streams(unittest.TestCase):
         block.idle(600)
         self.assertEqual(block.read(0x0010), 1)
         return history
+
+    def adapting_block(self):
+        block = Block(2)
+        for word in range(32):
+            block.write(0x1000 + word * 8, 0)
+            block.write(0x1004 + word * 8, 0)
+        for e in range(36):
+            block.write(0x2000 + e * 8, ONE if e in [entry(i, i) for i in range(8)] else 0)
+            block.write(0x2004 + e * 8, 0)
+        block.write(0x0004, 0x411)
+        block.step((1, 0), {})
+        block.idle(127)
+        for k in range(16):
+            block.step((0, 0x10002000 + k), {0: 0x08000400})
+            block.idle(block.interval - 1)
+        return block
+
+    # a matrix write during an update lands after its matrix commit
+    def test_held_matrix_write(self):
+        block = self.adapting_block()
+        job = block.pending[0]
+        block.write(0x2008, 0x40000)
+        block.write(0x200C, 0x1000)
+        self.assertTrue(block.last_held)
+        self.assertEqual(block.memories[0][1], (0, 0))
+        block.idle(200)
+        self.assertNotIn(job, block.pending)
+        self.assertEqual(block.memories[0][1], (0x40000, 0x1000))
+
+    # a tap write before the tap prefetch has begun has no fixed order
+    def test_early_tap_write_refused(self):
+        block = self.adapting_block()
+        block.idle(40)
+        with self.assertRaises(StimulusError):
+            block.write(0x1000, 0x100)
 
     def test_late_update_from_set_0(self):
         for lanes in (1, 2):

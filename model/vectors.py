@@ -52,6 +52,9 @@ def main():
         ("l1/latewrite", lambda: runs.late_write(1, seed=71)),
         ("l4/corereset", lambda: runs.core_reset(4, seed=73)),
         ("l4/latewrite", lambda: runs.late_write(4, seed=79)),
+        ("l2/heldwrite", lambda: runs.held_write(2, seed=83)),
+        ("l1/heldwrite", lambda: runs.held_write(1, seed=89)),
+        ("l4/heldwrite", lambda: runs.held_write(4, seed=97)),
     ]
     for name, build in plan:
         if arguments.only and name not in arguments.only:
@@ -60,7 +63,7 @@ def main():
         cycles = stimulus.save(os.path.join(arguments.out, name))
         block = stimulus.block
         print("%-12s %6d cycles %5d bus lines %6d rx beats %4d committed %3d restarted"
-              % (name, cycles, sum(line[0] in "WREM" for line in stimulus.lines),
+              % (name, cycles, sum(line[0] in "WHREM" for line in stimulus.lines),
                  len(block.expect), block.committed, block.restarted))
         if name.endswith("workload"):
             power_report(name, stimulus.block)

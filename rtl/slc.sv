@@ -361,6 +361,8 @@ module slc #(
   logic [47:0]       tap_rdata;
   logic              load_enable;
   logic [7:0]        load_address;
+  logic [3:0][3:0]   matrix_hold;
+  logic [15:0]       tap_hold;
 
   slc_rls #(
     .LANES(LANES)
@@ -407,7 +409,9 @@ module slc #(
     .tap_write        (tap_write),
     .tap_address      (tap_address),
     .tap_wdata        (tap_wdata),
-    .tap_rdata        (tap_rdata)
+    .tap_rdata        (tap_rdata),
+    .matrix_hold      (matrix_hold),
+    .tap_hold         (tap_hold)
   );
 
   // tap banks
@@ -450,7 +454,9 @@ module slc #(
   );
 
   // profile store
-  slc_profile_store u_store (
+  slc_profile_store #(
+    .LANES(LANES)
+  ) u_store (
     .clk           (core_clk),
     .rst_n         (core_rst_n_sync),
     .scan_en       (scan_en),
@@ -472,6 +478,8 @@ module slc #(
     .tap_wdata     (tap_wdata),
     .load_enable   (load_enable),
     .load_address  (load_address),
+    .matrix_hold   (matrix_hold),
+    .tap_hold      (tap_hold),
     .matrix_rdata  (matrix_rdata),
     .tap_rdata     (tap_rdata),
     .bus_slot      (bus_slot),

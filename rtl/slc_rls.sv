@@ -47,7 +47,9 @@ module slc_rls #(
   output logic              tap_write,
   output logic [7:0]        tap_address,
   output logic [47:0]       tap_wdata,
-  input  logic [47:0]       tap_rdata
+  input  logic [47:0]       tap_rdata,
+  output logic [3:0][3:0]   matrix_hold,
+  output logic [15:0]       tap_hold
 );
 
   // Below LANES = 4 an update starts at the replica beat of its set and its
@@ -980,6 +982,52 @@ module slc_rls #(
   assign rls_tap_data = tap_data;
   assign tap_wdata    = tap_data;
 
+  // bus write holds, by memory and profile for the matrix and by profile and channel for the taps
+  // an update reads a word before it writes it back, so a bus write to the word must wait
+  // from the start of the update, or of its tap prefetch, until its commit has ended
+  logic [1:0]      pf_profile;
+  logic [1:0]      pf_channel;
+  logic [3:0][3:0] matrix_hold_next;
+  logic [15:0]     tap_hold_next;
+
+  always_comb begin
+    matrix_hold_next = '0;
+    tap_hold_next    = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (live[b]) begin
+        matrix_hold_next[channel_bank[b]][profile_bank[b]] = 1'b1;
+      end
+    end
+    if (c_wait) begin
+      matrix_hold_next[c_wait_channel][c_wait_profile] = 1'b1;
+    end
+    if (c_active) begin
+      matrix_hold_next[c_channel][c_profile] = 1'b1;
+    end
+    if (w_pre) begin
+      tap_hold_next[{pf_profile, pf_channel}] = 1'b1;
+    end
+    if (tc_run) begin
+      tap_hold_next[{tc_profile, rls_tap_channel}] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pf_profile  <= 2'd0;
+      pf_channel  <= 2'd0;
+      matrix_hold <= '0;
+      tap_hold    <= '0;
+    end else begin
+      if (pf_start) begin
+        pf_profile <= profile_k;
+        pf_channel <= channel_k;
+      end
+      matrix_hold <= matrix_hold_next;
+      tap_hold    <= tap_hold_next;
+    end
+  end
+
   // the multiplier goes to the gain and taps first, then the matrix commit, then u
   assign issue = k_issue || c_issue || u_issue || u_issue_alpha;
 
@@ -1647,6 +1695,8 @@ module slc_rls #(
       mem_enable_q == ((4'(u_read) << channel_u) |
                        (4'(c_issue || (en_c_write && !bus_slot_next) || c_hold) << c_channel)) &&
       mem_write_q == (4'((en_c_write && !bus_slot_next) || c_hold) << c_channel) &&
+      matrix_hold == matrix_hold_next &&
+      tap_hold == tap_hold_next &&
       tap_enable_q == (pf_issue || tc_write) &&
       tap_write_q == tc_write));
   /* verilator lint_on SYNCASYNCNET */

@@ -289,7 +289,7 @@ module slc_tb;
   end
 
   // outcome of a raced tap write as read back: 0 when the update built on the written value,
-  // 1 when it overwrote it
+  // 1 when the write landed after the tap commit
   int race_outcome = -1;
 
   // stream output monitor
@@ -405,6 +405,13 @@ module slc_tb;
   int bus_transfers = 0;
   event address_taken;
 
+  // a write that an update holds may wait 256 core cycles more, 640 at LANES = 4
+  int okay_limit = OKAY_CYCLE_LIMIT;
+
+  function automatic int held_limit();
+    return OKAY_CYCLE_LIMIT + (lanes == 4 ? 482 : 193);
+  endfunction
+
   task automatic bus_idle();
     hsel = 1'b0;
     htrans = HTRANS_IDLE;
@@ -481,8 +488,8 @@ module slc_tb;
           rdata = hrdata;
           if (!write && $isunknown(hrdata))
             fail($sformatf("hrdata is X for the read of %h", address));
-          if (cycles > OKAY_CYCLE_LIMIT)
-            fail($sformatf("OKAY to the transfer at %h after %0d hclk cycles, limit %0d", address, cycles, OKAY_CYCLE_LIMIT));
+          if (cycles > okay_limit)
+            fail($sformatf("OKAY to the transfer at %h after %0d hclk cycles, limit %0d", address, cycles, okay_limit));
         end
         break;
       end
@@ -495,7 +502,7 @@ module slc_tb;
         error_first = 1'b0;
       end
       cycles++;
-      if (cycles > HANG_CYCLE_LIMIT) begin
+      if (cycles > HANG_CYCLE_LIMIT && cycles > okay_limit) begin
         fail($sformatf("transfer at %h not done after %0d hclk cycles", address, cycles));
         $finish;
       end
@@ -661,15 +668,15 @@ module slc_tb;
         for (int c = 0; c < 4; c++)
           entry.rx_data[32 * c +: 32] = value[c + 4][31:0];
       end
-      "W", "R": begin
-        good = words.size() == (entry.kind == "W" ? 3 : 4);
+      "W", "H", "R": begin
+        good = words.size() == (entry.kind == "R" ? 4 : 3);
         for (int i = 0; i < words.size() - 1 && good; i++)
           good = parse_hex(words[i + 1], 8, value[i]);
         good = good && value[0] <= 64'hFFFF;
         entry.address = value[0][15:0];
-        entry.write = entry.kind == "W";
+        entry.write = entry.kind != "R";
         entry.data = value[1][31:0];
-        entry.mask = entry.kind == "W" ? '1 : value[2][31:0];
+        entry.mask = entry.kind == "R" ? value[2][31:0] : '1;
       end
       "E": begin
         good = words.size() == 3 && parse_hex(words[1], 8, value[0]) && parse_hex(words[2], 1, value[1]);
@@ -939,7 +946,7 @@ module slc_tb;
         "B": readback_needed = 1'b1;
         "I": stream_cycles += stimulus[i].count;
         "C": stream_cycles++;
-        "W", "R", "E", "M", "F": bus_lines++;
+        "W", "H", "R", "E", "M", "F": bus_lines++;
         "X": begin
           stream_cycles += stimulus[i].count;
           bus_lines++;
@@ -968,14 +975,16 @@ module slc_tb;
             drive_idle();
         end
         "C": drive_beats(entry);
-        "W", "R", "E": begin
+        "W", "H", "R", "E": begin
           bus_result_t result;
           logic [31:0] rdata;
           bit overlap;
           realtime when;
           drive_idle();
           readback_stop();
+          okay_limit = entry.kind == "H" ? held_limit() : OKAY_CYCLE_LIMIT;
           bus_transfer(entry.address, entry.write, entry.data, HSIZE_WORD, result, rdata, overlap, when);
+          okay_limit = OKAY_CYCLE_LIMIT;
           if (entry.kind == "E" && result != BUS_ERROR)
             fail($sformatf("stim.txt line %0d: transfer at %h gets %s, expected ERROR", entry.line, entry.address, result.name()));
           if (entry.kind != "E" && result != BUS_OKAY)
@@ -1009,7 +1018,7 @@ module slc_tb;
           if (result != BUS_OKAY)
             fail($sformatf("stim.txt line %0d: read of %h gets %s, expected OKAY", entry.line, entry.address, result.name()));
           else if (seen < 0)
-            fail($sformatf("stim.txt line %0d: read of %h gives %h, expected %h (update on the written value) or %h (write overwritten)",
+            fail($sformatf("stim.txt line %0d: read of %h gives %h, expected %h (update on the written value) or %h (write after the tap commit)",
                            entry.line, entry.address, rdata, entry.data, entry.alternative));
           else if (race_outcome < 0) begin
             race_outcome = seen;

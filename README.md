@@ -92,8 +92,9 @@ Open, each with its figure in signoff/pending or in the run records:
   bus slot falls among them, which holds for its vectors and was checked
   once by a probe. The `latewrite` run sees only one of the two orders that
   the interface allows; the other is accepted as the model computes it.
-- At `LANES` = 2 the `corereset` and `latewrite` runs follow the `reload`
-  run in one simulation, since the sign-off command takes twelve runs.
+- At `LANES` = 2 the `corereset`, `latewrite` and `heldwrite` runs follow
+  the `reload` run in one simulation, since the sign-off command takes twelve
+  runs.
 - The design is twice the planned size (r01); the RLS engine is 2.8 times its
   estimate.
 
