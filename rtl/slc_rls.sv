@@ -1011,15 +1011,21 @@ module slc_rls #(
 
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
-      pf_profile  <= 2'd0;
-      pf_channel  <= 2'd0;
+      pf_profile <= 2'd0;
+      pf_channel <= 2'd0;
+    end else if (pf_start) begin
+      pf_profile <= profile_k;
+      pf_channel <= channel_k;
+    end
+  end
+
+  // the holds reach the macro enables through the bus grant, so they are cleared at
+  // clock edges only, on the free clock where the clear also lands while the engine sleeps
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       matrix_hold <= '0;
       tap_hold    <= '0;
     end else begin
-      if (pf_start) begin
-        pf_profile <= profile_k;
-        pf_channel <= channel_k;
-      end
       matrix_hold <= matrix_hold_next;
       tap_hold    <= tap_hold_next;
     end
