@@ -167,10 +167,12 @@ Update timing
 Let t be the cycle in which the RX beat of the snapshot was on the port. The
 commit point is cycle t + 192. Every update commits: it writes w' to the tap
 memory and P' to the matrix memory of channel c, and counts in ``UPDATES``
-as committed. At ``LANES`` = 4 the matrix memory is written from the commit
-onwards. At ``LANES`` = 1 and 2 it is written as soon as the taps are ready,
-which is before the commit point, so that the matrix commit of one update
-ends before the next update starts. A core reset discards every update in
+as committed. At ``LANES`` = 1 and 2 the matrix write starts as soon as the
+taps are ready, which is before the commit point, and writes its last word in
+cycle t + 240 at the latest, before the next update can start. An assertion
+in the RTL checks that bound. At ``LANES`` = 4 the matrix memory is written
+from the commit onwards. A bus read of a matrix word of the update before
+its matrix write has ended may return the old or the new value. A core reset discards every update in
 flight without counting it. If the reset comes while an update writes either
 memory, the words that it has written stay, and the word whose write the
 memory pins already hold is written at the next ``core_clk`` edge. No other

@@ -1616,9 +1616,36 @@ module slc_rls #(
     assign matrix_wdata[m]   = mwdata;
   end
 
+  // age of the queued matrix commit, counted from the RX beat of its snapshot; checks only
+  logic [7:0] c_stamp_next;
+  logic [9:0] commit_age;
+
+  always_comb begin
+    c_stamp_next = due_bank[0] - COMMIT_AT;
+    for (int b = 0; b < BANKS; b++) begin
+      if (stage_op[7].bank == 1'(b)) begin
+        c_stamp_next = due_bank[b] - COMMIT_AT;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (c_queue) begin
+      commit_age <= {2'b00, 8'(cycle_count - c_stamp_next)} + 10'd1;
+    end else if (commit_age != 10'h3ff) begin
+      commit_age <= commit_age + 10'd1;
+    end
+  end
+
   // checks; disable iff reads the asynchronous reset on purpose, and
   // rst_n |=> passes over the first edge, which sees the power-on state
   /* verilator lint_off SYNCASYNCNET */
+
+  // below LANES = 4 the last matrix write of an update is in cycle t + 240 at the latest,
+  // before the next update can start
+  matrix_commit_ends: assert property (@(posedge clk) disable iff (!rst_n)
+    rst_n |=> !(EARLY_START && c_final && commit_age > 10'd240));
+
   commit_taps_ready: assert property (@(posedge clk) disable iff (!rst_n)
     rst_n |=> !(strict_due && !due_taps && !chirp_start));
 
