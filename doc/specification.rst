@@ -375,7 +375,10 @@ give a result of neither order, so the store holds it back. The engine gives
 the store two hold maps from registers. ``matrix_hold[c][p]`` is set from the
 start of an update of channel c and profile p until its matrix commit has
 ended, and ``tap_hold[4p + c]`` from the tap prefetch of the update until its
-tap commit has ended. Both clear when the update is abandoned. A write of Q
+tap commit has ended. Both clear when the update is abandoned. The hold
+registers reach the macro enables through the bus grant, so they run on the
+free clock and are cleared by the core reset at clock edges (section Memory
+pins at reset). A write of Q
 to a word that a set bit covers (matrix entries 0 to 35, or the eight taps)
 is not granted, while reads and all other writes are granted as before. The
 hold is at most 256 cycles at ``LANES`` = 1 and 2 and 640 at ``LANES`` = 4,
