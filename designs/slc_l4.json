@@ -63,7 +63,10 @@
       "+test=reload",
       "+test=resets",
       "+test=corereset",
-      "+test=latewrite"
+      "+test=latewrite",
+      "+test=latetaps",
+      "+test=lateload",
+      "+test=earlychirp"
     ]
   },
   "spec": "doc/specification.rst",

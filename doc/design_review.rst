@@ -327,3 +327,52 @@ named by their plusarg.
        ``start_apart_from_abandon`` for an abort with ``snap_start``; the
        padding step's stages and enable slack in the clock tree stage of
        r15
+   * - R26
+     - At ``LANES`` = 4 channel 0 ends a chirp on a late update of the
+       profile of the next chirp, and the update of set 15 of that chirp
+       commits before channel 0 has a job in set E or later, because the
+       stream pauses or the channel has no beats. The handoff held one
+       shadow segment and one pending copy per channel, so the new taps
+       overwrote the late ones word by word and re-armed the copy. A job in
+       the commit took a mix of both, a later job took the new taps seven
+       sets early, and the late taps were lost.
+     - serious
+     - Channels 0 and 1, whose next snapshots come before set E, keep the
+       taps of a late update in a late segment with its own pending copy.
+       The copy lands before the first job in set E or later, and when the
+       shadow copy is due at the same job the newer taps win. The model
+       applies the taps of two waiting updates in the same way.
+     - ``latetaps`` at ``LANES`` = 4, which failed at set 32 of its second
+       chirp before the fix
+   * - R27
+     - At ``LANES`` = 4 a chirp-start beat comes 128 cycles after the one
+       that made an update late, before that update's commit point. The
+       update waited for its commit point and wrote the tap memory after the
+       load of that beat, so the next chirp of its profile started from the
+       taps before it, and no assertion saw it.
+     - serious
+     - A late update commits as soon as its taps are ready and the swap has
+       landed, at every ``LANES``. One that is still live at the next
+       chirp-start beat is held. The engine may then read and commit its
+       taps in that swap window, and the load waits for it. The model commits such an
+       update before the load. Assertion ``late_before_load`` in the handoff
+       now checks that no load read meets a held late update.
+     - ``lateload`` at ``LANES`` = 4, which failed at set 0 of its third
+       chirp before the fix; assertion ``late_before_load``, seen to fire in
+       that run on a copy of the earlier RTL with the assertion added, and
+       assertion ``held_taps_ready``
+   * - R28
+     - At ``LANES`` = 4 the first sample beat of a chirp comes 37 cycles
+       after the chirp-start beat that made channel 0 late. The snapshot of
+       set 15 then comes 165 cycles after the late one, and its u step waited
+       for the whole matrix commit of the late update on the same memory, so
+       its taps were not ready at its commit point. The abort dropped that
+       update and the one of channel 1 in the other bank.
+     - serious
+     - A matrix commit pauses while the other bank reads another profile of
+       the same memory for u, and u waits only until the operations in flight
+       have written back. The late update also commits as soon as its taps
+       are ready (R27). An early chirp on the profile of the late update is
+       not covered, see the verification document (Known misses).
+     - ``earlychirp`` at ``LANES`` = 4, in which assertion
+       ``commit_taps_ready`` fired before the fix

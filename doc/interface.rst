@@ -88,9 +88,10 @@ A chirp-start beat does the following:
   (specification, section Update timing), and it still commits after the
   swap;
 * the taps of the named profile are loaded into the shadow bank once any tap
-  commit in progress has ended, and the shadow bank is copied into the active
-  bank on one edge once the load is complete and the last job of the old chirp
-  has left the FIR array.
+  commit in progress has ended, and at ``LANES`` = 4 once a late update of an
+  earlier chirp-start beat has committed, and the shadow bank is copied into
+  the active bank on one edge once the load is complete and the last job of
+  the old chirp has left the FIR array.
 
 The swap takes place between 34 and 120 cycles after the chirp-start beat. A
 replica sample beat that comes less than 128 cycles after the chirp-start beat
@@ -105,10 +106,12 @@ When the new chirp names the profile of the old one, it starts from the taps
 of the last update of each channel. At ``LANES`` = 1 and 2 this includes a
 late update, whose taps are in the active bank before the first job of its
 channel in the new chirp, so they cancel set 0. At ``LANES`` = 4 the taps of
-a late update are applied from set E = 32 of the new chirp, and sets 0 to 31
-of that channel use the taps that the load read. When the new chirp names
+a late update are applied from set E = 32 of the new chirp up to set n + 31,
+where n is the set of the next update of that channel, and sets 0 to 31 of
+that channel use the taps that the load read. When the new chirp names
 another profile, the taps of a late update reach only the tap memory, and the
-next load of their profile reads them.
+next load of their profile reads them, even when its chirp-start beat comes
+128 cycles after the one that made the update late.
 
 An adaptation update whose RX beat is not accepted (specification, section
 Adaptation) changes neither the taps, nor the matrix, nor ``UPDATES``.

@@ -180,22 +180,32 @@ port in a cycle before it. The update is then late. The profile load of that
 beat always reads the tap memory as it was before the late update, because a
 late update commits only after the swap.
 
-At ``LANES`` = 1 and 2 a late update commits in the first cycle in which its
-taps are ready and the swap has landed, without waiting for its commit point.
-If the chirp that is then running has the update's profile, the rounded taps
-are also copied into channel c of the active bank before the first job of
-channel c of a set that is not early, so the jobs of channel c use them from
-set 0 of that chirp. Otherwise only the tap memory is written, and the next
-load of the profile reads the taps.
+A late update commits in the first cycle in which its taps are ready and the
+swap has landed, without waiting for its commit point. At ``LANES`` = 1 and
+2, if the chirp that is then running has the update's profile, the rounded
+taps are also copied into channel c of the active bank before the first job
+of channel c of a set that is not early, so the jobs of channel c use them
+from set 0 of that chirp. Otherwise only the tap memory is written, and the
+next load of the profile reads the taps.
 
-At ``LANES`` = 4 a late update commits once its commit point has passed, its
-taps are ready and the swap has landed. Its taps are applied to channel c
-from set E of the chirp that is running when it commits, if that chirp has
-the update's profile. Set E comes at least (E + 1) T = 256 + T cycles after
-the chirp-start beat, after every late commit.
+At ``LANES`` = 4 the taps of a late update are applied to channel c from set
+E of the chirp that is running when it commits, if that chirp has the
+update's profile, and up to set n + E - 1 of the next update of channel c in
+that chirp. Set E comes at least (E + 1) T = 256 + T cycles after the
+chirp-start beat, after every late commit. Channels 0 and 1 take their next
+snapshots at sets 15 and 31, before set E, and when the stream pauses or the
+channel has no job from set E on, that update can commit before the late
+taps have reached a job. The handoff therefore keeps the late taps of these
+two channels in a segment of their own. If the late taps and those of the
+next update are both due at one job, the newer taps are applied.
 
-At every ``LANES`` a late update must have committed before the next
-chirp-start beat, and an assertion in the RTL checks that.
+At ``LANES`` = 4 the taps of a late update can be ready only after the next
+chirp-start beat, which may come 128 cycles after the one that made the
+update late. Such an update is held. It commits after that beat, in its
+swap window, and the profile load of that beat waits for it, so the load
+reads the new taps. At ``LANES`` = 1 and 2 a late update commits long before the
+next chirp-start beat. At every ``LANES`` a late update is in the tap memory
+before the next load reads it, and an assertion in the RTL checks that.
 
 The taps of an update of set n that is not late are applied to channel c,
 rounded to Q2.14, from the job of set n + E on, where E = 8 x ``LANES``. Jobs
@@ -249,7 +259,17 @@ sequencer guarantees. The worst case pairs a commit that started one
 cycle before the chirp-start beat with two bus slots. From the chirp-start
 beat to the swap the engine starts no tap commit and issues no tap prefetch
 read, so the load owns the tap memory once the commit in progress has ended.
-Late updates wait for the swap. At ``LANES`` = 1 and 2 the tap commit of a
+Late updates wait for the swap.
+
+A held late update at ``LANES`` = 4 (Update timing) is the exception. The
+load waits for it, and meanwhile the engine may read and commit its taps.
+Its taps are ready by its commit point, which an assertion in the RTL
+checks, and that point is at most 63 cycles after a chirp-start beat that
+comes 128 cycles after the one that made it late. With the tap commit and
+the load the swap then lands at most about 115 cycles after the chirp-start
+beat, and it landed 79 cycles after it in the ``lateload`` run.
+
+At ``LANES`` = 1 and 2 the tap commit of a
 late update of the new chirp's profile writes the channel's shadow segment,
 and the segment is copied into the active bank before the first job of that
 channel whose set is not early. Each job slot records whether its set is
@@ -342,6 +362,15 @@ one-deep queue holds the next matrix commit. The least margin measured at the
 commit point was 5 cycles. The taps must be ready at the commit point in
 every case, and an assertion in the RTL checks that.
 
+A chirp whose first sample beat is early can bring the next snapshot of a
+late channel as soon as 137 cycles after the late snapshot, while the matrix
+commit of the late update writes the same memory. When the two updates have
+different profiles, the matrix commit pauses while the other bank reads that
+memory for u, and u waits only until the operations in flight have written
+back. On the same profile u waits for the whole matrix commit, because it
+must read the new P. In the ``earlychirp`` run the taps of such an update
+were ready 60 cycles or more before its commit point.
+
 Profile store and memories
 --------------------------
 
@@ -424,7 +453,8 @@ The engine commits an update in the cycle in which ``cycle_count`` equals
 cycle since the RX beat, that cycle included, or ``snap_late`` came with it.
 Such a late update commits in the first cycle in which its taps are ready,
 no other commit is running and neither ``chirp_start`` nor ``swap_pending``
-is high, at ``LANES`` = 4 only once its commit point has passed.
+is high. At ``LANES`` = 4 a late update that is still live at the next
+``chirp_start`` is held, and it commits while ``swap_pending`` is high.
 
 From ``slc_rls`` to ``slc_handoff``:
 
@@ -434,16 +464,19 @@ Signal                     Width  Meaning
 ``rls_tap_valid``          1      one new tap, eight in a commit
 ``rls_tap_channel``        2      channel
 ``rls_tap_profile``        2      profile of the update
+``rls_tap_late``           1      the update is late
 ``rls_tap_index``          3      tap
 ``rls_tap_data``           48     w', I in [23:0], Q in [47:24]
 ``rls_tap_apply``          1      pulse after the eighth tap
 ``rls_apply_set``          8      n + E modulo 256, or for a late update 0
                                   at ``LANES`` = 1 and 2 and E at 4
 ``rls_apply_now``          1      with ``rls_tap_apply``: copy at once
-``rls_commit_busy``        1      a tap commit is in progress
+``rls_commit_busy``        1      a tap commit is in progress, or at
+                                  ``LANES`` = 4 a late update is held
 ``rls_late_live``          1      a late update has not committed yet
 ``rls_late_channel``       2      its channel
 ``rls_late_profile``       2      its profile
+``rls_late_held``          1      a held late update has not committed yet
 =========================  =====  ===========================================
 
 ``slc_handoff`` returns ``swap_pending``, high from the cycle after
@@ -457,9 +490,14 @@ set for each channel with a pending copy, and a job slot records when it is
 filled (``slot_accept[3:0]`` from ``slc_fir``) whether the mark was set. A
 channel that was disabled for 128 sets or more therefore takes the taps at its
 next job. With
-``rls_apply_now`` the copy is made as soon as no job of the channel is
-running. A chirp-start beat cancels a pending copy. The ``rls_late_*``
-signals serve only the assertion on late updates.
+``rls_apply_now`` at ``LANES`` = 1 and 2 the copy is made as soon as no job
+of the channel is running. At ``LANES`` = 4 the late taps of channels 0 and 1
+go to a late segment of the channel (``rls_tap_late``), which is copied
+before the first job in set E or later, unless the shadow segment is due at
+the same job. A chirp-start beat cancels a pending copy. The
+``rls_late_live``, ``rls_late_channel`` and ``rls_late_profile`` signals and
+``rls_late_held`` below ``LANES`` = 4 serve only the assertions on late
+updates.
 
 ``slc_profile_store`` has one port for each requester. The engine drives, for
 each memory (matrix 0 to 3 and taps), ``enable``, ``write``, ``address[7:0]``

@@ -86,6 +86,13 @@ The model settles the following points, on which the RTL must agree.
 #. Committed taps are applied at the first job of the channel in a set
    s >= n + E. When the channel has no job in set n + E (disabled channel or
    missing beat), they are applied at its next job, however many sets later.
+   When the taps of two updates wait and both sets have begun, that job
+   takes the newer taps, and the older ones are never applied. At
+   ``LANES`` = 4 this pairs a late update (from set E) with the next update
+   of channels 0 and 1.
+#. At ``LANES`` = 4 a late update that has not reached its commit point when
+   the next chirp-start beat comes commits before the load of that beat, so
+   the load reads its taps.
 #. The memory write buffer is one register. It is loaded by each write of an
    I half and is left unchanged by a write of a Q half, so a write of Q to
    another word of the same memory uses the last I written. The bus run
@@ -221,6 +228,16 @@ l4/reload     4,848   84         1,824     0          0          as ``l2/reload`
 l4/corereset  3,093   1,947      983       6          0          as ``l2/corereset``, the second reset
                                                                  40 cycles after the commit point
 l4/latewrite  3,056   862        736       11         0          as ``l2/latewrite``
+l4/latetaps   5,137   405        1,836     29         0          six chirps of profile 1 that end on
+                                                                 the snapshot of channel 0, a pause
+                                                                 after set 31 and channel 0 without
+                                                                 beats or disabled from set 32
+l4/lateload   3,160   803        960       15         0          chirps of profile 2 with a chirp of
+                                                                 profile 3 or 2 without sets between,
+                                                                 each chirp start 128 cycles apart
+l4/earlychirp 3,341   803        1,216     19         0          early first samples 37 and 16 cycles
+                                                                 after the chirp start that makes
+                                                                 channel 0 late, on another profile
 l1/workload   11,868  807        1,344     20         0          4 chirps of 80 sets
 l1/boundary   29,880  1,024      3,480     54         0          12 chirps of 16 to 256 sets, one on
                                                                  profile 2, early sets in the last as
@@ -296,6 +313,30 @@ only as the model computes it. After the readback the next chirp of profile 1
 loads the word, and the outputs of channel 3 and its later taps must equal
 the model's for the outcome that was read. The chirp of profile 2 between
 them keeps the late update out of the active bank.
+
+The latetaps run sends six chirps of profile 1 at ``LANES`` = 4 with every RX
+beat at offset 0. Each chirp but the last ends on the snapshot of channel 0
+at set 79, and the chirp-start beat comes T after its RX beat, so the update
+is late and its taps apply from set 32 of the next chirp. In the second
+chirp the stream pauses after set 31, and set 32 comes one cycle after the
+commit point of the update of set 15, inside its tap commit. In the next
+three chirps channel 0 has no RX beat in the first 8 or 12 sets from set 32,
+or is disabled by ``CTRL`` for those 12 sets. Channel 0 must use the late
+taps from its first job in set 32 or later up to set 46, and the taps of the
+update of set 15 from set 47.
+
+The lateload run ends a chirp of profile 2 on the snapshot of channel 0. A
+chirp-start beat of profile 3 without sample sets follows T later, and 128
+cycles after it a chirp of profile 2, whose load must read the taps of the
+late update. The run then repeats this with profile 2 for the chirp without
+sets, whose set E never comes.
+
+The earlychirp run ends a chirp of profile 3 on the snapshot of channel 0 and
+starts a chirp of profile 0 T later whose first sample beat comes 37 cycles
+after its chirp-start beat, so that the snapshot of channel 0 at set 15 comes
+165 cycles after the RX beat of the late one. The next chirp does the same
+with the profiles swapped and 16 cycles (144). Every update must commit, and
+channel 0 uses the taps of set 15 from set 47.
 
 The tone run leaves the first eight blocks of 256 sets to converge. In each of
 the last four the mean output power of every channel must stay below 10 times
@@ -541,8 +582,8 @@ at ``LANES`` = 2:
        point therefore comes 448 or more cycles after the last chirp-start
        beat, and the swap ends within 120 (interface, section Chirp
        boundary). Apart from ``due`` the flag feeds
-       only the assertions ``late_before_load`` and ``control_closed``, which
-       the mutants check leaves out.
+       only the assertion ``control_closed``, which the mutants check leaves
+       out.
    * - ``kind != OP_MATRIX`` in ``alive`` of the RLS engine stuck at 1
      - An abort then also drops the operations of a matrix commit in the
        pipeline, which the specification lets run on. Below ``LANES`` = 4 one
@@ -603,6 +644,17 @@ all in sets 0 to 31. The model applies the taps at set E as well at that
 The configuration is named after ``LANES`` (``slc-l4``), so the open item
 covers that build alone.
 
+No run at ``LANES`` = 4 starts an early chirp on the profile of a late
+update. When the snapshot of channel 0 at set 15 of that chirp comes before
+the commit point of the late update of channel 0, the model builds the new
+update on the taps and matrix from before the late update, while the engine
+reads them during and after the late commit, and its taps are not ready at
+the commit point. A copy of the earlychirp stimulus on one profile with the
+first sample beat 37 cycles after the chirp-start beat fires
+``commit_taps_ready``, as it did before the changes of R26 to R28. With the
+first sample 100 cycles after it the snapshot comes after the commit point,
+and the copy passes.
+
 How each new check was seen to fail:
 
 =============================  ====================================================
@@ -613,6 +665,21 @@ Check                          Failure seen
                                and the taps of channel 3 read back as preloaded
 ``l4/boundary``                RTL at ``LANES`` = 4, which keeps the schedule that
                                applies a late update at set E: 480 outputs differ
+``l4/latetaps``                RTL before R26: out0 gives f073fa7c for ea51f821 at
+                               set 32 of the second chirp, at 52,482 ns, and the
+                               RTL with R27 and R28 alone fails the same way
+``l4/lateload``                RTL before R27: out0 gives 11660031 for 126500e2
+                               at set 0 of the third chirp, at 93,767 ns
+``late_before_load``           the RTL before R27 with the held flag and the
+                               assertion added: it fires in the lateload run at
+                               92,755 ns
+``held_taps_ready``            copy of the RTL whose tap prefetch waits for the
+                               swap even while the load waits for a held
+                               update: the assertion fires in the lateload run
+                               at 93,162 ns
+``l4/earlychirp``              RTL before R28: assertion ``commit_taps_ready``
+                               fires at 94,402 ns, and the RTL whose matrix commit
+                               does not pause fails the same way
 ``l2/settings``                RTL before the fix of R20, whose copy waited for a
                                set distance below 128: channel 0 gives 0A2A105B
                                for 0978136A at its first set after the long

@@ -180,16 +180,22 @@ class Block:
         taps = [applied_tap(w) for w in job.taps]
 
         if not job.late:
-            self.applications[job.channel] = (job.set_index + self.apply_offset, taps)
+            self.applications.setdefault(job.channel, []).append(
+                (job.set_index + self.apply_offset, taps))
         elif self.lanes in EARLY_START_LANES:
             if job.profile == self.profile:
                 self.active[job.channel] = taps
         elif job.profile == self.profile:
-            self.applications[job.channel] = (self.apply_offset, taps)
+            self.applications.setdefault(job.channel, []).append((self.apply_offset, taps))
 
     def chirp_start(self, t, profile):
         if self.chirp_seen and t - self.chirp_cycle < SWAP_WINDOW:
             self.fail("chirp-start beats closer than 128 cycles")
+
+        # a late update of an earlier chirp start reaches the memory before this load
+        for job in [job for job in self.pending if job.late]:
+            self.pending.remove(job)
+            self.commit(job)
         for job in self.pending:
             if job.bus_crossed:
                 self.fail("bus transfer between a snapshot and a chirp start before its commit")
@@ -269,10 +275,12 @@ class Block:
             self.expect.append("D %d" % channel)
             return
 
-        pending = self.applications.get(channel)
-        if pending is not None and self.set_index >= pending[0]:
-            self.active[channel] = pending[1]
-            del self.applications[channel]
+        # the newest taps whose apply set has begun, in the order of their commits
+        pending = self.applications.get(channel, [])
+        due = [taps for start, taps in pending if self.set_index >= start]
+        if due:
+            self.active[channel] = due[-1]
+            self.applications[channel] = [item for item in pending if self.set_index < item[0]]
 
         # early sets meet the old bank or the loaded one, never a late update's taps
         bank = self.loaded[channel] if self.set_early else self.active[channel]

@@ -842,3 +842,125 @@ def late_write(lanes, seed, shift=4, delay=5, delta=1.0):
     for i in range(32):
         stimulus.read_word(TAP_MEMORY, 32 + i)
     return stimulus
+
+
+def missing_sets(stimulus, scene, profile, count, offsets, channel):
+    others = {c: offset for c, offset in offsets.items() if c != channel}
+    sets(stimulus, scene, profile, count, others)
+
+
+# each chirp of profile 1 ends on the snapshot of channel 0 at set 79, so
+# that channel's update of set 79 is late and the update of set 15 of the
+# next chirp commits before the late taps have met a job of set E or later
+def late_taps(lanes, seed, shift=4, delay=5, delta=1.0):
+    rng = random.Random(seed)
+    stimulus = Stimulus(lanes)
+    scene = Scene(rng, delay)
+    scene.spillover(1)
+    offsets = all_channels(0)
+    apply_set = stimulus.block.apply_offset
+
+    stimulus.phase("preload")
+    stimulus.preload(1, range(CHANNELS), small_taps(rng), delta=delta)
+    stimulus.write(0x0008, delay)
+    stimulus.write(0x0004, ctrl_value(ALL, ALL, shift))
+
+    stimulus.phase("chirp-a")
+    chirp(stimulus, scene, 1, 80, offsets)
+
+    # set E comes one cycle after the commit point of the update of set 15
+    stimulus.phase("pause")
+    chirp(stimulus, scene, 1, apply_set, offsets)
+    wait_until(stimulus, snapshot_cycle(stimulus, 0) + 193)
+    sets(stimulus, scene, 1, 80 - apply_set, offsets)
+
+    # channel 0 has no beat in the first 8 or 12 sets from set E
+    for missing in (8, 12):
+        stimulus.phase("missing-%d" % missing)
+        chirp(stimulus, scene, 1, apply_set, offsets)
+        missing_sets(stimulus, scene, 1, missing, offsets, 0)
+        sets(stimulus, scene, 1, 80 - apply_set - missing, offsets)
+
+    # the same sets with channel 0 disabled
+    stimulus.phase("disabled-12")
+    chirp(stimulus, scene, 1, apply_set, offsets)
+    stimulus.write(0x0004, ctrl_value(ALL & ~1, ALL, shift))
+    sets(stimulus, scene, 1, 12, offsets)
+    stimulus.write(0x0004, ctrl_value(ALL, ALL, shift))
+    sets(stimulus, scene, 1, 80 - apply_set - 12, offsets)
+
+    stimulus.phase("last-chirp")
+    chirp(stimulus, scene, 1, 64, offsets)
+    settle(stimulus)
+    stimulus.phase("readback")
+    stimulus.read(0x0010)
+    readback(stimulus, (1,), range(CHANNELS))
+    return stimulus
+
+
+# a late update of profile 2 waits through a chirp of profile 3 without sets,
+# and the next chirp of profile 2 starts 128 cycles after that one
+def late_load(lanes, seed, shift=4, delay=5, delta=1.0):
+    rng = random.Random(seed)
+    stimulus = Stimulus(lanes)
+    scene = Scene(rng, delay)
+    for profile in (2, 3):
+        scene.spillover(profile)
+    offsets = all_channels(0)
+
+    stimulus.phase("preload")
+    for profile in (2, 3):
+        stimulus.preload(profile, range(CHANNELS), small_taps(rng), delta=delta)
+    stimulus.write(0x0008, delay)
+    stimulus.write(0x0004, ctrl_value(ALL, ALL, shift))
+
+    stimulus.phase("chirp-a")
+    chirp(stimulus, scene, 2, 80, offsets)
+
+    for between in (3, 2):
+        stimulus.phase("between-%d" % between)
+        chirp_start(stimulus, between)
+        stimulus.idle(127)
+        stimulus.phase("chirp-after-%d" % between)
+        chirp(stimulus, scene, 2, 80, offsets)
+
+    settle(stimulus)
+    stimulus.phase("readback")
+    stimulus.read(0x0010)
+    readback(stimulus, (2, 3), range(CHANNELS))
+    return stimulus
+
+
+# a late update of channel 0 meets a chirp whose first sample comes 37 cycles
+# after its chirp-start beat, so set 15 of channel 0 is 157 cycles after the
+# late snapshot
+def early_chirp(lanes, seed, shift=4, delay=5, delta=1.0):
+    rng = random.Random(seed)
+    stimulus = Stimulus(lanes)
+    scene = Scene(rng, delay)
+    for profile in (0, 3):
+        scene.spillover(profile)
+    offsets = all_channels(0)
+
+    stimulus.phase("preload")
+    for profile in (0, 3):
+        stimulus.preload(profile, range(CHANNELS), small_taps(rng), delta=delta)
+    stimulus.write(0x0008, delay)
+    stimulus.write(0x0004, ctrl_value(ALL, ALL, shift))
+
+    stimulus.phase("chirp-a")
+    chirp(stimulus, scene, 3, 80, offsets)
+
+    stimulus.phase("early-37")
+    chirp(stimulus, scene, 0, 80, offsets, gap=37)
+
+    stimulus.phase("early-16")
+    chirp(stimulus, scene, 3, 80, offsets, gap=16)
+
+    stimulus.phase("last-chirp")
+    chirp(stimulus, scene, 0, 64, offsets)
+    settle(stimulus)
+    stimulus.phase("readback")
+    stimulus.read(0x0010)
+    readback(stimulus, (0, 3), range(CHANNELS))
+    return stimulus

@@ -172,6 +172,48 @@ class Streams(unittest.TestCase):
     def test_late_update_from_set_e(self):
         self.assertEqual(self.late_update(4), [False] * 32 + [True])
 
+    # at LANES = 4 the next chirp-start beat can come before the commit point
+    def test_late_update_before_next_load(self):
+        block = Block(4)
+        for word in range(32, 96):
+            block.write(0x1000 + word * 8, 0)
+            block.write(0x1004 + word * 8, 0)
+        for e in range(36):
+            value = ONE if e in [entry(i, i) for i in range(8)] else 0
+            block.write(0x3800 + (64 + e) * 8, value)
+            block.write(0x3804 + (64 + e) * 8, 0)
+        block.write(0x0004, 0x488)
+        block.step((3, 0), {})
+        block.idle(127)
+        for k in range(64):
+            block.step((0, 0x10002000 + k), {3: 0x08000400})
+            block.idle(block.interval - 1)
+        job = block.pending[0]
+        block.step((5, 0), {})
+        block.idle(127)
+        self.assertLess(block.cycle, job.commit)
+        block.step((3, 0), {})
+        self.assertEqual(block.loaded[3], [applied_tap(w) for w in job.taps])
+        self.assertEqual(block.pending, [])
+
+    # the taps of two waiting updates whose sets have both begun: the newer win
+    def test_newer_taps_win(self):
+        block = Block(4)
+        for word in range(32):
+            block.write(0x1000 + word * 8, 0)
+            block.write(0x1004 + word * 8, 0)
+        block.write(0x0004, 0x001)
+        block.step((1, 0), {})
+        block.idle(127)
+        older = [(1, 0)] * 8
+        newer = [(2, 0)] * 8
+        block.applications[0] = [(2, older), (3, newer)]
+        for k in range(5):
+            block.step((0, 0x10002000 + k), {0: 0x08000400} if k != 2 else {})
+            block.idle(block.interval - 1)
+        self.assertEqual(block.active[0], newer)
+        self.assertEqual(block.applications[0], [])
+
 
 class Vectors(unittest.TestCase):
     def test_committed_cases(self):

@@ -52,6 +52,9 @@ def main():
         ("l1/latewrite", lambda: runs.late_write(1, seed=71)),
         ("l4/corereset", lambda: runs.core_reset(4, seed=73)),
         ("l4/latewrite", lambda: runs.late_write(4, seed=79)),
+        ("l4/latetaps", lambda: runs.late_taps(4, seed=83)),
+        ("l4/lateload", lambda: runs.late_load(4, seed=89)),
+        ("l4/earlychirp", lambda: runs.early_chirp(4, seed=97)),
     ]
     for name, build in plan:
         if arguments.only and name not in arguments.only:

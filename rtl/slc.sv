@@ -345,6 +345,8 @@ module slc #(
   logic [1:0]        rls_late_channel;
   logic [1:0]        rls_late_profile;
   logic [1:0]        rls_tap_profile;
+  logic              rls_tap_late;
+  logic              rls_late_held;
   logic              swap_pending;
 
   logic              bus_slot;
@@ -385,6 +387,7 @@ module slc #(
     .rls_tap_valid    (rls_tap_valid),
     .rls_tap_channel  (rls_tap_channel),
     .rls_tap_profile  (rls_tap_profile),
+    .rls_tap_late     (rls_tap_late),
     .rls_tap_index    (rls_tap_index),
     .rls_tap_data     (rls_tap_data),
     .rls_tap_apply    (rls_tap_apply),
@@ -394,6 +397,7 @@ module slc #(
     .rls_late_live    (rls_late_live),
     .rls_late_channel (rls_late_channel),
     .rls_late_profile (rls_late_profile),
+    .rls_late_held    (rls_late_held),
     .update_committed (update_committed),
     .update_restarted (update_restarted),
     .bus_slot         (bus_slot),
@@ -411,7 +415,9 @@ module slc #(
   );
 
   // tap banks
-  slc_handoff u_handoff (
+  slc_handoff #(
+    .LANES(LANES)
+  ) u_handoff (
     .clk            (core_clk),
     .rst_n          (core_rst_n_sync),
     .scan_en        (scan_en),
@@ -420,6 +426,7 @@ module slc #(
     .rls_tap_valid  (rls_tap_valid),
     .rls_tap_channel(rls_tap_channel),
     .rls_tap_profile(rls_tap_profile),
+    .rls_tap_late   (rls_tap_late),
     .rls_tap_index  (rls_tap_index),
     .rls_tap_data   (rls_tap_data),
     .rls_tap_apply  (rls_tap_apply),
@@ -429,6 +436,7 @@ module slc #(
     .rls_late_live  (rls_late_live),
     .rls_late_channel(rls_late_channel),
     .rls_late_profile(rls_late_profile),
+    .rls_late_held  (rls_late_held),
     .swap_pending   (swap_pending),
     .load_enable    (load_enable),
     .load_address   (load_address),

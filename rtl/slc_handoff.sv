@@ -1,4 +1,6 @@
-module slc_handoff (
+module slc_handoff #(
+  parameter int LANES = 2
+) (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
@@ -9,6 +11,7 @@ module slc_handoff (
   input  logic              rls_tap_valid,
   input  logic [1:0]        rls_tap_channel,
   input  logic [1:0]        rls_tap_profile,
+  input  logic              rls_tap_late,
   input  logic [2:0]        rls_tap_index,
   input  logic [47:0]       rls_tap_data,
   input  logic              rls_tap_apply,
@@ -18,6 +21,7 @@ module slc_handoff (
   input  logic              rls_late_live,
   input  logic [1:0]        rls_late_channel,
   input  logic [1:0]        rls_late_profile,
+  input  logic              rls_late_held,
   output logic              swap_pending,
 
   output logic              load_enable,
@@ -40,6 +44,13 @@ module slc_handoff (
 
   output logic [31:0][31:0] active_bank
 );
+
+  // Below LANES = 4 the taps of a late update are copied before the first job of a set that
+  // is not early. At LANES = 4 they wait for set E. Channels 0 and 1 take their next snapshots
+  // at sets 15 and 31, before set E, so they keep the late taps in a segment of their own,
+  // which the next commit of the channel neither overwrites nor is copied in place of.
+  localparam logic [3:0] LATE_SEGMENTS = (LANES == 4) ? 4'b0011 : 4'b0000;
+  localparam logic [7:0] LATE_SET      = 8'(8 * LANES);
 
   logic              load_wait;
   logic [5:0]        load_count;
@@ -64,6 +75,7 @@ module slc_handoff (
   logic [1:0]        apply_channel;
   logic [7:0]        apply_target;
   logic              apply_now;
+  logic              apply_late;
   logic [3:0]        late_copy;
   logic              apply_clk;
   logic [3:0]        pending;
@@ -74,6 +86,10 @@ module slc_handoff (
   logic [3:0]        slot_at_target;
   logic [3:0]        copy_now;
   logic [3:0]        update_select;
+  logic [3:0]        shadow_due;
+  logic [3:0]        late_due;
+  logic [3:0]        take_late;
+  logic [3:0]        late_hit;
 
   function automatic logic [15:0] round_tap(input logic [23:0] value);
     logic signed [24:0] widened;
@@ -148,7 +164,8 @@ module slc_handoff (
     end else begin
       for (int c = 0; c < 4; c++) begin
         write_segment[c] <= load2_valid ? (load2_word[4:3] == 2'(c))
-                                        : (rls_tap_valid & (rls_tap_channel == 2'(c)));
+                                        : (rls_tap_valid & (rls_tap_channel == 2'(c)) &
+                                           ~(LATE_SEGMENTS[c] & rls_tap_late));
       end
     end
   end
@@ -178,12 +195,14 @@ module slc_handoff (
       apply_channel <= '0;
       apply_target  <= '0;
       apply_now     <= 1'b0;
+      apply_late    <= 1'b0;
     end else begin
       apply_valid <= rls_tap_apply & ~swap_window & ~chirp_start & (rls_tap_profile == load_profile);
       if (rls_tap_apply) begin
         apply_channel <= rls_tap_channel;
         apply_target  <= rls_apply_set;
         apply_now     <= rls_apply_now;
+        apply_late    <= rls_tap_late;
       end
     end
   end
@@ -198,7 +217,7 @@ module slc_handoff (
   always_ff @(posedge apply_clk or negedge rst_n) begin
     if (!rst_n) begin
       apply_set <= '0;
-    end else if (apply_valid) begin
+    end else if (apply_valid && !(apply_late && LATE_SEGMENTS[apply_channel])) begin
       apply_set[apply_channel] <= apply_target;
     end
   end
@@ -209,14 +228,18 @@ module slc_handoff (
   // job is held back until the copy has landed, and the copy waits for a
   // running job of the same channel to finish its reads. A chirp start
   // cancels a copy that is not yet due; a due one belongs to a beat of the
-  // old chirp and still lands. The copy of a late update is due at the first
-  // job of a set that is not early, so early sets never see it.
+  // old chirp and still lands. Below LANES = 4 the copy of a late update is
+  // due at the first job of a set that is not early, so early sets never see
+  // it. At LANES = 4 a late segment's copy is due from set E, and when the shadow
+  // copy is due at the same job, the newer taps in the shadow win.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       target_hit[c]     = pending[c] & rx_set_begin & (rx_set_index == apply_set[c]);
-      copy_block[c]     = slot_valid[c] & ((pending[c] & slot_due[c]) |
-                                           (late_copy[c] & ~slot_early[c]));
+      shadow_due[c]     = pending[c] & slot_due[c];
+      copy_block[c]     = slot_valid[c] & (shadow_due[c] | (late_copy[c] & ~slot_early[c]) |
+                                           late_due[c]);
       copy_now[c]       = copy_block[c] & ~(job_valid & (job_channel == 2'(c)));
+      take_late[c]      = late_due[c] & ~shadow_due[c];
       slot_at_target[c] = slot_set[c] == apply_set[c];
     end
   end
@@ -230,15 +253,15 @@ module slc_handoff (
       update_select <= '0;
     end else begin
       for (int c = 0; c < 4; c++) begin
-        if (chirp_start && !copy_block[c]) begin
+        if (chirp_start && !(copy_block[c] && !take_late[c])) begin
           pending[c]      <= 1'b0;
           late_copy[c]    <= 1'b0;
           target_begun[c] <= 1'b0;
-        end else if (apply_valid && apply_channel == 2'(c)) begin
+        end else if (apply_valid && apply_channel == 2'(c) && !(apply_late && LATE_SEGMENTS[c])) begin
           pending[c]      <= ~apply_now;
           late_copy[c]    <= apply_now;
           target_begun[c] <= 1'b0;
-        end else if (copy_now[c]) begin
+        end else if (copy_now[c] && !take_late[c]) begin
           pending[c]      <= 1'b0;
           late_copy[c]    <= 1'b0;
           target_begun[c] <= 1'b0;
@@ -248,7 +271,7 @@ module slc_handoff (
 
         if (slot_accept[c]) begin
           slot_due[c] <= target_begun[c] | target_hit[c];
-        end else if (apply_valid && apply_channel == 2'(c)) begin
+        end else if (apply_valid && apply_channel == 2'(c) && !(apply_late && LATE_SEGMENTS[c])) begin
           slot_due[c] <= 1'b0;
         end
 
@@ -263,6 +286,7 @@ module slc_handoff (
     logic             active_clk;
     logic [7:0][31:0] shadow;
     logic [7:0][31:0] active;
+    logic [7:0][31:0] source;
 
     slc_clock_gate u_shadow_gate (
       .clk        (clk),
@@ -286,11 +310,80 @@ module slc_handoff (
       .gated_clk  (active_clk)
     );
 
+    if (LATE_SEGMENTS[c]) begin : g_late
+      logic             late_write;
+      logic             late_clk;
+      logic [7:0][31:0] late;
+      logic             waiting;
+      logic             begun;
+      logic             slot_begun;
+      logic             from_late;
+      logic             late_apply;
+
+      assign late_apply = apply_valid & apply_late & (apply_channel == 2'(c));
+      assign late_hit[c] = waiting & rx_set_begin & (rx_set_index == LATE_SET);
+      assign late_due[c] = waiting & slot_begun;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          late_write <= 1'b0;
+          waiting    <= 1'b0;
+          begun      <= 1'b0;
+          slot_begun <= 1'b0;
+          from_late  <= 1'b0;
+        end else begin
+          late_write <= ~load2_valid & rls_tap_valid & rls_tap_late & (rls_tap_channel == 2'(c));
+
+          if (chirp_start && !(slot_valid[c] && late_due[c])) begin
+            waiting <= 1'b0;
+            begun   <= 1'b0;
+          end else if (late_apply) begin
+            waiting <= 1'b1;
+            begun   <= 1'b0;
+          end else if (copy_now[c]) begin
+            waiting <= 1'b0;
+            begun   <= 1'b0;
+          end else if (late_hit[c]) begin
+            begun <= 1'b1;
+          end
+
+          if (slot_accept[c]) begin
+            slot_begun <= begun | late_hit[c];
+          end else if (late_apply) begin
+            slot_begun <= 1'b0;
+          end
+
+          from_late <= copy_now[c] & take_late[c] & ~swap_fire;
+        end
+      end
+
+      slc_clock_gate u_late_gate (
+        .clk        (clk),
+        .enable     (late_write),
+        .test_enable(scan_en),
+        .gated_clk  (late_clk)
+      );
+
+      always_ff @(posedge late_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          late <= '0;
+        end else if (late_write) begin
+          late[write_index] <= write_data;
+        end
+      end
+
+      assign source = from_late ? late : shadow;
+    end else begin : g_shadow
+      assign late_hit[c] = 1'b0;
+      assign late_due[c] = 1'b0;
+      assign source      = shadow;
+    end
+
     always_ff @(posedge active_clk or negedge rst_n) begin
       if (!rst_n) begin
         active <= '0;
       end else if (update_select[c]) begin
-        active <= shadow;
+        active <= source;
       end
     end
 
@@ -313,6 +406,10 @@ module slc_handoff (
                 ((rls_late_live && rls_late_profile == load_profile &&
                   slot_valid[rls_late_channel] && !slot_early[rls_late_channel]) ||
                  (apply_valid && apply_now && slot_valid[apply_channel] && !slot_early[apply_channel]))));
+
+  // a late update of an earlier chirp start is in the tap memory before the load reads it
+  late_before_load: assert property (@(posedge clk) disable iff (!rst_n)
+    rst_n |=> !(load_enable && rls_late_held));
 
   // a commit that is not late lands before its apply set begins, so a slot of that set is due
   target_slot_due: assert property (@(posedge clk) disable iff (!rst_n)

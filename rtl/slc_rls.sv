@@ -23,6 +23,7 @@ module slc_rls #(
   output logic              rls_tap_valid,
   output logic [1:0]        rls_tap_channel,
   output logic [1:0]        rls_tap_profile,
+  output logic              rls_tap_late,
   output logic [2:0]        rls_tap_index,
   output logic [47:0]       rls_tap_data,
   output logic              rls_tap_apply,
@@ -32,6 +33,7 @@ module slc_rls #(
   output logic              rls_late_live,
   output logic [1:0]        rls_late_channel,
   output logic [1:0]        rls_late_profile,
+  output logic              rls_late_held,
 
   output logic              update_committed,
   output logic              update_restarted,
@@ -140,6 +142,7 @@ module slc_rls #(
   logic [BANKS-1:0] joined;
   logic [BANKS-1:0] restart_bank;
   logic [BANKS-1:0] late_bank;
+  logic [BANKS-1:0] held;
   logic [BANKS-1:0] overdue;
   logic [BANKS-1:0] u_done;
   logic [BANKS-1:0] k_done;
@@ -165,6 +168,7 @@ module slc_rls #(
   logic             commit_blocked;
   logic             bad_due;
   logic             front_abort;
+  logic             load_hold;
   logic             abandoned;
   logic             tap_done;
   logic             joined_k;
@@ -222,6 +226,8 @@ module slc_rls #(
   logic [1:0] tc_profile;
   logic       tc_late;
   logic [7:0] tc_set;
+  logic       c_yield;
+  logic       c_drained;
 
   // selections by bank pointer
   logic       live_u;
@@ -346,9 +352,10 @@ module slc_rls #(
     end
   end
 
-  // Commit point. An update that a chirp start overtook is late: it commits after the
-  // swap, so that the profile load never sees half of it. At LANES = 4 it also waits
-  // for its commit point; below that it goes as soon as its taps are ready.
+  // Commit point. An update that a chirp start overtook is late: it commits as soon as its
+  // taps are ready and the swap has landed, so that the profile load never sees half of it.
+  // At LANES = 4 a late update that is still live at the next chirp start is held. It then
+  // commits in that chirp's swap window, and the load waits for it.
   always_comb begin
     strict_due     = 1'b0;
     due_late       = 1'b0;
@@ -361,7 +368,8 @@ module slc_rls #(
     due_restart    = 1'b0;
     for (int b = 0; b < BANKS; b++) begin
       due_point[b] = live[b] && joined[b] && (cycle_count == due_bank[b]);
-      due[b]       = due_point[b] || overdue[b] || (EARLY_START && live[b] && joined[b] && late_bank[b]);
+      due[b]       = (due_point[b] || overdue[b] || (live[b] && joined[b] && late_bank[b])) &&
+                     (EARLY_START || !swap_pending || held[b]);
       strict_due   = strict_due || (due_point[b] && !late_bank[b]);
       if (due[b] && (k_done[b] || !due_taps)) begin
         due_late       = late_bank[b];
@@ -379,7 +387,8 @@ module slc_rls #(
   // below LANES = 4 the matrix commit is queued when the taps are ready, not at the commit
   assign due_any        = |due;
   assign commit_blocked = (c_wait && !EARLY_START) || tc_run;
-  assign commit         = due_any && due_taps && !commit_blocked && !chirp_start && !swap_pending;
+  assign commit         = due_any && due_taps && !commit_blocked && !chirp_start &&
+                          !(EARLY_START && swap_pending);
   assign bad_due        = strict_due && !(due_taps && !commit_blocked) && !chirp_start;
   assign front_abort    = bad_due || (EARLY_START && snap_abandon);
   assign accept         = (EARLY_START ? snap_start : snap_valid) && !live_at_alloc;
@@ -429,6 +438,7 @@ module slc_rls #(
       u_done           <= '0;
       k_done           <= '0;
       late_bank        <= '0;
+      held             <= '0;
       overdue          <= '0;
       update_restarted <= 1'b0;
       update_committed <= 1'b0;
@@ -445,6 +455,11 @@ module slc_rls #(
       end
       for (int b = 0; b < BANKS; b++) begin
         overdue[b] <= due[b] && !(commit && due_bank_index == 1'(b)) && !front_abort;
+        if (accept && alloc_ptr == 1'(b)) begin
+          held[b] <= 1'b0;
+        end else if (chirp_start && live[b] && late_bank[b]) begin
+          held[b] <= 1'b1;
+        end
         if (accept && alloc_ptr == 1'(b)) begin
           late_bank[b] <= !EARLY_START && (snap_late || chirp_start);
         end else if (EARLY_START && snap_valid && live[b]) begin
@@ -566,7 +581,7 @@ module slc_rls #(
                     !((c_issuing && c_bank == u_ptr && c_row <= u_row) || (c_wait && c_wait_bank == u_ptr));
   assign start_u  = !u_run && !u_tail && !front_abort &&
                     ((live_u && !done_u) || (accept && alloc_ptr == u_ptr));
-  assign u_mem_ok = !bus_slot_next && !(c_active && c_channel == channel_u);
+  assign u_mem_ok = !bus_slot_next && !(c_active && c_channel == channel_u && !(c_yield && c_drained));
 
   assign u_issue = u_run && row_free && !k_issue && !c_issue && !front_abort && (la_busy || u_mem_ok);
 
@@ -758,7 +773,7 @@ module slc_rls #(
   // load owns the tap memory until the swap
   assign pf_start = !pf_run && !w_pre && !tc_open && (k_state != K_IDLE) && !front_abort;
   assign pf_issue = pf_run && (pf_count != 4'd8) && !bus_slot_next && !front_abort && !chirp_start &&
-                    !swap_pending;
+                    !(swap_pending && !load_hold);
 
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -825,7 +840,21 @@ module slc_rls #(
   assign c_start = c_wait && !c_active;
 
   assign c_issue = c_issuing && !bus_slot_next && !c_last_issue && !en_c_write && !c_hold &&
-                   !k_issue;
+                   !k_issue && !c_yield;
+
+  // At LANES = 4 a matrix commit pauses while the other bank reads another profile of the same
+  // memory for u, and u waits only until the operations in flight have written back. After an
+  // early chirp start the next update of a late channel comes soon after the late commit, and
+  // would otherwise wait for the whole matrix commit. On the same profile u needs the new P.
+  assign c_yield = !EARLY_START && u_run && (u_ptr != c_bank) && (channel_u == c_channel) &&
+                   (profile_u != c_profile);
+
+  always_comb begin
+    c_drained = !c_hold;
+    for (int s = 1; s <= 9; s++) begin
+      c_drained = c_drained && !(stage_valid[s] && stage_op[s].kind == OP_MATRIX);
+    end
+  end
 
   always_comb begin
     c_op       = '0;
@@ -953,8 +982,12 @@ module slc_rls #(
     end
   end
 
-  assign rls_commit_busy = tc_run;
+  // the profile load also waits for a held late update
+  assign load_hold       = !EARLY_START && rls_late_held;
+  assign rls_commit_busy = tc_run || load_hold;
   assign rls_tap_profile = tc_profile;
+  assign rls_tap_late    = tc_late;
+  assign rls_late_held   = |(live & held);
 
   // a late update from the chirp start until its taps reach the handoff, for its check there
   assign rls_late_live    = EARLY_START && ((live[0] && late_bank[0] && !snap_abandon) ||
@@ -1555,12 +1588,12 @@ module slc_rls #(
   commit_taps_ready: assert property (@(posedge clk) disable iff (!rst_n)
     rst_n |=> !(strict_due && !due_taps && !chirp_start));
 
+  // a held update has its taps by its commit point, which bounds the wait of the load
+  held_taps_ready: assert property (@(posedge clk) disable iff (!rst_n)
+    rst_n |=> !(|(due_point & held & ~k_done)));
+
   commit_engine_free: assert property (@(posedge clk) disable iff (!rst_n)
     rst_n |=> !(strict_due && !chirp_start && commit_blocked));
-
-  // a late update whose commit point has passed must be in memory before the next load
-  late_before_load: assert property (@(posedge clk) disable iff (!rst_n)
-    rst_n |=> !(chirp_start && (|overdue)));
 
   // a matrix that passed the range check has diagonal entries below 4, which L takes to 6 at most
   diagonal_bounded: assert property (@(posedge clk) disable iff (!rst_n)

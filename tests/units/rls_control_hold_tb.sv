@@ -69,6 +69,7 @@ module rls_control_hold_tb #(
   logic             rls_tap_valid;
   logic [1:0]       rls_tap_channel;
   logic [1:0]       rls_tap_profile;
+  logic             rls_tap_late;
   logic [2:0]       rls_tap_index;
   logic [47:0]      rls_tap_data;
   logic             rls_tap_apply;
@@ -78,6 +79,7 @@ module rls_control_hold_tb #(
   logic             rls_late_live;
   logic [1:0]       rls_late_channel;
   logic [1:0]       rls_late_profile;
+  logic             rls_late_held;
   logic             update_committed;
   logic             update_restarted;
 
@@ -118,6 +120,7 @@ module rls_control_hold_tb #(
     .rls_tap_valid    (rls_tap_valid),
     .rls_tap_channel  (rls_tap_channel),
     .rls_tap_profile  (rls_tap_profile),
+    .rls_tap_late     (rls_tap_late),
     .rls_tap_index    (rls_tap_index),
     .rls_tap_data     (rls_tap_data),
     .rls_tap_apply    (rls_tap_apply),
@@ -127,6 +130,7 @@ module rls_control_hold_tb #(
     .rls_late_live    (rls_late_live),
     .rls_late_channel (rls_late_channel),
     .rls_late_profile (rls_late_profile),
+    .rls_late_held    (rls_late_held),
     .update_committed (update_committed),
     .update_restarted (update_restarted),
     .bus_slot         (bus_slot),

@@ -82,6 +82,11 @@ Open, each with its figure in signoff/pending or in the run records:
 
 - At `LANES` = 4 the `boundary` run fails: a late update reaches the next
   chirp of its profile at set E, not at set 0, so 480 outputs differ (R16).
+- At `LANES` = 4 an early chirp on the profile of a late update, whose
+  snapshot of channel 0 at set 15 comes before the late commit point, is not
+  run. The model and the engine disagree on the taps and matrix that such an
+  update reads, and its taps miss the commit point (doc/verification.rst,
+  Known misses).
 - No release has been repeated on a machine about half as fast. Both
   time-outs were tripled for release 1.2, and r15's DRC took 119
   minutes here.
