@@ -64,7 +64,10 @@
       "+test=resets",
       "+test=corereset",
       "+test=latewrite",
-      "+test=heldwrite"
+      "+test=heldwrite",
+      "+test=latetaps",
+      "+test=lateload",
+      "+test=earlychirp"
     ]
   },
   "spec": "doc/specification.rst",

@@ -86,6 +86,13 @@ The model settles the following points, on which the RTL must agree.
 #. Committed taps are applied at the first job of the channel in a set
    s >= n + E. When the channel has no job in set n + E (disabled channel or
    missing beat), they are applied at its next job, however many sets later.
+   When the taps of two updates wait and both sets have begun, that job
+   takes the newer taps, and the older ones are never applied. At
+   ``LANES`` = 4 this pairs a late update (from set E) with the next update
+   of channels 0 and 1.
+#. At ``LANES`` = 4 a late update that has not reached its commit point when
+   the next chirp-start beat comes commits before the load of that beat, so
+   the load reads its taps.
 #. The memory write buffer is one register. It is loaded by each write of an
    I half and is left unchanged by a write of a Q half, so a write of Q to
    another word of the same memory uses the last I written. The bus run
@@ -154,96 +161,106 @@ The bench runs each folder at the ``LANES`` in its name (T = 16 at
 ``LANES`` = 2, 8 at 4 and 32 at 1). Cycles count stream cycles only, without
 the time taken by the bus lines.
 
-============  ======  =========  ========  =========  =========  ======================================
-Run           Cycles  Bus lines  RX beats  Committed  Restarted  Content
-============  ======  =========  ========  =========  =========  ======================================
-l2/workload   48,476  807        11,584    180        0          full load, four channels adapting,
-                                                                 12 chirps of 240 sets alternating
-                                                                 profiles 1 and 2, 16 sets before the
-                                                                 first chirp start, readback
-l2/bus        3,928   785        800       12         0          every register, error responses,
-                                                                 words of the five memories including
-                                                                 unused ones, both buffers, a
-                                                                 rewrite between the reads of I and
-                                                                 Q, a ``B`` window during adaptation
-l2/partial    20,568  132        2,432     0          0          channels 0 and 1 enabled, adaptation
-                                                                 off, a short phase with beats on the
-                                                                 disabled channels
-l2/idle       15,000  7          0         0          0          no beats, quiet bus, reads at the end
-l2/chirp      5,207   567        932       9          0          beats before the first replica
-                                                                 sample, first sample and all RX beats
-                                                                 in one cycle, chirp starts at
-                                                                 t + 100, t + 191, t + 192, t + 193 and
-                                                                 t + 300, repeated and changed
-                                                                 profiles, early sets from 16 and 40
-                                                                 cycles, nonzero Q on the diagonal
-l2/rxphase    4,933   403        633       8          0          RX beats at offsets 0 and T - 3 to
-                                                                 T - 1 in changing mixes, a missing
-                                                                 beat at a snapshot set, chirp starts
-                                                                 at t + 191 and t + 192 after a late
-                                                                 beat
-l2/settings   14,053  962        2,712     19         4          enables changed within a chirp
-                                                                 (channel 2 disabled with adaptation
-                                                                 on), channel 0 disabled from the
-                                                                 set after its update to 135 sets
-                                                                 past n + E, delays 3, 10, 0, 255, 1, 1,
-                                                                 taps near +2 and -2, half-LSB cases,
-                                                                 full-scale samples, junk matrices
-                                                                 with m = 0, 15 and 1
-l2/boundary   23,912  1,090      5,340     82         0          16 chirps of 16 to 256 sets, one of
-                                                                 them on profile 2 between chirps of
-                                                                 profile 1, every chirp start exactly
-                                                                 T after the last replica beat, every
-                                                                 first sample exactly 128 cycles after
-                                                                 it except in the last chirp, which
-                                                                 starts 32 cycles after it on the
-                                                                 profile of a late update, RX beats at
-                                                                 0 and T - 1, all channels adapting
-l2/reload     8,552   84         1,824     0          0          eight changes of D (12, 0, 3, 40, 1,
-                                                                 200, 255, 7) at chirp starts exactly T
-                                                                 after a last set whose RX beats come
-                                                                 at T - 1 or T - 2
-l2/tone       49,880  643        12,288    192        8          a steady tone (1/16 of the sample
-                                                                 rate) on one chirp of 3,072 sets,
-                                                                 P = 2 I, m = 4, all channels adapting
-l2/corereset  4,562   1,771      860       6          0          ``core_rst_n`` in running traffic
-                                                                 after four tap words of channel 1 and
-                                                                 in the matrix commit of channel 2,
-                                                                 each followed by an access in the
-                                                                 first ``hclk`` cycle, the rewrite of
-                                                                 the undefined words and the readback
-                                                                 of profile 1, then chirps of 80 and 24
-                                                                 sets
-l2/latewrite  4,528   862        736       11         0          Q of tap 2 of channel 3, profile 1,
-                                                                 written just after the chirp-start
-                                                                 beat that makes its update late, then
-                                                                 a chirp of profile 2, the readback of
-                                                                 the word, and a chirp of 80 sets of
-                                                                 profile 1
-l2/heldwrite  3,407   447        672       3          0          channel 1 adapting alone on profile 1
-                                                                 with m = 10 at full rate, entry 13 of
-                                                                 its matrix written just after the RX
-                                                                 beat of set 31, tap 0 150 cycles after
-                                                                 that of set 95, and the readback of
-                                                                 its taps and matrix
-l4/workload   7,260   807        2,944     42         1          6 chirps of 120 sets
-l4/boundary   10,440  936        4,216     65         0          11 chirps of 48 to 256 sets, one on
-                                                                 profile 2
-l4/reload     4,848   84         1,824     0          0          as ``l2/reload``
-l4/corereset  3,093   1,947      983       6          0          as ``l2/corereset``, the second reset
-                                                                 40 cycles after the commit point
-l4/latewrite  3,056   862        736       11         0          as ``l2/latewrite``
-l4/heldwrite  2,160   447        708       3          0          as ``l2/heldwrite``, the matrix
-                                                                 write 24 cycles after the RX beat
-l1/workload   11,868  807        1,344     20         0          4 chirps of 80 sets
-l1/boundary   29,880  1,024      3,480     54         0          12 chirps of 16 to 256 sets, one on
-                                                                 profile 2, early sets in the last as
-                                                                 in ``l2/boundary``
-l1/reload     11,404  84         1,248     0          0          as ``l2/reload`` with 24 sets a delay
-l1/corereset  7,634   1,595      816       6          0          as ``l2/corereset``
-l1/latewrite  7,472   862        736       11         0          as ``l2/latewrite``
-l1/heldwrite  5,935   447        652       3          0          as ``l2/heldwrite``
-============  ======  =========  ========  =========  =========  ======================================
+==============  ======  =========  ========  =========  =========  ======================================
+Run             Cycles  Bus lines  RX beats  Committed  Restarted  Content
+==============  ======  =========  ========  =========  =========  ======================================
+l2/workload     48,476  807        11,584    180        0          full load, four channels adapting,
+                                                                   12 chirps of 240 sets alternating
+                                                                   profiles 1 and 2, 16 sets before the
+                                                                   first chirp start, readback
+l2/bus          3,928   785        800       12         0          every register, error responses,
+                                                                   words of the five memories including
+                                                                   unused ones, both buffers, a
+                                                                   rewrite between the reads of I and
+                                                                   Q, a ``B`` window during adaptation
+l2/partial      20,568  132        2,432     0          0          channels 0 and 1 enabled, adaptation
+                                                                   off, a short phase with beats on the
+                                                                   disabled channels
+l2/idle         15,000  7          0         0          0          no beats, quiet bus, reads at the end
+l2/chirp        5,207   567        932       9          0          beats before the first replica
+                                                                   sample, first sample and all RX beats
+                                                                   in one cycle, chirp starts at
+                                                                   t + 100, t + 191, t + 192, t + 193 and
+                                                                   t + 300, repeated and changed
+                                                                   profiles, early sets from 16 and 40
+                                                                   cycles, nonzero Q on the diagonal
+l2/rxphase      4,933   403        633       8          0          RX beats at offsets 0 and T - 3 to
+                                                                   T - 1 in changing mixes, a missing
+                                                                   beat at a snapshot set, chirp starts
+                                                                   at t + 191 and t + 192 after a late
+                                                                   beat
+l2/settings     14,053  962        2,712     19         4          enables changed within a chirp
+                                                                   (channel 2 disabled with adaptation
+                                                                   on), channel 0 disabled from the
+                                                                   set after its update to 135 sets
+                                                                   past n + E, delays 3, 10, 0, 255, 1, 1,
+                                                                   taps near +2 and -2, half-LSB cases,
+                                                                   full-scale samples, junk matrices
+                                                                   with m = 0, 15 and 1
+l2/boundary     23,912  1,090      5,340     82         0          16 chirps of 16 to 256 sets, one of
+                                                                   them on profile 2 between chirps of
+                                                                   profile 1, every chirp start exactly
+                                                                   T after the last replica beat, every
+                                                                   first sample exactly 128 cycles after
+                                                                   it except in the last chirp, which
+                                                                   starts 32 cycles after it on the
+                                                                   profile of a late update, RX beats at
+                                                                   0 and T - 1, all channels adapting
+l2/reload       8,552   84         1,824     0          0          eight changes of D (12, 0, 3, 40, 1,
+                                                                   200, 255, 7) at chirp starts exactly T
+                                                                   after a last set whose RX beats come
+                                                                   at T - 1 or T - 2
+l2/tone         49,880  643        12,288    192        8          a steady tone (1/16 of the sample
+                                                                   rate) on one chirp of 3,072 sets,
+                                                                   P = 2 I, m = 4, all channels adapting
+l2/corereset    4,562   1,771      860       6          0          ``core_rst_n`` in running traffic
+                                                                   after four tap words of channel 1 and
+                                                                   in the matrix commit of channel 2,
+                                                                   each followed by an access in the
+                                                                   first ``hclk`` cycle, the rewrite of
+                                                                   the undefined words and the readback
+                                                                   of profile 1, then chirps of 80 and 24
+                                                                   sets
+l2/latewrite    4,528   862        736       11         0          Q of tap 2 of channel 3, profile 1,
+                                                                   written just after the chirp-start
+                                                                   beat that makes its update late, then
+                                                                   a chirp of profile 2, the readback of
+                                                                   the word, and a chirp of 80 sets of
+                                                                   profile 1
+l2/heldwrite    3,407   447        672       3          0          channel 1 adapting alone on profile 1
+                                                                   with m = 10 at full rate, entry 13 of
+                                                                   its matrix written just after the RX
+                                                                   beat of set 31, tap 0 150 cycles after
+                                                                   that of set 95, and the readback of
+                                                                   its taps and matrix
+l4/workload     7,260   807        2,944     42         1          6 chirps of 120 sets
+l4/boundary     10,440  936        4,216     65         0          11 chirps of 48 to 256 sets, one on
+                                                                   profile 2
+l4/reload       4,848   84         1,824     0          0          as ``l2/reload``
+l4/corereset    3,093   1,947      983       6          0          as ``l2/corereset``, the second reset
+                                                                   40 cycles after the commit point
+l4/latewrite    3,056   862        736       11         0          as ``l2/latewrite``
+l4/heldwrite    2,160   447        708       3          0          as ``l2/heldwrite``, the matrix
+                                                                   write 24 cycles after the RX beat
+l4/latetaps     5,137   405        1,836     29         0          six chirps of profile 1 that end on
+                                                                   the snapshot of channel 0, a pause
+                                                                   after set 31 and channel 0 without
+                                                                   beats or disabled from set 32
+l4/lateload     3,160   803        960       15         0          chirps of profile 2 with a chirp of
+                                                                   profile 3 or 2 without sets between,
+                                                                   each chirp start 128 cycles apart
+l4/earlychirp   3,341   803        1,216     19         0          early first samples 37 and 16 cycles
+                                                                   after the chirp start that makes
+                                                                   channel 0 late, on another profile
+l1/workload     11,868  807        1,344     20         0          4 chirps of 80 sets
+l1/boundary     29,880  1,024      3,480     54         0          12 chirps of 16 to 256 sets, one on
+                                                                   profile 2, early sets in the last as
+                                                                   in ``l2/boundary``
+l1/reload       11,404  84         1,248     0          0          as ``l2/reload`` with 24 sets a delay
+l1/corereset    7,634   1,595      816       6          0          as ``l2/corereset``
+l1/latewrite    7,472   862        736       11         0          as ``l2/latewrite``
+l1/heldwrite    5,935   447        652       3          0          as ``l2/heldwrite``
+==============  ======  =========  ========  =========  =========  ======================================
 
 The boundary runs check that the last update of every chirp commits and
 reaches the next chirp of the profile. A chirp of 64 sets ends on the
@@ -334,6 +351,30 @@ commit. The write must land after the commit, so the word reads back as
 written and the update of set 159 builds on it. The probe saw the Q write of
 the matrix word held for 184 cycles at ``LANES`` = 1 and 2 and 237 at 4, and
 that of the tap word for 31. Both writes are ``H`` lines.
+
+The latetaps run sends six chirps of profile 1 at ``LANES`` = 4 with every RX
+beat at offset 0. Each chirp but the last ends on the snapshot of channel 0
+at set 79, and the chirp-start beat comes T after its RX beat, so the update
+is late and its taps apply from set 32 of the next chirp. In the second
+chirp the stream pauses after set 31, and set 32 comes one cycle after the
+commit point of the update of set 15, inside its tap commit. In the next
+three chirps channel 0 has no RX beat in the first 8 or 12 sets from set 32,
+or is disabled by ``CTRL`` for those 12 sets. Channel 0 must use the late
+taps from its first job in set 32 or later up to set 46, and the taps of the
+update of set 15 from set 47.
+
+The lateload run ends a chirp of profile 2 on the snapshot of channel 0. A
+chirp-start beat of profile 3 without sample sets follows T later, and 128
+cycles after it a chirp of profile 2, whose load must read the taps of the
+late update. The run then repeats this with profile 2 for the chirp without
+sets, whose set E never comes.
+
+The earlychirp run ends a chirp of profile 3 on the snapshot of channel 0 and
+starts a chirp of profile 0 T later whose first sample beat comes 37 cycles
+after its chirp-start beat, so that the snapshot of channel 0 at set 15 comes
+165 cycles after the RX beat of the late one. The next chirp does the same
+with the profiles swapped and 16 cycles (144). Every update must commit, and
+channel 0 uses the taps of set 15 from set 47.
 
 The tone run leaves the first eight blocks of 256 sets to converge. In each of
 the last four the mean output power of every channel must stay below 10 times
@@ -585,8 +626,8 @@ at ``LANES`` = 2:
        point therefore comes 448 or more cycles after the last chirp-start
        beat, and the swap ends within 120 (interface, section Chirp
        boundary). Apart from ``due`` the flag feeds
-       only the assertions ``late_before_load`` and ``control_closed``, which
-       the mutants check leaves out.
+       only the assertion ``control_closed``, which the mutants check leaves
+       out.
    * - ``kind != OP_MATRIX`` in ``alive`` of the RLS engine stuck at 1
      - An abort then also drops the operations of a matrix commit in the
        pipeline, which the specification lets run on. Below ``LANES`` = 4 one
@@ -647,6 +688,17 @@ all in sets 0 to 31. The model applies the taps at set E as well at that
 The configuration is named after ``LANES`` (``slc-l4``), so the open item
 covers that build alone.
 
+No run at ``LANES`` = 4 starts an early chirp on the profile of a late
+update. When the snapshot of channel 0 at set 15 of that chirp comes before
+the commit point of the late update of channel 0, the model builds the new
+update on the taps and matrix from before the late update, while the engine
+reads them during and after the late commit, and its taps are not ready at
+the commit point. A copy of the earlychirp stimulus on one profile with the
+first sample beat 37 cycles after the chirp-start beat fires
+``commit_taps_ready``, as it did before the changes of R27 to R29. With the
+first sample 100 cycles after it the snapshot comes after the commit point,
+and the copy passes.
+
 How each new check was seen to fail:
 
 =============================  ====================================================
@@ -657,6 +709,21 @@ Check                          Failure seen
                                and the taps of channel 3 read back as preloaded
 ``l4/boundary``                RTL at ``LANES`` = 4, which keeps the schedule that
                                applies a late update at set E: 480 outputs differ
+``l4/latetaps``                RTL before R27: out0 gives f073fa7c for ea51f821 at
+                               set 32 of the second chirp, at 52,482 ns, and the
+                               RTL with R28 and R29 alone fails the same way
+``l4/lateload``                RTL before R28: out0 gives 11660031 for 126500e2
+                               at set 0 of the third chirp, at 93,767 ns
+``late_before_load``           the RTL before R28 with the held flag and the
+                               assertion added: it fires in the lateload run at
+                               92,755 ns
+``held_taps_ready``            copy of the RTL whose tap prefetch waits for the
+                               swap even while the load waits for a held
+                               update: the assertion fires in the lateload run
+                               at 93,162 ns
+``l4/earlychirp``              RTL before R29: assertion ``commit_taps_ready``
+                               fires at 94,402 ns, and the RTL whose matrix commit
+                               does not pause fails the same way
 ``l2/settings``                RTL before the fix of R20, whose copy waited for a
                                set distance below 128: channel 0 gives 0A2A105B
                                for 0978136A at its first set after the long

@@ -55,6 +55,9 @@ def main():
         ("l2/heldwrite", lambda: runs.held_write(2, seed=83)),
         ("l1/heldwrite", lambda: runs.held_write(1, seed=89)),
         ("l4/heldwrite", lambda: runs.held_write(4, seed=97)),
+        ("l4/latetaps", lambda: runs.late_taps(4, seed=83)),
+        ("l4/lateload", lambda: runs.late_load(4, seed=89)),
+        ("l4/earlychirp", lambda: runs.early_chirp(4, seed=97)),
     ]
     for name, build in plan:
         if arguments.only and name not in arguments.only:

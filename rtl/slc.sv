@@ -345,6 +345,8 @@ module slc #(
   logic [1:0]        rls_late_channel;
   logic [1:0]        rls_late_profile;
   logic [1:0]        rls_tap_profile;
+  logic              rls_tap_late;
+  logic              rls_late_held;
   logic              swap_pending;
 
   logic              bus_slot;
@@ -387,6 +389,7 @@ module slc #(
     .rls_tap_valid    (rls_tap_valid),
     .rls_tap_channel  (rls_tap_channel),
     .rls_tap_profile  (rls_tap_profile),
+    .rls_tap_late     (rls_tap_late),
     .rls_tap_index    (rls_tap_index),
     .rls_tap_data     (rls_tap_data),
     .rls_tap_apply    (rls_tap_apply),
@@ -396,6 +399,7 @@ module slc #(
     .rls_late_live    (rls_late_live),
     .rls_late_channel (rls_late_channel),
     .rls_late_profile (rls_late_profile),
+    .rls_late_held    (rls_late_held),
     .update_committed (update_committed),
     .update_restarted (update_restarted),
     .bus_slot         (bus_slot),
@@ -415,7 +419,9 @@ module slc #(
   );
 
   // tap banks
-  slc_handoff u_handoff (
+  slc_handoff #(
+    .LANES(LANES)
+  ) u_handoff (
     .clk            (core_clk),
     .rst_n          (core_rst_n_sync),
     .scan_en        (scan_en),
@@ -424,6 +430,7 @@ module slc #(
     .rls_tap_valid  (rls_tap_valid),
     .rls_tap_channel(rls_tap_channel),
     .rls_tap_profile(rls_tap_profile),
+    .rls_tap_late   (rls_tap_late),
     .rls_tap_index  (rls_tap_index),
     .rls_tap_data   (rls_tap_data),
     .rls_tap_apply  (rls_tap_apply),
@@ -433,6 +440,7 @@ module slc #(
     .rls_late_live  (rls_late_live),
     .rls_late_channel(rls_late_channel),
     .rls_late_profile(rls_late_profile),
+    .rls_late_held  (rls_late_held),
     .swap_pending   (swap_pending),
     .load_enable    (load_enable),
     .load_address   (load_address),
