@@ -402,3 +402,45 @@ named by their plusarg.
        not covered, see the verification document (Known misses).
      - ``earlychirp`` at ``LANES`` = 4, in which assertion
        ``commit_taps_ready`` fired before the fix
+   * - R30
+     - At ``LANES`` = 2 ``core_rst_n`` falls a few hundred ps before the
+       edge at which channel c writes a matrix word of profile 3. The
+       synchronized reset cleared the engine's memory port registers at
+       once, and as each enable fell the profile store switched that
+       macro's address, write and data to the bus side inside the macro's
+       setup window, so the write could land on another word. A profile
+       load could turn into a write of the last bus data in the same way.
+     - serious
+     - No register in front of a macro's enable, write, address or data pin
+       has an asynchronous reset. Strobes are cleared by the synchronized
+       reset at clock edges, and each memory wrapper holds its enable low
+       from the first edge at which a clocked copy of the reset is set, so
+       the access that the pins hold ends whole and none starts after it.
+       The bus write holds follow the same rule.
+     - own check ``check-macro-pins`` on the synthesized netlist, which
+       listed 99 registers before the fix and misses on a netlist with one
+       strobe back on the reset; ``corereset`` at every ``LANES``
+   * - R31
+     - ``hresetn`` is released late in an ``hclk`` cycle. The response
+       registers, which take the port directly, miss recovery at the
+       intended edge and stay in reset one more cycle, so the first transfer
+       gets a zero-wait OKAY while ``h_open`` is still low and nothing is
+       carried out. The constraints bounded ``hresetn`` only by a maximum
+       delay from the port, with no hold check.
+     - moderate
+     - ``hresetn`` is constrained as an AHB-Lite input (5.5 ns, released in
+       step with ``hclk`` as AHB-Lite requires), so recovery and removal are
+       timed at the two registers, and the integration notes give the chip
+       that budget.
+     - own check ``check-reset-release``, which missed 8 untimed releases
+       with the earlier constraints; sign-off timing, recovery and removal
+   * - R32
+     - The hand-off Liberty models were both timed on the typical extraction
+       of the final database, while sign-off scales the capacitance by 1.12
+       at slow and 0.88 at fast. Chip timing with the slow model was
+       optimistic for setup and with the fast model for hold.
+     - moderate
+     - Each model is written in its own session on its own corner's
+       parasitics, the last ECO round's extraction scaled as sign-off scales
+       it.
+     - ``make views`` and its read-back in the release run
