@@ -597,7 +597,7 @@ its own small tree from its port in the north.
 
 The control registers of the RLS engine (the bank flags, the sequencers of
 u, k, the prefetch and both commits, the pipeline valids and enables, and
-the memory addresses, 181 flops at ``LANES`` = 2) sit behind one gate,
+the memory addresses, 186 flops at ``LANES`` = 2) sit behind one gate,
 ``u_control_gate``. Its enable is the OR of ``control_awake`` and the three
 snapshot strobes ``snap_start``, ``snap_valid`` and ``snap_abandon``, all
 register outputs, the strobes from the FIR array. ``control_awake`` is set
@@ -607,8 +607,9 @@ sum step: the reciprocal has already started and raises ``soon`` 9 cycles
 later, which the pipeline's busy flag takes and drops in the 10th. Once the
 hold has run out every gated register keeps its value, and the assertion
 ``control_closed`` checks in every cycle of the RTL runs that no load
-condition of these registers holds while the gate is closed. Eighteen flops
-of the engine stay on the free clock. The reciprocal's step counter and its
+condition of these registers holds while the gate is closed. In the
+synthesized netlist 44 flops of the engine stay on the free clock, among them
+the bus write holds. The reciprocal's step counter and its
 ``active`` and ``soon`` flags run on their own. ``c_hold_last`` copies the
 last flag of the operation pipeline, which has no reset, so behind the gate
 it would differ from its earlier value after a core reset until the engine
