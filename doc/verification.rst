@@ -767,7 +767,7 @@ preload run                    copy of the RTL without the chirp-start condition
                                outcome, and the bench refuses it
 ``latewrite`` outputs          the two values of every ``F`` line of expect.txt
                                swapped: the readback gives the first outcome, and
-                               out3 gives cec2f64e for e46406dc in set 0 of the
+                               out3 gives cec2f64e for cec1f664 in set 0 of the
                                next chirp of profile 1
 ``l2/heldwrite``               RTL without the holds: out1 gives fbb912ee for
                                fbcf1452 from the first set with the update's
