@@ -699,6 +699,16 @@ first sample beat 37 cycles after the chirp-start beat fires
 first sample 100 cycles after it the snapshot comes after the commit point,
 and the copy passes.
 
+The memory pins change only at clock edges when ``core_rst_n`` falls
+(specification, section Memory pins at reset), but no run or check shows the
+case in which the synchronized reset falls inside the setup window of an
+edge. The wrapper's copy of the reset can then act one edge late, and the
+access at the next edge is safe only if the reset reaches that copy and the
+strobes' synchronous clear before any change from an asynchronously cleared
+register reaches the pin registers. That order rests on the reset tree and
+is not timed. Register simulation cannot show it, and the ``corereset`` run
+drops the reset between edges.
+
 How each new check was seen to fail:
 
 =============================  ====================================================
