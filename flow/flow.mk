@@ -107,17 +107,17 @@ flow-route: flow-groute
 
 # repair on the routed database against its own extraction
 # The first round times the nets that it changes on global-route estimates, so a second round
-# sizes against their extraction: in r12 the first round left -0.115 ns. A third round, the same
-# as the second, repairs what the second round's own estimates hid, and copies the database
-# through when nothing is left.
+# sizes against their extraction: in r12 the first round left -0.115 ns. A third round repairs
+# what the second round's own estimates hid, to a wider margin, and copies the database through
+# when nothing is left.
 flow-eco: flow-route
 	$(call stage,eco,$(FLOW_BUILD)/5_2_route.odb,$(FLOW_BUILD)/5_3_eco.odb,constraints/slc_shift.sdc)
 	$(STAGE) eco_second $(FLOW_BUILD)/5_4_eco.odb $(FLOW_BUILD)/5_3_eco.odb $(FLOW_DIR)/eco_second.tcl $(FLOW_DIR)/eco.tcl \
 	  constraints/slc_shift.sdc $(FLOW_COMMON) -- env FLOW_INPUT=$(FLOW_BUILD)/5_3_eco.odb FLOW_OUTPUT=$(FLOW_BUILD)/5_4_eco.odb \
 	  $(OPENROAD) -log $(FLOW_LOGS)/eco_second.log $(FLOW_DIR)/eco_second.tcl
-	$(STAGE) eco_third $(FLOW_BUILD)/5_5_eco.odb $(FLOW_BUILD)/5_4_eco.odb $(FLOW_DIR)/eco_second.tcl $(FLOW_DIR)/eco.tcl \
+	$(STAGE) eco_third $(FLOW_BUILD)/5_5_eco.odb $(FLOW_BUILD)/5_4_eco.odb $(FLOW_DIR)/eco_third.tcl $(FLOW_DIR)/eco.tcl \
 	  constraints/slc_shift.sdc $(FLOW_COMMON) -- env FLOW_INPUT=$(FLOW_BUILD)/5_4_eco.odb FLOW_OUTPUT=$(FLOW_BUILD)/5_5_eco.odb \
-	  $(OPENROAD) -log $(FLOW_LOGS)/eco_third.log $(FLOW_DIR)/eco_second.tcl
+	  $(OPENROAD) -log $(FLOW_LOGS)/eco_third.log $(FLOW_DIR)/eco_third.tcl
 
 flow-finish: flow-eco
 	$(STAGE) finish $(FLOW_BUILD)/6_1_final.odb $(FLOW_BUILD)/5_5_eco.odb $(FLOW_BUILD)/5_5_eco_slow.spef \
