@@ -592,15 +592,14 @@ run never converges. The noise replica passes with and without the restart.
 Mutants and known gaps
 ----------------------
 
-The mutants check of the sign-off command catches 29 of 30 mutants over all
-modules and 16 of 20 in control logic at ``LANES`` = 2 on commit 9a897a1,
-above both bars, and takes about four minutes with four threads. The reset
-mutants of ``w_clock_on`` and ``en_k_write``, which survived on f1c2486, are
-caught since the RLS engine's control registers moved behind their gate.
-``en_lane`` stuck at 1, which the command had proved equivalent before, is
-now left unsettled by its proof. Five mutants survive, and none of them can
-change an output port under a stimulus that keeps to the interface document
-at ``LANES`` = 2:
+The mutants check of the sign-off command catches 30 of 30 mutants over all
+modules and 15 of 20 in control logic at ``LANES`` = 2 on commit 1387c10
+(run r16a), above both bars, and proves eight more equivalent, among them
+``reset_seen`` of two matrix wrappers stuck at 0, which acts only inside the
+setup window of a reset (Known misses below). ``capture_en`` of a matrix
+wrapper stuck at 1, a survivor on 9a897a1, is not in this draw. Five
+mutants survive, and none of them can change an output port under a
+stimulus that keeps to the interface document at ``LANES`` = 2:
 
 .. list-table::
    :header-rows: 1
@@ -608,13 +607,19 @@ at ``LANES`` = 2:
 
    * - Mutant
      - Why no test catches it
-   * - ``capture_en`` of the matrix memory of channel 3 stuck at 1
-     - The capture register takes the macro output at every edge instead of
-       only in the cycle after a read. In the kit's model of the macro the
-       output changes only at the edge of a read, and the wrapper never
-       raises ``A_REN`` together with ``A_WEN``, so both versions hold the
-       last word read in every cycle. The proof cuts out the macro and
-       cannot see this.
+   * - ``pf_start`` stuck at 1 as the load condition of ``pf_profile`` in
+       the RLS engine
+     - ``pf_profile`` and ``pf_channel`` then copy ``profile_k`` and
+       ``channel_k`` in every cycle of the control clock instead of at the
+       start of the tap prefetch, and they are read only for the tap hold
+       while ``w_pre`` is set. Below ``LANES`` = 4 the engine has one bank,
+       and ``profile_k`` and ``channel_k`` change only when the next update
+       is accepted at the replica beat of its snapshot set, 16 T = 256 or
+       more cycles after the one before. The tap commit of an update that is
+       not late ends by its commit point, and a late one after the swap,
+       which comes at most 120 cycles after the chirp-start beat, while the
+       next snapshot set comes 128 + 16 T or more cycles after that beat.
+       ``w_pre`` has therefore ended before the copy could differ.
    * - ``overdue`` in the RLS engine stuck at 0
      - Below ``LANES`` = 4 a late update is due by itself while it is live,
        and ``overdue`` clears with ``live``. An update that is not late sets
@@ -663,8 +668,9 @@ at ``LANES`` = 2:
        the design makes as well, and the extra loads are overwritten before
        any read.
 
-These reasons were also checked by simulation. A copy of the RTL, not kept,
-with monitors added ran the twelve runs at ``LANES`` = 2, and the
+The reasons of the four older survivors, and that of ``capture_en``, were
+also checked by simulation on 9a897a1. A copy of the RTL, not kept, with
+monitors added ran the twelve runs at ``LANES`` = 2, and the
 condition that each mutant needs never arose. The capture register of none
 of the six memory wrappers differed from one loaded at every edge, a set
 ``overdue`` always came with a late, live and joined update, the alpha
@@ -674,7 +680,8 @@ operation always issued when ``u_wait`` reached 0, and ``en_tap_write`` and
 commit. The matrix commit ended at most 221 cycles after its update started,
 35 cycles before the next could start, and the swap ended at most 50 cycles
 after a chirp-start beat, well inside the 120 used above. Whether any run
-holds the tap prefetch back behind a swap was not measured.
+holds the tap prefetch back behind a swap was not measured. The reason for
+``pf_start`` rests on the reading above alone.
 
 Known misses
 ------------
