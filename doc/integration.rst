@@ -4,7 +4,7 @@ Llucmajor-SLC integration notes
 The ``slc`` block is delivered as one flat hard macro for the chip's top
 level, built at ``LANES`` = 2 (16 cycles a sample set, 72,000 logic cells and
 six SRAM macros). This page gives what the chip needs to place, power, clock
-and constrain it. Figures come from run r14 on commit c5e4f32 (release 1.2).
+and constrain it. Figures come from run r16 on commit 09b7c6c (release 1.4).
 
 Views
 -----
@@ -41,16 +41,16 @@ takes that delay out again (an output read 0.16 ns from the clock instead of
 2.5 ns). The read-back gave:
 
 ========  ======================================================================
-Tool      Read back (r14)
+Tool      Read back (r16)
 ========  ======================================================================
-KLayout   top cell ``slc``, 2,154.60 x 1,436.40 um; 9,706 TopMetal1 and 64,035
+KLayout   top cell ``slc``, 2,154.60 x 1,436.40 um; 9,764 TopMetal1 and 64,190
           Metal5 shapes, no shape on TopMetal2
 OpenROAD  LEF: 412 signal pins, ``VDD`` and ``VSS`` on TopMetal1 only
-OpenSTA   slow model, 2,919,100 um2, 431 pins: ``out0_tdata`` 2.84 ns from the
+OpenSTA   slow model, 2,919,027 um2, 431 pins: ``out0_tdata`` 2.84 ns from the
           clock pin against the 4.12 ns that the 3.4 ns output budget leaves;
-          ``rx0_tdata`` has 5.84 ns of slack with its 3.0 ns input budget;
-          ``hrdata`` 1.54 ns against 5.0 ns; ``hwdata`` 4.15 ns of slack
-OpenSTA   fast model: ``out0_tdata`` 1.28 ns, ``hrdata`` 0.65 ns
+          ``rx0_tdata`` has 5.91 ns of slack with its 3.0 ns input budget;
+          ``hrdata`` 1.56 ns against 5.0 ns; ``hwdata`` 4.23 ns of slack
+OpenSTA   fast model: ``out0_tdata`` 1.20 ns, ``hrdata`` 0.62 ns
 ========  ======================================================================
 
 The exact lines are in ``readback_gds.txt``, ``readback_slow.txt`` and
@@ -90,10 +90,10 @@ Clocks and resets
 
 ``core_clk`` (7.52 ns) enters at the southwest corner and ``hclk`` (10 ns) on
 the north edge; the two are asynchronous. The ``core_clk`` insertion delay
-from the pin to the registers is 2.136 to 2.528 ns (mean 2.360 ns) at the
-slow corner in r14, with the ECO stage's extraction, and the SRAM clock pins
-see 1.468 to 1.586 ns. The chip balances its other ``core_clk`` sinks
-against the mean. ``hclk`` reaches its registers after 0.681 to 0.774 ns. The port
+from the pin to the registers is 2.197 to 2.560 ns (mean 2.369 ns) at the
+slow corner in r16, with the ECO stage's extraction, and the SRAM clock pins
+see 1.448 to 1.650 ns. The chip balances its other ``core_clk`` sinks
+against the mean. ``hclk`` reaches its registers after 0.689 to 0.772 ns. The port
 timing assumes the clock arrives at the block pin with the latency that the
 block's own tree adds to it, so port budgets are given against the mean
 clock arrival at the registers (see the constraints). ``core_rst_n`` and
@@ -102,8 +102,8 @@ inside the block. ``hresetn`` must also be released in step with ``hclk``, as
 AHB-Lite requires, because the two AHB response registers leave reset with
 the port. Its release has the budget of an AHB-Lite input: at the block pin
 it comes at most 5.5 ns and at least 0 ns after the ``hclk`` edge, counted
-like the other AHB-Lite inputs, and the timing models carry its recovery and
-removal arcs.
+like the other AHB-Lite inputs. The timing models carry that release as a
+setup and a hold arc of ``hresetn`` against ``hclk``.
 
 Each reset acts alone. ``core_rst_n`` clears the datapath, the settings, the
 tap banks and the RLS state, drops stream beats and holds the outputs
