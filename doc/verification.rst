@@ -741,6 +741,8 @@ Check                          Failure seen
 ``l4/earlychirp``              RTL before R29: assertion ``commit_taps_ready``
                                fires at 94,402 ns, and the RTL whose matrix commit
                                does not pause fails the same way
+``matrix_commit_ends``         an RTL copy with the bound at t + 200: fires in 10
+                               of the 16 runs at ``LANES`` = 2, workload first
 ``l2/settings``                RTL before the fix of R20, whose copy waited for a
                                set distance below 128: channel 0 gives 0A2A105B
                                for 0978136A at its first set after the long
