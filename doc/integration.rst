@@ -142,8 +142,8 @@ Test
 
 In functional mode ``scan_mode`` and ``scan_en`` must be held at 0. Eight
 chains are stitched: ``scan_in[0]`` to ``scan_in[6]`` and ``scan_out[0]`` to
-``scan_out[6]`` on the south edge carry the ``core_clk`` chains of 1,188 to
-1,192 flops, and ``scan_in[7]`` and ``scan_out[7]`` on the north edge the
+``scan_out[6]`` on the south edge carry the ``core_clk`` chains of 1,194 to
+1,200 flops, and ``scan_in[7]`` and ``scan_out[7]`` on the north edge the
 ``hclk`` chain of 93 flops. Shift runs at 50 MHz with both clocks and
 ``scan_mode`` and ``scan_en`` high; the reset synchronizers are then bypassed
 from the reset ports and the SRAM enables are held low.

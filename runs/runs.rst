@@ -81,6 +81,14 @@ r15   global route     2       -0.631       -35.83      +0.145     0         n/a
 r15a  ECO              2       -0.017       -0.017      +0.120     0         n/a  1,157,340            r15_release.rst
 r15   ECO              2       +0.039       0           +0.120     0         n/a  1,157,340            r15_release.rst
 r15   sign-off         2       +0.039       0           met        0         0    1,157,340            r15_release.rst
+r16   global place     2       -0.027       -0.042      -0.518     n/a       n/a  1,164,462            r16_release.rst
+r16   detailed place   2       +0.016       0           -0.473     n/a       n/a  1,164,462            r16_release.rst
+r16   clock tree       2       +0.001       0           +0.149     n/a       n/a  1,164,462            r16_release.rst
+r16   global route     2       -0.604       -41.37      +0.162     0         n/a  1,164,462            r16_release.rst
+r16a  ECO              2       -0.008       -0.008      +0.172     0         n/a  1,164,462            r16_release.rst
+r16a  sign-off, part   2       -0.008       -0.008      met        0         n/a  1,164,462            r16_release.rst
+r16   ECO              2       +0.002       0           +0.172     0         n/a  1,164,462            r16_release.rst
+r16   sign-off         2       {{SO_WNS}}       0           met        0         {{SO_DRC}}    1,164,462            r16_release.rst
 ====  ===============  ======  ===========  ==========  =========  ========  ===  ===================  ============================
 
 r09a placed the RTL with only the MAC change (db31a4e) on the r08 scripts.
@@ -112,6 +120,7 @@ Release  Commit    Run      Sign-off
 1.3      2a3c4c2   r15      ``SIGNOFF PASS``, whole run with ``--record`` and
                             ``signoff run --release``, from an empty build
                             folder
+1.4      09b7c6c   r16      {{SO_RELEASE}}
 =======  ========  =======  ==================================================
 
 Releases are named by commit. r10 on 83ec937 closed setup but is not a
@@ -127,4 +136,8 @@ buffer at that read enable, built and signed off from an empty build folder
 in a fresh clone of c5e4f32. r15a is the build of 575af0a, whose second ECO round ended at
 -0.017 ns and whose sign-off run was stopped; r15b, the build of 05a6539
 with a margin in that round, was stopped in its flow; r15 adds a third ECO
-round (2a3c4c2).
+round (2a3c4c2). r16a is the build of 1387c10 (the RTL changes of design
+review rows R26 to R32), whose third ECO round ended at -0.008 ns; its
+sign-off run failed on that path alone and was stopped in DRC. r16 is the
+same build with the third round of 09b7c6c, which swaps weak buffers on the
+paths within its margin, and everything after it run again.
