@@ -6,7 +6,7 @@ with the parasitics that the final stage extracts, from the activity of three
 bench runs on the routed netlist. ``make check-power`` writes the reports and
 ``make power-views`` copies them beside the hand-off views as
 ``power_full.txt``, ``power_partial.txt`` and ``power_idle.txt``. The figures
-below come from run r15, release 1.3 (commit 2a3c4c2), with the gate-level
+below come from run r16, release 1.4 (commit 09b7c6c), with the gate-level
 netlist of that build (``6_1_final.v``).
 
 Activity
@@ -26,12 +26,12 @@ OpenSTA sets the activity of every pin of each net from these counts. The
 share that OpenSTA actually uses is read back from each pin:
 
 =================================================  =========  ========
-Pins of the 90,481 nets                            Pins       Share
+Pins of the 91,196 nets                            Pins       Share
 =================================================  =========  ========
-activity from the simulation                       291,756    99.58%
-clock activity of OpenSTA on ungated clock nets    695        0.24%
-no activity (SRAM outputs and their registers)     544        0.19%
-total                                              292,995
+activity from the simulation                       293,682    99.54%
+clock activity of OpenSTA on ungated clock nets    802        0.27%
+no activity (SRAM outputs and their registers)     544        0.18%
+total                                              295,028
 =================================================  =========  ========
 
 On the ungated clock nets OpenSTA keeps the clock's own activity, two
@@ -56,14 +56,20 @@ The ``workload`` run, all four channels enabled and adapting, from 100 to
 =================  ==========  ===========  =========  =========
 Group (mW)         Internal    Switching    Leakage    Total
 =================  ==========  ===========  =========  =========
-clock network      6.337       5.175        0.002      11.514
-registers          13.734      2.131        0.006      15.871
-combinational      7.252       15.359       0.009      22.620
+clock network      6.492       5.144        0.002      11.638
+registers          14.038      1.930        0.006      15.974
+combinational      7.571       15.481       0.010      23.061
 memories           0.623       0.000        0.001      0.624
-total              27.945      22.664       0.018      50.628
+total              28.722      22.556       0.019      51.296
 =================  ==========  ===========  =========  =========
 
-Standard cells take 50.004 mW.
+Standard cells take 50.673 mW, 0.417 mW over the release target of
+50.256 mW (below). r15 read 50.004 mW. Combinational logic takes 0.441 mW
+more, registers 0.103 and the clock network 0.124. The new logic of r16 is
+the bus write holds, the synchronous clears in front of the memory pins,
+the logic of the ``LANES`` = 4 mend that synthesis did not fold away at
+``LANES`` = 2 (228 cells), and the 33 buffers that the third ECO round made
+``buf_4``. The share of each was not measured.
 
 Partial load
 ------------
@@ -74,15 +80,15 @@ The ``partial`` run, two receivers enabled and adaptation frozen, from 30 to
 =================  ==========  ===========  =========  =========
 Group (mW)         Internal    Switching    Leakage    Total
 =================  ==========  ===========  =========  =========
-clock network      3.195       2.771        0.002      5.968
-registers          5.196       0.709        0.006      5.911
-combinational      2.582       5.464        0.009      8.056
+clock network      3.419       2.810        0.002      6.232
+registers          5.538       0.633        0.006      6.177
+combinational      2.795       5.532        0.010      8.337
 memories           0.076       0.000        0.001      0.077
-total              11.050      8.943        0.018      20.011
+total              11.829      8.976        0.018      20.823
 =================  ==========  ===========  =========  =========
 
-Standard cells take 19.934 mW, 39.9% of full load against a limit of 45%
-and the release target of 42%. The FIR array takes 14.821 mW of it, the
+Standard cells take 20.746 mW, 40.9% of full load against a limit of 45%
+and the release target of 42%. The FIR array takes 15.015 mW of it, the
 work of the two enabled channels.
 The multiplier inputs of the disabled channels' slots hold still: the
 assertions ``operand_live`` (FIR array), ``operand_hold`` (each FIR lane) and
@@ -98,25 +104,25 @@ The ``idle`` run, no valid samples and the bus quiet, from 10 to 110 us
 =================  ==========  ===========  =========  =========
 Group (mW)         Internal    Switching    Leakage    Total
 =================  ==========  ===========  =========  =========
-clock network      1.823       1.714        0.002      3.538
-registers          1.159       0.011        0.006      1.176
-combinational      0.007       0.012        0.009      0.028
+clock network      2.028       1.835        0.002      3.866
+registers          1.513       0.011        0.006      1.529
+combinational      0.007       0.010        0.009      0.027
 memories           0.000       0.000        0.001      0.001
-total              2.988       1.737        0.018      4.743
+total              3.548       1.856        0.018      5.422
 =================  ==========  ===========  =========  =========
 
-Standard cells take 4.742 mW, 9.5% of full load against a limit of 15% and
+Standard cells take 5.421 mW, 10.7% of full load against a limit of 15% and
 the release target of 12%.
 
 Limits
 ------
 
 =============  ==========  ==========  =========  =========
-Run            r15 (mW)    Of full     Limit      Target
+Run            r16 (mW)    Of full     Limit      Target
 =============  ==========  ==========  =========  =========
-workload       50.004      100.0%                 50.256 mW
-partial        19.934      39.9%       45%        42%
-idle           4.742       9.5%        15%        12%
+workload       50.673      100.0%                 50.256 mW, missed
+partial        20.746      40.9%       45%        42%
+idle           5.421       10.7%       15%        12%
 =============  ==========  ==========  =========  =========
 
 Release 1.1 (r12) read 50.256, 22.282 and 7.336 mW, so 44.3% and 14.6%.
@@ -126,7 +132,9 @@ were put behind a gate of their own (``u_control_gate``, specification,
 clock tree section). r14 added only a buffer at one SRAM read enable and
 read 50.092 mW, 40.0% and 9.7%. In r15 the padding step also finds the
 stages of the 16 gates whose names hold brackets, which moves 35 more stages
-below their gates, and idle falls by 0.120 mW to 4.742 mW.
+below their gates, and idle falls by 0.120 mW to 4.742 mW. r16 reads
+50.673 mW, 40.9% and 10.7%: the new layout misses the full-load target, and
+``make check-power`` fails on it (signoff/pending).
 
 ``make check-power`` holds these release targets beside the limits. The
 breakdowns of r12 and r13 by kind are in runs/r13_power.rst. On r09, before
@@ -140,25 +148,28 @@ What idle power is made of
 --------------------------
 
 ``make power-breakdown`` sorts the power of every instance by kind and unit.
-In the idle window of r15 the clock trees and the registers outside the
+In the idle window of r16 the clock trees and the registers outside the
 clock gates take almost all of it:
 
 ==============================================  =========  ========  =======
 Kind                                            Instances  mW        Share
 ==============================================  =========  ========  =======
-clock buffer feeding only ungated registers     116        1.660     35.0%
-clock buffer above the clock gates              65         1.602     33.8%
-register without a clock gate                   193        1.110     23.4%
-clock gate                                      116        0.229     4.8%
-register behind a clock gate                    8,245      0.066     1.4%
-clock buffer below a clock gate                 3,093      0.037     0.8%
-logic                                           74,243     0.028     0.6%
+clock buffer feeding only ungated registers     131        1.974     36.4%
+clock buffer above the clock gates              68         1.608     29.7%
+register without a clock gate                   255        1.462     27.0%
+clock gate                                      117        0.232     4.3%
+register behind a clock gate                    8,232      0.067     1.2%
+clock buffer below a clock gate                 3,139      0.039     0.7%
+logic                                           74,729     0.026     0.5%
 ==============================================  =========  ========  =======
 
-Of the 193 registers left on the free clock, those of ``u_handoff`` take
-0.356 mW, ``u_replica`` 0.230, ``u_fir`` 0.209 and ``u_cdc`` 0.108 mW,
-and 1.118 mW of their tree buffers are shared between
-units. In r12, before the control registers of ``u_rls`` were gated, there
+Of the 255 registers left on the free clock, those of ``u_handoff`` take
+0.384 mW, ``u_rls`` 0.286, ``u_replica`` 0.281 and ``u_fir`` 0.209 mW, and
+1.257 mW of their tree buffers are shared between units. r15 had 193 such
+registers (1.110 mW). The 62 more are mostly the memory port strobes, the bus
+write holds and the reset copies of r16, which must clear at clock edges
+while their unit's gate may be closed (specification, section Memory pins
+at reset); they and their tree add 0.666 mW to idle. In r12, before the control registers of ``u_rls`` were gated, there
 were 379 free registers and they took 2.169 mW, with 2.502 mW of free-tree
 buffers and 2.283 mW of buffers above the gates. The free trees still span
 the die, so grouping the remaining free registers by unit, or a unit gate
