@@ -165,4 +165,53 @@ which the round's swaps shortened. The margin is thin, 2 ps; r15 ended at
 Results
 -------
 
-{{RESULTS}}
+``make signoff SIGNOFF_FLAGS=--record`` on 09b7c6c ended the sign-off run
+with ``SIGNOFF PASS slc-l2: 29 passed`` (frozen, rebuilt, levels, faults and
+record not applicable) after 148 minutes, DRC taking 8,824 s of it.
+runs/signoff.csv comes from this run. Lines of its report::
+
+  setup/func/slow_1p08V_125C  0.002271 ns, rep_tvalid to u_replica/rep_data_q[23]$_DFFE_PP_/D
+  hold/func/fast_1p32V_m40C   0.047582 ns, u_replica/line_held[277]$_DFFE_PN0P_/Q to u_replica/line[213]$_DFFE_PN0P_/SCD
+  removal/func/fast_1p32V_m40C  0.13368 ns, hresetn to u_ahb/h_addr_window$_DFF_PN1_/RESET_B
+  slew/func/typ_1p20V_25C     147.89 ps (at most 150), u_rls/error_bank[0]$_DFFE_PP_/CLK
+  drop/VSS 0.089833 %, drop/VDD 0.07525 %
+  cells 72380 (at most 96000), buffers and ties aside
+  total 51.36 mW on the run test=workload
+
+=================================  ==============  ==============
+Figure                             r15             r16
+=================================  ==============  ==============
+setup, func, slow                  +0.0392 ns      +0.0023 ns
+hold, fast                         +0.038 ns       +0.048 ns
+clock slew, typical                110.3 ps        147.9 ps
+IR drop, VDD and VSS               0.082%, 0.079%  0.075%, 0.090%
+cells, buffers and ties aside      72,122          72,380
+synthesized cells                  77,719          78,065
+mutants                            29/30, 16/20    30/30, 15/20
+coverage, lines and branches       99.52%, 91.33%  99.42%, 91.58%
+sign-off power with the macros     50.691 mW       51.36 mW
+own power, full load               50.004 mW       50.673 mW
+partial, idle                      39.9%, 9.5%     40.9%, 10.7%
+flops behind clock gates           97.71%          97.00%
+insertion delay, skew (own)        2.535, 0.377    2.560, 0.363
+utilization                        51.74%          51.98%
+=================================  ==============  ==============
+
+The own checks ran in the same build beside the sign-off run:
+``check-xprop``, ``check-gating``, ``check-clocktree``,
+``check-utilization``, ``check-macro-pins``, ``check-reset-release`` and
+``check-scan`` pass, and ``check-power`` misses on the full-load release
+target of 50.256 mW (``power: miss workload 50.673 mW > target 50.256 mW``),
+which stands in signoff/pending. doc/power.rst gives the groups and the idle
+breakdown: 62 more registers run on the free clock than in r15, the memory
+port strobes, the bus write holds and the reset copies, which must clear at
+clock edges while their unit's gate may be closed. No attempt was made to
+gate them again, since that needs another layout.
+
+The clock slew came to 147.9 ps of 150 at ``u_rls/error_bank[0]``, and
+setup to 2 ps; both margins are thin. ``signoff run --release`` was not run on this build.
+
+What was not run: the release on a slower machine; an instance-by-instance
+comparison of the sign-off power with the own report; any run in which the
+core reset falls inside the setup window of an edge.
+

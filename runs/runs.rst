@@ -88,7 +88,7 @@ r16   global route     2       -0.604       -41.37      +0.162     0         n/a
 r16a  ECO              2       -0.008       -0.008      +0.172     0         n/a  1,164,462            r16_release.rst
 r16a  sign-off, part   2       -0.008       -0.008      met        0         n/a  1,164,462            r16_release.rst
 r16   ECO              2       +0.002       0           +0.172     0         n/a  1,164,462            r16_release.rst
-r16   sign-off         2       {{SO_WNS}}       0           met        0         {{SO_DRC}}    1,164,462            r16_release.rst
+r16   sign-off         2       +0.0023      0           met        0         0    1,164,462            r16_release.rst
 ====  ===============  ======  ===========  ==========  =========  ========  ===  ===================  ============================
 
 r09a placed the RTL with only the MAC change (db31a4e) on the r08 scripts.
@@ -120,7 +120,8 @@ Release  Commit    Run      Sign-off
 1.3      2a3c4c2   r15      ``SIGNOFF PASS``, whole run with ``--record`` and
                             ``signoff run --release``, from an empty build
                             folder
-1.4      09b7c6c   r16      {{SO_RELEASE}}
+1.4      09b7c6c   r16      ``SIGNOFF PASS``, whole run with ``--record``;
+                            ``check-power`` misses the full-load target
 =======  ========  =======  ==================================================
 
 Releases are named by commit. r10 on 83ec937 closed setup but is not a
