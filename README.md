@@ -12,9 +12,10 @@ SIGNOFF_FLAGS=--record` on that build ended `SIGNOFF PASS` for `slc-l2`
 (runs/r16_release.rst), but one own check fails: full-load power is
 50.673 mW against the project's release target of 50.256 mW
 (signoff/pending), so release 1.4 is not signed off. Partial and idle power
-keep their limits and targets. `signoff run --release` was not run on this build. The commits after 09b7c6c
-change only documents, run records and runs/signoff.csv. `LANES` = 4 is not
-delivered and misses the repeated-profile rule.
+keep their limits and targets. `signoff run --release` was not run on this
+build. The commits after 09b7c6c change only documents, run records,
+runs/signoff.csv and signoff/pending. `LANES` = 4 is not delivered and
+misses the repeated-profile rule.
 
 ![routed layout](runs/r16_routed.png)
 
