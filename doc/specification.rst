@@ -683,11 +683,13 @@ capture register to engine operand register    one cycle, with mux and isolation
 RX input                                       3.0 ns outside, 4.2 ns inside
 replica input                                  3.8 ns outside, 3.4 ns inside
 outputs                                        3.4 ns outside, 3.9 ns inside
-AHB-Lite                                       5.5 ns in, 5.0 ns out, of 10 ns
+AHB-Lite                                       5.5 ns in, 5.0 ns out, of 10 ns,
+                                               ``hresetn`` in with recovery and
+                                               removal
 swap select, gate enables                      registered copies, one cycle
 stream sample gates                            TVALID inside the RX and
                                                replica budgets above
-crossings and reset inputs                     at most 7.52 ns, no hold check
+crossings and ``core_rst_n``                   at most 7.52 ns, no hold check
 =============================================  ==================================
 
 Floorplan
