@@ -363,8 +363,7 @@ module slc #(
   logic [47:0]       tap_rdata;
   logic              load_enable;
   logic [7:0]        load_address;
-  logic [3:0][3:0]   matrix_hold;
-  logic [15:0]       tap_hold;
+  logic [4:0]        bus_landing;
 
   slc_rls #(
     .LANES(LANES)
@@ -414,8 +413,8 @@ module slc #(
     .tap_address      (tap_address),
     .tap_wdata        (tap_wdata),
     .tap_rdata        (tap_rdata),
-    .matrix_hold      (matrix_hold),
-    .tap_hold         (tap_hold)
+    .bus_landing      (bus_landing),
+    .bus_word         (bus_word)
   );
 
   // tap banks
@@ -462,9 +461,7 @@ module slc #(
   );
 
   // profile store
-  slc_profile_store #(
-    .LANES(LANES)
-  ) u_store (
+  slc_profile_store u_store (
     .clk           (core_clk),
     .rst_n         (core_rst_n_sync),
     .scan_en       (scan_en),
@@ -486,12 +483,11 @@ module slc #(
     .tap_wdata     (tap_wdata),
     .load_enable   (load_enable),
     .load_address  (load_address),
-    .matrix_hold   (matrix_hold),
-    .tap_hold      (tap_hold),
     .matrix_rdata  (matrix_rdata),
     .tap_rdata     (tap_rdata),
     .bus_slot      (bus_slot),
-    .bus_slot_next (bus_slot_next)
+    .bus_slot_next (bus_slot_next),
+    .bus_landing   (bus_landing)
   );
 
   // lane count check

@@ -1,6 +1,4 @@
-module slc_profile_store #(
-  parameter int LANES = 2
-) (
+module slc_profile_store (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
@@ -26,20 +24,17 @@ module slc_profile_store #(
   input  logic             load_enable,
   input  logic [7:0]       load_address,
 
-  input  logic [3:0][3:0]  matrix_hold,
-  input  logic [15:0]      tap_hold,
-
   output logic [3:0][47:0] matrix_rdata,
   output logic [47:0]      tap_rdata,
   output logic             bus_slot,
-  output logic             bus_slot_next
+  output logic             bus_slot_next,
+  output logic [4:0]       bus_landing
 );
 
   logic [3:0]       slot_count;
   logic [4:0]       owner_busy;
   logic [4:0]       bus_target;
   logic             bus_wanted;
-  logic [4:0]       bus_held;
   logic [4:0]       bus_grant;
   logic             bus_issued;
 
@@ -77,16 +72,8 @@ module slc_profile_store #(
     end
   end
 
-  // a write to a word of an update in flight waits for the end of the update. matrix
-  // entries 36 to 63 are not used by the block and are never held
-  always_comb begin
-    for (int m = 0; m < 4; m++) begin
-      bus_held[m] = bus_write & matrix_hold[m][bus_word[7:6]] & (bus_word[5:0] < 6'd36);
-    end
-    bus_held[4] = bus_write & ~bus_word[7] & tap_hold[bus_word[6:3]];
-  end
-
-  assign bus_grant = {5{bus_wanted}} & bus_target & ~owner_busy & ~bus_held;
+  assign bus_grant   = {5{bus_wanted}} & bus_target & ~owner_busy;
+  assign bus_landing = bus_grant & {5{bus_write}};
 
   // grant, cleared at clock edges only as it drives the macro pins
   always_ff @(posedge clk) begin
@@ -186,30 +173,15 @@ module slc_profile_store #(
   );
 
   // arbiter checks
-  // at LANES = 4 the holds of two updates of one channel can meet across a chirp start
-  localparam logic [9:0] HOLD_LIMIT = (LANES == 4) ? 10'd640 : 10'd256;
-
-  logic       bus_holding;
   logic [4:0] wait_count;
-  logic [9:0] hold_count;
-
-  assign bus_holding = bus_wanted && (|(bus_target & bus_held));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wait_count <= 5'd0;
-      hold_count <= 10'd0;
+    end else if (bus_wanted && !(|bus_grant)) begin
+      wait_count <= wait_count + 5'd1;
     end else begin
-      if (bus_wanted && !(|bus_grant) && !bus_holding) begin
-        wait_count <= wait_count + 5'd1;
-      end else begin
-        wait_count <= 5'd0;
-      end
-      if (bus_holding) begin
-        hold_count <= hold_count + 10'd1;
-      end else begin
-        hold_count <= 10'd0;
-      end
+      wait_count <= 5'd0;
     end
   end
 
@@ -217,10 +189,8 @@ module slc_profile_store #(
   // rst_n |=> passes over the first edge, which sees the power-on state
   // verilator lint_off SYNCASYNCNET
 
-  // a bus access is issued within 16 cycles of its request or of the end of its hold
+  // a bus access is issued within 16 cycles of its request
   bus_wait_bound: assert property (@(posedge clk) disable iff (!rst_n) rst_n |=> wait_count < 5'd16);
-
-  bus_hold_bound: assert property (@(posedge clk) disable iff (!rst_n) rst_n |=> hold_count < HOLD_LIMIT);
 
   bus_slot_free: assert property (@(posedge clk) disable iff (!rst_n)
     rst_n |=> !(bus_slot && ((|matrix_enable) || tap_enable || load_enable)));

@@ -50,8 +50,8 @@ module slc_rls #(
   output logic [7:0]        tap_address,
   output logic [47:0]       tap_wdata,
   input  logic [47:0]       tap_rdata,
-  output logic [3:0][3:0]   matrix_hold,
-  output logic [15:0]       tap_hold
+  input  logic [4:0]        bus_landing,
+  input  logic [7:0]        bus_word
 );
 
   // Below LANES = 4 an update starts at the replica beat of its set and its
@@ -107,6 +107,47 @@ module slc_rls #(
       default: base = 6'd28;
     endcase
     return base + {3'd0, col};
+  endfunction
+
+  // Slot of entry (row, col), row < col, in the buffer that keeps it from its read in row
+  // u_row = row until its conjugate use in row col. Slots go first fit in the order of the
+  // reads, and a row frees its slots before it fills new ones, so 16 slots suffice.
+  function automatic logic [3:0] slot_of(input logic [2:0] row, input logic [2:0] col);
+    case ({row, col})
+      6'o01, 6'o12, 6'o23, 6'o34, 6'o45, 6'o56, 6'o67: return 4'd0;
+      6'o02, 6'o24, 6'o46:                             return 4'd1;
+      6'o03, 6'o35, 6'o57:                             return 4'd2;
+      6'o04, 6'o47:                                    return 4'd3;
+      6'o05:                                           return 4'd4;
+      6'o06:                                           return 4'd5;
+      6'o07:                                           return 4'd6;
+      6'o13, 6'o36:                                    return 4'd7;
+      6'o14:                                           return 4'd8;
+      6'o15:                                           return 4'd9;
+      6'o16:                                           return 4'd10;
+      6'o17:                                           return 4'd11;
+      6'o25:                                           return 4'd12;
+      6'o26:                                           return 4'd13;
+      6'o27:                                           return 4'd14;
+      default:                                         return 4'd15;
+    endcase
+  endfunction
+
+  // place of a stored entry in the read order of the u step: row by row, diagonal last
+  function automatic logic [5:0] read_order(input logic [5:0] entry);
+    logic [5:0] order;
+    case (entry)
+      6'd0:    order = 6'd7;
+      6'd8:    order = 6'd14;
+      6'd15:   order = 6'd20;
+      6'd21:   order = 6'd25;
+      6'd26:   order = 6'd29;
+      6'd30:   order = 6'd32;
+      6'd33:   order = 6'd34;
+      6'd35:   order = 6'd35;
+      default: order = entry - 6'd1;
+    endcase
+    return order;
   endfunction
 
   function automatic logic [23:0] sat24(input logic [36:0] value);
@@ -181,10 +222,11 @@ module slc_rls #(
   logic [3:1] la_stage;
   logic [47:0] la_data;
   logic       u_mem_ok;
-  logic       u_last_entry;
+  logic       u_reads;
+  logic       u_next_reads;
   logic       u_read;
   logic       u_read_ahead;
-  logic [2:0] read_row;
+  logic [5:0] u_read_count;
   logic [2:0] read_step;
   logic [2:0] read_col;
   logic       u_tail;
@@ -577,25 +619,29 @@ module slc_rls #(
     end
   end
 
-  // u = P x, row by row, diagonal last so that it can carry the alpha term of the row before
-  assign u_col    = (u_step == 3'd7) ? u_row : u_row + 3'd1 + u_step;
+  // u = P x, row by row. A row takes the entries left of the diagonal first, from the pair
+  // buffer, then reads those right of it and the diagonal, which comes last so that it can
+  // carry the alpha term of the row before. Every stored entry is read once.
+  assign u_col    = (u_step == 3'd7) ? u_row : (u_step < u_row) ? u_step : u_step + 3'd1;
   assign row_free = (u_step != 3'd0) ||
                     !((c_issuing && c_bank == u_ptr && c_row <= u_row) || (c_wait && c_wait_bank == u_ptr));
   assign start_u  = !u_run && !u_tail && !front_abort &&
                     ((live_u && !done_u) || (accept && alloc_ptr == u_ptr));
   assign u_mem_ok = !bus_slot_next && !(c_active && c_channel == channel_u && !(c_yield && c_drained));
 
-  assign u_issue = u_run && row_free && !k_issue && !c_issue && !front_abort && (la_busy || u_mem_ok);
+  assign u_reads      = (u_step >= u_row);
+  assign u_next_reads = (u_step != 3'd7) && (u_step + 3'd1 >= u_row);
+
+  assign u_issue = u_run && row_free && !k_issue && !c_issue && !front_abort &&
+                   (la_busy || u_mem_ok || !u_reads);
 
   // one entry of read-ahead: u keeps reading while the multiplier serves others, and spends
   // the entry in a cycle where its memory is blocked by the bus slot
-  assign u_last_entry = (u_row == 3'd7) && (u_step == 3'd7);
   assign u_read_ahead = u_run && u_mem_ok && !front_abort &&
-                        (la_busy ? (u_issue && !u_last_entry) : !u_issue);
-  assign u_read       = u_read_ahead || (u_issue && !la_busy);
-  assign read_step    = la_busy ? u_step + 3'd1 : u_step;
-  assign read_row     = (la_busy && u_step == 3'd7) ? u_row + 3'd1 : u_row;
-  assign read_col     = (read_step == 3'd7) ? read_row : read_row + 3'd1 + read_step;
+                        ((la_busy || !u_reads) ? (u_issue && u_next_reads) : !u_issue);
+  assign u_read       = u_read_ahead || (u_issue && !la_busy && u_reads);
+  assign read_step    = (la_busy || !u_reads) ? u_step + 3'd1 : u_step;
+  assign read_col     = (read_step == 3'd7) ? u_row : read_step + 3'd1;
 
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -610,6 +656,17 @@ module slc_rls #(
       end else if (u_issue) begin
         la_busy <= 1'b0;
       end
+    end
+  end
+
+  // reads issued by the u step, in read order
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      u_read_count <= 6'd0;
+    end else if (start_u) begin
+      u_read_count <= 6'd0;
+    end else if (u_read) begin
+      u_read_count <= u_read_count + 6'd1;
     end
   end
 
@@ -1012,35 +1069,74 @@ module slc_rls #(
   assign rls_tap_data = tap_data;
   assign tap_wdata    = tap_data;
 
-  // bus write holds, by memory and profile for the matrix and by profile and channel for the taps
-  // an update reads a word before it writes it back, so a bus write to the word must wait
-  // from the start of the update, or of its tap prefetch, until its commit has ended
-  logic [1:0]      pf_profile;
-  logic [1:0]      pf_channel;
-  logic [3:0][3:0] matrix_hold_next;
-  logic [15:0]     tap_hold_next;
+  // Bus writes that land after the update has read the word. The update works on the value
+  // it read, and its commit leaves the word as the bus wrote it, so the result is that of the
+  // update followed by the write. A write that lands before the read is simply read.
+  logic [1:0]           pf_profile;
+  logic [1:0]           pf_channel;
+  logic [BANKS-1:0]     matrix_landed;
+  logic                 commit_landed;
+  logic [BANKS-1:0][35:0] skip_bank;
+  logic [35:0]          skip_commit;
+  logic [35:0]          word_select;
+  logic                 tap_landed;
+  logic [7:0]           skip_taps;
+  logic                 c_write_skip;
+  logic                 tc_write_skip;
+  logic [5:0]           c_write_entry;
+  logic [3:0]           matrix_landing;
+
+  assign matrix_landing = bus_landing[3:0];
 
   always_comb begin
-    matrix_hold_next = '0;
-    tap_hold_next    = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      if (live[b]) begin
-        matrix_hold_next[channel_bank[b]][profile_bank[b]] = 1'b1;
-      end
-    end
-    if (c_wait) begin
-      matrix_hold_next[c_wait_channel][c_wait_profile] = 1'b1;
-    end
-    if (c_active) begin
-      matrix_hold_next[c_channel][c_profile] = 1'b1;
-    end
-    if (w_pre) begin
-      tap_hold_next[{pf_profile, pf_channel}] = 1'b1;
-    end
-    if (tc_run) begin
-      tap_hold_next[{tc_profile, rls_tap_channel}] = 1'b1;
+    word_select = '0;
+    if (bus_word[5:0] < 6'd36) begin
+      word_select[bus_word[5:0]] = 1'b1;
     end
   end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      matrix_landed[b] = (live[b] || (c_wait && c_wait_bank == 1'(b))) &&
+                         matrix_landing[channel_bank[b]] && bus_word[7:6] == profile_bank[b] &&
+                         (u_done[b] || (u_ptr == 1'(b) && (u_run || u_tail) &&
+                                        read_order(bus_word[5:0]) < u_read_count));
+    end
+  end
+
+  assign commit_landed = c_active && matrix_landing[c_channel] && bus_word[7:6] == c_profile;
+  assign tap_landed    = bus_landing[4] && !bus_word[7] &&
+                         (tc_open ? (bus_word[6:3] == {tc_profile, rls_tap_channel}) :
+                                    (w_pre && bus_word[6:3] == {pf_profile, pf_channel} &&
+                                     {1'b0, bus_word[2:0]} < pf_count));
+
+  always_ff @(posedge control_clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (accept && alloc_ptr == 1'(b)) begin
+        skip_bank[b] <= '0;
+      end else if (matrix_landed[b]) begin
+        skip_bank[b] <= skip_bank[b] | word_select;
+      end
+    end
+    if (c_start) begin
+      skip_commit <= skip_bank[c_wait_bank] |
+                     ((matrix_landing[c_wait_channel] && bus_word[7:6] == c_wait_profile) ? word_select : '0);
+    end else if (commit_landed) begin
+      skip_commit <= skip_commit | word_select;
+    end
+    if (pf_start) begin
+      skip_taps <= '0;
+    end else if (tap_landed) begin
+      skip_taps[bus_word[2:0]] <= 1'b1;
+    end
+  end
+
+  // a write that lands in the cycle of the decision counts as well
+  assign c_write_entry = en_c_write ? entry_of(stage_op[9].row, stage_op[9].col) : c_address_q[5:0];
+  assign c_write_skip  = skip_commit[c_write_entry] ||
+                         (matrix_landing[c_channel] && bus_word == {c_profile, c_write_entry});
+  assign tc_write_skip = skip_taps[tc_index] ||
+                         (bus_landing[4] && bus_word == {1'b0, tc_profile, rls_tap_channel, tc_index});
 
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1049,18 +1145,6 @@ module slc_rls #(
     end else if (pf_start) begin
       pf_profile <= profile_k;
       pf_channel <= channel_k;
-    end
-  end
-
-  // the holds reach the macro enables through the bus grant, so they are cleared at
-  // clock edges only, on the free clock where the clear also lands while the engine sleeps
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      matrix_hold <= '0;
-      tap_hold    <= '0;
-    end else begin
-      matrix_hold <= matrix_hold_next;
-      tap_hold    <= tap_hold_next;
     end
   end
 
@@ -1195,7 +1279,47 @@ module slc_rls #(
   logic [23:0]      operand_b_2;
   logic [23:0]      operand_b_3;
 
-  assign rdata3    = stage_op[3].ahead ? la_data : matrix_rdata[stage_op[3].chan];
+  // an entry left of the diagonal comes from the pair buffer, which the read of the same
+  // entry right of the diagonal filled rows before
+  logic [3:0]        pair_index3;
+  logic [47:0]       pair_slot [16];
+  logic [47:0]       held3;
+  logic              pair_write;
+
+  always_ff @(posedge pipe_clk) begin
+    if (stage_valid[2]) begin
+      pair_index3 <= (stage_op[2].col < stage_op[2].row) ? slot_of(stage_op[2].col, stage_op[2].row) :
+                                                           slot_of(stage_op[2].row, stage_op[2].col);
+    end
+  end
+
+  assign held3      = stage_op[3].conj ? pair_slot[pair_index3] : la_data;
+  assign rdata3     = (stage_op[3].ahead || stage_op[3].conj) ? held3 : matrix_rdata[stage_op[3].chan];
+  assign pair_write = alive[3] && stage_op[3].kind == OP_CROSS && !stage_op[3].conj;
+
+  for (genvar slot = 0; slot < 16; slot++) begin : g_pair
+    logic slot_write;
+    logic slot_clk;
+
+    assign slot_write = pair_write && (pair_index3 == 4'(slot));
+
+    slc_clock_gate u_slot_gate (
+      .clk        (clk),
+      .enable     (slot_write),
+      .test_enable(scan_en),
+      .gated_clk  (slot_clk)
+    );
+
+    logic [47:0] data;
+
+    always_ff @(posedge slot_clk) begin
+      if (slot_write) begin
+        data <= rdata3;
+      end
+    end
+
+    assign pair_slot[slot] = data;
+  end
   assign x_index_b = (stage_op[3].kind == OP_CROSS) ? stage_op[3].col : stage_op[3].row - 3'd1;
 
   always_comb begin
@@ -1594,15 +1718,15 @@ module slc_rls #(
     end else begin
       mem_enable_q <= 4'd0;
       mem_write_q  <= 4'd0;
-      tap_enable_q <= pf_issue || tc_write;
-      tap_write_q  <= tc_write;
+      tap_enable_q <= pf_issue || (tc_write && !tc_write_skip);
+      tap_write_q  <= tc_write && !tc_write_skip;
       if (u_read) begin
         mem_enable_q[channel_u] <= 1'b1;
       end
       if (c_issue) begin
         mem_enable_q[c_channel] <= 1'b1;
       end
-      if ((en_c_write && !bus_slot_next) || c_hold) begin
+      if (((en_c_write && !bus_slot_next) || c_hold) && !c_write_skip) begin
         mem_enable_q[c_channel] <= 1'b1;
         mem_write_q[c_channel]  <= 1'b1;
       end
@@ -1623,8 +1747,7 @@ module slc_rls #(
     end
     if (u_read) begin
       mem_c_q[channel_u] <= 1'b0;
-      u_address_q        <= {profile_u, entry_of((read_col < read_row) ? read_col : read_row,
-                                                 (read_col < read_row) ? read_row : read_col)};
+      u_address_q        <= {profile_u, entry_of(u_row, read_col)};
     end
     if (c_issue) begin
       mem_c_q[c_channel] <= 1'b1;
@@ -1686,6 +1809,10 @@ module slc_rls #(
   held_taps_ready: assert property (@(posedge clk) disable iff (!rst_n)
     rst_n |=> !(|(due_point & held & ~k_done)));
 
+  // the skip flags of a queued matrix commit stay with its bank until the commit starts
+  queued_bank_kept: assert property (@(posedge clk) disable iff (!rst_n)
+    rst_n |=> !(accept && c_wait && c_wait_bank == alloc_ptr));
+
   commit_engine_free: assert property (@(posedge clk) disable iff (!rst_n)
     rst_n |=> !(strict_due && !chirp_start && commit_blocked));
 
@@ -1728,7 +1855,7 @@ module slc_rls #(
         c_queue || c_start || c_final || c_issue ||
         tc_write || (tc_run && !tc_open) ||
         diagonal_out || (en_alpha_write && alpha_sum[43]) ||
-        u_read || en_c_write || c_hold) &&
+        u_read || en_c_write || c_hold || (|matrix_landed) || commit_landed || tap_landed) &&
       control_count == control_count - 4'(control_awake) &&
       control_awake == (control_count > 4'd1) &&
       update_committed == commit &&
@@ -1772,12 +1899,11 @@ module slc_rls #(
       en_k_write == (alive[8] && stage_op[8].kind == OP_GAIN) &&
       en_c_write == (alive[8] && stage_op[8].kind == OP_MATRIX) &&
       mem_enable_q == ((4'(u_read) << channel_u) |
-                       (4'(c_issue || (en_c_write && !bus_slot_next) || c_hold) << c_channel)) &&
-      mem_write_q == (4'((en_c_write && !bus_slot_next) || c_hold) << c_channel) &&
-      matrix_hold == matrix_hold_next &&
-      tap_hold == tap_hold_next &&
-      tap_enable_q == (pf_issue || tc_write) &&
-      tap_write_q == tc_write));
+                       (4'(c_issue || (((en_c_write && !bus_slot_next) || c_hold) && !c_write_skip)) <<
+                        c_channel)) &&
+      mem_write_q == (4'(((en_c_write && !bus_slot_next) || c_hold) && !c_write_skip) << c_channel) &&
+      tap_enable_q == (pf_issue || (tc_write && !tc_write_skip)) &&
+      tap_write_q == (tc_write && !tc_write_skip)));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

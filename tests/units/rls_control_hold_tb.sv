@@ -96,8 +96,6 @@ module rls_control_hold_tb #(
   logic [7:0]       tap_address;
   logic [47:0]      tap_wdata;
   logic [47:0]      tap_rdata;
-  logic [3:0][3:0]  matrix_hold;
-  logic [15:0]      tap_hold;
 
   slc_rls #(
     .LANES(LANES)
@@ -147,8 +145,8 @@ module rls_control_hold_tb #(
     .tap_address      (tap_address),
     .tap_wdata        (tap_wdata),
     .tap_rdata        (tap_rdata),
-    .matrix_hold      (matrix_hold),
-    .tap_hold         (tap_hold)
+    .bus_landing      (5'd0),
+    .bus_word         (8'd0)
   );
 
   always #(PERIOD / 2) clk = ~clk;
@@ -429,8 +427,6 @@ module rls_control_hold_tb #(
     end else if (new_writes() != 0 || new_commits() != 0) begin
       problem = $sformatf("the abandoned update wrote %0d words and committed %0d times", new_writes(),
                           new_commits());
-    end else if (matrix_hold != '0 || tap_hold != '0) begin
-      problem = "a bus write hold stays set after the abort";
     end
   endtask
 
@@ -480,8 +476,6 @@ module rls_control_hold_tb #(
                           stamp + 8'(COMMIT_DELAY));
     end else if (quiet < QUIET_CYCLES) begin
       problem = $sformatf("the engine was not idle within %0d cycles", UPDATE_LIMIT);
-    end else if (matrix_hold != '0 || tap_hold != '0) begin
-      problem = "a bus write hold stays set after the update";
     end else if (new_applies() != 1 || apply_set != APPLY_SET || apply_now) begin
       problem = $sformatf("%0d apply pulses, the last for set %0d", new_applies(), apply_set);
     end else if (record) begin
