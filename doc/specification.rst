@@ -245,8 +245,7 @@ engine's internal schedule. At full rate the tap commit ends near cycle
 t + 202, while the job of set n + E starts no earlier than 256 - T + 1 cycles
 after t, which leaves at least 23 cycles at ``LANES`` = 1. The next update of
 channel c reads P no earlier than 64 T cycles after t, long after the matrix
-commit ends. A bus write to a word of an update in flight is held until the
-update has written the word back (section Profile store and memories).
+commit ends.
 
 Chirp boundary
 --------------
@@ -329,8 +328,14 @@ carry-save pair, with no carry chain, and the product stage adds the pair.
 The narrowing stages end in i + 7 (u, w' and alpha), i + 8 and i + 9 (k and
 P'), and P' is written in i + 10, or a cycle later in a bus slot.
 
-The u step reads every stored entry twice, in 64 operations, and takes 73
-cycles without contention. From alpha to the last new tap takes 40 cycles,
+The u step takes 64 operations and at most 73 cycles without contention, and
+it reads every stored entry once. Row i takes the entries left of the
+diagonal first, then reads those right of it and the diagonal last, whose
+operation also carries the alpha term of row i - 1. An entry (i, j) right of
+the diagonal is read for row i and is needed again, conjugated, for row j, so
+the read also fills a pair buffer of 16 words, in which a slot is freed in
+row j before that row fills new ones. At most 16 entries are kept at once,
+after rows 3 and 4. A conjugated entry needs no memory cycle. From alpha to the last new tap takes 40 cycles,
 because the gain operations start three cycles before the reciprocal ends.
 The tap commit writes eight words from its start P, so the apply
 signal comes at P + 10, or P + 11 with a bus slot. The matrix commit is 36
@@ -395,27 +400,23 @@ logic in between, and a read issued in cycle t gives its data in cycle t + 2.
 Each of the five profile memories is shared by the RLS engine, the handoff
 and the bus, in that order of priority. One cycle in every 16 is a bus slot in
 which neither the engine nor the handoff may access any memory, so a bus
-access waits at most 16 cycles once it is not held.
+access waits at most 16 cycles.
 
-The engine reads a matrix entry in the u step and again in the
-read-modify-write of the matrix commit, and a tap in the prefetch before the
-tap commit writes it. A bus write that landed between these accesses would
-give a result of neither order, so the store holds it back. The engine gives
-the store two hold maps from registers. ``matrix_hold[c][p]`` is set from the
-start of an update of channel c and profile p until its matrix commit has
-ended, and ``tap_hold[4p + c]`` from the tap prefetch of the update until its
-tap commit has ended. Both clear when the update is abandoned. The hold
-registers reach the macro enables through the bus grant, so they run on the
-free clock and are cleared by the core reset at clock edges (section Memory
-pins at reset). A write of Q
-to a word that a set bit covers (matrix entries 0 to 35, or the eight taps)
-is not granted, while reads and all other writes are granted as before. The
-hold is at most 256 cycles at ``LANES`` = 1 and 2 and 640 at ``LANES`` = 4,
-which the assertion ``bus_hold_bound`` checks. The longest windows seen in
-the bench runs were 242 cycles for a matrix and 171 for taps at
-``LANES`` = 2, 220 and 149 at 1, and 560 and 112 at 4, where the matrix
-commit of a late update can run into the start of the next update of its
-channel in the next chirp.
+An update reads each matrix entry of its channel and profile once in the u
+step and again in the read-modify-write of its matrix commit, and each of its
+taps once in the prefetch before the tap commit. A bus write is never held
+for an update. A write that lands before the update's first read of the word
+is read by the update. For a write that lands after it, the engine sets a
+skip flag of the word, and the commit leaves the word as the bus wrote it, so
+the update works on the values it read and the write replaces its result.
+The taps that the update applies to the banks are its own. The store reports
+each granted bus write on ``bus_landing``, and a write granted in the cycle
+in which the engine decides a commit write to the same word, which the
+memory therefore takes first, counts as well. The matrix flags are kept for
+each bank from the update's start, copied for the matrix commit when it
+starts, and cleared when the bank takes its next snapshot. The tap flags are
+kept from the tap prefetch to the end of the tap commit. An abandoned update
+writes nothing, so its flags go unused.
 
 Unit interfaces
 ---------------
@@ -533,9 +534,9 @@ handoff's enables must be low. The bus port from ``slc_regs`` is a level
 request (``bus_request``, ``bus_memory[2:0]`` with 0 to 3 for the matrix
 memories and 4 for taps, ``bus_word[7:0]``, ``bus_write``,
 ``bus_wdata[47:0]``) held until the pulse ``bus_done``, which comes with
-``bus_rdata[47:0]`` for a read. The engine drives the hold maps
-``matrix_hold[3:0][3:0]``, by memory and profile, and ``tap_hold[15:0]``, by
-profile and channel, each from a register.
+``bus_rdata[47:0]`` for a read. The store drives ``bus_landing[4:0]``, one
+bit for each memory, high in the cycle in which a bus write to it is
+granted, and the engine reads it with ``bus_word[7:0]``.
 
 Every unit receives ``scan_en``, which opens its clock gates, and the memory
 wrappers receive ``scan_mode`` and the synchronized core reset.
