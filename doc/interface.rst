@@ -144,7 +144,7 @@ Within a memory region, ``haddr[10:3]`` is the word and ``haddr[2]`` selects
 the half: 0 for I (word bits [23:0]) and 1 for Q (word bits [47:24]). A read
 returns the half sign-extended to 32 bits. A write uses ``hwdata[23:0]``.
 
-A memory write of I is held in a write buffer and changes no memory. A write
+A memory write of I goes to a write buffer and changes no memory. A write
 of Q writes the word that it addresses with Q from ``hwdata`` and I from the
 write buffer, in one memory write. Software therefore writes I and then Q of
 each word.
@@ -222,40 +222,27 @@ nothing. A transfer that gets ERROR because of a reset may or may not have
 taken effect. Every other transfer crosses to ``core_clk``. A memory transfer
 then waits for its memory, which the block leaves to the bus at least one
 cycle in every 16 ``core_clk`` cycles, so the wait from the crossing to the
-memory access is at most 16 ``core_clk`` cycles after any hold. Every transfer
-completes within 40 ``hclk`` cycles of its address phase, except a held
-write, which completes within 233 ``hclk`` cycles (522 at ``LANES`` = 4).
+memory access is at most 16 ``core_clk`` cycles. Every transfer completes
+within 40 ``hclk`` cycles of its address phase.
 
-An update reads each matrix entry of its channel and profile up to three times
-and each of its eight taps once, and writes them back later. A memory write to
-one of these words is held while the update is in flight:
+An update of channel c and profile p reads each matrix entry 0 to 35 of
+profile p in matrix memory c once in its u step, and each of its eight taps
+(tap words p x 32 + c x 8 + i) once in its tap prefetch. A write of Q to one
+of these words lands as any other write, and the result is that of the write
+and the update in one order. If the write lands before the update's read of
+the word, the update works on the written value. If it lands after that
+read, the update works on the value that it read, and its commit leaves the
+word as written. In both cases the taps that the update applies to channel c
+are its own new taps. The read-modify-write of the matrix commit reads each
+entry again, which does not change the result. The same holds for an update
+that restarts its matrix and for a late update. An update that is abandoned
+or discarded by a reset writes nothing.
 
-=============  ===============================  ===================  ====================
-Memory         Words                            Held from            Held until
-=============  ===============================  ===================  ====================
-matrix c       entries 0 to 35 of profile p     the start of the     the end of its
-                                                update               matrix commit
-tap            the eight taps of channel c and  the tap prefetch of  the end of its tap
-               profile p                        the update           commit
-=============  ===============================  ===================  ====================
-
-A held write therefore lands after the update's last access of the word. The
-update works on the value stored before the write, and the write replaces
-the update's result. An update that is abandoned or discarded by a reset ends
-the hold at once. The hold lasts at most 256 ``core_clk`` cycles at
-``LANES`` = 1 and 2, and 640 at ``LANES`` = 4, where the holds of two updates
-of one channel can follow each other across a chirp-start beat. The AHB
-master sees up to 193 more wait states for a held write, 482 at
-``LANES`` = 4. Reads, writes of I, which only fill the write buffer, and
-writes to other words are not held.
-
-Where the bus, an update and the tap load meet on one memory word in any other
-way, the order is free. This covers a read of a word of an update in flight, a
-write of a tap word of an update before its tap prefetch, a write of tap words
-of the next profile between the chirp-start beat and the swap, and a write of
-a word of the profile of the chirp that has just ended before ``UPDATES`` has
-counted its late updates. Each can land before or after the block's own
-access. Software writes a profile before it is used, or with adaptation
+Where the bus and the block meet on one memory word in any other way, the
+order is free. A read of a word of an update in flight returns the old or
+the new value, and a write of tap words of the next profile between the
+chirp-start beat and the swap can land before or after the profile load
+reads them. Software writes a profile before it is used, or with adaptation
 disabled, and waits for the count of the late updates or for the next
 chirp-start beat before it writes the profile of the chirp that has just
 ended.

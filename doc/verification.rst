@@ -112,10 +112,11 @@ The model settles the following points, on which the RTL must agree.
    model does not know where the engine's matrix commit stands. After the
    reset the read buffer is empty, so the next read of Q reads the memory,
    and the write buffer holds the last I written.
-#. A raced tap write (see Stimulus rules) has two outcomes. Either it lands
-   before the late update reads its taps, and the update builds on the
-   written value, or it lands after that read, and the tap commit overwrites
-   it. The model is run once for each outcome from the write on.
+#. A raced write (see Stimulus rules) has two outcomes. Either it lands
+   before the update reads the word, and the update builds on the written
+   value, or it lands after that read, and the word keeps the written value
+   while the update goes on with the value it read. The model is run once for
+   each outcome from the write on.
 
 Stimulus rules
 --------------
@@ -125,17 +126,16 @@ and the model counts only stream cycles. The model therefore refuses a
 stimulus in which the outcome could depend on that time. Each rule below
 stops the generator with an error when it is broken.
 
-* No ``W``, ``R`` or ``E`` line may come between a snapshot and a chirp-start
-  beat that comes before its commit point.
+* No ``W``, ``H``, ``R`` or ``E`` line may come between a snapshot and a
+  chirp-start beat that comes before its commit point.
 * A bus access to a tap or matrix word, or a read of ``UPDATES``, must not
   fall within 512 cycles after a snapshot that writes that word, unless the
-  update was discarded or the access is a write that the block holds. A
-  matrix write is held from the snapshot on, and at ``LANES`` = 4 from
-  T + 16 cycles after it, when the update has started. A tap write is held
-  from 150 cycles after the snapshot, when the engine has begun its tap
-  prefetch, provided that the update is not late. The model applies such a
-  write after the update's commit, and the stimulus gives it as an ``H``
-  line, as it does the raced write below.
+  update was discarded, the access is a raced write (below), or it is a
+  write that comes 150 or more cycles after the snapshot of the one update
+  of that word, which is not late. By then the engine has read the word in
+  its u step or its tap prefetch, so the write lands after that read. The
+  model applies such a write after the update's commit, and the stimulus
+  gives its Q half as an ``H`` line, as it does for a raced write.
 * A tap memory write and a ``STATUS`` read must come 128 or more cycles after
   the last chirp-start beat, and no bus line may come between a chirp-start
   beat and an early sample beat.
@@ -149,10 +149,11 @@ stops the generator with an error when it is broken.
 * No tap or matrix word is used before the stimulus has written it, because
   memory contents are not defined after power-up. After a core reset this
   holds again for the words that the reset leaves undefined.
-* A write of the Q half of a tap word of a late update is allowed only within
-  48 cycles of the RX beat of its snapshot, with the I half written before
-  the snapshot. It lands before the engine's tap prefetch, or after the tap
-  commit if it comes later and is held.
+* A raced write is a write of Q whose I half was written before the
+  snapshot. It goes to a tap word of a late update within 48 cycles of the RX
+  beat of its snapshot, or to a matrix entry of an update that is not late
+  within 150 cycles of it, and it can land before or after the engine reads
+  the word. A run has at most one raced write.
 
 Runs
 ----
@@ -227,12 +228,13 @@ l2/latewrite    4,528   862        736       11         0          Q of tap 2 of
                                                                    a chirp of profile 2, the readback of
                                                                    the word, and a chirp of 80 sets of
                                                                    profile 1
-l2/heldwrite    3,407   447        672       3          0          channel 1 adapting alone on profile 1
-                                                                   with m = 10 at full rate, entry 13 of
+l2/heldwrite    4,933   370        928       4          1          channel 1 adapting alone on profile 1
+                                                                   with m = 10 at full rate, entry 35 of
                                                                    its matrix written just after the RX
-                                                                   beat of set 31, tap 0 150 cycles after
-                                                                   that of set 95, and the readback of
-                                                                   its taps and matrix
+                                                                   beat of set 31, entry 34 and tap 0
+                                                                   150 cycles after those of sets 95 and
+                                                                   159, and the readback of its taps and
+                                                                   matrix
 l4/workload     7,260   807        2,944     42         1          6 chirps of 120 sets
 l4/boundary     10,440  936        4,216     65         0          11 chirps of 48 to 256 sets, one on
                                                                    profile 2
@@ -240,8 +242,8 @@ l4/reload       4,848   84         1,824     0          0          as ``l2/reloa
 l4/corereset    3,093   1,947      983       6          0          as ``l2/corereset``, the second reset
                                                                    40 cycles after the commit point
 l4/latewrite    3,056   862        736       11         0          as ``l2/latewrite``
-l4/heldwrite    2,160   447        708       3          0          as ``l2/heldwrite``, the matrix
-                                                                   write 24 cycles after the RX beat
+l4/heldwrite    3,165   370        964       4          1          as ``l2/heldwrite``, entry 35
+                                                                   written 24 cycles after the RX beat
 l4/latetaps     5,137   405        1,836     29         0          six chirps of profile 1 that end on
                                                                    the snapshot of channel 0, a pause
                                                                    after set 31 and channel 0 without
@@ -259,7 +261,7 @@ l1/boundary     29,880  1,024      3,480     54         0          12 chirps of 
 l1/reload       11,404  84         1,248     0          0          as ``l2/reload`` with 24 sets a delay
 l1/corereset    7,634   1,595      816       6          0          as ``l2/corereset``
 l1/latewrite    7,472   862        736       11         0          as ``l2/latewrite``
-l1/heldwrite    5,935   447        652       3          0          as ``l2/heldwrite``
+l1/heldwrite    8,485   370        908       4          1          as ``l2/heldwrite``
 ==============  ======  =========  ========  =========  =========  ======================================
 
 The boundary runs check that the last update of every chirp commits and
@@ -327,30 +329,70 @@ and the chirp-start beat of a chirp of profile 2 follows T later. The I half
 of tap 2 of channel 3 (word 58) is written before the chirp and the Q half
 at once after the chirp-start beat. The word reads back either as the update
 built on the written value, if the write came before the engine read the
-taps, or as written, if the write came later and was held until the tap
-commit had ended. The engine reads the taps only after the swap. The probe
-saw the write land 39 cycles before that read at ``LANES`` = 1, 55 at 2 and
-105 at 4, so the runs check the first outcome exactly and accept the second
-only as the model computes it. After the readback the next chirp of profile 1
+taps, or as written, if it came after that read. The engine reads the taps
+only after the swap. The probe saw the write land 39 cycles before that read
+at ``LANES`` = 1, 55 at 2 and 105 at 4, so the runs check the first outcome
+exactly and accept the second only as the model computes it. After the readback the next chirp of profile 1
 loads the word, and the outputs of channel 3 and its later taps must equal
 the model's for the outcome that was read. The chirp of profile 2 between
 them keeps the late update out of the active bank.
 
-The heldwrite runs write a matrix word and a tap word of an update in flight,
-so that each write is held until the update has written the word back
-(interface, section Bus responses). All RX beats come with their replica
-beat, and only channel 1 adapts. Software writes I and then Q of entry 13 of
-profile 1 (P(1, 6), word 77) of channel 1 just after the RX beat of set 31,
-the snapshot of channel 1, or T + 16 cycles after it at ``LANES`` = 4. The
-engine reads the word for row 1 and row 6 of u and in the matrix commit, and
-the write must land after all three, so the taps and the matrix of the update
-come from the old entry and the next update, of set 95, starts from the
-written one. 150 cycles after the RX beat of set 95 software writes tap 0 of
-channel 1 (word 40), after the engine's tap prefetch and before its tap
-commit. The write must land after the commit, so the word reads back as
-written and the update of set 159 builds on it. The probe saw the Q write of
-the matrix word held for 184 cycles at ``LANES`` = 1 and 2 and 237 at 4, and
-that of the tap word for 31. Both writes are ``H`` lines.
+The heldwrite runs write three words of channel 1 while an update of the
+channel is in flight (interface, section Bus responses). All RX beats come
+with their replica beat, and only channel 1 adapts, with m = 10. The I half
+of each word is written before the snapshot set, so that only the write of Q
+meets the update. These three writes are ``H`` lines, and like every transfer
+they must complete within 40 ``hclk`` cycles.
+
+Q of entry 35 of profile 1 (P(7, 7), word 99) is written just after the RX
+beat of set 31, the snapshot of channel 1, or T + 16 cycles after it at
+``LANES`` = 4, once the update has started. The u step reads that entry
+last, so the write can land before the read. Its value of 4.5 is above the
+limit of 4.0, so the update that reads it restarts the matrix: the update of
+set 31 if the write came first, and that of set 95 otherwise. The model
+cannot time the write against the read, so it is a raced write. The stream
+then stops until 512 cycles after the snapshot, and the entry, ``UPDATES``
+and the eight taps of the channel are read back before the taps of the
+update reach an output. The first of these reads fixes the outcome, and every
+later read and output must follow it.
+
+150 cycles after the RX beat of set 95 software writes Q of entry 34
+(P(6, 7), word 98), and 150 cycles after that of set 159 Q of tap 0 (word
+40). The engine has read each word by then, and its commits write them
+later (table below), so each write lands between the read and the commit.
+The update must work on the old value and leave the word as written, so the
+outputs from set n + E use the update's own taps, the next update of the
+channel builds on the written word, and the word reads back as written at
+the end, together with all taps and entries of the channel.
+
+A probe bound into a separate build of the RTL printed the engine's
+accesses to these words and the cycle in which each write of Q reached the
+profile store, counted from the RX beat of the snapshot. The RTL still holds
+such writes until the update has written the word back, so the cycle of the
+request is given, after which a write waits at most 16 cycles.
+
+=========  ===================  ====================  ======================
+``LANES``  Entry 35             Entry 34              Tap 0
+=========  ===================  ====================  ======================
+1 and 2    request at 9, read   last read in u at 71  prefetch at 86 to 95,
+           in u at 72 or 73     or 72, request at     request at 158,
+                                158, written by the   written by the tap
+                                matrix commit at 204  commit at 194 or 195
+                                to 206
+4          request at 33, read  last read in u at     prefetch at 94 to 101,
+           in u at 80           79, request at 158,   request at 158,
+                                written by the        written by the tap
+                                matrix commit at 280  commit at 194
+                                to 296
+=========  ===================  ====================  ======================
+
+On that RTL the write of entry 35 lands after the update's last access, so
+the runs gave the second outcome. A copy of the RTL without the holds gave
+the first at ``LANES`` = 2, and its reads and outputs matched the model until
+the taps of the update of set 159 reached channel 1 (failures below). The u
+step of this engine reads each off-diagonal entry twice, while the interface
+has it read every entry once, so where the read of entry 35 falls in the
+changed engine is not known here, and the runs accept either outcome.
 
 The latetaps run sends six chirps of profile 1 at ``LANES`` = 4 with every RX
 beat at offset 0. Each chirp but the last ends on the snapshot of channel 0
@@ -491,15 +533,13 @@ Line                                             Meaning
                                                  after the release must get ERROR, and
                                                  ``ID`` is then read until it gets OKAY,
                                                  within 60 ``hclk`` cycles
-``H addr data``                                  blocking AHB write that the block may hold
-                                                 for an update in flight, which expects
-                                                 OKAY within 233 ``hclk`` cycles (522 at
-                                                 ``LANES`` = 4)
-``F addr v0 v1 mask``                            blocking AHB read after a raced tap write
-                                                 that expects OKAY and (``hrdata`` & mask)
-                                                 equal to v0 (the update built on the
-                                                 written value) or v1 (the write landed
-                                                 after the tap commit). The first ``F`` line
+``H addr data``                                  blocking AHB write of Q to a word of an
+                                                 update in flight, which expects OKAY
+``F addr v0 v1 mask``                            blocking AHB read after a raced write that
+                                                 expects OKAY and (``hrdata`` & mask) equal
+                                                 to v0 (the write landed before the update
+                                                 read the word) or v1 (it landed after that
+                                                 read). The first ``F`` line
                                                  fixes the outcome, and later ones must give
                                                  its value
 ``N name``                                       start of a named phase, for messages only
@@ -508,7 +548,9 @@ Line                                             Meaning
 ``C`` and ``I`` lines are driven on consecutive ``core_clk`` cycles, and
 cycle t of a ``C`` line is the cycle in which its beats are on the ports.
 During a ``W``, ``H``, ``R`` or ``E`` line the streams stay idle until the
-transfer completes. From a ``B`` line until the next ``W``, ``H``, ``R`` or
+transfer completes. Every transfer that gets OKAY must do so within 40
+``hclk`` cycles of its address phase, and the bench stops at one that is not
+done after 200. From a ``B`` line until the next ``W``, ``H``, ``R`` or
 ``E`` line, or the end of the stimulus, a second bench process reads every
 word listed in
 ``history.txt`` over and over, I half then Q half, and checks that the pair
@@ -518,7 +560,7 @@ meanwhile, cycle by cycle.
 ``expect.txt`` holds one line for each RX beat, in order within each channel,
 while the channels may interleave. ``O ch data`` is an output beat, and
 ``O ch data alt`` gives a second acceptable value for an early beat.
-``F ch v0 v1`` is an output beat whose value depends on a raced tap write:
+``F ch v0 v1`` is an output beat whose value depends on a raced write:
 v0 if the ``F`` reads gave the first outcome, and v1 otherwise.
 ``D ch`` is an RX beat that the block drops. The bench pairs the n-th RX beat
 of a channel with the n-th line of that channel.
@@ -695,6 +737,12 @@ all in sets 0 to 31. The model applies the taps at set E as well at that
 The configuration is named after ``LANES`` (``slc-l4``), so the open item
 covers that build alone.
 
+The heldwrite runs fail at every ``LANES`` on the RTL of this release, which
+still holds a write of Q to a word of an update in flight until the update
+has written the word back. Each of the three ``H`` lines then takes more than
+the 40 ``hclk`` cycles that the interface allows, while the data checks
+pass. At ``LANES`` = 2 this fails the run that follows reload.
+
 No run at ``LANES`` = 4 starts an early chirp on the profile of a late
 update. When the snapshot of channel 0 at set 15 of that chirp comes before
 the commit point of the late update of channel 0, the model builds the new
@@ -788,21 +836,28 @@ preload run                    copy of the RTL without the chirp-start condition
                                swapped: the readback gives the first outcome, and
                                out3 gives cec2f64e for cec1f664 in set 0 of the
                                next chirp of profile 1
-``l2/heldwrite``               RTL without the holds: out1 gives fbb912ee for
-                               fbcf1452 from the first set with the update's
-                               taps, and ``l1/heldwrite`` and ``l4/heldwrite``
-                               fail in the same way
-tap hold                       copy of the RTL whose store never holds a tap
-                               write: the readback of tap word 40 gives
-                               fff38d9d for 00355c55 in ``l2/heldwrite``
+40-cycle bound                 the RTL, which holds a write of Q to a word of an
+                               update in flight until the update has written the
+                               word back: in the sign-off bench the three ``H``
+                               lines get OKAY after 161, 49 and 44 ``hclk``
+                               cycles against a limit of 40 in ``l1/heldwrite``
+                               and ``l2/heldwrite``, and after 200, 106 and 45 in
+                               ``l4/heldwrite``, and every other check of these
+                               runs passes, with the second outcome of the race
+``l2/heldwrite``               copy of the RTL without the holds, whose commits
+                               still write every word: the race gives the first
+                               outcome, whose reads and outputs pass, and then 57
+                               outputs of channel 1 from set 175, the first with
+                               the taps of the update of set 159, and 79 reads
+                               of the final readback fail, out1 first giving
+                               f51ae505 for f51de501
 ``bus_hold_bound``             copy of the RTL with the bound at 100 cycles: the
                                assertion fires in ``l2/heldwrite``
 ``bus_wait_bound``             copy of the RTL that counts held cycles as a wait:
                                the assertion fires in ``l2/heldwrite``
-``H`` lines                    the ``H`` line of the matrix write in
-                               ``l2/heldwrite`` made a ``W``: the transfer gets
-                               OKAY after 152 ``hclk`` cycles against a limit of
-                               40, and the replay of the model reports the kind
+``H`` lines                    the ``H`` line of entry 35 in ``l2/heldwrite``
+                               made a ``W``: the replay of the model reports the
+                               kind
 hold release (unit bench)      copy of ``slc_rls`` whose matrix hold map never
                                clears: every update and abort point reports a
                                hold that stays set, as does ``control_closed``
@@ -837,10 +892,8 @@ stimulus ahead of the reset can change the count by one. The probe was run
 on the delivered vectors alone.
 
 In the latewrite runs the RTL always gives the first outcome. The second, in
-which the write lands after the tap commit, is accepted as the model computes
-it but is never seen on the design. A write that reaches the tap memory
-between the engine's tap prefetch and the tap commit is held until the commit
-has ended, so it gives the second outcome and there is no third.
+which the write lands after the engine's tap prefetch, is accepted as the
+model computes it but is never seen on the design.
 
 Checks on the netlist and the layout
 ------------------------------------

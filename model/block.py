@@ -18,30 +18,28 @@ EARLY_START_LANES = (1, 2)
 ENGINE_GUARD = 512
 
 # a tap write that starts up to this many cycles after the snapshot of a late
-# update races it. it lands before the engine's tap prefetch, or it is held
-# until the tap commit has ended
+# update races it. it lands before or after the engine's tap prefetch
 RACE_WINDOW = 48
 
 # after a core reset the words of every update within this many cycles of its
 # commit point are undefined, which covers the matrix commit at LANES = 4
 COMMIT_TAIL = 256
 
-# the block holds a bus write to a word of an update in flight until the update
-# has written it back, so such a write lands after the update. a matrix write is
-# held from the start of the update, which at LANES = 4 comes when the snapshot
-# job has left the FIR array, up to T + 15 cycles after its RX beat. a tap write
-# is held only from the tap prefetch, which has begun before the taps are ready,
-# at most 129 cycles after the snapshot at LANES = 1 and 2 and 145 at 4
-TAP_HOLD_FROM = 150
+# a bus write to a word of an update in flight lands in its turn, and the
+# update works on the value it read. the engine has read every matrix entry in
+# its u step and every tap in its prefetch before the taps are ready, at most
+# 129 cycles after the snapshot at LANES = 1 and 2 and 145 at 4, so a write that
+# starts later lands after the update's read, and the commit leaves its word
+ENGINE_READ_BY = 150
 
 
 class StimulusError(Exception):
     pass
 
 
-# the order of a tap write and a late update is free, so the caller runs the
-# model once for each outcome: 0 when the update builds on the written value,
-# 1 when the write lands after the tap commit
+# the order of a raced write and its update is free, so the caller runs the
+# model once for each outcome: 0 when the write lands before the update reads
+# the word, 1 when it lands after that read
 class RaceWrite(Exception):
     pass
 
@@ -59,11 +57,21 @@ class Update:
         self.late = False
         self.bus_crossed = False
         self.inputs = None
-        self.held = []
+        self.read_taps = None
+        self.after = []
 
     def tap_steps(self):
         window, error, stored, shift = self.inputs
         return update(window, error, [(0, 0)] * TAPS, stored, shift)[0]
+
+    # a write that lands before the u step reads the entry
+    def reread(self, entry_index, value):
+        window, error, stored, shift = self.inputs
+        stored = list(stored)
+        stored[entry_index] = value
+        self.taps, self.matrix = update(window, error, self.read_taps, stored, shift)
+        self.restart = out_of_range(window, stored)
+        self.inputs = (window, error, stored, shift)
 
     def words(self):
         taps = [(TAP_MEMORY, self.profile * 32 + self.channel * 8 + i) for i in range(TAPS)]
@@ -86,7 +94,8 @@ class Block:
         self.lanes = lanes
         self.interval = 32 // lanes
         self.apply_offset = 8 * lanes
-        self.matrix_hold_from = 0 if lanes in EARLY_START_LANES else self.interval + 16
+        # the update has started this many cycles after its snapshot
+        self.update_start = 0 if lanes in EARLY_START_LANES else self.interval + 16
         self.cycle = 0
 
         # registers
@@ -138,9 +147,10 @@ class Block:
         self.bus_in_set = False
         self.bus_since_chirp = False
 
-        # outcome of a raced tap write, None until the caller forks the model
+        # outcome of a raced write, None until the caller forks the model
         self.outcome = None
-        self.last_held = False
+        self.raced = False
+        self.last_met = False
 
         # results
         self.expect = []
@@ -186,7 +196,7 @@ class Block:
             self.store(TAP_MEMORY, base + i, tap, True)
         for e, value in enumerate(job.matrix):
             self.store(job.channel, job.profile * 64 + e, value, True)
-        for memory, word, value in job.held:
+        for memory, word, value in job.after:
             self.store(memory, word, value)
         self.committed += 1
         self.restarted += job.restart
@@ -320,6 +330,7 @@ class Block:
         restart = out_of_range(self.window, stored)
         job = Update(t, channel, p, self.set_index, new_taps, new_matrix, restart)
         job.inputs = (self.window, error, stored, self.shift)
+        job.read_taps = taps
         self.pending.append(job)
         self.recent.append(job)
 
@@ -352,29 +363,44 @@ class Block:
             if memory is None or (memory, word) in job.words():
                 self.fail("bus access races an update of channel %d" % job.channel)
 
-    # the updates that hold a write to this word, or None where the order is not
-    # fixed and the write must be refused
-    def holding_jobs(self, memory, word):
-        start = TAP_HOLD_FROM if memory == TAP_MEMORY else self.matrix_hold_from
+    # the update whose word a write meets after the engine has read it, or None
+    # where the write must be refused. a late update reads its taps only after
+    # the swap
+    def meeting_job(self, memory, word):
         jobs = [job for job in self.recent if (memory, word) in job.words()]
-        if any(self.cycle - job.cycle < start or memory == TAP_MEMORY and job.late for job in jobs):
+        if len(jobs) != 1 or jobs[0].late or self.cycle - jobs[0].cycle < ENGINE_READ_BY:
             return None
-        return jobs
+        return jobs[0]
 
+    # a write of Q that may land before or after the update reads its word: a tap
+    # of a late update shortly after its snapshot, or a matrix entry of an update
+    # that may not have read it yet
     def racing_job(self, address):
         target = decode(address)
-        if target is None or target[0] != TAP_MEMORY or target[2] != 1:
+        if target is None or target[0] == "register" or target[2] != 1 or self.write_buffer is None:
             return None
+        memory, word, _ = target
         for job in self.recent:
-            if (job.late and (TAP_MEMORY, target[1]) in job.words()
-                    and self.cycle - job.cycle <= RACE_WINDOW and self.write_buffer is not None):
+            if (memory, word) not in job.words():
+                continue
+            if memory == TAP_MEMORY:
+                if job.late and self.cycle - job.cycle <= RACE_WINDOW:
+                    return job
+            elif job in self.pending and not job.late and self.cycle - job.cycle < ENGINE_READ_BY:
                 return job
         return None
 
     def race(self, job, address, data):
-        word = decode(address)[1]
-        index = word % TAPS
+        memory, word, _ = decode(address)
         written = (self.write_buffer, sign_extend(data, 24))
+        self.raced = True
+        if memory != TAP_MEMORY:
+            if self.outcome == 0:
+                job.reread(word % 64, written)
+            else:
+                job.after.append((memory, word, written))
+            return
+        index = word % TAPS
         if self.outcome == 0:
             step = job.tap_steps()[index]
             built = (sat(written[0] + step[0], 24), sat(written[1] + step[1], 24))
@@ -383,7 +409,7 @@ class Block:
             else:
                 self.store(TAP_MEMORY, word, built, True)
         elif job in self.pending:
-            job.held.append((TAP_MEMORY, word, written))
+            job.after.append((TAP_MEMORY, word, written))
         else:
             self.store(TAP_MEMORY, word, written)
 
@@ -391,8 +417,10 @@ class Block:
         job = self.racing_job(address)
         if job is not None and self.outcome is None:
             raise RaceWrite()
+        if job is not None and self.raced:
+            self.fail("a second raced write, the bench follows one")
         self.bus_line("W")
-        self.last_held = job is not None
+        self.last_met = job is not None
         if job is not None:
             self.race(job, address, data)
             return
@@ -408,8 +436,8 @@ class Block:
             elif address == 0x0C and data & 1:
                 self.early = 0
             return
-        holding = self.holding_jobs(memory, word)
-        if not holding:
+        met = self.meeting_job(memory, word)
+        if met is None:
             self.check_quiet(memory, word)
         if memory == TAP_MEMORY and self.chirp_seen and self.cycle - self.chirp_cycle < SWAP_WINDOW:
             self.fail("tap write during the profile load")
@@ -419,10 +447,9 @@ class Block:
         if self.write_buffer is None:
             self.fail("write of Q without I")
         value = (self.write_buffer, sign_extend(data, 24))
-        self.last_held = bool(holding)
-        pending = [job for job in holding or [] if job in self.pending]
-        if pending:
-            pending[-1].held.append((memory, word, value))
+        self.last_met = met is not None
+        if met in self.pending:
+            met.after.append((memory, word, value))
             return
         self.store(memory, word, value)
 
@@ -478,11 +505,11 @@ class Block:
             if job in self.pending or self.cycle - job.commit < COMMIT_TAIL:
                 undefined.update(job.words())
         kept = (self.memories, self.expect, self.outputs, self.history, self.log,
-                self.chirp_count, self.outcome, self.write_buffer)
+                self.chirp_count, self.outcome, self.raced, self.write_buffer)
         cycle = self.cycle + cycles
         self.__init__(self.lanes)
         (self.memories, self.expect, self.outputs, self.history, self.log,
-         self.chirp_count, self.outcome, self.write_buffer) = kept
+         self.chirp_count, self.outcome, self.raced, self.write_buffer) = kept
         self.cycle = cycle
         for memory, word in sorted(undefined):
             self.memories[memory][word] = None

@@ -56,7 +56,7 @@ def replay(folder, lanes):
                 for outcome, block in enumerate(blocks):
                     block.outcome = outcome
                     block.write(address, data)
-            if kind != ("H" if blocks[0].last_held else "W"):
+            if kind != ("H" if blocks[0].last_met else "W"):
                 problems.append("stim line %d: the model gives the write another kind than %s"
                                 % (number, kind))
         elif kind in "RF":

@@ -1,7 +1,7 @@
 import random
 
 from arith import ENTRIES, TAPS, entry
-from block import CHANNELS, TAP_HOLD_FROM, TAP_MEMORY
+from block import CHANNELS, ENGINE_GUARD, ENGINE_READ_BY, TAP_MEMORY
 from stimulus import (Scene, Stimulus, aligned_set, chirp, chirp_start, earliest_set,
                       memory_address, q420, sample_set, sets_until, snapshot_cycle, wait_until,
                       word_set)
@@ -845,52 +845,77 @@ def late_write(lanes, seed, shift=4, delay=5, delta=1.0):
     return stimulus
 
 
-# channel 1 adapts alone on profile 1. software writes entry 13 of its matrix,
-# P(1, 6), right after the RX beat of set 31, so that the write meets the
-# update of that set, and tap 0 of the channel after the tap prefetch of the
-# update of set 95 and before its tap commit
-HELD_CHANNEL = 1
-HELD_ENTRY = 13
-HELD_TAP = 0
+# channel 1 adapts alone on profile 1, and each write meets one of its
+# updates. the I half of each word goes before the snapshot set, so that only
+# the write of Q meets the update. entry 35 of the matrix, P(7, 7), which the u
+# step reads last, is written just after the RX beat of set 31 and can land
+# before that read. its value of 4.5 restarts the matrix of the update that
+# reads it. entry 34 and tap 0, which the commits write late, are written after
+# the updates of sets 95 and 159 have read them
+WRITTEN_CHANNEL = 1
+RACED_ENTRY = 35
+LATER_ENTRY = 34
+LATER_TAP = 0
+
+
+def write_after_read(stimulus, scene, profile, offsets, memory, word, value, snapshot_set):
+    sets(stimulus, scene, profile, snapshot_set - 1 - stimulus.block.set_index, offsets)
+    stimulus.write(memory_address(memory, word, 0), value[0])
+    sets(stimulus, scene, profile, 1, offsets)
+    snapshot = snapshot_cycle(stimulus, WRITTEN_CHANNEL)
+    sets_until(stimulus, scene, profile, offsets, snapshot + ENGINE_READ_BY)
+    stimulus.write(memory_address(memory, word, 1), value[1])
 
 
 def held_write(lanes, seed, shift=10, delay=5, delta=1.0):
     rng = random.Random(seed)
     stimulus = Stimulus(lanes)
-    interval = stimulus.interval
     profile = 1
     scene = Scene(rng, delay)
     scene.spillover(profile)
     offsets = all_channels()
-    matrix_word = profile * 64 + HELD_ENTRY
-    tap_word = profile * 32 + HELD_CHANNEL * 8 + HELD_TAP
+    raced_word = profile * 64 + RACED_ENTRY
+    tap_word = profile * 32 + WRITTEN_CHANNEL * 8 + LATER_TAP
 
     stimulus.phase("preload")
     stimulus.preload(profile, range(CHANNELS), small_taps(rng), delta=delta)
     stimulus.write(0x0008, delay)
-    stimulus.write(0x0004, ctrl_value(ALL, 1 << HELD_CHANNEL, shift))
+    stimulus.write(0x0004, ctrl_value(ALL, 1 << WRITTEN_CHANNEL, shift))
 
-    stimulus.phase("matrix-write")
+    stimulus.phase("raced-matrix-write")
     chirp_start(stimulus, profile)
     stimulus.idle(127)
-    sets(stimulus, scene, profile, 32, offsets)
-    stimulus.idle(stimulus.block.matrix_hold_from)
-    stimulus.write_word(HELD_CHANNEL, matrix_word, (q420(0.25), q420(-0.15)))
+    sets(stimulus, scene, profile, 31, offsets)
+    stimulus.write(memory_address(WRITTEN_CHANNEL, raced_word, 0), q420(4.5))
+    sets(stimulus, scene, profile, 1, offsets)
+    snapshot = snapshot_cycle(stimulus, WRITTEN_CHANNEL)
+    stimulus.idle(stimulus.block.update_start)
+    stimulus.write(memory_address(WRITTEN_CHANNEL, raced_word, 1), 0)
 
-    stimulus.phase("tap-write")
-    sets(stimulus, scene, profile, 64, offsets)
-    snapshot = snapshot_cycle(stimulus, HELD_CHANNEL)
-    sets_until(stimulus, scene, profile, offsets, snapshot + TAP_HOLD_FROM)
-    stimulus.write_word(TAP_MEMORY, tap_word, random_word(rng))
+    # the stream waits, so that the entry is read back before the update's taps apply
+    wait_until(stimulus, snapshot + ENGINE_GUARD)
+    stimulus.read_word(WRITTEN_CHANNEL, raced_word)
+    stimulus.read(0x0010)
+    for i in range(TAPS):
+        stimulus.read_word(TAP_MEMORY, profile * 32 + WRITTEN_CHANNEL * 8 + i)
+
+    stimulus.phase("matrix-write-after-read")
+    write_after_read(stimulus, scene, profile, offsets, WRITTEN_CHANNEL, profile * 64 + LATER_ENTRY,
+                     (q420(0.25), q420(-0.15)), 95)
+
+    stimulus.phase("tap-write-after-read")
+    tap = random_word(rng)
+    write_after_read(stimulus, scene, profile, offsets, TAP_MEMORY, tap_word,
+                     (tap[0] & 0xFFFFFF, tap[1] & 0xFFFFFF), 159)
     sets(stimulus, scene, profile, 64, offsets)
     settle(stimulus)
 
     stimulus.phase("readback")
     stimulus.read(0x0010)
     for i in range(TAPS):
-        stimulus.read_word(TAP_MEMORY, profile * 32 + HELD_CHANNEL * 8 + i)
+        stimulus.read_word(TAP_MEMORY, profile * 32 + WRITTEN_CHANNEL * 8 + i)
     for e in range(ENTRIES):
-        stimulus.read_word(HELD_CHANNEL, profile * 64 + e)
+        stimulus.read_word(WRITTEN_CHANNEL, profile * 64 + e)
     return stimulus
 
 

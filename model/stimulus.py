@@ -23,7 +23,7 @@ def q420(value):
     return sat(int(math.floor(value * (1 << 20) + 0.5)), 24)
 
 
-# lines of the two outcomes of a raced tap write; where they differ, an F line
+# lines of the two outcomes of a raced write; where they differ, an F line
 # gives the value of each
 def merge_outcomes(first, second):
     merged = []
@@ -95,7 +95,7 @@ class Stimulus:
             self.blocks = [self.block, other]
             for block in self.blocks:
                 block.write(address, data)
-        kind = "H" if self.block.last_held else "W"
+        kind = "H" if self.block.last_met else "W"
         self.lines.append("%s %04x %08x" % (kind, address, data & 0xFFFFFFFF))
 
     # after a raced write a read may give either outcome's value; the first

@@ -1,3 +1,4 @@
+import copy
 import glob
 import os
 import sys
@@ -8,7 +9,7 @@ sys.path.insert(0, HERE)
 
 from arith import (applied_tap, cancel, entry, forget, reciprocal, restart_matrix, rnd, sat,
                    update)
-from block import Block, StimulusError
+from block import ENGINE_READ_BY, Block, RaceWrite, StimulusError
 from replay import replay
 
 ONE = 1 << 20
@@ -165,7 +166,7 @@ class Streams(unittest.TestCase):
         self.assertEqual(block.read(0x0010), 1)
         return history
 
-    def adapting_block(self):
+    def adapting_block(self, count=16):
         block = Block(2)
         for word in range(32):
             block.write(0x1000 + word * 8, 0)
@@ -176,24 +177,52 @@ class Streams(unittest.TestCase):
         block.write(0x0004, 0x411)
         block.step((1, 0), {})
         block.idle(127)
-        for k in range(16):
-            block.step((0, 0x10002000 + k), {0: 0x08000400})
-            block.idle(block.interval - 1)
+        self.adapting_sets(block, 0, count)
         return block
 
-    # a matrix write during an update lands after its matrix commit
-    def test_held_matrix_write(self):
+    def adapting_sets(self, block, first, count):
+        for k in range(first, first + count):
+            block.step((0, 0x10002000 + k), {0: 0x08000400})
+            block.idle(block.interval - 1)
+
+    # a matrix write just after the snapshot may land before the u step reads it
+    def test_raced_matrix_write(self):
+        block = self.adapting_block(15)
+        block.write(0x2008, 0x40000)
+        self.adapting_sets(block, 15, 1)
+        with self.assertRaises(RaceWrite):
+            block.write(0x200C, 0x1000)
+        results = []
+        for outcome in (0, 1):
+            fork = copy.deepcopy(block)
+            fork.outcome = outcome
+            job = fork.pending[0]
+            fork.write(0x200C, 0x1000)
+            self.assertTrue(fork.last_met)
+            fork.idle(200)
+            self.assertNotIn(job, fork.pending)
+            results.append((job.taps, fork.memories[0][1]))
+        write_first, update_first = results
+        self.assertNotEqual(write_first[0], update_first[0])
+        self.assertNotEqual(write_first[1], (0x40000, 0x1000))
+        self.assertEqual(update_first[1], (0x40000, 0x1000))
+
+    # a matrix write after the u step lands after the read, and the commit leaves it
+    def test_matrix_write_after_read(self):
         block = self.adapting_block()
         job = block.pending[0]
+        block.idle(ENGINE_READ_BY)
+        taps = list(job.taps)
         block.write(0x2008, 0x40000)
         block.write(0x200C, 0x1000)
-        self.assertTrue(block.last_held)
+        self.assertTrue(block.last_met)
         self.assertEqual(block.memories[0][1], (0, 0))
         block.idle(200)
         self.assertNotIn(job, block.pending)
+        self.assertEqual(job.taps, taps)
         self.assertEqual(block.memories[0][1], (0x40000, 0x1000))
 
-    # a tap write before the tap prefetch has begun has no fixed order
+    # the model cannot time a tap write against the tap prefetch before 150 cycles
     def test_early_tap_write_refused(self):
         block = self.adapting_block()
         block.idle(40)

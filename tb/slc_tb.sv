@@ -288,8 +288,8 @@ module slc_tb;
     end
   end
 
-  // outcome of a raced tap write as read back: 0 when the update built on the written value,
-  // 1 when the write landed after the tap commit
+  // outcome of a raced write as read back: 0 when the write landed before the update read
+  // its word, 1 when it landed after that read
   int race_outcome = -1;
 
   // stream output monitor
@@ -405,13 +405,6 @@ module slc_tb;
   int bus_transfers = 0;
   event address_taken;
 
-  // a write that an update holds may wait 256 core cycles more, 640 at LANES = 4
-  int okay_limit = OKAY_CYCLE_LIMIT;
-
-  function automatic int held_limit();
-    return OKAY_CYCLE_LIMIT + (lanes == 4 ? 482 : 193);
-  endfunction
-
   task automatic bus_idle();
     hsel = 1'b0;
     htrans = HTRANS_IDLE;
@@ -488,8 +481,8 @@ module slc_tb;
           rdata = hrdata;
           if (!write && $isunknown(hrdata))
             fail($sformatf("hrdata is X for the read of %h", address));
-          if (cycles > okay_limit)
-            fail($sformatf("OKAY to the transfer at %h after %0d hclk cycles, limit %0d", address, cycles, okay_limit));
+          if (cycles > OKAY_CYCLE_LIMIT)
+            fail($sformatf("OKAY to the transfer at %h after %0d hclk cycles, limit %0d", address, cycles, OKAY_CYCLE_LIMIT));
         end
         break;
       end
@@ -502,7 +495,7 @@ module slc_tb;
         error_first = 1'b0;
       end
       cycles++;
-      if (cycles > HANG_CYCLE_LIMIT && cycles > okay_limit) begin
+      if (cycles > HANG_CYCLE_LIMIT) begin
         fail($sformatf("transfer at %h not done after %0d hclk cycles", address, cycles));
         $finish;
       end
@@ -982,9 +975,7 @@ module slc_tb;
           realtime when;
           drive_idle();
           readback_stop();
-          okay_limit = entry.kind == "H" ? held_limit() : OKAY_CYCLE_LIMIT;
           bus_transfer(entry.address, entry.write, entry.data, HSIZE_WORD, result, rdata, overlap, when);
-          okay_limit = OKAY_CYCLE_LIMIT;
           if (entry.kind == "E" && result != BUS_ERROR)
             fail($sformatf("stim.txt line %0d: transfer at %h gets %s, expected ERROR", entry.line, entry.address, result.name()));
           if (entry.kind != "E" && result != BUS_OKAY)
@@ -1018,7 +1009,7 @@ module slc_tb;
           if (result != BUS_OKAY)
             fail($sformatf("stim.txt line %0d: read of %h gets %s, expected OKAY", entry.line, entry.address, result.name()));
           else if (seen < 0)
-            fail($sformatf("stim.txt line %0d: read of %h gives %h, expected %h (update on the written value) or %h (write after the tap commit)",
+            fail($sformatf("stim.txt line %0d: read of %h gives %h, expected %h (write first) or %h (update first)",
                            entry.line, entry.address, rdata, entry.data, entry.alternative));
           else if (race_outcome < 0) begin
             race_outcome = seen;
