@@ -653,8 +653,8 @@ stimulus that keeps to the interface document at ``LANES`` = 2:
        the RLS engine
      - ``pf_profile`` and ``pf_channel`` then copy ``profile_k`` and
        ``channel_k`` in every cycle of the control clock instead of at the
-       start of the tap prefetch, and they are read only for the tap hold
-       while ``w_pre`` is set. Below ``LANES`` = 4 the engine has one bank,
+       start of the tap prefetch, and they are read only for the tap skip
+       flags while ``w_pre`` is set and the tap commit has not begun. Below ``LANES`` = 4 the engine has one bank,
        and ``profile_k`` and ``channel_k`` change only when the next update
        is accepted at the replica beat of its snapshot set, 16 T = 256 or
        more cycles after the one before. The tap commit of an update that is
@@ -851,16 +851,20 @@ preload run                    copy of the RTL without the chirp-start condition
                                the taps of the update of set 159, and 79 reads
                                of the final readback fail, out1 first giving
                                f51ae505 for f51de501
-``bus_hold_bound``             copy of the RTL with the bound at 100 cycles: the
-                               assertion fires in ``l2/heldwrite``
-``bus_wait_bound``             copy of the RTL that counts held cycles as a wait:
-                               the assertion fires in ``l2/heldwrite``
+``bus_wait_bound``             copy of the RTL with the bound at 4 cycles: the
+                               assertion fires in bus, resets and the run that
+                               follows reload
+skip flags                     copy of the RTL whose commits ignore the skip
+                               flags: ``l2/heldwrite`` fails after its raced
+                               write, out1 giving f51ae505 for f51de501
+``queued_bank_kept``           copy of the RTL whose queued matrix commit starts
+                               only in the first 16 of every 256 cycles: the
+                               assertion fires in bus, tone and the run that
+                               follows reload, and ``matrix_commit_ends`` first
+                               in seven other runs
 ``H`` lines                    the ``H`` line of entry 35 in ``l2/heldwrite``
                                made a ``W``: the replay of the model reports the
                                kind
-hold release (unit bench)      copy of ``slc_rls`` whose matrix hold map never
-                               clears: every update and abort point reports a
-                               hold that stays set, as does ``control_closed``
 ``+then`` runs                 one O line of ``l2/latewrite`` changed from
                                25a60fa5 to f5a60fa5: the run that follows reload
                                fails with out1 giving 25a60fa5 for f5a60fa5; a
