@@ -340,19 +340,17 @@ named by their plusarg.
        and the matrix differ by a few LSB from both orders. A tap write
        between the tap prefetch and the tap commit is lost in the same way.
      - moderate
-     - The engine gives the profile store registered hold maps, by memory
-       and profile for the matrix and by profile and channel for the taps.
-       A write of Q to a word of an update in flight is not granted from the
-       start of the update, or from its tap prefetch, until its commit has
-       ended, so it lands after the update's last access. The hold is at
-       most 256 cycles at ``LANES`` = 1 and 2 and 640 at 4, and the
-       interface gives the wait states that it adds.
-     - ``heldwrite`` at every ``LANES``: entry 13 of channel 1 written just
-       after the snapshot of set 31 and tap 0 after the tap prefetch of set
-       95, every output and the channel's taps and matrix read back against
-       the model. It failed on the RTL before the fix at ``LANES`` 1, 2 and
-       4, and with the tap hold alone removed; assertion ``bus_hold_bound``
-       in every run
+     - The u step reads every entry once and keeps the entries right of the
+       diagonal in a pair buffer of 16 words until their conjugate use, and
+       the prefetch reads every tap once. A write that lands after that read
+       sets a skip flag of the word, and the commit leaves the word as the
+       bus wrote it, so the update comes first. A write before the read is
+       read by the update. No write is held (R33).
+     - ``heldwrite`` at every ``LANES``: a raced write of entry 35 checked
+       for the order read back, entry 34 after the u step and tap 0 after
+       the prefetch checked as update first, every output and the channel's
+       taps and matrix read back against the model; a copy of the RTL whose
+       commits ignore the skip flags fails it
    * - R27
      - At ``LANES`` = 4 channel 0 ends a chirp on a late update of the
        profile of the next chirp, and the update of set 15 of that chirp
@@ -416,7 +414,6 @@ named by their plusarg.
        reset at clock edges, and each memory wrapper holds its enable low
        from the first edge at which a clocked copy of the reset is set, so
        the access that the pins hold ends whole and none starts after it.
-       The bus write holds follow the same rule.
      - own check ``check-macro-pins`` on the synthesized netlist, which
        listed 99 registers before the fix and misses on a netlist with one
        strobe back on the reset; ``corereset`` at every ``LANES``
@@ -444,3 +441,18 @@ named by their plusarg.
        parasitics, the last ECO round's extraction scaled as sign-off scales
        it.
      - ``make views`` and its read-back in the release run
+   * - R33
+     - The fix of R26 as first made held a write of Q to a word of an update
+       in flight until the update had written the word back. At
+       ``LANES`` = 2, with channel 2 adapting and the Q write of entry 33
+       three cycles after the replica beat of its snapshot set, ``hreadyout``
+       stayed low for 159 ``hclk`` cycles (up to 233, and 522 at
+       ``LANES`` = 4), against 40 for every transfer, and no other master
+       reached the bus for up to 2.3 us.
+     - moderate
+     - The fix of R26 as it stands: no write is held, and the order comes
+       from the read-once u step and the skip flags of the commits. Every
+       transfer completes within 40 ``hclk`` cycles again.
+     - the bench's 40-cycle bound on every transfer, which ``heldwrite``
+       failed on the RTL with the holds at every ``LANES`` (161, 49 and 44
+       ``hclk`` cycles at ``LANES`` = 2); assertion ``bus_wait_bound``
