@@ -67,7 +67,8 @@
       "+test=heldwrite",
       "+test=latetaps",
       "+test=lateload",
-      "+test=earlychirp"
+      "+test=earlychirp",
+      "+test=earlysame"
     ]
   },
   "spec": "doc/specification.rst",

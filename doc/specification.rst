@@ -243,10 +243,13 @@ active bank then holds that job back for two cycles, as any copy does.
 The commit point and E are fixed so that the outputs are exact whatever the
 engine's internal schedule. At full rate the tap commit ends near cycle
 t + 202, while the job of set n + E starts no earlier than 256 - T + 1 cycles
-after t, which leaves at least 23 cycles at ``LANES`` = 1. The next update of
-channel c reads P no earlier than 64 T cycles after t, long after the matrix
-commit ends. A bus write to a word of an update in flight is held until the
-update has written the word back (section Profile store and memories).
+after t, which leaves at least 23 cycles at ``LANES`` = 1. Within a chirp
+the next update of channel c reads P no earlier than 64 T cycles after t,
+long after the matrix commit ends. After a chirp-start beat it can come
+sooner, and at ``LANES`` = 4 it then reads each entry of P only once the
+matrix commit has written it (section RLS engine). A bus write to a word of
+an update in flight is held until the update has written the word back
+(section Profile store and memories).
 
 Chirp boundary
 --------------
@@ -363,17 +366,31 @@ next channel computes u from its own matrix memory. The multiplier serves the
 gain and tap operations first, then the matrix commit, then u. A one-entry
 read-ahead buffer keeps u reading while the multiplier is taken, and a
 one-deep queue holds the next matrix commit. The least margin measured at the
-commit point was 5 cycles. The taps must be ready at the commit point in
-every case, and an assertion in the RTL checks that.
+commit point was 5 cycles. The taps must be ready at the commit point, and
+an assertion in the RTL checks that. An early chirp on the profile of a late
+update is the one case in which they can miss it (below).
 
 A chirp whose first sample beat is early can bring the next snapshot of a
 late channel as soon as 137 cycles after the late snapshot, while the matrix
 commit of the late update writes the same memory. When the two updates have
 different profiles, the matrix commit pauses while the other bank reads that
 memory for u, and u waits only until the operations in flight have written
-back. On the same profile u waits for the whole matrix commit, because it
-must read the new P. In the ``earlychirp`` run the taps of such an update
-were ready 60 cycles or more before its commit point.
+back. In the ``earlychirp`` run the taps of such an update were ready 60
+cycles or more before its commit point.
+
+On the same profile u must read the new P. It reads nothing while the late
+update has not committed or its matrix commit waits in the queue. It then
+follows the matrix commit: it reads an entry only once the commit has written
+it, and only in a cycle in which the commit neither reads nor writes that
+memory. The commit reads and writes each entry on the single port, one entry
+every other cycle, so the port stays busy and u gains only the end of the
+commit. With every channel adapting at full rate, the taps of the next update
+were ready at its commit point when its snapshot came 168 cycles or more after
+the RX beat of the late snapshot, that is with a first sample beat 40 cycles
+or more after a chirp-start beat that comes T after that RX beat. An earlier
+snapshot misses its commit point. The assertion ``commit_taps_ready`` then
+fires, and without it the abort at the commit point drops that update and
+the one in the other bank.
 
 Profile store and memories
 --------------------------

@@ -92,7 +92,8 @@ The model settles the following points, on which the RTL must agree.
    of channels 0 and 1.
 #. At ``LANES`` = 4 a late update that has not reached its commit point when
    the next chirp-start beat comes commits before the load of that beat, so
-   the load reads its taps.
+   the load reads its taps. It also commits before the next snapshot of its
+   channel and profile, whose update builds on its taps and matrix.
 #. The memory write buffer is one register. It is loaded by each write of an
    I half and is left unchanged by a write of a Q half, so a write of Q to
    another word of the same memory uses the last I written. The bus run
@@ -252,6 +253,10 @@ l4/lateload     3,160   803        960       15         0          chirps of pro
 l4/earlychirp   3,341   803        1,216     19         0          early first samples 37 and 16 cycles
                                                                    after the chirp start that makes
                                                                    channel 0 late, on another profile
+l4/earlysame    4,019   403        1,536     24         0          early first samples 43, 31 and 16
+                                                                   cycles after the chirp start that
+                                                                   makes channel 0 late, on the same
+                                                                   profile
 l1/workload     11,868  807        1,344     20         0          4 chirps of 80 sets
 l1/boundary     29,880  1,024      3,480     54         0          12 chirps of 16 to 256 sets, one on
                                                                    profile 2, early sets in the last as
@@ -375,6 +380,16 @@ after its chirp-start beat, so that the snapshot of channel 0 at set 15 comes
 165 cycles after the RX beat of the late one. The next chirp does the same
 with the profiles swapped and 16 cycles (144). Every update must commit, and
 channel 0 uses the taps of set 15 from set 47.
+
+The earlysame run does the same on one profile. Each chirp of profile 2 ends
+on the snapshot of channel 0 at set 79, and the next chirp of profile 2
+starts T, T + 1 and T cycles after its RX beat, with the first sample beat
+43, 31 and 16 cycles after the chirp-start beat. The snapshot of channel 0 at
+set 15 then comes 171, 160 and 144 cycles after the late one. The update of
+set 15 must build on the taps and matrix of the late update, commit at its
+commit point and apply its taps from set 47. A last chirp of 64 sets starts
+128 cycles after its chirp-start beat, and the run ends with the readback of
+``UPDATES`` and of profile 2.
 
 The tone run leaves the first eight blocks of 256 sets to converge. In each of
 the last four the mean output power of every channel must stay below 10 times
@@ -695,16 +710,21 @@ all in sets 0 to 31. The model applies the taps at set E as well at that
 The configuration is named after ``LANES`` (``slc-l4``), so the open item
 covers that build alone.
 
-No run at ``LANES`` = 4 starts an early chirp on the profile of a late
-update. When the snapshot of channel 0 at set 15 of that chirp comes before
-the commit point of the late update of channel 0, the model builds the new
-update on the taps and matrix from before the late update, while the engine
-reads them during and after the late commit, and its taps are not ready at
-the commit point. A copy of the earlychirp stimulus on one profile with the
-first sample beat 37 cycles after the chirp-start beat fires
-``commit_taps_ready``, as it did before the changes of R27 to R29. With the
-first sample 100 cycles after it the snapshot comes after the commit point,
-and the copy passes.
+The earlysame run fails at ``LANES`` = 4, because after an early chirp on
+the profile of a late update the taps of the next update of that channel can
+miss its commit point (specification, section RLS engine). It passes the
+first early chirp, whose snapshot of channel 0 at set 15 comes 171 cycles
+after the late one, and in the second (160 cycles) ``commit_taps_ready``
+fires at 56,810 ns. A copy of the RTL without that assertion drops the
+update at its commit point, together with the update of channel 1 in the
+other bank, and out0 gives dc9b0125 for d46300f2 at set 47 (57,355 ns). On
+stimulus that is not kept, with the chirp start T, T + 1 and T + 4 cycles
+after the late RX beat and every first-sample gap from 30 to 49 cycles, the
+taps were ready whenever the snapshot came 168 cycles or more after the late
+one and late at 167 or less. Chirps that end on the snapshot of channel 1, 2
+or 3 passed at every gap tried from 16 to 124 cycles. The model builds the
+update on the late one in every case, so its expected values follow the
+requirement.
 
 The memory pins change only at clock edges when ``core_rst_n`` falls
 (specification, section Memory pins at reset), but no run or check shows the
@@ -741,6 +761,17 @@ Check                          Failure seen
 ``l4/earlychirp``              RTL before R29: assertion ``commit_taps_ready``
                                fires at 94,402 ns, and the RTL whose matrix commit
                                does not pause fails the same way
+``l4/earlysame``               RTL whose u waits for the whole matrix commit on
+                               its own profile: ``commit_taps_ready`` fires in
+                               the first early chirp at 51,756 ns (the delivered
+                               RTL fails in the second, see Known misses)
+``matrix_port_shared``         copy of the RTL whose u also reads in a cycle in
+                               which the matrix commit writes that memory: fires
+                               in the earlysame run at 50,403 ns
+``u_reads_written``            copy of the RTL whose u does not wait for an older
+                               update of its matrix: fires in the earlysame run
+                               at 55,449 ns, and a copy whose u ignores the count
+                               of written entries at 55,531 ns
 ``matrix_commit_ends``         an RTL copy with the bound at t + 200: fires in 10
                                of the 16 runs at ``LANES`` = 2, workload first
 ``l2/settings``                RTL before the fix of R20, whose copy waited for a

@@ -314,6 +314,12 @@ class Block:
 
     def snapshot(self, t, channel, error):
         p = self.profile
+
+        # an update of this channel and profile still in flight is late, and
+        # the engine writes it back before this update reads the taps and matrix
+        for job in [job for job in self.pending if job.channel == channel and job.profile == p]:
+            self.pending.remove(job)
+            self.commit(job)
         taps = [self.fetch(TAP_MEMORY, p * 32 + channel * 8 + i) for i in range(TAPS)]
         stored = [self.fetch(channel, p * 64 + e) for e in range(ENTRIES)]
         new_taps, new_matrix = update(self.window, error, taps, stored, self.shift)

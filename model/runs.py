@@ -1014,3 +1014,42 @@ def early_chirp(lanes, seed, shift=4, delay=5, delta=1.0):
     stimulus.read(0x0010)
     readback(stimulus, (0, 3), range(CHANNELS))
     return stimulus
+
+
+# each chirp of profile 2 ends on the snapshot of channel 0 at set 79, and the
+# next one starts early on the same profile, so the update of set 15 reads the
+# taps and matrix that the late update of set 79 writes. with t the RX beat of
+# set 79 the snapshot of set 15 comes at t + 171, t + 160 and t + 144
+def early_same(lanes, seed, shift=4, delay=5, delta=1.0):
+    rng = random.Random(seed)
+    stimulus = Stimulus(lanes)
+    scene = Scene(rng, delay)
+    scene.spillover(2)
+    offsets = all_channels(0)
+
+    stimulus.phase("preload")
+    stimulus.preload(2, range(CHANNELS), small_taps(rng), delta=delta)
+    stimulus.write(0x0008, delay)
+    stimulus.write(0x0004, ctrl_value(ALL, ALL, shift))
+
+    stimulus.phase("chirp-a")
+    chirp(stimulus, scene, 2, 80, offsets)
+
+    stimulus.phase("early-43")
+    chirp(stimulus, scene, 2, 80, offsets, gap=43)
+
+    # chirp start at t + 9
+    stimulus.phase("early-31")
+    stimulus.idle(1)
+    chirp(stimulus, scene, 2, 80, offsets, gap=31)
+
+    stimulus.phase("early-16")
+    chirp(stimulus, scene, 2, 80, offsets, gap=16)
+
+    stimulus.phase("last-chirp")
+    chirp(stimulus, scene, 2, 64, offsets)
+    settle(stimulus)
+    stimulus.phase("readback")
+    stimulus.read(0x0010)
+    readback(stimulus, (2,), range(CHANNELS))
+    return stimulus

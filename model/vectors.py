@@ -58,6 +58,7 @@ def main():
         ("l4/latetaps", lambda: runs.late_taps(4, seed=83)),
         ("l4/lateload", lambda: runs.late_load(4, seed=89)),
         ("l4/earlychirp", lambda: runs.early_chirp(4, seed=97)),
+        ("l4/earlysame", lambda: runs.early_same(4, seed=101)),
     ]
     for name, build in plan:
         if arguments.only and name not in arguments.only:

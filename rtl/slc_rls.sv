@@ -230,6 +230,10 @@ module slc_rls #(
   logic [7:0] tc_set;
   logic       c_yield;
   logic       c_drained;
+  logic [5:0] c_stored;
+  logic [5:0] u_entry;
+  logic       u_follow;
+  logic       u_behind;
 
   // selections by bank pointer
   logic       live_u;
@@ -583,7 +587,26 @@ module slc_rls #(
                     !((c_issuing && c_bank == u_ptr && c_row <= u_row) || (c_wait && c_wait_bank == u_ptr));
   assign start_u  = !u_run && !u_tail && !front_abort &&
                     ((live_u && !done_u) || (accept && alloc_ptr == u_ptr));
-  assign u_mem_ok = !bus_slot_next && !(c_active && c_channel == channel_u && !(c_yield && c_drained));
+  assign u_mem_ok = !bus_slot_next && !u_behind &&
+                    !(c_active && c_channel == channel_u && !(c_yield && c_drained) && !u_follow);
+
+  // On its own matrix u reads an entry only once the matrix commit has written it, and only in
+  // a cycle that the commit leaves free. It reads nothing while an older update of that matrix
+  // has still to commit or waits in the queue, which an early chirp start can bring about.
+  assign u_entry  = entry_of((read_col < read_row) ? read_col : read_row,
+                             (read_col < read_row) ? read_row : read_col);
+  assign u_follow = !EARLY_START && c_profile == profile_u && u_entry < c_stored &&
+                    !c_issue && !en_c_write && !c_hold;
+
+  always_comb begin
+    u_behind = !EARLY_START && c_wait && c_wait_channel == channel_u && c_wait_profile == profile_u;
+    for (int b = 0; b < BANKS; b++) begin
+      if (!EARLY_START && u_ptr != 1'(b) && live[b] && u_done[b] &&
+          channel_bank[b] == channel_u && profile_bank[b] == profile_u) begin
+        u_behind = 1'b1;
+      end
+    end
+  end
 
   assign u_issue = u_run && row_free && !k_issue && !c_issue && !front_abort && (la_busy || u_mem_ok);
 
@@ -889,6 +912,7 @@ module slc_rls #(
       c_wait_shift   <= 4'd0;
       c_wait_restart <= 1'b0;
       c_restart      <= 1'b0;
+      c_stored       <= 6'd0;
     end else begin
       c_last_issue <= c_issue;
       if (c_queue) begin
@@ -905,6 +929,11 @@ module slc_rls #(
       c_final      <= (en_c_write && !bus_slot_next && stage_op[9].last) || (c_hold && c_hold_last);
       if (c_final) begin
         c_active <= 1'b0;
+      end
+      if (c_start) begin
+        c_stored <= 6'd0;
+      end else if ((en_c_write && !bus_slot_next) || c_hold) begin
+        c_stored <= c_stored + 6'd1;
       end
       if (c_start) begin
         c_active  <= 1'b1;
@@ -1685,6 +1714,30 @@ module slc_rls #(
   // a held update has its taps by its commit point, which bounds the wait of the load
   held_taps_ready: assert property (@(posedge clk) disable iff (!rst_n)
     rst_n |=> !(|(due_point & held & ~k_done)));
+
+  // u and a matrix commit never share a memory port in one cycle
+  matrix_port_shared: assert property (@(posedge clk) disable iff (!rst_n)
+    rst_n |=> !(u_read && c_channel == channel_u && (c_issue || en_c_write || c_hold)));
+
+  // u reads no entry of its matrix that a commit has still to write
+  logic u_entry_waiting;
+
+  always_comb begin
+    u_entry_waiting = c_issuing && c_entry <= u_entry;
+    for (int s = 1; s <= 9; s++) begin
+      if (stage_valid[s] && stage_op[s].kind == OP_MATRIX &&
+          entry_of(stage_op[s].row, stage_op[s].col) == u_entry) begin
+        u_entry_waiting = 1'b1;
+      end
+    end
+    if (c_hold && c_address_q[5:0] == u_entry) begin
+      u_entry_waiting = 1'b1;
+    end
+  end
+
+  u_reads_written: assert property (@(posedge clk) disable iff (!rst_n)
+    rst_n |=> !(u_read && (u_behind ||
+                           (c_active && c_channel == channel_u && c_profile == profile_u && u_entry_waiting))));
 
   commit_engine_free: assert property (@(posedge clk) disable iff (!rst_n)
     rst_n |=> !(strict_due && !chirp_start && commit_blocked));
