@@ -637,16 +637,33 @@ module slc_rls #(
   // On its own matrix u reads an entry only once the matrix commit has written it, and only in
   // a cycle that the commit leaves free. It reads nothing while an older update of that matrix
   // has still to commit or waits in the queue, which an early chirp start can bring about.
-  assign u_entry  = entry_of(u_row, read_col);
-  assign u_follow = !EARLY_START && c_profile == profile_u && u_entry < c_stored &&
-                    !c_issue && !en_c_write && !c_hold;
+  assign u_entry = entry_of(u_row, read_col);
 
-  always_comb begin
-    u_behind = !EARLY_START && c_wait && c_wait_channel == channel_u && c_wait_profile == profile_u;
-    for (int b = 0; b < BANKS; b++) begin
-      if (!EARLY_START && u_ptr != 1'(b) && live[b] && u_done[b] &&
-          channel_bank[b] == channel_u && profile_bank[b] == profile_u) begin
-        u_behind = 1'b1;
+  if (EARLY_START) begin : g_single_matrix
+    assign u_follow = 1'b0;
+    assign u_behind = 1'b0;
+    assign c_stored = 6'd0;
+  end else begin : g_follow
+    assign u_follow = c_profile == profile_u && u_entry < c_stored && !c_issue && !en_c_write && !c_hold;
+
+    always_comb begin
+      u_behind = c_wait && c_wait_channel == channel_u && c_wait_profile == profile_u;
+      for (int b = 0; b < BANKS; b++) begin
+        if (u_ptr != 1'(b) && live[b] && u_done[b] && channel_bank[b] == channel_u &&
+            profile_bank[b] == profile_u) begin
+          u_behind = 1'b1;
+        end
+      end
+    end
+
+    // entries that the running matrix commit has passed
+    always_ff @(posedge control_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        c_stored <= 6'd0;
+      end else if (c_start) begin
+        c_stored <= 6'd0;
+      end else if ((en_c_write && !bus_slot_next) || c_hold) begin
+        c_stored <= c_stored + 6'd1;
       end
     end
   end
@@ -968,7 +985,6 @@ module slc_rls #(
       c_wait_shift   <= 4'd0;
       c_wait_restart <= 1'b0;
       c_restart      <= 1'b0;
-      c_stored       <= 6'd0;
     end else begin
       c_last_issue <= c_issue;
       if (c_queue) begin
@@ -985,11 +1001,6 @@ module slc_rls #(
       c_final      <= (en_c_write && !bus_slot_next && stage_op[9].last) || (c_hold && c_hold_last);
       if (c_final) begin
         c_active <= 1'b0;
-      end
-      if (c_start) begin
-        c_stored <= 6'd0;
-      end else if ((en_c_write && !bus_slot_next) || c_hold) begin
-        c_stored <= c_stored + 6'd1;
       end
       if (c_start) begin
         c_active  <= 1'b1;
