@@ -64,7 +64,8 @@
       "+test=resets",
       "+test=corereset",
       "+test=latewrite",
-      "+test=heldwrite"
+      "+test=heldwrite",
+      "+test=latefetch"
     ]
   },
   "spec": "doc/specification.rst",

@@ -66,7 +66,7 @@
       "+test=settings",
       "+test=bus",
       "+test=boundary",
-      "+test=reload +then=corereset:latewrite:heldwrite",
+      "+test=reload +then=corereset:latewrite:heldwrite:latefetch",
       "+test=tone",
       "+test=preload",
       "+test=resets"

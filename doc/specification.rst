@@ -169,9 +169,22 @@ commit point is cycle t + 192. Every update commits: it writes w' to the tap
 memory and P' to the matrix memory of channel c, and counts in ``UPDATES``
 as committed. At ``LANES`` = 1 and 2 the matrix write starts as soon as the
 taps are ready, which is before the commit point, and writes its last word in
-cycle t + 240 at the latest, before the next update can start. An assertion
-in the RTL checks that bound. At ``LANES`` = 4 the matrix memory is written
-from the commit onwards. A bus read of a matrix word of the update before
+cycle t + 240 at the latest, before the next update can start. A chirp-start
+beat in cycle s that comes before the taps are ready can stop the tap
+prefetch until the swap, in cycle w (section Chirp boundary). The prefetch
+then issues its eight reads from cycle w on, within nine cycles since one of
+them can meet a bus slot. The tap step decides its eight operations from four
+cycles after the last read, and the last new tap is ready seven cycles after
+the last of them, in cycle w + 26 at the latest. The matrix commit takes at
+most 109 cycles from there (section RLS engine). An update whose taps are
+ready only after such a swap therefore writes its last matrix word by cycle
+t + 240 or w + 135, whichever is later, and an assertion in the RTL checks
+both bounds. The swap comes at most 120 cycles after the chirp-start beat
+(interface, section Chirp boundary), so that word is written by s + 255. The
+next update of any channel starts at the replica beat of a set 15, at least
+16 + 15 T cycles after s (256 at ``LANES`` = 2 and 496 at 1), so the matrix
+write of a late update also ends before it. At ``LANES`` = 4 the matrix
+memory is written from the commit onwards. A bus read of a matrix word of the update before
 its matrix write has ended may return the old or the new value. A core reset discards every update in
 flight without counting it. If the reset comes while an update writes either
 memory, the words that it has written stay, and the word whose write the

@@ -233,6 +233,13 @@ l2/heldwrite    3,407   447        672       3          0          channel 1 ada
                                                                    beat of set 31, tap 0 150 cycles after
                                                                    that of set 95, and the readback of
                                                                    its taps and matrix
+l2/latefetch    11,280  1,499      1,996     28         0          all channels adapting at full rate,
+                                                                   a chirp of 80 sets that ends on the
+                                                                   snapshot of channel 0 at set 79 with
+                                                                   the chirp start at t + 76, 16 chirps
+                                                                   of 16 sets with it at t + 79, the
+                                                                   readback of channel 0 in a chirp of
+                                                                   profile 2, both profiles at the end
 l4/workload     7,260   807        2,944     42         1          6 chirps of 120 sets
 l4/boundary     10,440  936        4,216     65         0          11 chirps of 48 to 256 sets, one on
                                                                    profile 2
@@ -260,6 +267,8 @@ l1/reload       11,404  84         1,248     0          0          as ``l2/reloa
 l1/corereset    7,634   1,595      816       6          0          as ``l2/corereset``
 l1/latewrite    7,472   862        736       11         0          as ``l2/latewrite``
 l1/heldwrite    5,935   447        652       3          0          as ``l2/heldwrite``
+l1/latefetch    18,175  1,499      1,860     28         0          as ``l2/latefetch``, the first chirp
+                                                                   start at t + 72
 ==============  ======  =========  ========  =========  =========  ======================================
 
 The boundary runs check that the last update of every chirp commits and
@@ -351,6 +360,28 @@ commit. The write must land after the commit, so the word reads back as
 written and the update of set 159 builds on it. The probe saw the Q write of
 the matrix word held for 184 cycles at ``LANES`` = 1 and 2 and 237 at 4, and
 that of the tap word for 31. Both writes are ``H`` lines.
+
+The latefetch runs make a chirp-start beat stop the tap prefetch of a late
+update until the swap (specification, section Update timing). Every channel
+adapts with m = 4 at full rate, and the RX beat of channel 0 comes with its
+replica beat. The first chirp of profile 1 ends on the snapshot of channel 0
+at set 79, and the chirp-start beat of the next chirp of profile 1 comes 76
+cycles after its RX beat (72 at ``LANES`` = 1), with the first sample beat
+128 cycles later. Sixteen chirps of 16 sets follow, each ending on the
+snapshot of channel 0 at set 15 with the chirp-start beat 79 cycles after its
+RX beat. Each moves the phase of the bus slot against the snapshot back by
+one cycle, so one of them meets each of the 16 phases. The chirp after the
+last of them runs on profile 2, and software reads back the taps and the
+matrix of channel 0 of profile 1 in it. Every output is compared with the
+model, so the late taps must cancel set 0 of each following chirp of profile
+1, and ``UPDATES`` and both profiles are read back at the end. The probe saw
+each swap 39 or 40 cycles after its chirp-start beat, the taps ready 25 or 26
+cycles after the swap and the last matrix word 115 to 133 cycles after it, in
+cycle t + 233 to t + 251. The first late update wrote its last word 133
+cycles after the swap, in cycle t + 248 (t + 244 at ``LANES`` = 1), at the
+phase of the longest matrix commit. That phase follows the bus lines before
+it, which the model cannot time, so after a change of the stimulus ahead of
+it only one of the sixteen chirps is sure to meet it.
 
 The latetaps run sends six chirps of profile 1 at ``LANES`` = 4 with every RX
 beat at offset 0. Each chirp but the last ends on the snapshot of channel 0
@@ -645,10 +676,9 @@ stimulus that keeps to the interface document at ``LANES`` = 2:
        starts (design review R17). A chirp-start beat can hold the tap
        prefetch back until the swap, 120 cycles after the beat at most, but
        the next snapshot set then comes 256 or more cycles after the beat
-       and its abort 256 + T or more. The prefetch takes eight reads and
-       three stages, and in the runs the tap step and the matrix commit
-       ended at most 127 cycles after it, so the update ends about 260
-       cycles after the beat at worst.
+       and its abort 256 + T or more. The matrix commit of the held update
+       ends 255 cycles after the beat at the latest (specification, section
+       Update timing), and in the latefetch runs 172 cycles after it.
    * - ``u_wait != 0`` in the RLS engine stuck at 1
      - ``u_wait`` then wraps from 0 to 7 when the alpha operation of u cannot
        issue at 0, which delays it by eight cycles. Apart from an abort, which
@@ -679,8 +709,9 @@ operation always issued when ``u_wait`` reached 0, and ``en_tap_write`` and
 (one in ``rxphase`` and three in ``preload``), none of them during a matrix
 commit. The matrix commit ended at most 221 cycles after its update started,
 35 cycles before the next could start, and the swap ended at most 50 cycles
-after a chirp-start beat, well inside the 120 used above. Whether any run
-holds the tap prefetch back behind a swap was not measured. The reason for
+after a chirp-start beat, well inside the 120 used above. A probe of the
+present RTL found one update of the twelve runs whose tap prefetch waited for
+a swap, in the boundary run, and 17 in each latefetch run. The reason for
 ``pf_start`` rests on the reading above alone.
 
 Known misses
@@ -742,7 +773,20 @@ Check                          Failure seen
                                fires at 94,402 ns, and the RTL whose matrix commit
                                does not pause fails the same way
 ``matrix_commit_ends``         an RTL copy with the bound at t + 200: fires in 10
-                               of the 16 runs at ``LANES`` = 2, workload first
+                               of the 12 runs at ``LANES`` = 2, all but idle and
+                               partial.
+                               A copy with the bound after the swap at 132
+                               cycles: fires in ``l2/latefetch`` and, at
+                               107,923 ns, in ``l1/latefetch``, both at the
+                               first late update, which writes its last word
+                               133 cycles after the swap. At 133 cycles every
+                               run passes
+``l2/latefetch``               RTL whose assertion bounds every update by
+                               t + 240 alone: ``matrix_commit_ends`` fires at
+                               the last matrix word of the update of set 79, in
+                               cycle t + 248, and ``l1/latefetch`` fails the
+                               same way at 107,923 ns (t + 244). With that
+                               assertion removed both runs pass
 ``l2/settings``                RTL before the fix of R20, whose copy waited for a
                                set distance below 128: channel 0 gives 0A2A105B
                                for 0978136A at its first set after the long
@@ -821,13 +865,13 @@ and the stimulus is not checked against the stream rules by the bench
 itself (the model refuses stimulus that breaks them).
 
 The sign-off command takes at most twelve bench runs, and ``LANES`` = 2
-already has twelve. There the corereset, latewrite and heldwrite runs follow
-the reload run in the same simulation
-(``+test=reload +then=corereset:latewrite:heldwrite``), each after a reset of
+already has twelve. There the corereset, latewrite, heldwrite and latefetch
+runs follow the reload run in the same simulation
+(``+test=reload +then=corereset:latewrite:heldwrite:latefetch``), each after a reset of
 both domains, so that they keep their own vectors and checks while the reload
 run is unchanged. A following run loads its own stim and expect files and its
 own power windows, and the resets and preload runs cannot follow another run.
-At ``LANES`` = 1 and 4 the three runs stand alone.
+At ``LANES`` = 1 and 4 these runs stand alone, and latefetch has no run at 4.
 
 At ``LANES`` = 1 and 2 the first reset of the corereset runs stops the tap
 commit after five words only while no bus slot falls among them, and at 4 the

@@ -1014,3 +1014,58 @@ def early_chirp(lanes, seed, shift=4, delay=5, delta=1.0):
     stimulus.read(0x0010)
     readback(stimulus, (0, 3), range(CHANNELS))
     return stimulus
+
+
+# each chirp of profile 1 ends on a snapshot of channel 0, and the chirp-start
+# beat of the next chirp comes the given number of cycles after its RX beat,
+# before the tap prefetch of that update has read the taps, so the prefetch
+# waits for the swap. a following chirp of profile 1 takes the late taps from
+# set 0, and in one of profile 2 the late update is read back from the memory.
+# the idle cycles before the first chirp start set the phase of the bus slot
+def late_fetch(lanes, seed, plan, lead, shift=4, delay=5, delta=1.0):
+    rng = random.Random(seed)
+    stimulus = Stimulus(lanes)
+    last = stimulus.interval - 1
+    scene = Scene(rng, delay)
+    for profile in (1, 2):
+        scene.spillover(profile)
+    offsets = {0: 0, 1: last, 2: 3, 3: last // 2}
+    readback_set = -(-ENGINE_IDLE // stimulus.interval)
+
+    stimulus.phase("preload")
+    for profile in (1, 2):
+        stimulus.preload(profile, range(CHANNELS), small_taps(rng), delta=delta)
+    stimulus.write(0x0008, delay)
+    stimulus.write(0x0004, ctrl_value(ALL, ALL, shift))
+
+    profile = 1
+    stimulus.idle(lead)
+    chirp_start(stimulus, profile)
+    stimulus.idle(127)
+    for distance, length, following in plan:
+        stimulus.phase("set-%d-chirp-start-at-t-plus-%d" % (length - 1, distance))
+        sets(stimulus, scene, profile, length, offsets)
+        snapshot = snapshot_cycle(stimulus, 0)
+        sets_until(stimulus, scene, profile, offsets, snapshot + distance)
+        chirp_at(stimulus, following, snapshot + distance)
+        stimulus.idle(127)
+        if following == profile:
+            continue
+        stimulus.phase("readback-in-profile-%d" % following)
+        sets(stimulus, scene, following, readback_set, offsets)
+        for i in range(TAPS):
+            stimulus.read_word(TAP_MEMORY, profile * 32 + i)
+        for e in range(ENTRIES):
+            stimulus.read_word(0, profile * 64 + e)
+        sets(stimulus, scene, following, 64 - readback_set, offsets)
+        chirp_start(stimulus, profile)
+        stimulus.idle(127)
+
+    stimulus.phase("last-chirp")
+    sets(stimulus, scene, profile, 48, offsets)
+    settle(stimulus)
+    stimulus.phase("readback")
+    stimulus.read(0x0010)
+    for profile in (1, 2):
+        profile_readback(stimulus, profile)
+    return stimulus

@@ -22,6 +22,16 @@ BOUNDARY_L4 = [(1, 64), (1, 64), (1, 128), (1, 128), (1, 72), (1, 80), (1, 86), 
 BOUNDARY_L1 = [(1, 64), (1, 64), (1, 64), (1, 66), (1, 68), (1, 48), (1, 32), (1, 16),
                (2, 64), (1, 64), (1, 256), (1, 64, 32)]
 
+# (distance of the chirp-start beat from the late snapshot, sets of the chirp,
+# profile of the next chirp). the chirps of 16 sets end on set 15, and with the
+# beat at t + 79 each moves the phase of the bus slot back by one cycle, so one
+# of them meets every phase. with the leads below the first late update meets
+# the phase of the longest matrix commit, at LANES = 2 in the run that follows
+# heldwrite
+LATE_SCAN = [(79, 16, 1)] * 15 + [(79, 16, 2)]
+LATE_FETCH_L2 = [(76, 80, 1)] + LATE_SCAN
+LATE_FETCH_L1 = [(72, 80, 1)] + LATE_SCAN
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -54,6 +64,8 @@ def main():
         ("l4/latewrite", lambda: runs.late_write(4, seed=79)),
         ("l2/heldwrite", lambda: runs.held_write(2, seed=83)),
         ("l1/heldwrite", lambda: runs.held_write(1, seed=89)),
+        ("l2/latefetch", lambda: runs.late_fetch(2, seed=107, plan=LATE_FETCH_L2, lead=12)),
+        ("l1/latefetch", lambda: runs.late_fetch(1, seed=109, plan=LATE_FETCH_L1, lead=15)),
         ("l4/heldwrite", lambda: runs.held_write(4, seed=97)),
         ("l4/latetaps", lambda: runs.late_taps(4, seed=83)),
         ("l4/lateload", lambda: runs.late_load(4, seed=89)),

@@ -1649,24 +1649,36 @@ module slc_rls #(
     assign matrix_wdata[m]   = mwdata;
   end
 
-  // age of the queued matrix commit, counted from the RX beat of its snapshot; checks only
-  logic [7:0] c_stamp_next;
+  // ages of the queued matrix commit below LANES = 4, from the RX beat of its snapshot and from
+  // the swap of a chirp start that came before its taps were ready; checks only
+  logic [9:0] rx_age;
+  logic [9:0] swap_age;
   logic [9:0] commit_age;
-
-  always_comb begin
-    c_stamp_next = due_bank[0] - COMMIT_AT;
-    for (int b = 0; b < BANKS; b++) begin
-      if (stage_op[7].bank == 1'(b)) begin
-        c_stamp_next = due_bank[b] - COMMIT_AT;
-      end
-    end
-  end
+  logic [9:0] commit_swap_age;
+  logic       commit_swapped;
 
   always_ff @(posedge clk) begin
+    if (snap_valid) begin
+      rx_age <= {2'b00, 8'(cycle_count - snap_stamp)} + 10'd1;
+    end else if (rx_age != 10'h3ff) begin
+      rx_age <= rx_age + 10'd1;
+    end
+    if (swap_pending || chirp_start) begin
+      swap_age <= 10'd0;
+    end else if (swap_age != 10'h3ff) begin
+      swap_age <= swap_age + 10'd1;
+    end
     if (c_queue) begin
-      commit_age <= {2'b00, 8'(cycle_count - c_stamp_next)} + 10'd1;
-    end else if (commit_age != 10'h3ff) begin
-      commit_age <= commit_age + 10'd1;
+      commit_age      <= rx_age + 10'd1;
+      commit_swap_age <= swap_age + 10'd1;
+      commit_swapped  <= late_bank[0] && !swap_pending && !chirp_start;
+    end else begin
+      if (commit_age != 10'h3ff) begin
+        commit_age <= commit_age + 10'd1;
+      end
+      if (commit_swap_age != 10'h3ff) begin
+        commit_swap_age <= commit_swap_age + 10'd1;
+      end
     end
   end
 
@@ -1674,10 +1686,11 @@ module slc_rls #(
   // rst_n |=> passes over the first edge, which sees the power-on state
   /* verilator lint_off SYNCASYNCNET */
 
-  // below LANES = 4 the last matrix write of an update is in cycle t + 240 at the latest,
-  // before the next update can start
+  // below LANES = 4 the last matrix word of an update is written by t + 240, or by 135 cycles
+  // after the swap if that is later and its taps were ready only after the swap
   matrix_commit_ends: assert property (@(posedge clk) disable iff (!rst_n)
-    rst_n |=> !(EARLY_START && c_final && commit_age > 10'd240));
+    rst_n |=> !(EARLY_START && c_final && commit_age > 10'd240 &&
+                !(commit_swapped && commit_swap_age <= 10'd135)));
 
   commit_taps_ready: assert property (@(posedge clk) disable iff (!rst_n)
     rst_n |=> !(strict_due && !due_taps && !chirp_start));
