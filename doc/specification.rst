@@ -271,7 +271,8 @@ shadow bank, rounding each to Q2.14. This takes 32 reads plus two cycles of
 read latency and at most two bus slots, about 40 cycles. The old chirp's last
 job has left the FIR array by then, because its RX beats came before the
 chirp-start beat and leave within T + 12 cycles. The swap therefore lands
-40 to 60 cycles after the chirp-start beat, inside the bound of 34 to 120
+about 40 to 60 cycles after the chirp-start beat (39 at the earliest in the
+latefetch runs), inside the bound of 34 to 120
 cycles that the interface gives and well inside the 128 cycles that the chirp
 sequencer guarantees. The worst case pairs a commit that started one
 cycle before the chirp-start beat with two bus slots. From the chirp-start
@@ -369,11 +370,11 @@ beat, while u is still being computed. If the stream pauses, the update
 waits for its error until then, which holds no other work because the
 engine has no other update. The abandon clears the update as a front abort
 does, and the matrix commit of the update before runs on. At ``LANES`` = 2 an update has a
-slot of 16 T = 256 cycles. The taps were ready 116 to 129 cycles after the
-replica beat of the snapshot set in every run of the testbench. The matrix
-commit is queued at that point, not at the commit point, so it ends before
-the replica beat of the next snapshot set. The least margin measured at the
-commit point was 75 cycles (76 at ``LANES`` = 1).
+slot of 16 T = 256 cycles. The taps of an update that is not late were
+ready 111 or 112 cycles after the replica beat of the snapshot set in every
+run of the testbench at ``LANES`` 1 and 2, so the least margin at the commit
+point was 79 cycles. The matrix commit is queued at that point, not at the
+commit point, so it ends before the replica beat of the next snapshot set.
 
 At ``LANES`` = 4 the update starts when the snapshot job has produced its
 output, and from there to the ready taps takes 113 to 122 cycles. The slot is
