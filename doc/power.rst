@@ -6,7 +6,7 @@ with the parasitics that the final stage extracts, from the activity of three
 bench runs on the routed netlist. ``make check-power`` writes the reports and
 ``make power-views`` copies them beside the hand-off views as
 ``power_full.txt``, ``power_partial.txt`` and ``power_idle.txt``. The figures
-below come from run r16, release 1.4 (commit 09b7c6c), with the gate-level
+below come from run r17, release 1.5 (commit 0d12b2c), with the gate-level
 netlist of that build (``6_1_final.v``).
 
 Activity
@@ -26,12 +26,12 @@ OpenSTA sets the activity of every pin of each net from these counts. The
 share that OpenSTA actually uses is read back from each pin:
 
 =================================================  =========  ========
-Pins of the 91,196 nets                            Pins       Share
+Pins of the 90,081 nets                            Pins       Share
 =================================================  =========  ========
-activity from the simulation                       293,682    99.54%
-clock activity of OpenSTA on ungated clock nets    802        0.27%
+activity from the simulation                       302,374    99.57%
+clock activity of OpenSTA on ungated clock nets    750        0.25%
 no activity (SRAM outputs and their registers)     544        0.18%
-total                                              295,028
+total                                              303,668
 =================================================  =========  ========
 
 On the ungated clock nets OpenSTA keeps the clock's own activity, two
@@ -56,20 +56,20 @@ The ``workload`` run, all four channels enabled and adapting, from 100 to
 =================  ==========  ===========  =========  =========
 Group (mW)         Internal    Switching    Leakage    Total
 =================  ==========  ===========  =========  =========
-clock network      6.492       5.144        0.002      11.638
-registers          14.038      1.930        0.006      15.974
-combinational      7.571       15.481       0.010      23.061
-memories           0.623       0.000        0.001      0.624
-total              28.722      22.556       0.019      51.296
+clock network      5.949       4.829        0.002      10.781
+registers          14.275      1.942        0.007      16.224
+combinational      7.375       15.641       0.010      23.026
+memories           0.480       0.000        0.001      0.481
+total              28.079      22.412       0.019      50.510
 =================  ==========  ===========  =========  =========
 
-Standard cells take 50.673 mW, 0.417 mW over the release target of
-50.256 mW (below). r15 read 50.004 mW. Combinational logic takes 0.441 mW
-more, registers 0.103 and the clock network 0.124. The new logic of r16 is
-the bus write holds, the synchronous clears in front of the memory pins,
-the logic of the ``LANES`` = 4 mend that synthesis did not fold away at
-``LANES`` = 2 (228 cells), and the 33 buffers that the third ECO round made
-``buf_4``. The share of each was not measured.
+Standard cells take 50.030 mW, within the release target of 50.256 mW
+(below). r16 read 50.673 mW. The clock network takes 0.857 mW less, the
+registers 0.250 mW more and combinational logic 0.035 mW less. r17 has 834
+more flops (the u step's pair buffer and the skip flags, behind clock gates)
+and 32 fewer on the free clock (the bus write holds are gone), and its u
+step reads the matrix memory 36 times for each update instead of 64. The
+share of each change was not measured.
 
 Partial load
 ------------
@@ -80,15 +80,15 @@ The ``partial`` run, two receivers enabled and adaptation frozen, from 30 to
 =================  ==========  ===========  =========  =========
 Group (mW)         Internal    Switching    Leakage    Total
 =================  ==========  ===========  =========  =========
-clock network      3.419       2.810        0.002      6.232
-registers          5.538       0.633        0.006      6.177
-combinational      2.795       5.532        0.010      8.337
+clock network      3.027       2.605        0.002      5.634
+registers          5.354       0.636        0.006      5.996
+combinational      2.636       5.460        0.010      8.106
 memories           0.076       0.000        0.001      0.077
-total              11.829      8.976        0.018      20.823
+total              11.093      8.701        0.019      19.812
 =================  ==========  ===========  =========  =========
 
-Standard cells take 20.746 mW, 40.9% of full load against a limit of 45%
-and the release target of 42%. The FIR array takes 15.015 mW of it, the
+Standard cells take 19.735 mW, 39.4% of full load against a limit of 45%
+and the release target of 42%. The FIR array takes 14.604 mW of it, the
 work of the two enabled channels.
 The multiplier inputs of the disabled channels' slots hold still: the
 assertions ``operand_live`` (FIR array), ``operand_hold`` (each FIR lane) and
@@ -104,25 +104,25 @@ The ``idle`` run, no valid samples and the bus quiet, from 10 to 110 us
 =================  ==========  ===========  =========  =========
 Group (mW)         Internal    Switching    Leakage    Total
 =================  ==========  ===========  =========  =========
-clock network      2.028       1.835        0.002      3.866
-registers          1.513       0.011        0.006      1.529
-combinational      0.007       0.010        0.009      0.027
+clock network      1.737       1.657        0.002      3.396
+registers          1.328       0.012        0.006      1.347
+combinational      0.006       0.010        0.009      0.025
 memories           0.000       0.000        0.001      0.001
-total              3.548       1.856        0.018      5.422
+total              3.071       1.679        0.019      4.769
 =================  ==========  ===========  =========  =========
 
-Standard cells take 5.421 mW, 10.7% of full load against a limit of 15% and
+Standard cells take 4.768 mW, 9.5% of full load against a limit of 15% and
 the release target of 12%.
 
 Limits
 ------
 
 =============  ==========  ==========  =========  =========
-Run            r16 (mW)    Of full     Limit      Target
+Run            r17 (mW)    Of full     Limit      Target
 =============  ==========  ==========  =========  =========
-workload       50.673      100.0%                 50.256 mW, missed
-partial        20.746      40.9%       45%        42%
-idle           5.421       10.7%       15%        12%
+workload       50.030      100.0%                 50.256 mW
+partial        19.735      39.4%       45%        42%
+idle           4.768       9.5%        15%        12%
 =============  ==========  ==========  =========  =========
 
 Release 1.1 (r12) read 50.256, 22.282 and 7.336 mW, so 44.3% and 14.6%.
@@ -132,9 +132,10 @@ were put behind a gate of their own (``u_control_gate``, specification,
 clock tree section). r14 added only a buffer at one SRAM read enable and
 read 50.092 mW, 40.0% and 9.7%. In r15 the padding step also finds the
 stages of the 16 gates whose names hold brackets, which moves 35 more stages
-below their gates, and idle falls by 0.120 mW to 4.742 mW. r16 reads
-50.673 mW, 40.9% and 10.7%: the new layout misses the full-load target, and
-``make check-power`` fails on it (signoff/pending).
+below their gates, and idle falls by 0.120 mW to 4.742 mW. r16 read
+50.673 mW, 40.9% and 10.7%, over the full-load target, with the bus write
+holds and the other registers that r16 put on the free clock. r17 reads
+50.030 mW, 39.4% and 9.5%.
 
 ``make check-power`` holds these release targets beside the limits. The
 breakdowns of r12 and r13 by kind are in runs/r13_power.rst. On r09, before
@@ -148,28 +149,28 @@ What idle power is made of
 --------------------------
 
 ``make power-breakdown`` sorts the power of every instance by kind and unit.
-In the idle window of r16 the clock trees and the registers outside the
+In the idle window of r17 the clock trees and the registers outside the
 clock gates take almost all of it:
 
 ==============================================  =========  ========  =======
 Kind                                            Instances  mW        Share
 ==============================================  =========  ========  =======
-clock buffer feeding only ungated registers     131        1.974     36.4%
-clock buffer above the clock gates              68         1.608     29.7%
-register without a clock gate                   255        1.462     27.0%
-clock gate                                      117        0.232     4.3%
-register behind a clock gate                    8,232      0.067     1.2%
-clock buffer below a clock gate                 3,139      0.039     0.7%
-logic                                           74,729     0.026     0.5%
+clock buffer above the clock gates              78         1.623     34.0%
+clock buffer feeding only ungated registers     100        1.440     30.2%
+register without a clock gate                   223        1.279     26.8%
+clock gate                                      143        0.282     5.9%
+register behind a clock gate                    9,098      0.068     1.4%
+clock buffer below a clock gate                 3,294      0.041     0.9%
+logic                                           76,527     0.025     0.5%
 ==============================================  =========  ========  =======
 
-Of the 255 registers left on the free clock, those of ``u_handoff`` take
-0.384 mW, ``u_rls`` 0.286, ``u_replica`` 0.281 and ``u_fir`` 0.209 mW, and
-1.257 mW of their tree buffers are shared between units. r15 had 193 such
-registers (1.110 mW). The 62 more are mostly the memory port strobes, the bus
-write holds and the reset copies of r16, which must clear at clock edges
+Of the 223 registers left on the free clock, those of ``u_handoff`` take
+0.386 mW, ``u_replica`` 0.280, ``u_fir`` 0.207 and ``u_rls`` 0.103 mW, and
+2.109 mW of the tree buffers are shared between units. Most of them are
+the memory port strobes and reset copies, which must clear at clock edges
 while their unit's gate may be closed (specification, section Memory pins
-at reset); they and their tree add 0.666 mW to idle. In r12, before the control registers of ``u_rls`` were gated, there
+at reset). r16 had 255 such registers, among them the 32 bus write holds
+that r17 no longer has. In r12, before the control registers of ``u_rls`` were gated, there
 were 379 free registers and they took 2.169 mW, with 2.502 mW of free-tree
 buffers and 2.283 mW of buffers above the gates. The free trees still span
 the die, so grouping the remaining free registers by unit, or a unit gate
@@ -206,5 +207,5 @@ Clock gating
 ------------
 
 ``make check-gating`` counts the flops whose clock comes from the ``GCLK`` of
-a clock gate: 95.51% (8,054 of 8,433 behind 76 gates) on the synthesized
-netlist and the placed database of r12, against at least 90%.
+a clock gate: 97.61% (9,098 of 9,321 behind 93 gates) on the synthesized
+netlist and the placed database of r17, against at least 90%.

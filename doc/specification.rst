@@ -627,8 +627,9 @@ and their hold slack at the fast corner is at least 0.37 ns. ``hclk`` has
 its own small tree from its port in the north.
 
 The control registers of the RLS engine (the bank flags, the sequencers of
-u, k, the prefetch and both commits, the pipeline valids and enables, and
-the memory addresses, 186 flops at ``LANES`` = 2) sit behind one gate,
+u, k, the prefetch and both commits, the pipeline valids and enables, the
+skip flags and the memory addresses, 272 flops at ``LANES`` = 2) sit behind
+one gate,
 ``u_control_gate``. Its enable is the OR of ``control_awake`` and the three
 snapshot strobes ``snap_start``, ``snap_valid`` and ``snap_abandon``, all
 register outputs, the strobes from the FIR array. ``control_awake`` is set
@@ -639,8 +640,8 @@ later, which the pipeline's busy flag takes and drops in the 10th. Once the
 hold has run out every gated register keeps its value, and the assertion
 ``control_closed`` checks in every cycle of the RTL runs that no load
 condition of these registers holds while the gate is closed. In the
-synthesized netlist 44 flops of the engine stay on the free clock, among them
-the bus write holds. The reciprocal's step counter and its
+synthesized netlist 12 flops of the engine stay on the free clock, the
+memory port strobes among them. The reciprocal's step counter and its
 ``active`` and ``soon`` flags run on their own. ``c_hold_last`` copies the
 last flag of the operation pipeline, which has no reset, so behind the gate
 it would differ from its earlier value after a core reset until the engine

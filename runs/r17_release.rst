@@ -1,0 +1,70 @@
+r17: release 1.5
+================
+
+r17 is the build of commit 0d12b2c at ``LANES`` = 2, every flow stage at 6
+threads, in a fresh clone with an empty build folder. ``make flow-gds``
+took 109 minutes with helper simulations on the same machine, and ``make
+signoff SIGNOFF_FLAGS=--record`` followed on the same build. The own checks
+ran in the same build folder beside the sign-off run once the flow had
+ended.
+
+Changes since r16
+-----------------
+
+Bus writes during an update (R26, R33)
+  r16 held a write of Q to a word of an update in flight until the update
+  had written the word back, so ``hreadyout`` stayed low for up to 233
+  ``hclk`` cycles (522 at ``LANES`` = 4). The engine's u step now reads
+  every stored matrix entry once: row i takes the entries left of the
+  diagonal first from a pair buffer of 16 words, then reads those right of
+  it, which fill the buffer, and the diagonal last. A bus write that lands
+  after the update has read the word sets a skip flag, and the matrix or tap
+  commit leaves that word as the bus wrote it. No write is held, and the
+  bench's 40-cycle bound on every transfer, which the reworked ``heldwrite``
+  failed on r16's RTL (161, 49 and 44 ``hclk`` cycles at ``LANES`` = 2),
+  passes. The pair buffer, the flags and their read multiplexer add 834
+  flops and 61,500 um2 to the synthesized netlist.
+
+Ties
+  Most ties held the reset pin of a scan flop without reset, one tie cell
+  for each pin, 5,610 in all. Up to six pins in name order now share a tie
+  (946 cells for 5,607 pins), which takes back 33,800 um2. Five shared ties
+  drove BIST pins of two matrix macros with a slew over the fast limit
+  (0.50 ns against 0.38 ns at ``A_BIST_ADDR[1]`` of matrix 3); the first ECO
+  round's slew step put a ``sg13g2_buf_4`` beside each of them, and no slew
+  is over after it.
+
+Utilization
+  After scan replacement the standard cells and macros fill 53.50% of the
+  core (utilization check), against 52% within one point. Without the
+  shared ties it read 54.62%. The outline is fixed at RTL freeze, so the
+  miss stands in signoff/pending.
+
+Stages
+------
+
+===============  ===========  ==========  ===========  ==========
+Stage            setup WNS    setup TNS   hold WNS     overflow
+===============  ===========  ==========  ===========  ==========
+global place     -0.219       -0.224      -0.530       n/a
+detailed place   +0.008       0           -0.488       n/a
+clock tree       +0.010       0           +0.160       n/a
+global route     -0.623       -53.90      +0.177       0
+ECO, round 1     -0.013       -0.013      +0.177       0
+ECO, round 2     +0.043       0           +0.177       0
+ECO, round 3     +0.078       0           +0.177       0
+===============  ===========  ==========  ===========  ==========
+
+The ECO figures are the rounds' own extractions at slow in functional mode
+(reports 5_3 to 5_5); r16 ended its third round at +0.002 ns.
+
+Later commits
+-------------
+
+The commits after 0d12b2c change the RTL only in logic that exists at
+``LANES`` = 4 (the follow logic of the u step on the matrix of a late
+update) and in registers that only the assertions read (the bound of
+``matrix_commit_ends``). The sign-off command's equivalence check, run with
+the RTL of b728cde against r17's synthesized netlist, proved 166 of 166
+outputs, 9,321 of 9,321 registers' next states, clocks and resets, and
+1,244 of 1,244 macro inputs equal.
