@@ -4,7 +4,7 @@ Llucmajor-SLC integration notes
 The ``slc`` block is delivered as one flat hard macro for the chip's top
 level, built at ``LANES`` = 2 (16 cycles a sample set, 72,000 logic cells and
 six SRAM macros). This page gives what the chip needs to place, power, clock
-and constrain it. Figures come from run r16 on commit 09b7c6c (release 1.4).
+and constrain it. Figures come from run r17 on commit 0d12b2c (release 1.5).
 
 Views
 -----
@@ -41,16 +41,16 @@ takes that delay out again (an output read 0.16 ns from the clock instead of
 2.5 ns). The read-back gave:
 
 ========  ======================================================================
-Tool      Read back (r16)
+Tool      Read back (r17)
 ========  ======================================================================
-KLayout   top cell ``slc``, 2,154.60 x 1,436.40 um; 9,764 TopMetal1 and 64,190
+KLayout   top cell ``slc``, 2,154.60 x 1,436.40 um; 9,724 TopMetal1 and 68,410
           Metal5 shapes, no shape on TopMetal2
 OpenROAD  LEF: 412 signal pins, ``VDD`` and ``VSS`` on TopMetal1 only
-OpenSTA   slow model, 2,919,027 um2, 431 pins: ``out0_tdata`` 2.84 ns from the
+OpenSTA   slow model, 2,919,269 um2, 431 pins: ``out0_tdata`` 2.81 ns from the
           clock pin against the 4.12 ns that the 3.4 ns output budget leaves;
-          ``rx0_tdata`` has 5.91 ns of slack with its 3.0 ns input budget;
-          ``hrdata`` 1.56 ns against 5.0 ns; ``hwdata`` 4.23 ns of slack
-OpenSTA   fast model: ``out0_tdata`` 1.20 ns, ``hrdata`` 0.62 ns
+          ``rx0_tdata`` has 5.41 ns of slack with its 3.0 ns input budget;
+          ``hrdata`` 2.19 ns against 5.0 ns; ``hwdata`` 3.69 ns of slack
+OpenSTA   fast model: ``out0_tdata`` 1.19 ns, ``hrdata`` 0.82 ns
 ========  ======================================================================
 
 The exact lines are in ``readback_gds.txt``, ``readback_slow.txt`` and
@@ -90,10 +90,10 @@ Clocks and resets
 
 ``core_clk`` (7.52 ns) enters at the southwest corner and ``hclk`` (10 ns) on
 the north edge; the two are asynchronous. The ``core_clk`` insertion delay
-from the pin to the registers is 2.197 to 2.560 ns (mean 2.369 ns) at the
-slow corner in r16, with the ECO stage's extraction, and the SRAM clock pins
-see 1.448 to 1.650 ns. The chip balances its other ``core_clk`` sinks
-against the mean. ``hclk`` reaches its registers after 0.689 to 0.772 ns. The port
+from the pin to the registers is 2.116 to 2.522 ns (mean 2.312 ns) at the
+slow corner in r17, with the ECO stage's extraction, and the SRAM clock pins
+see 1.399 to 1.623 ns. The chip balances its other ``core_clk`` sinks
+against the mean. ``hclk`` reaches its registers after 0.773 to 0.930 ns. The port
 timing assumes the clock arrives at the block pin with the latency that the
 block's own tree adds to it, so port budgets are given against the mean
 clock arrival at the registers (see the constraints). ``core_rst_n`` and
@@ -142,8 +142,8 @@ Test
 
 In functional mode ``scan_mode`` and ``scan_en`` must be held at 0. Eight
 chains are stitched: ``scan_in[0]`` to ``scan_in[6]`` and ``scan_out[0]`` to
-``scan_out[6]`` on the south edge carry the ``core_clk`` chains of 1,194 to
-1,200 flops, and ``scan_in[7]`` and ``scan_out[7]`` on the north edge the
+``scan_out[6]`` on the south edge carry the ``core_clk`` chains of 1,314 to
+1,319 flops, and ``scan_in[7]`` and ``scan_out[7]`` on the north edge the
 ``hclk`` chain of 93 flops. Shift runs at 50 MHz with both clocks and
 ``scan_mode`` and ``scan_en`` high; the reset synchronizers are then bypassed
 from the reset ports and the SRAM enables are held low.

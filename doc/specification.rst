@@ -786,8 +786,8 @@ end on a synchronizer's first stage has that flop moved one place up.
 =====  ==========  ======
 Chain  Clock       Flops
 =====  ==========  ======
-0-5    core_clk    1,200
-6      core_clk    1,194
+0-5    core_clk    1,319
+6      core_clk    1,314
 7      hclk        93
 =====  ==========  ======
 
