@@ -367,12 +367,15 @@ output, and from there to the ready taps takes 113 to 122 cycles. The slot is
 128 cycles and an update needs about 117 multiplier cycles, so
 consecutive updates overlap: the matrix commit of one channel runs while the
 next channel computes u from its own matrix memory. The multiplier serves the
-gain and tap operations first, then the matrix commit, then u. A one-entry
+gain and tap operations first, then the matrix commit, then u. The tap
+operations of a late update that is not held are the exception. They take
+only the cycles in which the matrix commit cannot issue, since those taps have
+no commit point. A one-entry
 read-ahead buffer keeps u reading while the multiplier is taken, and a
 one-deep queue holds the next matrix commit. The least margin measured at the
 commit point was 5 cycles. The taps must be ready at the commit point, and
 an assertion in the RTL checks that. An early chirp on the profile of a late
-update is the one case in which they can miss it (below).
+update is the tightest case (below).
 
 A chirp whose first sample beat is early can bring the next snapshot of a
 late channel as soon as 137 cycles after the late snapshot, while the matrix
@@ -384,17 +387,31 @@ cycles or more before its commit point.
 
 On the same profile u must read the new P. It reads nothing while the late
 update has not committed or its matrix commit waits in the queue. It then
-follows the matrix commit: it reads an entry only once the commit has written
-it, and only in a cycle in which the commit neither reads nor writes that
-memory. The commit reads and writes each entry on the single port, one entry
-every other cycle, so the port stays busy and u gains only the end of the
-commit. With every channel adapting at full rate, the taps of the next update
-were ready at its commit point when its snapshot came 168 cycles or more after
-the RX beat of the late snapshot, that is with a first sample beat 40 cycles
-or more after a chirp-start beat that comes T after that RX beat. An earlier
-snapshot misses its commit point. The assertion ``commit_taps_ready`` then
-fires, and without it the abort at the commit point drops that update and
-the one in the other bank.
+follows the matrix commit. The commit reads and writes each entry on the
+single port, one entry every other cycle, so the port is busy throughout the
+commit. Each value that the commit writes therefore also goes into a window of
+16 words, placed by the position of its entry in the read order of u, and u
+takes the entry from there without a memory cycle. The window takes an entry
+only while it lies less than 15 places ahead of the next entry that u reads.
+An entry that the window does not hold is read from memory once the commit
+has written it, in a cycle in which the commit neither reads nor writes that
+memory, or after the commit. An entry that the commit leaves to a bus write,
+or on which a bus write lands while it waits in the window, is also read from
+memory. u and the commit then share the multiplier, u in the cycles between
+the commit's issues and alone after the commit.
+
+With every channel adapting at full rate, in sequences of early chirps of 80
+sets whose chirp-start beat comes T, T + 1, T + 2 or T + 4 cycles after the
+late RX beat of channel 0, the taps of the next update of channel 0 were ready
+at least 1 cycle before its commit point for every first sample beat 16 to 127
+cycles after the chirp-start beat. The tightest cases have a first sample beat
+17 to 20 cycles after the chirp-start beat, and there the late update's own
+matrix commit started about 175 cycles after the late RX beat. Chirps that end
+on the snapshot of channel 1, 2 or 3 left at least 35 cycles. In the
+``earlysame`` run the margins were 17, 31 and 11 cycles. Should the taps miss
+the commit point, the assertion ``commit_taps_ready`` fires, and without it
+the abort at the commit point drops that update and the one in the other
+bank.
 
 Profile store and memories
 --------------------------
@@ -420,7 +437,9 @@ access waits at most 16 cycles.
 
 An update reads each matrix entry of its channel and profile once in the u
 step and again in the read-modify-write of its matrix commit, and each of its
-taps once in the prefetch before the tap commit. A bus write is never held
+taps once in the prefetch before the tap commit. At ``LANES`` = 4 the u step
+can take an entry from the window of the matrix commit before it (section RLS
+engine), and that take counts as its read. A bus write is never held
 for an update. A write that lands before the update's first read of the word
 is read by the update. For a write that lands after it, the engine sets a
 skip flag of the word, and the commit leaves the word as the bus wrote it, so

@@ -752,22 +752,6 @@ all in sets 0 to 31. The model applies the taps at set E as well at that
 The configuration is named after ``LANES`` (``slc-l4``), so the open item
 covers that build alone.
 
-The earlysame run fails at ``LANES`` = 4, because after an early chirp on
-the profile of a late update the taps of the next update of that channel can
-miss its commit point (specification, section RLS engine). It passes the
-first early chirp, whose snapshot of channel 0 at set 15 comes 171 cycles
-after the late one, and in the second (160 cycles) ``commit_taps_ready``
-fires at 56,810 ns. A copy of the RTL without that assertion drops the
-update at its commit point, together with the update of channel 1 in the
-other bank, and out0 gives dc9b0125 for d46300f2 at set 47 (57,355 ns). On
-stimulus that is not kept, with the chirp start T, T + 1 and T + 4 cycles
-after the late RX beat and every first-sample gap from 30 to 49 cycles, the
-taps were ready whenever the snapshot came 168 cycles or more after the late
-one and late at 167 or less. Chirps that end on the snapshot of channel 1, 2
-or 3 passed at every gap tried from 16 to 124 cycles. The model builds the
-update on the late one in every case, so its expected values follow the
-requirement.
-
 The memory pins change only at clock edges when ``core_rst_n`` falls
 (specification, section Memory pins at reset), but no run or check shows the
 case in which the synchronized reset falls inside the setup window of an
@@ -803,10 +787,19 @@ Check                          Failure seen
 ``l4/earlychirp``              RTL before R29: assertion ``commit_taps_ready``
                                fires at 94,402 ns, and the RTL whose matrix commit
                                does not pause fails the same way
-``l4/earlysame``               RTL whose u waits for the whole matrix commit on
-                               its own profile: ``commit_taps_ready`` fires in
-                               the first early chirp at 51,756 ns (the delivered
-                               RTL fails in the second, see Known misses)
+``l4/earlysame``               RTL without the window, whose u reads each entry
+                               from memory once the matrix commit has written
+                               it: ``commit_taps_ready`` fires in the second
+                               early chirp at 56,810 ns, and the RTL whose u
+                               waits for the whole matrix commit fires in the
+                               first at 51,756 ns. The RTL with the window but
+                               without the yield of the late tap operations
+                               passes this run and fires on swept stimulus that
+                               is not kept, with the first sample beat 17
+                               cycles after the chirp start, at 56,494 ns
+``forward_matches``            copy of the RTL whose window places an entry by
+                               its number instead of its read order: fires in
+                               the earlysame run at 50,854 ns
 ``matrix_port_shared``         copy of the RTL whose u also reads in a cycle in
                                which the matrix commit writes that memory: fires
                                in the earlysame run at 50,403 ns

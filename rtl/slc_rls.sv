@@ -276,6 +276,10 @@ module slc_rls #(
   logic [5:0] u_entry;
   logic       u_follow;
   logic       u_behind;
+  logic       u_forward;
+  logic       tap_yield;
+  logic       forward_next;
+  logic       forward_take;
 
   // selections by bank pointer
   logic       live_u;
@@ -672,13 +676,13 @@ module slc_rls #(
   assign u_next_reads = (u_step != 3'd7) && (u_step + 3'd1 >= u_row);
 
   assign u_issue = u_run && row_free && !k_issue && !c_issue && !front_abort &&
-                   (la_busy || u_mem_ok || !u_reads);
+                   (la_busy || u_mem_ok || !u_reads || u_forward);
 
   // one entry of read-ahead: u keeps reading while the multiplier serves others, and spends
   // the entry in a cycle where its memory is blocked by the bus slot
-  assign u_read_ahead = u_run && u_mem_ok && !front_abort &&
+  assign u_read_ahead = u_run && u_mem_ok && !front_abort && !forward_next &&
                         ((la_busy || !u_reads) ? (u_issue && u_next_reads) : !u_issue);
-  assign u_read       = u_read_ahead || (u_issue && !la_busy && u_reads);
+  assign u_read       = u_read_ahead || (u_issue && !la_busy && u_reads && !u_forward);
   assign read_step    = (la_busy || !u_reads) ? u_step + 3'd1 : u_step;
   assign read_col     = (read_step == 3'd7) ? u_row : read_step + 3'd1;
 
@@ -704,7 +708,7 @@ module slc_rls #(
       u_read_count <= 6'd0;
     end else if (start_u) begin
       u_read_count <= 6'd0;
-    end else if (u_read) begin
+    end else if (u_read || forward_take) begin
       u_read_count <= u_read_count + 6'd1;
     end
   end
@@ -779,7 +783,32 @@ module slc_rls #(
   // alpha, g and the reciprocal, then k and the taps
   assign start_k = (k_state == K_IDLE) && (alpha_full || en_alpha_write) && live_k && !front_abort &&
                    !(c_issuing && c_bank == k_ptr) && !(c_wait && c_wait_bank == k_ptr);
-  assign k_issue = ((k_state == K_GAIN) || (k_state == K_TAP && pf_done && joined_k)) && !front_abort;
+  assign k_issue = ((k_state == K_GAIN) || (k_state == K_TAP && pf_done && joined_k && !tap_yield)) &&
+                   !front_abort;
+
+  // At LANES = 4 the tap operations of a late update that is not held take only the cycles in
+  // which the matrix commit cannot issue. Its taps have no commit point, while the commit in
+  // front of its own matrix commit would otherwise lose two cycles for each of them.
+  if (EARLY_START) begin : g_tap_first
+    assign tap_yield = 1'b0;
+  end else begin : g_tap_yield
+    logic late_k;
+    logic held_k;
+
+    always_comb begin
+      late_k = 1'b0;
+      held_k = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (k_ptr == 1'(b)) begin
+          late_k = late_bank[b];
+          held_k = held[b];
+        end
+      end
+    end
+
+    assign tap_yield = late_k && !held_k && c_issuing && !bus_slot_next && !c_last_issue && !en_c_write &&
+                       !c_hold && !c_yield;
+  end
 
   always_comb begin
     k_op      = '0;
@@ -1324,6 +1353,121 @@ module slc_rls #(
   logic [47:0]       pair_slot [16];
   logic [47:0]       held3;
   logic              pair_write;
+  logic              forward3;
+  logic [47:0]       forward_data3;
+
+  // At LANES = 4, while u follows the matrix commit of its own matrix, each value that the
+  // commit writes also goes to a window of 16 words indexed by read order, and u takes it from
+  // there without a memory cycle. A word that the commit leaves to a bus write, or that a bus
+  // write lands on later, is read from memory.
+  if (EARLY_START) begin : g_no_forward
+    assign u_forward     = 1'b0;
+    assign forward_next  = 1'b0;
+    assign forward_take  = 1'b0;
+    assign forward3      = 1'b0;
+    assign forward_data3 = '0;
+  end else begin : g_forward
+    logic [15:0]     forward_valid;
+    logic [15:0]     forward_set;
+    logic [15:0]     forward_clear;
+    logic [47:0]     forward_word [16];
+    logic            following;
+    logic            capture;
+    logic            capture_q;
+    logic [3:0]      capture_index;
+    logic [5:0]      capture_order;
+    logic [5:0]      capture_entry;
+    logic [5:0]      forward_entry [16];
+    logic [3:1]      forward_stage;
+    logic [3:1][3:0] forward_index;
+    logic            landing_u;
+    logic [5:0]      landing_order;
+
+    assign following     = u_run && !u_behind && c_active && c_channel == channel_u && c_profile == profile_u;
+    assign landing_u     = matrix_landing[channel_u] && bus_word[7:6] == profile_u && (|word_select);
+    assign landing_order = read_order(bus_word[5:0]);
+
+    // A slot takes a new word only once the word after its last one has been taken, so the
+    // operand stage of that last reader has passed before the window is written.
+    assign capture_order = read_order(c_write_entry);
+    assign capture       = ((en_c_write && !bus_slot_next) || c_hold) && !c_write_skip && following &&
+                           capture_order >= u_read_count &&
+                           {1'b0, capture_order} < {1'b0, u_read_count} + 7'd15;
+
+    // no take in a cycle in which a bus write lands on the word, as that write would not be
+    // counted after the read
+    assign forward_next = forward_valid[u_read_count[3:0]];
+    assign u_forward    = !la_busy && u_reads && forward_next && !u_behind &&
+                          !(landing_u && landing_order == u_read_count);
+    assign forward_take = u_issue && u_forward;
+
+    always_comb begin
+      forward_set   = '0;
+      forward_clear = '0;
+      if (capture_q) begin
+        forward_set[capture_index] = 1'b1;
+      end
+      if (u_read || forward_take) begin
+        forward_clear[u_read_count[3:0]] = 1'b1;
+      end
+      if (landing_u) begin
+        forward_clear[landing_order[3:0]] = 1'b1;
+      end
+    end
+
+    always_ff @(posedge control_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        forward_valid <= '0;
+        capture_q     <= 1'b0;
+        capture_index <= 4'd0;
+        capture_entry <= 6'd0;
+        forward_stage <= '0;
+        forward_index <= '0;
+      end else begin
+        capture_q     <= capture && !front_abort;
+        capture_index <= capture_order[3:0];
+        capture_entry <= c_write_entry;
+        forward_stage <= {forward_stage[2:1], forward_take};
+        forward_index <= {forward_index[2:1], u_read_count[3:0]};
+        if (front_abort || start_u) begin
+          forward_valid <= '0;
+        end else begin
+          forward_valid <= (forward_valid | forward_set) & ~forward_clear;
+        end
+      end
+    end
+
+    // mwdata holds the value from the cycle after the write decision until the next one
+    for (genvar slot = 0; slot < 16; slot++) begin : g_window
+      logic word_write;
+      logic word_clk;
+
+      assign word_write = capture_q && capture_index == 4'(slot);
+
+      slc_clock_gate u_word_gate (
+        .clk        (clk),
+        .enable     (word_write),
+        .test_enable(scan_en),
+        .gated_clk  (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        if (word_write) begin
+          forward_word[slot]  <= mwdata;
+          forward_entry[slot] <= capture_entry;
+        end
+      end
+    end
+
+    assign forward3      = forward_stage[3];
+    assign forward_data3 = forward_word[forward_index[3]];
+
+    // the window word that u takes belongs to the entry it reads next
+    /* verilator lint_off SYNCASYNCNET */
+    forward_matches: assert property (@(posedge clk) disable iff (!rst_n)
+      rst_n |=> !(forward_take && forward_entry[u_read_count[3:0]] != u_entry));
+    /* verilator lint_on SYNCASYNCNET */
+  end
 
   always_ff @(posedge pipe_clk) begin
     if (stage_valid[2]) begin
@@ -1333,7 +1477,8 @@ module slc_rls #(
   end
 
   assign held3      = stage_op[3].conj ? pair_slot[pair_index3] : la_data;
-  assign rdata3     = (stage_op[3].ahead || stage_op[3].conj) ? held3 : matrix_rdata[stage_op[3].chan];
+  assign rdata3     = forward3 ? forward_data3 :
+                      (stage_op[3].ahead || stage_op[3].conj) ? held3 : matrix_rdata[stage_op[3].chan];
   assign pair_write = alive[3] && stage_op[3].kind == OP_CROSS && !stage_op[3].conj;
 
   for (genvar slot = 0; slot < 16; slot++) begin : g_pair
