@@ -262,8 +262,8 @@ l4/lateload     3,160   803        960       15         0          chirps of pro
 l4/earlychirp   3,341   803        1,216     19         0          early first samples 37 and 16 cycles
                                                                    after the chirp start that makes
                                                                    channel 0 late, on another profile
-l4/earlysame    4,019   403        1,536     24         0          early first samples 43, 31 and 16
-                                                                   cycles after the chirp start that
+l4/earlysame    4,678   403        1,856     29         0          early first samples 43, 31, 16 and
+                                                                   17 cycles after the chirp start that
                                                                    makes channel 0 late, on the same
                                                                    profile
 l1/workload     11,868  807        1,344     20         0          4 chirps of 80 sets
@@ -456,9 +456,10 @@ channel 0 uses the taps of set 15 from set 47.
 
 The earlysame run does the same on one profile. Each chirp of profile 2 ends
 on the snapshot of channel 0 at set 79, and the next chirp of profile 2
-starts T, T + 1 and T cycles after its RX beat, with the first sample beat
-43, 31 and 16 cycles after the chirp-start beat. The snapshot of channel 0 at
-set 15 then comes 171, 160 and 144 cycles after the late one. The update of
+starts T, T + 1, T and T + 2 cycles after its RX beat, with the first
+sample beat 43, 31, 16 and 17 cycles after the chirp-start beat. The snapshot
+of channel 0 at set 15 then comes 171, 160, 144 and 147 cycles after the late
+one. The update of
 set 15 must build on the taps and matrix of the late update, commit at its
 commit point and apply its taps from set 47. A last chirp of 64 sets starts
 128 cycles after its chirp-start beat, and the run ends with the readback of
@@ -825,9 +826,10 @@ Check                          Failure seen
                                waits for the whole matrix commit fires in the
                                first at 51,756 ns. The RTL with the window but
                                without the yield of the late tap operations
-                               passes this run and fires on swept stimulus that
-                               is not kept, with the first sample beat 17
-                               cycles after the chirp start, at 56,494 ns
+                               fires in the fourth early chirp, whose chirp
+                               start comes T + 2 cycles after the late RX beat
+                               and its first sample 17 cycles after that, at
+                               66,699 ns
 ``forward_matches``            copy of the RTL whose window places an entry by
                                its number instead of its read order: fires in
                                the earlysame run at 50,854 ns

@@ -1044,7 +1044,7 @@ def early_chirp(lanes, seed, shift=4, delay=5, delta=1.0):
 # each chirp of profile 2 ends on the snapshot of channel 0 at set 79, and the
 # next one starts early on the same profile, so the update of set 15 reads the
 # taps and matrix that the late update of set 79 writes. with t the RX beat of
-# set 79 the snapshot of set 15 comes at t + 171, t + 160 and t + 144
+# set 79 the snapshot of set 15 comes at t + 171, t + 160, t + 144 and t + 147
 def early_same(lanes, seed, shift=4, delay=5, delta=1.0):
     rng = random.Random(seed)
     stimulus = Stimulus(lanes)
@@ -1070,6 +1070,11 @@ def early_same(lanes, seed, shift=4, delay=5, delta=1.0):
 
     stimulus.phase("early-16")
     chirp(stimulus, scene, 2, 80, offsets, gap=16)
+
+    # chirp start at t + 10, where the late tap operations must yield to the matrix commit
+    stimulus.phase("early-17")
+    stimulus.idle(2)
+    chirp(stimulus, scene, 2, 80, offsets, gap=17)
 
     stimulus.phase("last-chirp")
     chirp(stimulus, scene, 2, 64, offsets)
