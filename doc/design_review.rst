@@ -396,8 +396,7 @@ named by their plusarg.
      - A matrix commit pauses while the other bank reads another profile of
        the same memory for u, and u waits only until the operations in flight
        have written back. The late update also commits as soon as its taps
-       are ready (R28). An early chirp on the profile of the late update is
-       not covered, see the verification document (Known misses).
+       are ready (R28). On the profile of the late update, R34.
      - ``earlychirp`` at ``LANES`` = 4, in which assertion
        ``commit_taps_ready`` fired before the fix
    * - R30
@@ -456,3 +455,35 @@ named by their plusarg.
      - the bench's 40-cycle bound on every transfer, which ``heldwrite``
        failed on the RTL with the holds at every ``LANES`` (161, 49 and 44
        ``hclk`` cycles at ``LANES`` = 2); assertion ``bus_wait_bound``
+   * - R34
+     - At ``LANES`` = 4 a chirp of profile p ends on the snapshot of channel
+       0 at set 79, the chirp-start beat of profile p comes 9 cycles after
+       its RX beat t, and the first sample beat 31 cycles later. The update
+       of set 15 must read the matrix that the late update writes, so its u
+       step waited for that matrix commit, and its taps were not ready at
+       its commit point t + 352. With the assertion off, channel 0 was
+       cancelled from set 47 with taps of neither order.
+     - serious
+     - u follows the late matrix commit entry by entry and takes each P'
+       value from a forwarding window of 16 words as the commit writes it,
+       and the tap operations of a late update that is not held yield the
+       multiplier to the matrix commit. ``LANES`` 1 and 2 are unchanged.
+     - ``earlysame`` at ``LANES`` = 4, four early chirps on the profile of
+       the late update, which fired ``commit_taps_ready`` before the fix,
+       without the window and without the yield; assertion
+       ``forward_matches``
+   * - R35
+     - At ``LANES`` = 2 a chirp ends on the snapshot of channel 0 at set 79,
+       whose RX beat comes in cycle t, and the chirp-start beat comes at
+       t + 76. The tap prefetch of the late update waits for the swap, its
+       matrix commit starts later, and its last matrix word is written at
+       t + 248, after the bound of t + 240 that the specification gave and
+       that ``matrix_commit_ends`` checked. Outputs and memories were right.
+     - minor
+     - The bound is t + 240 or 135 cycles after the swap, whichever is
+       later, derived from the prefetch, tap and matrix commit lengths; the
+       120-cycle swap bound puts it at the chirp-start beat plus 255, before
+       the next update can start. The assertion checks that bound.
+     - ``latefetch`` at ``LANES`` 1 and 2, which fired the old assertion at
+       t + 248 and t + 244, over every bus-slot phase; the assertion fired
+       with the swap bound at 132
