@@ -3,8 +3,9 @@ r17: release 1.5
 
 r17 is the build of commit 0d12b2c at ``LANES`` = 2, every flow stage at 6
 threads, in a fresh clone with an empty build folder. ``make flow-gds``
-took 109 minutes with helper simulations on the same machine, and ``make
-signoff SIGNOFF_FLAGS=--record`` followed on the same build. The own checks
+took 109 minutes with bench simulations on the same machine, and ``make
+signoff SIGNOFF_FLAGS=--record`` followed on the same build (104 minutes for
+the sign-off run). The own checks
 ran in the same build folder beside the sign-off run once the flow had
 ended.
 
@@ -68,3 +69,63 @@ update) and in registers that only the assertions read (the bound of
 the RTL of b728cde against r17's synthesized netlist, proved 166 of 166
 outputs, 9,321 of 9,321 registers' next states, clocks and resets, and
 1,244 of 1,244 macro inputs equal.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` ended::
+
+  PASS  drc          3 of 3 items passed, 5833 s
+  SIGNOFF PASS slc-l2: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  signoff: check-utilization failed
+  10 passed, 1 failed
+
+=========================================  ==============  ==============
+Figure                                     r16             r17
+=========================================  ==============  ==============
+setup at slow, func                        +0.0023 ns      +0.078 ns
+hold, worst (fast)                         +0.048 ns       +0.044 ns
+shift setup at slow                        +2.78 ns        +3.09 ns
+removal of ``hresetn`` at fast             +0.134 ns       +0.228 ns
+clock slew at register pins, typical       147.9 ps        92.7 ps
+IR drop, VDD and VSS                       0.075, 0.090%   0.078, 0.079%
+power with the macros (sign-off)           51.36 mW        50.56 mW
+synthesized cells                          78,065          80,344
+mutants, all and control                   30/30, 15/20    29/30, 14/20
+coverage, lines and branches               99.42, 91.58%   99.24, 91.22%
+DRC with the extra decks                   8,824 s, clean  5,833 s, clean
+=========================================  ==============  ==============
+
+The worst setup path is ``u_rls/u_mac/g_multiplier[1].part_carry[9]`` to
+``product_q[43]``. The mutants of r17's run are drawn from 0d12b2c, whose
+bench did not yet write a matrix word while the matrix commit runs, so
+``commit_landed`` stuck at 0 survived there; on 495a514 the new
+``heldwrite`` catches it (29 of 30 and 15 of 20). The survivor in all
+modules, the second stage of the ``pending`` synchronizer of the bus
+crossing stuck at 0, is new in this draw.
+
+Own checks
+----------
+
+=========================  =========================================
+Check                      r17
+=========================  =========================================
+power                      50.030 mW full load, partial 39.4%, idle
+                           9.5% (r16: 50.673 mW, 40.9%, 10.7%)
+gating                     97.61% (9,098 of 9,321 behind 93 gates)
+clock tree                 insertion 2.522 ns, skew 0.406 ns
+utilization                53.50%, miss (52% within one point)
+scan                       1,319 x 6, 1,314 and 93, 96 bits each
+macro pins                 pass, 261 registers at the cones' starts
+reset release              8 checks met, removal +0.227 ns at fast
+xprop                      pass
+=========================  =========================================
+
+Not done or not checked
+-----------------------
+
+The release mode of the sign-off command ran after the record on the same
+build (below). No run repeats r17 on a slower machine. The utilization
+target is missed and listed. At ``LANES`` = 4 the forwarding window adds
+about 864 flops, whose area and power were not measured, since that
+configuration is not laid out.

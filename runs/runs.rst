@@ -89,6 +89,12 @@ r16a  ECO              2       -0.008       -0.008      +0.172     0         n/a
 r16a  sign-off, part   2       -0.008       -0.008      met        0         n/a  1,164,462            r16_release.rst
 r16   ECO              2       +0.002       0           +0.172     0         n/a  1,164,462            r16_release.rst
 r16   sign-off         2       +0.0023      0           met        0         0    1,164,462            r16_release.rst
+r17   global place     2       -0.219       -0.224      -0.530     n/a       n/a  1,210,276            r17_release.rst
+r17   detailed place   2       +0.008       0           -0.488     n/a       n/a  1,210,276            r17_release.rst
+r17   clock tree       2       +0.010       0           +0.160     n/a       n/a  1,210,276            r17_release.rst
+r17   global route     2       -0.623       -53.90      +0.177     0         n/a  1,210,276            r17_release.rst
+r17   ECO              2       +0.078       0           +0.177     0         n/a  1,210,276            r17_release.rst
+r17   sign-off         2       +0.078       0           met        0         0    1,210,276            r17_release.rst
 ====  ===============  ======  ===========  ==========  =========  ========  ===  ===================  ============================
 
 r09a placed the RTL with only the MAC change (db31a4e) on the r08 scripts.
@@ -122,6 +128,8 @@ Release  Commit    Run      Sign-off
                             folder
 1.4      09b7c6c   r16      ``SIGNOFF PASS``, whole run with ``--record``;
                             ``check-power`` misses the full-load target
+1.5      0d12b2c   r17      ``SIGNOFF PASS``, whole run with ``--record``;
+                            ``check-utilization`` misses by 0.50 point
 =======  ========  =======  ==================================================
 
 Releases are named by commit. r10 on 83ec937 closed setup but is not a
@@ -141,4 +149,6 @@ round (2a3c4c2). r16a is the build of 1387c10 (the RTL changes of design
 review rows R26 to R32), whose third ECO round ended at -0.008 ns; its
 sign-off run failed on that path alone and was stopped in DRC. r16 is the
 same build with the third round of 09b7c6c, which swaps weak buffers on the
-paths within its margin, and everything after it run again.
+paths within its margin, and everything after it run again. r17 is the build of 0d12b2c (the read-once u step of
+design review R33 and the shared ties) from an empty build folder in a fresh
+clone.

@@ -6,68 +6,72 @@ complex FIR filter on the delayed transmit replica and adapts the taps by
 recursive least squares. The block `slc` is hardened flat on IHP SG13G2 at
 133 MHz, with six SRAM macros and an AHB-Lite settings port, at `LANES` = 2.
 
-Release 1.4 is run r16 on commit 09b7c6c, a new layout for the RTL,
-constraint and view changes of design review rows R26 to R32. `make signoff
-SIGNOFF_FLAGS=--record` on that build ended `SIGNOFF PASS` for `slc-l2`
-(runs/r16_release.rst), but one own check fails: full-load power is
-50.673 mW against the project's release target of 50.256 mW
-(signoff/pending), so release 1.4 is not signed off. Partial and idle power
-keep their limits and targets. `signoff run --release` was not run on this
-build. The commits after 09b7c6c change only documents, run records,
-runs/signoff.csv and signoff/pending. `LANES` = 4 is not delivered and
+Release 1.5 is run r17 on commit 0d12b2c, a new layout for the RTL change of
+design review rows R26 and R33: a bus write to a word of an update in flight
+is no longer held, so every transfer completes within 40 `hclk` cycles.
+`make signoff SIGNOFF_FLAGS=--record` on that build ended `SIGNOFF PASS`
+for `slc-l2` (runs/r17_release.rst), and every own check passed but one:
+utilization after scan replacement is 53.50% against 52% within one point
+(signoff/pending), so release 1.5 is not signed off. The commits after
+0d12b2c change the RTL only in logic that exists at `LANES` = 4 and in
+registers that only assertions read; the sign-off command's equivalence
+check proves the RTL of 495a514 equal to r17's synthesized netlist. They
+also bring the bench runs `latefetch` and `earlysame`, the new `heldwrite`,
+documents, records and runs/signoff.csv. `LANES` = 4 is not delivered and
 misses the repeated-profile rule.
 
-![routed layout](runs/r16_routed.png)
+![routed layout](runs/r17_routed.png)
 
 ## Targets and results
 
-Figures at `LANES` = 2 from run r16 (runs/r16_release.rst) on commit
-09b7c6c, from the sign-off command's whole run and the project's own checks
-on the same build. The bench at `LANES` 1 and 4 is from its design and bench checks
-on commit dcbb69f, whose bench, RTL and vectors equal 09b7c6c's.
+Figures at `LANES` = 2 from run r17 (runs/r17_release.rst) on commit
+0d12b2c, from the sign-off command's whole run and the project's own checks
+on the same build. The bench, mutant and coverage figures are from the
+design and bench checks of commit 495a514, whose RTL is proved equal to
+r17's netlist at `LANES` = 2.
 
 | Target | Limit | Measured |
 | --- | --- | --- |
 | sample-set interval x lanes | at most 32 cycles | 16 x 2 = 32 |
 | latency over the interval | at most 12 cycles | 21 - 16 = 5 |
-| bench runs, RTL and both netlists | every run passes | 16 of 16 at LANES 2, 11 of 11 at LANES 1; at LANES 4 `boundary` fails (13 of 14) |
-| mutants | 85% and 70% | 30 of 30 and 15 of 20 |
-| coverage | 90% of lines and branches | 99.4% and 91.6% |
-| func setup, slow, extracted | at least 0 | +0.0023 ns |
-| hold, both modes, slow and fast | at least 0 | met, worst +0.048 ns (fast) |
-| shift setup | at least 0 | met, +2.78 ns |
-| recovery and removal of `hresetn` at the response registers | at least 0 | timed by both; removal +0.134 ns at fast in sign-off (own check +0.142 ns) |
+| bench runs, RTL and both netlists | every run passes | 16 of 16 at LANES 2, 12 of 12 at LANES 1; at LANES 4 `boundary` fails (14 of 15); netlists of r17 in its sign-off run |
+| every bus transfer | within 40 `hclk` cycles of its address phase | checked by the bench on every transfer of every run at `LANES` 1, 2 and 4 |
+| mutants | 85% and 70% | 29 of 30 and 15 of 20 |
+| coverage | 90% of lines and branches | 99.3% and 91.7% |
+| func setup, slow, extracted | at least 0 | +0.078 ns |
+| hold, both modes, slow and fast | at least 0 | met, worst +0.044 ns (fast) |
+| shift setup | at least 0 | met, +3.09 ns |
+| recovery and removal of `hresetn` at the response registers | at least 0 | timed by both; removal +0.228 ns at fast in sign-off (own check +0.227 ns) |
 | slew, capacitance, fanout | the kit's limits | none over |
-| clock slew at register clock pins, typical | at most 150 ps | 147.9 ps |
+| clock slew at register clock pins, typical | at most 150 ps | 92.7 ps |
 | routing, antennas | none | no router violation, no antenna |
 | DRC, the kit's deck with its extra rules | no marker | no marker (density not checked by the deck) |
 | LVS | clean | clean |
-| static IR drop, full-load window | 3% per rail | 0.075% (VDD), 0.090% (VSS) |
+| static IR drop, full-load window | 3% per rail | 0.078% (VDD), 0.079% (VSS) |
 | equivalence, crossings, structure | pass | pass |
-| memory pins behind no asynchronous reset | none | none (99 on the RTL of r15) |
-| standard cells | 32,000 planned, at most 96,000 | 72,380 without buffers and ties (78,065 synthesized) |
-| utilization | 52% | 51.98% after scan replacement |
+| memory pins behind no asynchronous reset | none | none |
+| standard cells | 32,000 planned, at most 96,000 | 74,403 without buffers and ties (80,344 synthesized) |
+| utilization | 52% | 53.50% after scan replacement, over by 0.50 point (signoff/pending) |
 | die | 3:2, fixed at RTL freeze | 2,154.60 x 1,436.40 um |
-| flops behind clock gates | at least 90% | 97.00% (8,232 of 8,487) |
-| core_clk insertion delay | at most 2.7 ns | 2.560 ns |
-| core_clk skew over the registers | at most 0.6 ns | 0.363 ns |
-| power, full load (typical) | none; release target not above 50.256 mW | 50.67 mW of standard cells from gate-level activity, over the target (signoff/pending); the sign-off command reads 51.36 mW with the macros |
-| partial power, of full load | at most 45%; release target 42% | 40.9% (20.746 mW) |
-| idle power, of full load | at most 15%; release target 12% | 10.7% (5.421 mW) |
-| scan shift, eight chains | every chain shifts | pass, 96 bits through each (1,200 x 6, 1,194 and 93 flops) |
+| flops behind clock gates | at least 90% | 97.61% (9,098 of 9,321) |
+| core_clk insertion delay | at most 2.7 ns | 2.522 ns |
+| core_clk skew over the registers | at most 0.6 ns | 0.406 ns |
+| power, full load (typical) | none; release target not above 50.256 mW | 50.03 mW of standard cells from gate-level activity; the sign-off command reads 50.56 mW with the macros |
+| partial power, of full load | at most 45%; release target 42% | 39.4% (19.735 mW) |
+| idle power, of full load | at most 15%; release target 12% | 9.5% (4.768 mW) |
+| scan shift, eight chains | every chain shifts | pass, 96 bits through each (1,319 x 6, 1,314 and 93 flops) |
 | four-state run after reset | no control output unknown | pass |
 
-Release 1.3 (r15) read 50.004 mW, 39.9% and 9.5% for the three power
-figures. Release 1.4 is a new layout for RTL changes: the memory pins move
-only at clock edges when `core_rst_n` falls, bus writes to a word of an
-update in flight are held until the update has written it back, and the
-late updates at `LANES` = 4 are mended. The release of `hresetn` is now
-timed at the AHB response registers, and the Liberty models are timed on
-their own corner's parasitics (runs/r16_release.rst).
+Release 1.4 (r16) read 50.673 mW, 40.9% and 10.7% for the three power
+figures and 51.98% for utilization. Release 1.5 reads each stored matrix
+entry once in the u step, through a pair buffer of 16 words, and the commits
+leave a word that the bus wrote after the update read it, in place of the
+holds. The pair buffer and the skip flags add 834 flops; ties shared by up
+to six pins take back 33,800 um2, but utilization stays 0.50 point over.
 
 The skew is over the registers. The SRAM clock pins are fed ahead of their
-capture registers by design (1.448 to 1.650 ns in r16, against 2.197 to
-2.560 ns at the registers), so that the read paths gain the time that their
+capture registers by design (1.399 to 1.623 ns in r17, against 2.116 to
+2.522 ns at the registers), so that the read paths gain the time that their
 address paths can give, and they are reported apart.
 
 ## Status
@@ -78,52 +82,47 @@ reason in their commits), testbench, constraints for `func` and `shift`, the
 flow to GDS with scan stitching, the designed clock tree with its clock slew
 repair, routing, the three ECO rounds on the routed database, the hand-off
 views with their read-back, the power reports from gate-level activity of
-the routed netlist, the own checks, CI through global placement, the power
-targets of release 1.2, and the bench runs of design review rows R21 and
-R22. Release 1.4 closes design review rows R26 to R32: memory pins that
-change only at clock edges at a core reset, held bus writes during an
-update, the late updates at `LANES` = 4 (late taps, a late update before
-the next load, an early chirp after a late update on another profile), the
-timed release of `hresetn`, and timing models on corner parasitics. At
-`LANES` 1 and 2 a chirp that repeats the profile of the one before starts
-from the taps of its last update (design review R16).
+the routed netlist, the own checks, CI through global placement, and the
+power targets. Design review rows R21 to R35 have their runs. Release 1.5
+closes R33 to R35: bus writes that meet an update are no longer held, an
+early chirp on the profile of a late update at `LANES` = 4 gets its next
+update at its commit point (`earlysame`), and the matrix write of a late
+update at `LANES` 1 and 2 has a bound that its assertion checks
+(`latefetch`). At `LANES` 1 and 2 a chirp that repeats the profile of the
+one before starts from the taps of its last update (design review R16).
 
 Open, each with its figure in signoff/pending or in the run records:
 
+- Utilization after scan replacement is 53.50% against 52% within one point.
+  The read-once u step needs its pair buffer of 16 words and the skip flags
+  of the commits (834 flops), and the outline is fixed at RTL freeze.
 - At `LANES` = 4 the `boundary` run fails: a late update reaches the next
   chirp of its profile at set E, not at set 0, so 480 outputs differ (R16).
-- At `LANES` = 4 an early chirp on the profile of a late update, whose
-  snapshot of channel 0 at set 15 comes before the late commit point, is not
-  run. The model and the engine disagree on the taps and matrix that such an
-  update reads, and its taps miss the commit point (doc/verification.rst,
-  Known misses).
+  In `earlysame` the least margin of the taps at the commit point is 11
+  cycles, and on swept stimulus that is not kept it was 1 cycle.
 - A core reset that falls inside the setup window of a `core_clk` edge is
   shown by no run or check. The memory pins are then safe only if the reset
   reaches the wrappers' copies and the strobes' clear before any change from
   an asynchronously cleared register reaches the pin registers, which rests
   on the reset tree and is not timed (doc/verification.rst, Known misses).
-- The setup margin of r16 is 2 ps, on the replica input `rep_tvalid` to
-  `rep_data_q`; r15 had 39 ps.
-- A held bus write can take up to 233 `hclk` cycles (522 at `LANES` = 4).
-  The hold bound of 640 cycles at `LANES` = 4 is measured with margin (560
-  at most), not derived, and the model's 150-cycle threshold for a held tap
-  write rests on measured taps-ready times.
-- No release has been repeated on a machine about half as fast. The
-  time-outs were tripled for release 1.2.
-- Five mutants survive. No legal stimulus at `LANES` = 2 tells them apart
-  (doc/verification.rst), but the reason for `kind != OP_MATRIX` rests in
-  part on margins measured in the runs, and that for `pf_start` on reading
-  alone.
+- `signoff run --release` on r17 is in runs/r17_release.rst. No release has
+  been repeated on a machine about half as fast. The time-outs were tripled
+  for release 1.2.
+- Six mutants survive on 495a514: the five of the verification document,
+  for which no legal stimulus at `LANES` = 2 tells them apart (the reason for
+  `kind != OP_MATRIX` rests in part on margins measured in the runs, and
+  that for `pf_start` on reading alone), and the second stage of the
+  `pending` synchronizer of the bus crossing stuck at 0, which needs an
+  `hresetn` pulse while a core-side transfer is still in progress.
 - At `LANES` = 2 the `corereset` run stops the tap commit after five words
   only while no bus slot falls among them, which holds for its vectors and
   was checked by a probe. The `latewrite` run sees only one of the two orders
   that the interface allows; the other is accepted as the model computes it.
-- At `LANES` = 2 the `corereset`, `latewrite` and `heldwrite` runs follow
-  the `reload` run in one simulation, since the sign-off command takes twelve
-  runs.
+- At `LANES` = 2 the `corereset`, `latewrite`, `heldwrite` and `latefetch`
+  runs follow the `reload` run in one simulation, since the sign-off command
+  takes twelve runs.
 - The design is twice the planned size (r01); the RLS engine is 2.8 times its
-  estimate. The LANES 4 mend adds 228 cells at `LANES` = 2, where its logic
-  is constant.
+  estimate.
 
 Releases are named by commit in the release list of runs/runs.rst.
 
@@ -147,12 +146,12 @@ Verilator, Icarus Verilog and Python 3.
 | `make check-negative`, `make check-negative-power-scan` | the own checks on bad inputs |
 
 `build/` is a scratch folder and is not committed. The flow runs at 6
-threads (`FLOW_THREADS`). In r16a its stages from synthesis to GDS took
-about 70 minutes on this machine, most of it in detailed routing and the
-three ECO rounds, and the whole sign-off run of r16 147 minutes, set by
-two of the kit's extra DRC decks (extra0 and extra4, about two hours each
-on one core, runs/r13_power.rst). The own checks took about 60 minutes
-alongside it, with a CI run on the same machine for part of the time. The
+threads (`FLOW_THREADS`). In r17 its stages from synthesis to GDS took 109
+minutes on this machine, with bench simulations beside them, most of it in
+detailed routing and the three ECO rounds, and the whole sign-off run 104
+minutes, set by two of the kit's extra DRC decks (DRC 5,833 s; extra0 and
+extra4 run about two hours each on one core, runs/r13_power.rst). The own
+checks took about 32 minutes alongside it. The
 sign-off configuration triples every time-out, and the own power check's
 time-outs leave the same room, so that both should finish on a machine
 about half as fast.
