@@ -481,6 +481,19 @@ profile. It covers:
   the bus while the data phase before it waits;
 * ``core_rst_n`` and ``hresetn`` each alone in the middle of random bus
   traffic, with the first access after the release refused;
+* a one-cycle ``hresetn`` pulse that falls 2.1 ns after the second ``hclk``
+  edge after the address phase of a read of I or a write of Q to a tap
+  scratch word, which the core side has then taken and which waits for the
+  profile load of a chirp-start beat. The access starts 0 to 31 ``core_clk``
+  cycles after the beat, one cycle later at each of 32 points, so that at
+  some points it still waits after the ``hclk`` side has settled. From the
+  first edge after the release, reads of ``DELAY`` and of I of another
+  scratch word follow each other until four get OKAY. A read whose address
+  phase falls on the first six edges must get ERROR, none may get ERROR
+  after the first OKAY, and each OKAY must return the read's own data. The
+  cut write may or may not have landed. The bench prints the number of points
+  at which the read at the seventh edge still got ERROR, 31 of 32 at
+  ``LANES`` = 2 and all 32 at 1 and 4;
 * ``hresetn`` and ``core_rst_n`` at a growing distance from the address phase
   of a memory write held off by an update or a tap load; during ``hresetn``
   the master drives the address of another scratch word, which must keep its
@@ -887,6 +900,19 @@ preload run                    copy of the RTL without the chirp-start condition
 ``hresetn`` sweep              copy of the RTL that resets the held write data:
                                ``CTRL`` reads 0 after a write of 0x2E4 over 0x20F
                                with the reset 20.5 ns after the request edge
+``hresetn`` pulse              copy of the RTL whose ``hclk`` copy of the core
+                               side's pending level (``pending_seen``) is held at
+                               0: 18 of the 32 points fail at ``LANES`` = 2 (17
+                               at 1 and 19 at 4), each on a read that gets the
+                               response of the cut access, first at 94,473 ns,
+                               where ``DELAY`` gives 00000000 for 000000f9 after
+                               a cut write. A probe bound into the same build at
+                               ``LANES`` = 2 saw the cut access answered 53 to
+                               119 ns after the synchronized ``hresetn`` rose at
+                               these points, and 14 to 62 ns, or before it rose,
+                               at the others. No other part of the resets run
+                               fails at ``LANES`` = 2, and at 1 the sweep of
+                               held-off writes fails at two points as well
 ``l2/corereset``               copy of the RTL whose tap commit registers ignore
                                ``core_rst_n``: the assertion ``control_closed``
                                fires from the first reset on, and with the
@@ -919,7 +945,12 @@ preload run                    copy of the RTL without the chirp-start condition
                                outputs of channel 1 from set 175, the first with
                                the taps of the update of set 159, and 79 reads
                                of the final readback fail, out1 first giving
-                               f51ae505 for f51de501
+                               f51ae505 for f51de501. A copy of the present RTL
+                               whose matrix commit ignores the writes that land
+                               while it runs (``commit_landed`` held at 0) fails
+                               in the same outputs and reads, since the write
+                               of entry 34 lands during the matrix commit of
+                               the update of set 95
 ``bus_wait_bound``             copy of the RTL with the bound at 4 cycles: the
                                assertion fires in bus, resets and the run that
                                follows reload

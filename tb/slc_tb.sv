@@ -1684,6 +1684,100 @@ module slc_tb;
     note($sformatf("%0d writes done before the reset, %0d refused, %0d cut", outcomes[BUS_OKAY], outcomes[BUS_ERROR], outcomes[BUS_LOST]));
   endtask
 
+  // a one-cycle hresetn pulse cuts a tap access that the core side has already taken and that
+  // waits for the profile load. the start moves by one core cycle a point against the
+  // chirp-start beat, so that at some points the access still waits after the hclk side has
+  // settled, and a transfer that is let in then would meet the old acknowledge
+  task automatic held_access_reset_sweep(int points);
+    int held = 0;
+    for (int point = 0; point < points; point++) begin
+      int index = point % 4;
+      int other = 4 + point % 8;
+      bit write = point % 2 == 1;
+      logic [47:0] old_word;
+      logic [47:0] fresh;
+      logic [31:0] delay_value;
+      bus_result_t result;
+      logic [31:0] data;
+      bit overlap;
+      realtime when;
+      int okay = 0;
+      int refused = 0;
+      if (scratch_values[index].size() != 1)
+        check_scratch(index);
+      if (scratch_values[other].size() != 1)
+        check_scratch(other);
+      old_word = scratch_values[index][0];
+      fresh = {$urandom, $urandom};
+      if (write)
+        bus_write(memory_address(scratch_memory[index], scratch_word[index], 1'b0), {8'h00, fresh[23:0]});
+      request_chirp(0, CHIRP_GAP);
+      repeat (point % 32)
+        @(negedge core_clk);
+      fork
+        bus_transfer(memory_address(scratch_memory[index], scratch_word[index], write), write, {8'h00, fresh[47:24]}, HSIZE_WORD, result, data, overlap, when);
+        begin
+          @(address_taken);
+          repeat (3)
+            @(posedge hclk);
+          #2.1;
+          hresetn = 1'b0;
+          bus_settling = 1'b1;
+          bus_release_time = 1.0e30;
+          @(posedge hclk);
+          #2.1;
+          hresetn = 1'b1;
+          bus_release_time = $realtime;
+        end
+      join
+      if (result != BUS_LOST)
+        fail($sformatf("%s of memory %0d word %0d gets %s across a one-cycle hresetn pulse", direction(write), scratch_memory[index], scratch_word[index], result.name()));
+
+      // reads of DELAY and of I of another word, from the first edge after the release
+      while (okay < 4) begin
+        logic [15:0] address;
+        logic [31:0] value;
+        if ((okay + refused) % 2 == 0) begin
+          address = ADDRESS_DELAY;
+          value = delay_model;
+        end else begin
+          address = memory_address(scratch_memory[other], scratch_word[other], 1'b0);
+          value = {{8{scratch_values[other][0][23]}}, scratch_values[other][0][23:0]};
+        end
+        bus_transfer(address, 1'b0, '0, HSIZE_WORD, result, data, overlap, when);
+        if (result == BUS_OKAY && when < bus_release_time + 55.0)
+          fail($sformatf("read of %h %0.1f ns after the hresetn release gets OKAY, expected ERROR", address, when - bus_release_time));
+        if (judged(result, overlap, when, $sformatf("read of %h after a one-cycle hresetn pulse", address))) begin
+          if (data !== value)
+            fail($sformatf("read of %h after the hresetn pulse that cut a %s of memory %0d word %0d gives %h, expected %h",
+                           address, direction(write), scratch_memory[index], scratch_word[index], data, value));
+          okay++;
+        end else begin
+          refused++;
+        end
+        if (bus_settling && $realtime - bus_release_time > SETTLE_CYCLE_LIMIT * 10.0) begin
+          fail($sformatf("transfers still get ERROR %0d hclk cycles after the release", SETTLE_CYCLE_LIMIT));
+          break;
+        end
+      end
+      if (refused > 2)
+        held++;
+
+      // the cut write may or may not have landed
+      scratch_values[index].delete();
+      scratch_values[index].push_back(old_word);
+      if (write)
+        scratch_values[index].push_back(fresh);
+      check_scratch(index);
+      check_scratch(other);
+      delay_value = {24'd0, delay_model[7:0] ^ 8'($urandom_range(1, 255))};
+      bus_write(ADDRESS_DELAY, delay_value);
+      delay_model = delay_value;
+      check_registers();
+    end
+    note($sformatf("%0d of %0d points refused the transfer at the seventh edge after the release", held, points));
+  endtask
+
   // core reset pulses of a few widths at a growing distance from the address phase of a CTRL
   // write; whether the write got OKAY before the pulse or ERROR, CTRL must read zero
   // afterwards, because a request raised before the reset is never carried out after it
@@ -1825,6 +1919,9 @@ module slc_tb;
     core_reset_in_traffic(1'b0);
     bus_reset_in_traffic(1'b0);
     bus_reset_in_traffic(1'b1);
+
+    note("hresetn pulse while a tap access waits for the profile load");
+    held_access_reset_sweep(32);
 
     note("hresetn against a held-off write");
     stream_quiet = 1'b1;
