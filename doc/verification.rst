@@ -379,11 +379,12 @@ outputs from set n + E use the update's own taps, the next update of the
 channel builds on the written word, and the word reads back as written at
 the end, together with all taps and entries of the channel.
 
-A probe bound into a separate build of the RTL printed the engine's
-accesses to these words and the cycle in which each write of Q reached the
-profile store, counted from the RX beat of the snapshot. The RTL still holds
-such writes until the update has written the word back, so the cycle of the
-request is given, after which a write waits at most 16 cycles.
+A probe bound into a separate build of the RTL of release 1.4, which held
+such writes until the update had written the word back and read each
+off-diagonal entry twice, printed the engine's accesses to these words and
+the cycle in which each write of Q reached the profile store, counted from
+the RX beat of the snapshot. The cycle of the request is given, after which
+a write waits at most 16 cycles.
 
 =========  ===================  ====================  ======================
 ``LANES``  Entry 35             Entry 34              Tap 0
@@ -400,13 +401,13 @@ request is given, after which a write waits at most 16 cycles.
                                 to 296
 =========  ===================  ====================  ======================
 
-On that RTL the write of entry 35 lands after the update's last access, so
-the runs gave the second outcome. A copy of the RTL without the holds gave
-the first at ``LANES`` = 2, and its reads and outputs matched the model until
-the taps of the update of set 159 reached channel 1 (failures below). The u
-step of this engine reads each off-diagonal entry twice, while the interface
-has it read every entry once, so where the read of entry 35 falls in the
-changed engine is not known here, and the runs accept either outcome.
+The present u step reads every entry once, in the same rows, and the
+prefetch and both commits keep their places, so the writes of entry 34 and
+tap 0 still land between the read and the commit. A copy of the RTL whose
+commits ignore the skip flags fails the run (failures below). The present RTL
+reads entry 35 after its write lands, and the runs read back the first
+outcome at every ``LANES``. The runs accept either outcome, since the
+interface does not fix when the u step reads a given entry.
 
 The latefetch runs make a chirp-start beat stop the tap prefetch of a late
 update until the swap (specification, section Update timing). Every channel
