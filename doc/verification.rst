@@ -1182,5 +1182,8 @@ Check                    Bad input and result
 ``check-macro-pins``     the synthesized netlist with ``RESET_B`` of
                          ``u_rls/tap_write`` on the core reset: 1 register
                          reported, reaching 2 pins of the tap memory
-floorplan check (CI)     one scan data pin left open: chain 3 has no successor
+floorplan check (CI)     one scan data pin left open: chain 3 has no successor;
+                         utilization of 53.51% with no utilization row in
+                         signoff/pending: fails (with the row it reports the
+                         miss as open, as the sign-off command treats its rows)
 =======================  ========================================================
