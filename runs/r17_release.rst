@@ -104,6 +104,12 @@ bench did not yet write a matrix word while the matrix commit runs, so
 modules, the second stage of the ``pending`` synchronizer of the bus
 crossing stuck at 0, is new in this draw.
 
+``signoff run --release`` then ran on the same build in 17 minutes and
+ended::
+
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS slc-l2: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Own checks
 ----------
 
@@ -124,8 +130,7 @@ xprop                      pass
 Not done or not checked
 -----------------------
 
-The release mode of the sign-off command ran after the record on the same
-build (below). No run repeats r17 on a slower machine. The utilization
+No run repeats r17 on a slower machine. The utilization
 target is missed and listed. At ``LANES`` = 4 the forwarding window adds
 about 864 flops, whose area and power were not measured, since that
 configuration is not laid out.

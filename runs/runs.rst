@@ -128,8 +128,10 @@ Release  Commit    Run      Sign-off
                             folder
 1.4      09b7c6c   r16      ``SIGNOFF PASS``, whole run with ``--record``;
                             ``check-power`` misses the full-load target
-1.5      0d12b2c   r17      ``SIGNOFF PASS``, whole run with ``--record``;
-                            ``check-utilization`` misses by 0.50 point
+1.5      0d12b2c   r17      ``SIGNOFF PASS``, whole run with ``--record`` and
+                            ``signoff run --release``, from an empty build
+                            folder; ``check-utilization`` misses by 0.50
+                            point
 =======  ========  =======  ==================================================
 
 Releases are named by commit. r10 on 83ec937 closed setup but is not a

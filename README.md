@@ -10,7 +10,8 @@ Release 1.5 is run r17 on commit 0d12b2c, a new layout for the RTL change of
 design review rows R26 and R33: a bus write to a word of an update in flight
 is no longer held, so every transfer completes within 40 `hclk` cycles.
 `make signoff SIGNOFF_FLAGS=--record` on that build ended `SIGNOFF PASS`
-for `slc-l2` (runs/r17_release.rst), and every own check passed but one:
+for `slc-l2` (runs/r17_release.rst), and `signoff run --release` on the same
+build ended `SIGNOFF PASS` with record 20 of 20. Every own check passed but one:
 utilization after scan replacement is 53.50% against 52% within one point
 (signoff/pending), so release 1.5 is not signed off. The commits after
 0d12b2c change the RTL only in logic that exists at `LANES` = 4 and in
@@ -105,9 +106,8 @@ Open, each with its figure in signoff/pending or in the run records:
   reaches the wrappers' copies and the strobes' clear before any change from
   an asynchronously cleared register reaches the pin registers, which rests
   on the reset tree and is not timed (doc/verification.rst, Known misses).
-- `signoff run --release` on r17 is in runs/r17_release.rst. No release has
-  been repeated on a machine about half as fast. The time-outs were tripled
-  for release 1.2.
+- No release has been repeated on a machine about half as fast. The
+  time-outs were tripled for release 1.2.
 - Six mutants survive on 495a514: the five of the verification document,
   for which no legal stimulus at `LANES` = 2 tells them apart (the reason for
   `kind != OP_MATRIX` rests in part on margins measured in the runs, and
