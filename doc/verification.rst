@@ -696,12 +696,15 @@ Mutants and known gaps
 ----------------------
 
 The mutants check of the sign-off command catches 30 of 30 mutants over all
-modules and 15 of 20 in control logic at ``LANES`` = 2 on commit 1387c10
-(run r16a), above both bars, and proves eight more equivalent, among them
+modules and 15 of 20 in control logic at ``LANES`` = 2 on commit 42715e0 (a
+CI run), above both bars, and proves nine more equivalent, among them
 ``reset_seen`` of two matrix wrappers stuck at 0, which acts only inside the
-setup window of a reset (Known misses below). ``capture_en`` of a matrix
-wrapper stuck at 1, a survivor on 9a897a1, is not in this draw. Five
-mutants survive, and none of them can change an output port under a
+setup window of a reset (Known misses below), and the enable of one slot gate
+of the pair buffer stuck at 1, since the slot loads only on its write.
+``commit_landed`` stuck at 0 and the second stage of the ``pending``
+synchronizer stuck at 0, survivors in the draw of r17's run on 0d12b2c, are
+caught by ``heldwrite`` and by the ``hresetn`` pulse sweep of the resets run.
+Five mutants survive, and none of them can change an output port under a
 stimulus that keeps to the interface document at ``LANES`` = 2:
 
 .. list-table::

@@ -16,8 +16,9 @@ utilization after scan replacement is 53.50% against 52% within one point
 (signoff/pending), so release 1.5 is not signed off. The commits after
 0d12b2c change the RTL only in logic that exists at `LANES` = 4 and in
 registers that only assertions read; the sign-off command's equivalence
-check proves the RTL of 495a514 equal to r17's synthesized netlist. They
-also bring the bench runs `latefetch` and `earlysame`, the new `heldwrite`,
+check proves the RTL of 495a514, the last RTL change, equal to r17's
+synthesized netlist. They also bring the bench runs `latefetch` and
+`earlysame`, the new `heldwrite`, an `hresetn` pulse sweep in `resets`,
 documents, records and runs/signoff.csv. `LANES` = 4 is not delivered and
 misses the repeated-profile rule.
 
@@ -28,7 +29,7 @@ misses the repeated-profile rule.
 Figures at `LANES` = 2 from run r17 (runs/r17_release.rst) on commit
 0d12b2c, from the sign-off command's whole run and the project's own checks
 on the same build. The bench, mutant and coverage figures are from the
-design and bench checks of commit 495a514, whose RTL is proved equal to
+design and bench checks of commit 42715e0, whose RTL is proved equal to
 r17's netlist at `LANES` = 2.
 
 | Target | Limit | Measured |
@@ -37,7 +38,7 @@ r17's netlist at `LANES` = 2.
 | latency over the interval | at most 12 cycles | 21 - 16 = 5 |
 | bench runs, RTL and both netlists | every run passes | 16 of 16 at LANES 2, 12 of 12 at LANES 1; at LANES 4 `boundary` fails (14 of 15); netlists of r17 in its sign-off run |
 | every bus transfer | within 40 `hclk` cycles of its address phase | checked by the bench on every transfer of every run at `LANES` 1, 2 and 4 |
-| mutants | 85% and 70% | 29 of 30 and 15 of 20 |
+| mutants | 85% and 70% | 30 of 30 and 15 of 20 |
 | coverage | 90% of lines and branches | 99.3% and 91.7% |
 | func setup, slow, extracted | at least 0 | +0.078 ns |
 | hold, both modes, slow and fast | at least 0 | met, worst +0.044 ns (fast) |
@@ -108,12 +109,10 @@ Open, each with its figure in signoff/pending or in the run records:
   on the reset tree and is not timed (doc/verification.rst, Known misses).
 - No release has been repeated on a machine about half as fast. The
   time-outs were tripled for release 1.2.
-- Six mutants survive on 495a514: the five of the verification document,
-  for which no legal stimulus at `LANES` = 2 tells them apart (the reason for
-  `kind != OP_MATRIX` rests in part on margins measured in the runs, and
-  that for `pf_start` on reading alone), and the second stage of the
-  `pending` synchronizer of the bus crossing stuck at 0, which needs an
-  `hresetn` pulse while a core-side transfer is still in progress.
+- Five mutants survive. No legal stimulus at `LANES` = 2 tells them apart
+  (doc/verification.rst), but the reason for `kind != OP_MATRIX` rests in
+  part on margins measured in the runs, and that for `pf_start` on reading
+  alone.
 - At `LANES` = 2 the `corereset` run stops the tap commit after five words
   only while no bus slot falls among them, which holds for its vectors and
   was checked by a probe. The `latewrite` run sees only one of the two orders
