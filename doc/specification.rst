@@ -422,7 +422,10 @@ cycles after the chirp-start beat. The tightest cases have a first sample beat
 17 to 20 cycles after the chirp-start beat, and there the late update's own
 matrix commit started about 175 cycles after the late RX beat. Chirps that end
 on the snapshot of channel 1, 2 or 3 left at least 35 cycles. In the
-``earlysame`` run the margins were 17, 31 and 11 cycles. Should the taps miss
+first three early chirps of the ``earlysame`` run the margins were 17, 31 and
+11 cycles. Its fourth has the chirp-start beat T + 2 cycles after the late RX
+beat and the first sample beat 17 cycles after that, and its margin was not
+measured. Should the taps miss
 the commit point, the assertion ``commit_taps_ready`` fires, and without it
 the abort at the commit point drops that update and the one in the other
 bank.
