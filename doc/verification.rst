@@ -622,7 +622,9 @@ meanwhile, cycle by cycle.
 while the channels may interleave. ``O ch data`` is an output beat, and
 ``O ch data alt`` gives a second acceptable value for an early beat.
 ``F ch v0 v1`` is an output beat whose value depends on a raced write:
-v0 if the ``F`` reads gave the first outcome, and v1 otherwise.
+v0 for the first outcome and v1 for the second. The first ``F`` line that the
+bench meets, a read or an output beat, decides the outcome from the value
+that the design gives, and every later one must agree with it.
 ``D ch`` is an RX beat that the block drops. The bench pairs the n-th RX beat
 of a channel with the n-th line of that channel.
 

@@ -317,8 +317,15 @@ module slc_tb;
           signed'(data[31:16]) > int'(entry.bound) || signed'(data[31:16]) < -int'(entry.bound))
         fail($sformatf("out%0d gives %h for the RX beat of cycle %0d, a part beyond %0d", channel, data, entry.cycle, entry.bound));
     end else if (entry.free) begin
+      // the first output that differs between the outcomes tells which one the design took,
+      // as a read back does
+      if (race_outcome < 0 && (data === entry.data || data === entry.alt)) begin
+        race_outcome = data === entry.data ? 0 : 1;
+        note($sformatf("raced write seen as outcome %0d at expect.txt line %0d", race_outcome, entry.line));
+      end
       if (race_outcome < 0)
-        fail($sformatf("out%0d gives %h, expect.txt line %0d depends on a raced write that was not read back", channel, data, entry.line));
+        fail($sformatf("out%0d gives %h, expect.txt line %0d wants %h (write first) or %h (update first)",
+                       channel, data, entry.line, entry.data, entry.alt));
       else if (data !== (race_outcome == 0 ? entry.data : entry.alt))
         fail($sformatf("out%0d gives %h, expect.txt line %0d wants %h for outcome %0d of the raced write (RX beat at cycle %0d)",
                        channel, data, entry.line, race_outcome == 0 ? entry.data : entry.alt, race_outcome, entry.cycle));
