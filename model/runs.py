@@ -1085,6 +1085,55 @@ def early_same(lanes, seed, shift=4, delay=5, delta=1.0):
     return stimulus
 
 
+# each part runs a chirp of profile 2 that ends on the snapshot of channel 0 at
+# set 79, then two early chirps of profile 2 whose chirp-start beats come T
+# cycles after the late RX beat and whose first sample beats come 16 and 17
+# cycles after them. the idle cycles before each part set the phase of the bus
+# slot. in the second part a write of Q to a matrix entry of channel 0 lands
+# while the update of set 15 follows the late matrix commit
+def early_write(lanes, seed, phases, entry_index, lead, shift=4, delay=5, delta=1.0):
+    rng = random.Random(seed)
+    stimulus = Stimulus(lanes)
+    scene = Scene(rng, delay)
+    scene.spillover(2)
+    offsets = all_channels(0)
+    word = 2 * 64 + entry_index
+
+    stimulus.phase("preload")
+    stimulus.preload(2, range(CHANNELS), small_taps(rng), delta=delta)
+    stimulus.write(memory_address(0, word, 0), q420(0.05))
+    stimulus.write(0x0008, delay)
+    stimulus.write(0x0004, ctrl_value(ALL, ALL, shift))
+
+    for part, phase in enumerate(phases):
+        stimulus.idle(phase)
+        stimulus.phase("chirp-a-%d" % part)
+        chirp(stimulus, scene, 2, 80, offsets)
+        stimulus.phase("early-16-%d" % part)
+        chirp(stimulus, scene, 2, 80, offsets, gap=16)
+        stimulus.phase("early-17-%d" % part)
+        if part == 0:
+            chirp(stimulus, scene, 2, 80, offsets, gap=17)
+            settle(stimulus)
+            continue
+        chirp(stimulus, scene, 2, 15, offsets, gap=17)
+        aligned_set(stimulus, scene, 2, offsets)
+        snapshot = snapshot_cycle(stimulus, 0)
+        sets_until(stimulus, scene, 2, offsets, snapshot + lead)
+        stimulus.write(memory_address(0, word, 1), q420(-0.04))
+        while stimulus.block.set_index < 79:
+            aligned_set(stimulus, scene, 2, offsets)
+
+    stimulus.phase("last-chirp")
+    chirp(stimulus, scene, 2, 64, offsets)
+    settle(stimulus)
+    stimulus.phase("readback")
+    stimulus.read(0x0010)
+    stimulus.read_word(0, word)
+    readback(stimulus, (2,), range(CHANNELS))
+    return stimulus
+
+
 # each chirp of profile 1 ends on a snapshot of channel 0, and the chirp-start
 # beat of the next chirp comes the given number of cycles after its RX beat,
 # before the tap prefetch of that update has read the taps, so the prefetch

@@ -414,7 +414,8 @@ module slc #(
     .tap_wdata        (tap_wdata),
     .tap_rdata        (tap_rdata),
     .bus_landing      (bus_landing),
-    .bus_word         (bus_word)
+    .bus_word         (bus_word),
+    .bus_wdata        (bus_wdata)
   );
 
   // tap banks

@@ -51,7 +51,8 @@ module slc_rls #(
   output logic [47:0]       tap_wdata,
   input  logic [47:0]       tap_rdata,
   input  logic [4:0]        bus_landing,
-  input  logic [7:0]        bus_word
+  input  logic [7:0]        bus_word,
+  input  logic [47:0]       bus_wdata
 );
 
   // Below LANES = 4 an update starts at the replica beat of its set and its
@@ -272,6 +273,7 @@ module slc_rls #(
   logic [7:0] tc_set;
   logic       c_yield;
   logic       c_drained;
+  logic       c_phase_ok;
   logic [5:0] c_stored;
   logic [5:0] u_entry;
   logic       u_follow;
@@ -807,7 +809,7 @@ module slc_rls #(
     end
 
     assign tap_yield = late_k && !held_k && c_issuing && !bus_slot_next && !c_last_issue && !en_c_write &&
-                       !c_hold && !c_yield;
+                       !c_hold && !c_yield && c_phase_ok;
   end
 
   always_comb begin
@@ -967,7 +969,27 @@ module slc_rls #(
   assign c_start = c_wait && !c_active;
 
   assign c_issue = c_issuing && !bus_slot_next && !c_last_issue && !en_c_write && !c_hold &&
-                   !k_issue && !c_yield;
+                   !k_issue && !c_yield && c_phase_ok;
+
+  // At LANES = 4 a matrix commit issues only in cycles of one parity, that of its first issue.
+  // Its reads then fall on one parity and its writes, nine cycles later, on the other, so a
+  // bus slot or a gain burst costs one operation slot. An issue on the other parity would
+  // meet the writes of the earlier operations and lose a cycle at each of them.
+  if (EARLY_START) begin : g_any_phase
+    assign c_phase_ok = 1'b1;
+  end else begin : g_one_phase
+    logic c_parity;
+
+    always_ff @(posedge control_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        c_parity <= 1'b0;
+      end else if (c_start) begin
+        c_parity <= !cycle_count[0];
+      end
+    end
+
+    assign c_phase_ok = cycle_count[0] == c_parity;
+  end
 
   // At LANES = 4 a matrix commit pauses while the other bank reads another profile of the same
   // memory for u, and u waits only until the operations in flight have written back. After an
@@ -1358,8 +1380,10 @@ module slc_rls #(
 
   // At LANES = 4, while u follows the matrix commit of its own matrix, each value that the
   // commit writes also goes to a window of 16 words indexed by read order, and u takes it from
-  // there without a memory cycle. A word that the commit leaves to a bus write, or that a bus
-  // write lands on later, is read from memory.
+  // there without a memory cycle. A word that the commit leaves to a bus write gets the value
+  // of that write instead: the commit's read of the word if the write landed before it, else
+  // the write data as it lands. u may also take a word in the cycle a write lands on it, and
+  // then works on the written value.
   if (EARLY_START) begin : g_no_forward
     assign u_forward     = 1'b0;
     assign forward_next  = 1'b0;
@@ -1382,6 +1406,24 @@ module slc_rls #(
     logic [3:1][3:0] forward_index;
     logic            landing_u;
     logic [5:0]      landing_order;
+    logic            land;
+    logic            land_q;
+    logic [5:0]      land_order;
+    logic [5:0]      land_entry;
+    logic [47:0]     land_data;
+    logic [5:0]      read_entry_2;
+    logic [5:0]      read_entry_3;
+    logic [5:0]      read_entry_4;
+    logic            read_skipped_2;
+    logic            read_skipped_3;
+    logic            read_skipped_4;
+    logic            read_kept_3;
+    logic            read_kept_4;
+    logic [5:0]      read_order_4;
+    logic            reread;
+    logic            reread_q;
+    logic [5:0]      reread_order;
+    logic [5:0]      reread_entry;
 
     assign following     = u_run && !u_behind && c_active && c_channel == channel_u && c_profile == profile_u;
     assign landing_u     = matrix_landing[channel_u] && bus_word[7:6] == profile_u && (|word_select);
@@ -1394,24 +1436,57 @@ module slc_rls #(
                            capture_order >= u_read_count &&
                            {1'b0, capture_order} < {1'b0, u_read_count} + 7'd15;
 
-    // no take in a cycle in which a bus write lands on the word, as that write would not be
-    // counted after the read
+    // a bus write on a word that u has still to take
+    assign land = landing_u && u_run && landing_order >= u_read_count &&
+                  {1'b0, landing_order} < {1'b0, u_read_count} + 7'd15;
+
+    // A commit read of a word whose write landed before it. The skip flag of stage 2 counts
+    // only writes before the read, as the read holds the port in the cycle before. A write
+    // that lands from stage 2 on comes after the read and takes the slot itself.
+    assign read_entry_2   = entry_of(stage_op[2].row, stage_op[2].col);
+    assign read_skipped_2 = stage_valid[2] && stage_op[2].kind == OP_MATRIX && skip_commit[read_entry_2] &&
+                            !(matrix_landing[c_channel] && bus_word == {c_profile, read_entry_2});
+    assign read_kept_3    = !(matrix_landing[c_channel] && bus_word == {c_profile, read_entry_3});
+    assign read_kept_4    = !(matrix_landing[c_channel] && bus_word == {c_profile, read_entry_4});
+    assign read_order_4   = read_order(read_entry_4);
+    assign reread         = read_skipped_4 && read_kept_4 && following && read_order_4 >= u_read_count &&
+                            {1'b0, read_order_4} < {1'b0, u_read_count} + 7'd15;
+
+    always_ff @(posedge control_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_skipped_3 <= 1'b0;
+        read_skipped_4 <= 1'b0;
+        read_entry_3   <= 6'd0;
+        read_entry_4   <= 6'd0;
+      end else begin
+        read_skipped_3 <= read_skipped_2;
+        read_skipped_4 <= read_skipped_3 && read_kept_3;
+        read_entry_3   <= read_entry_2;
+        read_entry_4   <= read_entry_3;
+      end
+    end
+
+    // u takes the word in order; no take in a cycle of its landing is needed, as the landing
+    // writes the slot before the operand stage of that take
     assign forward_next = forward_valid[u_read_count[3:0]];
-    assign u_forward    = !la_busy && u_reads && forward_next && !u_behind &&
-                          !(landing_u && landing_order == u_read_count);
+    assign u_forward    = !la_busy && u_reads && forward_next && !u_behind;
     assign forward_take = u_issue && u_forward;
 
+    // a word taken since its capture is not set again
     always_comb begin
       forward_set   = '0;
       forward_clear = '0;
       if (capture_q) begin
         forward_set[capture_index] = 1'b1;
       end
+      if (reread_q && reread_order >= u_read_count) begin
+        forward_set[reread_order[3:0]] = 1'b1;
+      end
+      if (land_q && land_order >= u_read_count) begin
+        forward_set[land_order[3:0]] = 1'b1;
+      end
       if (u_read || forward_take) begin
         forward_clear[u_read_count[3:0]] = 1'b1;
-      end
-      if (landing_u) begin
-        forward_clear[landing_order[3:0]] = 1'b1;
       end
     end
 
@@ -1421,12 +1496,24 @@ module slc_rls #(
         capture_q     <= 1'b0;
         capture_index <= 4'd0;
         capture_entry <= 6'd0;
+        land_q        <= 1'b0;
+        land_order    <= 6'd0;
+        land_entry    <= 6'd0;
+        reread_q      <= 1'b0;
+        reread_order  <= 6'd0;
+        reread_entry  <= 6'd0;
         forward_stage <= '0;
         forward_index <= '0;
       end else begin
         capture_q     <= capture && !front_abort;
         capture_index <= capture_order[3:0];
         capture_entry <= c_write_entry;
+        land_q        <= land && !front_abort;
+        land_order    <= landing_order;
+        land_entry    <= bus_word[5:0];
+        reread_q      <= reread && !front_abort;
+        reread_order  <= read_order_4;
+        reread_entry  <= read_entry_4;
         forward_stage <= {forward_stage[2:1], forward_take};
         forward_index <= {forward_index[2:1], u_read_count[3:0]};
         if (front_abort || start_u) begin
@@ -1437,12 +1524,32 @@ module slc_rls #(
       end
     end
 
-    // mwdata holds the value from the cycle after the write decision until the next one
+    logic land_clk;
+
+    slc_clock_gate u_land_gate (
+      .clk        (clk),
+      .enable     (land),
+      .test_enable(scan_en),
+      .gated_clk  (land_clk)
+    );
+
+    always_ff @(posedge land_clk) begin
+      if (land) begin
+        land_data <= bus_wdata;
+      end
+    end
+
+    // mwdata holds the value from the cycle after the write decision until the next one, and
+    // p2 holds the read value of a matrix operation in the cycle after its stage 4
     for (genvar slot = 0; slot < 16; slot++) begin : g_window
       logic word_write;
       logic word_clk;
+      logic from_land;
+      logic from_read;
 
-      assign word_write = capture_q && capture_index == 4'(slot);
+      assign from_land  = land_q && land_order[3:0] == 4'(slot);
+      assign from_read  = reread_q && reread_order[3:0] == 4'(slot);
+      assign word_write = (capture_q && capture_index == 4'(slot)) || from_read || from_land;
 
       slc_clock_gate u_word_gate (
         .clk        (clk),
@@ -1453,8 +1560,16 @@ module slc_rls #(
 
       always_ff @(posedge word_clk) begin
         if (word_write) begin
-          forward_word[slot]  <= mwdata;
-          forward_entry[slot] <= capture_entry;
+          if (from_land) begin
+            forward_word[slot]  <= land_data;
+            forward_entry[slot] <= land_entry;
+          end else if (from_read) begin
+            forward_word[slot]  <= p2;
+            forward_entry[slot] <= reread_entry;
+          end else begin
+            forward_word[slot]  <= mwdata;
+            forward_entry[slot] <= capture_entry;
+          end
         end
       end
     end

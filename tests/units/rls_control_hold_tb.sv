@@ -146,7 +146,8 @@ module rls_control_hold_tb #(
     .tap_wdata        (tap_wdata),
     .tap_rdata        (tap_rdata),
     .bus_landing      (5'd0),
-    .bus_word         (8'd0)
+    .bus_word         (8'd0),
+    .bus_wdata        (48'd0)
   );
 
   always #(PERIOD / 2) clk = ~clk;
