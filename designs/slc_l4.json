@@ -68,7 +68,10 @@
       "+test=latetaps",
       "+test=lateload",
       "+test=earlychirp",
-      "+test=earlysame"
+      "+test=earlysame",
+      "+test=earlywrite",
+      "+test=earlyfollow",
+      "+test=earlyskip"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1089,8 +1089,9 @@ def early_same(lanes, seed, shift=4, delay=5, delta=1.0):
 # set 79, then two early chirps of profile 2 whose chirp-start beats come T
 # cycles after the late RX beat and whose first sample beats come 16 and 17
 # cycles after them. the idle cycles before each part set the phase of the bus
-# slot. in the second part a write of Q to a matrix entry of channel 0 lands
-# while the update of set 15 follows the late matrix commit
+# slot. in the last part a write of Q to a matrix entry of channel 0 starts the
+# given number of cycles after the snapshot of set 15, while that update waits
+# for the late matrix commit or follows it
 def early_write(lanes, seed, phases, entry_index, lead, shift=4, delay=5, delta=1.0):
     rng = random.Random(seed)
     stimulus = Stimulus(lanes)
@@ -1112,7 +1113,7 @@ def early_write(lanes, seed, phases, entry_index, lead, shift=4, delay=5, delta=
         stimulus.phase("early-16-%d" % part)
         chirp(stimulus, scene, 2, 80, offsets, gap=16)
         stimulus.phase("early-17-%d" % part)
-        if part == 0:
+        if part < len(phases) - 1:
             chirp(stimulus, scene, 2, 80, offsets, gap=17)
             settle(stimulus)
             continue

@@ -71,7 +71,8 @@ def main():
         ("l4/lateload", lambda: runs.late_load(4, seed=89)),
         ("l4/earlychirp", lambda: runs.early_chirp(4, seed=97)),
         ("l4/earlysame", lambda: runs.early_same(4, seed=101)),
-        ("l4/earlywrite", lambda: runs.early_write(4, seed=131, phases=(15, 14), entry_index=20, lead=65)),
+        ("l4/earlywrite", lambda: runs.early_write(4, seed=131, phases=(4,), entry_index=20, lead=17)),
+        ("l4/earlyfollow", lambda: runs.early_write(4, seed=131, phases=(15, 14), entry_index=20, lead=65)),
         ("l4/earlyskip", lambda: runs.early_write(4, seed=131, phases=(15, 14), entry_index=20, lead=17)),
     ]
     for name, build in plan:
