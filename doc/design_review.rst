@@ -487,3 +487,28 @@ named by their plusarg.
      - ``latefetch`` at ``LANES`` 1 and 2, which fired the old assertion at
        t + 248 and t + 244, over every bus-slot phase; the assertion fired
        with the swap bound at 132
+   * - R36
+     - At ``LANES`` = 4 a chirp of profile 2 ends on the snapshot of channel
+       0 at set 79, whose RX beat comes in cycle t, and two early chirps of
+       profile 2 follow, each with its chirp-start beat T after the late RX
+       beat and its first sample beat 16 and then 17 cycles later. In the
+       second, software writes Q of matrix entry 20 of channel 0 and profile
+       2 after the late update has read it, and the write lands at t + 170,
+       before the late matrix commit starts. The update of set 15 follows
+       that commit, reads entry 20 from memory at t + 251, and
+       ``commit_taps_ready`` fires at its commit point t + 337. Without the
+       write the margin was 1 cycle. A probe sweep of such chirps with no
+       bus write fired the assertion in 19 of 512 sequences, where a bus slot
+       had moved the commit's issues onto the parity of its writes and a late
+       matrix commit took 106 cycles.
+     - serious
+     - The forwarding window takes a word that the commit leaves to a bus
+       write from the commit's read, when the write landed before it, and
+       from the write data otherwise, so a bus write costs u no memory
+       cycle. At ``LANES`` = 4 the matrix commit issues only on the parity
+       of its first issue. ``LANES`` 1 and 2 are unchanged.
+     - ``earlywrite``, ``earlyfollow`` and ``earlyskip`` at ``LANES`` = 4.
+       All three fire ``commit_taps_ready`` on the RTL before the fix.
+       ``earlyfollow`` and ``earlyskip`` also fire it with the window change
+       alone and with the parity change alone, ``earlyfollow`` without the
+       write data path and ``earlyskip`` without the commit-read path

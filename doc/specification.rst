@@ -260,7 +260,7 @@ after t, which leaves at least 23 cycles at ``LANES`` = 1. Within a chirp
 the next update of channel c reads P no earlier than 64 T cycles after t,
 long after the matrix commit ends. After a chirp-start beat it can come
 sooner, and at ``LANES`` = 4 it then reads each entry of P only once the
-matrix commit has written it (section RLS engine).
+matrix commit has written it or left it to a bus write (section RLS engine).
 
 Chirp boundary
 --------------
@@ -356,7 +356,13 @@ because the gain operations start three cycles before the reciprocal ends.
 The tap commit writes eight words from its start P, so the apply
 signal comes at P + 10, or P + 11 with a bus slot. The matrix commit is 36
 read-modify-writes on the single-port memory, at most one every other cycle,
-and takes 89 to 109 cycles (123 at ``LANES`` = 4).
+and takes 89 to 109 cycles. At ``LANES`` = 4 it issues only in cycles of the
+parity of its first issue. Its reads then fall on one parity and its writes,
+nine cycles later, on the other. An issue that a bus slot or a gain
+operation blocks moves to the next cycle of the same parity. Had it moved by
+one cycle, the later issues would meet the writes of the operations before
+them, and the commit would lose a cycle at each of them. A commit that pauses for u on another profile (below) takes
+longer, up to 179 cycles in the ``earlychirp`` run.
 
 At ``LANES`` = 1 and 2 the engine holds one update at a time and starts it
 at the replica beat of the snapshot set, about two cycles after the tap line
@@ -409,23 +415,33 @@ takes the entry from there without a memory cycle. The window takes an entry
 only while it lies less than 15 places ahead of the next entry that u reads.
 An entry that the window does not hold is read from memory once the commit
 has written it, in a cycle in which the commit neither reads nor writes that
-memory, or after the commit. An entry that the commit leaves to a bus write,
-or on which a bus write lands while it waits in the window, is also read from
-memory. u and the commit then share the multiplier, u in the cycles between
-the commit's issues and alone after the commit.
+memory, or after the commit. A bus write to the matrix costs u no memory
+cycle. An entry that the commit leaves to a bus write goes into the window
+with the value that the commit read, if the write landed before that read,
+and a write that lands later, or while the entry waits in the window, puts
+its own data there. u may take an entry in the cycle in which a write lands
+on it, and then works on the written value, as a write that lands before
+the read requires (interface, section Bus responses). u and the commit share
+the multiplier, u in the cycles between the commit's issues and alone after
+the commit.
 
-With every channel adapting at full rate, in sequences of early chirps of 80
-sets whose chirp-start beat comes T, T + 1, T + 2 or T + 4 cycles after the
-late RX beat of channel 0, the taps of the next update of channel 0 were ready
-at least 1 cycle before its commit point for every first sample beat 16 to 127
-cycles after the chirp-start beat. The tightest cases have a first sample beat
-17 to 20 cycles after the chirp-start beat, and there the late update's own
-matrix commit started about 175 cycles after the late RX beat. Chirps that end
-on the snapshot of channel 1, 2 or 3 left at least 35 cycles. In the
-first three early chirps of the ``earlysame`` run the margins were 17, 31 and
-11 cycles. Its fourth has the chirp-start beat T + 2 cycles after the late RX
-beat and the first sample beat 17 cycles after that, and its margin was not
-measured. Should the taps miss
+With every channel adapting at full rate, sequences of early chirps of 80
+sets were run through the testbench with a probe on the engine. Their
+chirp-start beats came T to T + 7 cycles after the late RX beat of channel 0
+and their first sample beats 16 to 40 cycles after the chirp-start beat, in
+rising and in falling order, over the 16 phases of the bus slot, with the RX
+beats in step with the replica and spread over T. In all 12,800 early chirps
+the taps of the next update of channel 0 were ready at least 3 cycles before
+its commit point. The tightest cases have a first sample beat 16 to 18
+cycles after the chirp-start beat. With first sample beats 41 to 127 cycles
+after it the least margin was 13 cycles, and chirps that end on the snapshot
+of channel 1, 2 or 3 left at least 32 cycles to the next update of that
+channel. These sequences are not kept as runs. In the ``earlysame`` run the
+margins of the four early chirps were 28, 26, 10 and 11 cycles. The
+``earlywrite`` run left 7 cycles in the early chirp where its bus write
+lands. The ``earlyfollow`` and ``earlyskip`` runs left 14 cycles in the
+second early chirp of their first part, and 6 in that of their second part,
+where the bus write lands. Should the taps miss
 the commit point, the assertion ``commit_taps_ready`` fires, and without it
 the abort at the commit point drops that update and the one in the other
 bank.

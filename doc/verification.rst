@@ -266,6 +266,15 @@ l4/earlysame    4,678   403        1,856     29         0          early first s
                                                                    17 cycles after the chirp start that
                                                                    makes channel 0 late, on the same
                                                                    profile
+l4/earlywrite   3,326   395        1,216     19         0          early first samples 16 and 17 cycles
+                                                                   after the chirp start on the same
+                                                                   profile, a raced write of matrix
+                                                                   entry 20 in the second
+l4/earlyfollow  6,032   395        2,176     34         0          the same twice at other bus-slot
+                                                                   phases, the write in the second part
+                                                                   48 cycles later
+l4/earlyskip    6,032   395        2,176     34         0          as ``l4/earlyfollow``, the write as
+                                                                   in ``l4/earlywrite``
 l1/workload     11,868  807        1,344     20         0          4 chirps of 80 sets
 l1/boundary     29,880  1,024      3,480     54         0          12 chirps of 16 to 256 sets, one on
                                                                    profile 2, early sets in the last as
@@ -465,6 +474,24 @@ set 15 must build on the taps and matrix of the late update, commit at its
 commit point and apply its taps from set 47. A last chirp of 64 sets starts
 128 cycles after its chirp-start beat, and the run ends with the readback of
 ``UPDATES`` and of profile 2.
+
+The earlywrite, earlyfollow and earlyskip runs end a chirp of profile 2 on the
+snapshot of channel 0 at set 79 and start two early chirps of profile 2,
+each T after the late RX beat, with the first sample beat 16 and then 17
+cycles after the chirp-start beat. I of matrix entry 20 of channel 0 is
+written after the preload. In the second early chirp Q of that entry is
+written 17 cycles after the snapshot of set 15 (earlywrite, earlyskip) or 65
+cycles after it (earlyfollow), while the stream goes on at full rate. The
+write races the update of set 15. It lands before the late matrix commit
+starts, so the commit leaves the entry and the window takes the commit's
+read of it, or while the update of set 15 follows the commit, so the window
+takes the write data. earlyfollow and earlyskip run the sequence twice, the
+first time without the write, at the bus-slot phases where the RTL before
+R36 and a copy with the window change alone miss the commit point, and where
+a copy with the parity change alone misses it with the write. Every update
+must commit, the outputs of channel 0 from set 47 must follow the outcome of
+the race, and the runs end with the readback of ``UPDATES``, of entry 20 and
+of profile 2.
 
 The tone run leaves the first eight blocks of 256 sets to converge. In each of
 the last four the mean output power of every channel must stay below 10 times
@@ -849,6 +876,22 @@ Check                          Failure seen
                                start comes T + 2 cycles after the late RX beat
                                and its first sample 17 cycles after that, at
                                66,699 ns
+``l4/earlywrite``              RTL before R36: ``commit_taps_ready`` fires at
+                               56,644 ns, where u reads entry 20 from memory
+                               while it follows the late matrix commit. The
+                               same stimulus without the write passes with
+                               1 cycle of margin (probe)
+``l4/earlyfollow``,            RTL before R36 and the copy with the window change
+``l4/earlyskip``               alone: ``commit_taps_ready`` fires at 56,727 ns in
+                               the first part, which has no bus write. The copy
+                               with the parity change alone fires at 76,994 ns
+                               in the second. Without the window's write-data
+                               path earlyfollow fires there and earlyskip
+                               passes, and without its commit-read path the
+                               reverse
+raced ``F`` output beat        earlywrite with the values of its first ``F``
+                               output line changed: the bench fails on the
+                               output that matches neither outcome
 ``forward_matches``            copy of the RTL whose window places an entry by
                                its number instead of its read order: fires in
                                the earlysame run at 50,854 ns

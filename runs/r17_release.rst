@@ -64,11 +64,31 @@ Later commits
 
 The commits after 0d12b2c change the RTL only in logic that exists at
 ``LANES`` = 4 (the follow logic of the u step on the matrix of a late
-update) and in registers that only the assertions read (the bound of
+update, the bus-write paths of its window and the issue parity of the
+matrix commit) and in registers that only the assertions read (the bound of
 ``matrix_commit_ends``). The sign-off command's equivalence check, run with
 the RTL of b728cde against r17's synthesized netlist, proved 166 of 166
 outputs, 9,321 of 9,321 registers' next states, clocks and resets, and
 1,244 of 1,244 macro inputs equal.
+
+For 78abbc6 (design review R36) the RTL was synthesized anew at ``LANES`` =
+2 in a clean clone, and the sign-off command's ``equiv`` check compared
+r17's final database with that netlist:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 78 s
+   outputs    166 of 166 outputs proved equal to the synthesised netlist
+   registers  9321 of 9321 registers' next states proved equal to the synthesised netlist
+   clocks     9321 of 9321 registers' clocks and edges proved equal to the synthesised netlist
+   resets     9321 of 9321 registers' resets and sets proved equal to the synthesised netlist
+   macros     1244 of 1244 macro inputs proved equal to the synthesised netlist
+
+Its ``rtl`` check, which compares r17's final netlist with the RTL itself,
+passed 7 of 7 items in 200 s: 166 of 166 outputs, and 9,251 of 9,284
+registers' next states by proof, with 33 of 29,192 compare points resting on
+64 random runs of 20,000 cycles without a difference. The delivered netlist
+therefore stays r17's, and no layout was run for R36.
 
 Sign-off
 --------

@@ -16,11 +16,12 @@ utilization after scan replacement is 53.50% against 52% within one point
 (signoff/pending), so release 1.5 is not signed off. The commits after
 0d12b2c change the RTL only in logic that exists at `LANES` = 4 and in
 registers that only assertions read; the sign-off command's equivalence
-check proves the RTL of 495a514, the last RTL change, equal to r17's
-synthesized netlist. They also bring the bench runs `latefetch` and
-`earlysame`, the new `heldwrite`, an `hresetn` pulse sweep in `resets`,
-documents, records and runs/signoff.csv. `LANES` = 4 is not delivered and
-misses the repeated-profile rule.
+check proves the RTL of 78abbc6, the last RTL change, equal to r17's final
+netlist at `LANES` = 2. They also bring the bench runs `latefetch`,
+`earlysame`, `earlywrite`, `earlyfollow` and `earlyskip`, the new
+`heldwrite`, an `hresetn` pulse sweep in `resets`, documents, records and
+runs/signoff.csv. `LANES` = 4 is not delivered and misses the
+repeated-profile rule.
 
 ![routed layout](runs/r17_routed.png)
 
@@ -36,7 +37,7 @@ r17's netlist at `LANES` = 2.
 | --- | --- | --- |
 | sample-set interval x lanes | at most 32 cycles | 16 x 2 = 32 |
 | latency over the interval | at most 12 cycles | 21 - 16 = 5 |
-| bench runs, RTL and both netlists | every run passes | 16 of 16 at LANES 2, 12 of 12 at LANES 1; at LANES 4 `boundary` fails (14 of 15); netlists of r17 in its sign-off run |
+| bench runs, RTL and both netlists | every run passes | 16 of 16 at LANES 2, 12 of 12 at LANES 1; at LANES 4 `boundary` fails (17 of 18); netlists of r17 in its sign-off run |
 | every bus transfer | within 40 `hclk` cycles of its address phase | checked by the bench on every transfer of every run at `LANES` 1, 2 and 4 |
 | mutants | 85% and 70% | 30 of 30 and 15 of 20 |
 | coverage | 90% of lines and branches | 99.3% and 91.7% |
@@ -85,12 +86,15 @@ flow to GDS with scan stitching, the designed clock tree with its clock slew
 repair, routing, the three ECO rounds on the routed database, the hand-off
 views with their read-back, the power reports from gate-level activity of
 the routed netlist, the own checks, CI through global placement, and the
-power targets. Design review rows R21 to R35 have their runs. Release 1.5
+power targets. Design review rows R21 to R36 have their runs. Release 1.5
 closes R33 to R35: bus writes that meet an update are no longer held, an
 early chirp on the profile of a late update at `LANES` = 4 gets its next
 update at its commit point (`earlysame`), and the matrix write of a late
 update at `LANES` 1 and 2 has a bound that its assertion checks
-(`latefetch`). At `LANES` 1 and 2 a chirp that repeats the profile of the
+(`latefetch`). After it, R36 closes the same early chirp at `LANES` = 4 with
+a bus write to the late matrix, and with bus slots that had cost the matrix
+commit a cycle at each later write (`earlywrite`, `earlyfollow`,
+`earlyskip`). At `LANES` 1 and 2 a chirp that repeats the profile of the
 one before starts from the taps of its last update (design review R16).
 
 Open, each with its figure in signoff/pending or in the run records:
@@ -100,8 +104,10 @@ Open, each with its figure in signoff/pending or in the run records:
   of the commits (834 flops), and the outline is fixed at RTL freeze.
 - At `LANES` = 4 the `boundary` run fails: a late update reaches the next
   chirp of its profile at set E, not at set 0, so 480 outputs differ (R16).
-  In `earlysame` the least margin of the taps at the commit point is 11
-  cycles, and on swept stimulus that is not kept it was 1 cycle.
+  After an early chirp on the profile of a late update the least margin of
+  the taps at the commit point was 3 cycles over 12,800 swept early chirps
+  that are not kept as runs, and 6 in the kept runs. A bus write to that
+  matrix costs none of it.
 - A core reset that falls inside the setup window of a `core_clk` edge is
   shown by no run or check. The memory pins are then safe only if the reset
   reaches the wrappers' copies and the strobes' clear before any change from
