@@ -60,11 +60,9 @@
     "plusargs": [
       "+test=workload",
       "+test=boundary",
-      "+test=reload",
+      "+test=reload +then=latewrite:heldwrite",
       "+test=resets",
       "+test=corereset",
-      "+test=latewrite",
-      "+test=heldwrite",
       "+test=latetaps",
       "+test=lateload",
       "+test=earlychirp",

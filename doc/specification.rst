@@ -383,7 +383,8 @@ point was 79 cycles. The matrix commit is queued at that point, not at the
 commit point, so it ends before the replica beat of the next snapshot set.
 
 At ``LANES`` = 4 the update starts when the snapshot job has produced its
-output, and from there to the ready taps takes 113 to 122 cycles. The slot is
+output, and from there to its last new tap took 109 to 143 cycles in the
+runs of the testbench, apart from the early chirps below. The slot is
 128 cycles and an update needs about 117 multiplier cycles, so
 consecutive updates overlap: the matrix commit of one channel runs while the
 next channel computes u from its own matrix memory. The multiplier serves the
@@ -392,8 +393,9 @@ operations of a late update that is not held are the exception. They take
 only the cycles in which the matrix commit cannot issue, since those taps have
 no commit point. A one-entry
 read-ahead buffer keeps u reading while the multiplier is taken, and a
-one-deep queue holds the next matrix commit. The least margin measured at the
-commit point was 5 cycles. The taps must be ready at the commit point, and
+one-deep queue holds the next matrix commit. Apart from those early chirps,
+the least margin measured at the commit point was 36 cycles, in the
+``latetaps`` run. The taps must be ready at the commit point, and
 an assertion in the RTL checks that. An early chirp on the profile of a late
 update is the tightest case (below).
 

@@ -1030,7 +1030,12 @@ runs follow the reload run in the same simulation
 both domains, so that they keep their own vectors and checks while the reload
 run is unchanged. A following run loads its own stim and expect files and its
 own power windows, and the resets and preload runs cannot follow another run.
-At ``LANES`` = 1 and 4 these runs stand alone, and latefetch has no run at 4.
+At ``LANES`` = 4 the earlywrite, earlyfollow and earlyskip runs brought the
+count to fourteen, so there the latewrite and heldwrite runs follow the
+reload run (``+test=reload +then=latewrite:heldwrite``). The corereset run
+stays alone at 4, because its count of tap words below depends on the phase
+of the bus slot, and latefetch has no run at 4. At ``LANES`` = 1 these runs
+stand alone.
 
 At ``LANES`` = 1 and 2 the first reset of the corereset runs stops the tap
 commit after five words only while no bus slot falls among them, and at 4 the

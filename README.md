@@ -37,7 +37,7 @@ r17's netlist at `LANES` = 2.
 | --- | --- | --- |
 | sample-set interval x lanes | at most 32 cycles | 16 x 2 = 32 |
 | latency over the interval | at most 12 cycles | 21 - 16 = 5 |
-| bench runs, RTL and both netlists | every run passes | 16 of 16 at LANES 2, 12 of 12 at LANES 1; at LANES 4 `boundary` fails (17 of 18); netlists of r17 in its sign-off run |
+| bench runs, RTL and both netlists | every run passes | 16 of 16 at LANES 2, 12 of 12 at LANES 1; at LANES 4 `boundary` fails (15 of 16); netlists of r17 in its sign-off run |
 | every bus transfer | within 40 `hclk` cycles of its address phase | checked by the bench on every transfer of every run at `LANES` 1, 2 and 4 |
 | mutants | 85% and 70% | 30 of 30 and 15 of 20 |
 | coverage | 90% of lines and branches | 99.3% and 91.7% |
@@ -124,8 +124,9 @@ Open, each with its figure in signoff/pending or in the run records:
   was checked by a probe. The `latewrite` run sees only one of the two orders
   that the interface allows; the other is accepted as the model computes it.
 - At `LANES` = 2 the `corereset`, `latewrite`, `heldwrite` and `latefetch`
-  runs follow the `reload` run in one simulation, since the sign-off command
-  takes twelve runs.
+  runs follow the `reload` run in one simulation, and at `LANES` = 4 the
+  `latewrite` and `heldwrite` runs do, since the sign-off command takes
+  twelve runs.
 - The design is twice the planned size (r01); the RLS engine is 2.8 times its
   estimate.
 
