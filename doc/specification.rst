@@ -435,10 +435,12 @@ rising and in falling order, over the 16 phases of the bus slot, with the RX
 beats in step with the replica and spread over T. In all 12,800 early chirps
 the taps of the next update of channel 0 were ready at least 3 cycles before
 its commit point. The tightest cases have a first sample beat 16 to 18
-cycles after the chirp-start beat. With first sample beats 41 to 127 cycles
-after it the least margin was 13 cycles, and chirps that end on the snapshot
-of channel 1, 2 or 3 left at least 32 cycles to the next update of that
-channel. These sequences are not kept as runs. In the ``earlysame`` run the
+cycles after the chirp-start beat. Over every other phase of the bus slot
+and chirp-start beats T, T + 1, T + 2 and T + 4 cycles after the late RX
+beat, every third first sample beat from 41 to 127 cycles after the
+chirp-start beat left at least 13 cycles, and chirps that end on the
+snapshot of channel 1, 2 or 3 left at least 32 cycles to the next update of
+that channel. These sequences are not kept as runs. In the ``earlysame`` run the
 margins of the four early chirps were 28, 26, 10 and 11 cycles. The
 ``earlywrite`` run left 7 cycles in the early chirp where its bus write
 lands. The ``earlyfollow`` and ``earlyskip`` runs left 14 cycles in the

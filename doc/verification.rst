@@ -725,8 +725,8 @@ Mutants and known gaps
 ----------------------
 
 The mutants check of the sign-off command catches 30 of 30 mutants over all
-modules and 15 of 20 in control logic at ``LANES`` = 2 on commit 42715e0 (a
-CI run), above both bars, and proves nine more equivalent, among them
+modules and 15 of 20 in control logic at ``LANES`` = 2 on commit b20e780 (a
+CI dry run), above both bars, and proves nine more equivalent, among them
 ``reset_seen`` of two matrix wrappers stuck at 0, which acts only inside the
 setup window of a reset (Known misses below), and the enable of one slot gate
 of the pair buffer stuck at 1, since the slot loads only on its write.
@@ -839,6 +839,22 @@ strobes' synchronous clear before any change from an asynchronously cleared
 register reaches the pin registers. That order rests on the reset tree and
 is not timed. Register simulation cannot show it, and the ``corereset`` run
 drops the reset between edges.
+
+After an early chirp on the profile of a late update at ``LANES`` = 4, the
+least margin of the next update at its commit point is 6 cycles in the kept
+runs and was 3 cycles over the probe sweep in the specification (section RLS
+engine), which is not kept as runs. No proof bounds it. The bench stalls the
+stream while it carries out a bus transfer, so no kept run has a bus write
+that lands between the late update's read of the entry and the snapshot of
+set 15 while the sets run at full rate. Such a write takes the window's
+commit-read path, which earlywrite and earlyskip cover with writes that land
+after that snapshot and before the late commit starts. A run keeps one raced
+write, so none has two bus writes in one follow. The window takes an entry
+only while it lies less than 15 places ahead of u, and an entry outside that
+range still costs u a memory read during the commit. In 570 probe runs, not
+kept, each with a bus write of one of 18 entries that starts at one of 15
+points from 1 to 113 cycles after the snapshot of set 15, u read no entry
+from memory during the late commit, but no proof shows that it cannot.
 
 How each new check was seen to fail:
 

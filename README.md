@@ -30,7 +30,7 @@ repeated-profile rule.
 Figures at `LANES` = 2 from run r17 (runs/r17_release.rst) on commit
 0d12b2c, from the sign-off command's whole run and the project's own checks
 on the same build. The bench, mutant and coverage figures are from the
-design and bench checks of commit 42715e0, whose RTL is proved equal to
+design and bench checks of commit b20e780, whose RTL is proved equal to
 r17's netlist at `LANES` = 2.
 
 | Target | Limit | Measured |
