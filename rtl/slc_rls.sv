@@ -971,10 +971,10 @@ module slc_rls #(
   assign c_issue = c_issuing && !bus_slot_next && !c_last_issue && !en_c_write && !c_hold &&
                    !k_issue && !c_yield && c_phase_ok;
 
-  // At LANES = 4 a matrix commit issues only in cycles of one parity, that of its first issue.
-  // Its reads then fall on one parity and its writes, nine cycles later, on the other, so a
-  // bus slot or a gain burst costs one operation slot. An issue on the other parity would
-  // meet the writes of the earlier operations and lose a cycle at each of them.
+  // At LANES = 4 a matrix commit issues only in cycles of the parity of its first issue, so its
+  // reads fall on one parity and its writes, nine cycles later, on the other. An issue that a
+  // bus slot or a gain operation blocks waits for the next cycle of that parity. Moved by one
+  // cycle instead, the later issues would meet the writes before them and lose a cycle each.
   if (EARLY_START) begin : g_any_phase
     assign c_phase_ok = 1'b1;
   end else begin : g_one_phase
@@ -1380,10 +1380,10 @@ module slc_rls #(
 
   // At LANES = 4, while u follows the matrix commit of its own matrix, each value that the
   // commit writes also goes to a window of 16 words indexed by read order, and u takes it from
-  // there without a memory cycle. A word that the commit leaves to a bus write gets the value
-  // of that write instead: the commit's read of the word if the write landed before it, else
-  // the write data as it lands. u may also take a word in the cycle a write lands on it, and
-  // then works on the written value.
+  // there without a memory cycle. A word that the commit leaves to a bus write takes the
+  // commit's read of it if the write landed before that read, and the write data if the write
+  // lands later. u may also take a word in the cycle a write lands on it, and then works on
+  // the written value.
   if (EARLY_START) begin : g_no_forward
     assign u_forward     = 1'b0;
     assign forward_next  = 1'b0;
@@ -1466,8 +1466,8 @@ module slc_rls #(
       end
     end
 
-    // u takes the word in order; no take in a cycle of its landing is needed, as the landing
-    // writes the slot before the operand stage of that take
+    // a take in the cycle of a landing on the word still gets the written value, since the
+    // landing writes the slot before the operand stage of that take
     assign forward_next = forward_valid[u_read_count[3:0]];
     assign u_forward    = !la_busy && u_reads && forward_next && !u_behind;
     assign forward_take = u_issue && u_forward;
