@@ -87,8 +87,10 @@ r17's final database with that netlist:
 Its ``rtl`` check, which compares r17's final netlist with the RTL itself,
 passed 7 of 7 items in 200 s: 166 of 166 outputs, and 9,251 of 9,284
 registers' next states by proof, with 33 of 29,192 compare points resting on
-64 random runs of 20,000 cycles without a difference. The delivered netlist
-therefore stays r17's, and no layout was run for R36.
+64 random runs of 20,000 cycles without a difference. The same check on
+3aa4311, whose RTL differs from 78abbc6 in comments only, gave the same
+figures. The delivered netlist therefore stays r17's, and no layout was run
+for R36.
 
 Sign-off
 --------
