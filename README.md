@@ -16,8 +16,9 @@ utilization after scan replacement is 53.50% against 52% within one point
 (signoff/pending), so release 1.5 is not signed off. The commits after
 0d12b2c change the RTL only in logic that exists at `LANES` = 4 and in
 registers that only assertions read; the sign-off command's equivalence
-check proves the RTL of 78abbc6, the last RTL change, equal to r17's final
-netlist at `LANES` = 2. They also bring the bench runs `latefetch`,
+check proves the RTL of 78abbc6, the last change of RTL logic, equal to
+r17's final netlist at `LANES` = 2 (later RTL edits are comments, and its
+`rtl` check passes on them). They also bring the bench runs `latefetch`,
 `earlysame`, `earlywrite`, `earlyfollow` and `earlyskip`, the new
 `heldwrite`, an `hresetn` pulse sweep in `resets`, documents, records and
 runs/signoff.csv. `LANES` = 4 is not delivered and misses the
