@@ -1619,14 +1619,17 @@ module slc_rls #(
 
     assign pair_slot[slot] = data;
   end
-  assign x_index_b = (stage_op[3].kind == OP_CROSS) ? stage_op[3].col : stage_op[3].row - 3'd1;
 
-  always_comb begin
-    case (stage_op[3].kind)
-      OP_GAIN:   u_index = stage_op[3].row;
-      OP_MATRIX: u_index = stage_op[3].col;
-      default:   u_index = stage_op[3].row - 3'd1;
-    endcase
+  // bank indexes of stage 3, decoded from stage 2 so that the operand select starts at a register
+  always_ff @(posedge pipe_clk) begin
+    if (stage_valid[2]) begin
+      x_index_b <= (stage_op[2].kind == OP_CROSS) ? stage_op[2].col : stage_op[2].row - 3'd1;
+      case (stage_op[2].kind)
+        OP_GAIN:   u_index <= stage_op[2].row;
+        OP_MATRIX: u_index <= stage_op[2].col;
+        default:   u_index <= stage_op[2].row - 3'd1;
+      endcase
+    end
   end
 
   always_comb begin
