@@ -4,7 +4,7 @@ Llucmajor-SLC integration notes
 The ``slc`` block is delivered as one flat hard macro for the chip's top
 level, built at ``LANES`` = 2 (16 cycles a sample set, 72,000 logic cells and
 six SRAM macros). This page gives what the chip needs to place, power, clock
-and constrain it. Figures come from run r17 on commit 0d12b2c (release 1.5).
+and constrain it. Figures come from run r18 on commit 68ff605 (release 1.6).
 
 Views
 -----
@@ -41,16 +41,16 @@ takes that delay out again (an output read 0.16 ns from the clock instead of
 2.5 ns). The read-back gave:
 
 ========  ======================================================================
-Tool      Read back (r17)
+Tool      Read back (r18)
 ========  ======================================================================
-KLayout   top cell ``slc``, 2,154.60 x 1,436.40 um; 9,724 TopMetal1 and 68,410
+KLayout   top cell ``slc``, 2,154.60 x 1,436.40 um; 9,810 TopMetal1 and 69,432
           Metal5 shapes, no shape on TopMetal2
 OpenROAD  LEF: 412 signal pins, ``VDD`` and ``VSS`` on TopMetal1 only
-OpenSTA   slow model, 2,919,269 um2, 431 pins: ``out0_tdata`` 2.81 ns from the
+OpenSTA   slow model, 2,919,234 um2, 431 pins: ``out0_tdata`` 2.97 ns from the
           clock pin against the 4.12 ns that the 3.4 ns output budget leaves;
-          ``rx0_tdata`` has 5.41 ns of slack with its 3.0 ns input budget;
-          ``hrdata`` 2.19 ns against 5.0 ns; ``hwdata`` 3.69 ns of slack
-OpenSTA   fast model: ``out0_tdata`` 1.19 ns, ``hrdata`` 0.82 ns
+          ``rx0_tdata`` has 5.97 ns of slack with its 3.0 ns input budget;
+          ``hrdata`` 1.97 ns against 5.0 ns; ``hwdata`` 3.83 ns of slack
+OpenSTA   fast model: ``out0_tdata`` 1.25 ns, ``hrdata`` 0.75 ns
 ========  ======================================================================
 
 The exact lines are in ``readback_gds.txt``, ``readback_slow.txt`` and
@@ -90,10 +90,10 @@ Clocks and resets
 
 ``core_clk`` (7.52 ns) enters at the southwest corner and ``hclk`` (10 ns) on
 the north edge; the two are asynchronous. The ``core_clk`` insertion delay
-from the pin to the registers is 2.116 to 2.522 ns (mean 2.312 ns) at the
-slow corner in r17, with the ECO stage's extraction, and the SRAM clock pins
-see 1.399 to 1.623 ns. The chip balances its other ``core_clk`` sinks
-against the mean. ``hclk`` reaches its registers after 0.773 to 0.930 ns. The port
+from the pin to the registers is 2.178 to 2.537 ns (mean 2.342 ns) at the
+slow corner in r18, with the ECO stage's extraction, and the SRAM clock pins
+see 1.411 to 1.696 ns. The chip balances its other ``core_clk`` sinks
+against the mean. ``hclk`` reaches its registers after 0.755 to 0.932 ns. The port
 timing assumes the clock arrives at the block pin with the latency that the
 block's own tree adds to it, so port budgets are given against the mean
 clock arrival at the registers (see the constraints). ``core_rst_n`` and

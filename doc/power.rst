@@ -6,7 +6,7 @@ with the parasitics that the final stage extracts, from the activity of three
 bench runs on the routed netlist. ``make check-power`` writes the reports and
 ``make power-views`` copies them beside the hand-off views as
 ``power_full.txt``, ``power_partial.txt`` and ``power_idle.txt``. The figures
-below come from run r17, release 1.5 (commit 0d12b2c), with the gate-level
+below come from run r18, release 1.6 (commit 68ff605), with the gate-level
 netlist of that build (``6_1_final.v``).
 
 Activity
@@ -26,12 +26,12 @@ OpenSTA sets the activity of every pin of each net from these counts. The
 share that OpenSTA actually uses is read back from each pin:
 
 =================================================  =========  ========
-Pins of the 90,081 nets                            Pins       Share
+Pins of the 90,814 nets                            Pins       Share
 =================================================  =========  ========
-activity from the simulation                       302,374    99.57%
-clock activity of OpenSTA on ungated clock nets    750        0.25%
+activity from the simulation                       304,139    99.55%
+clock activity of OpenSTA on ungated clock nets    818        0.27%
 no activity (SRAM outputs and their registers)     544        0.18%
-total                                              303,668
+total                                              305,501
 =================================================  =========  ========
 
 On the ungated clock nets OpenSTA keeps the clock's own activity, two
@@ -41,7 +41,7 @@ OpenSTA propagates activity only from roots and register outputs, so the 272
 nets driven by the SRAM data outputs, which have a clock arc and no register
 model, keep no activity whatever is set on them. Their switching power and the
 input power of the 272 capture registers are missing from the figures (0.055
-mW at full load, see below).
+mW at full load on r14, see below).
 
 Macro figures come from the SRAM macros' typical Liberty views, which hold no
 measured data, so they are estimates. They are reported apart and left out of
@@ -56,20 +56,22 @@ The ``workload`` run, all four channels enabled and adapting, from 100 to
 =================  ==========  ===========  =========  =========
 Group (mW)         Internal    Switching    Leakage    Total
 =================  ==========  ===========  =========  =========
-clock network      5.949       4.829        0.002      10.781
-registers          14.275      1.942        0.007      16.224
-combinational      7.375       15.641       0.010      23.026
+clock network      6.149       4.742        0.002      10.894
+registers          14.305      1.857        0.007      16.168
+combinational      7.388       15.721       0.010      23.119
 memories           0.480       0.000        0.001      0.481
-total              28.079      22.412       0.019      50.510
+total              28.321      22.321       0.019      50.661
 =================  ==========  ===========  =========  =========
 
-Standard cells take 50.030 mW, within the release target of 50.256 mW
-(below). r16 read 50.673 mW. The clock network takes 0.857 mW less, the
-registers 0.250 mW more and combinational logic 0.035 mW less. r17 has 834
-more flops (the u step's pair buffer and the skip flags, behind clock gates)
-and 32 fewer on the free clock (the bus write holds are gone), and its u
-step reads the matrix memory 36 times for each update instead of 64. The
-share of each change was not measured.
+Standard cells take 50.181 mW, within the release target of 50.256 mW
+(below). r17 read 50.030 mW. Against it the clock network takes 0.113 mW
+more, the registers 0.056 mW less and combinational logic 0.093 mW more.
+r18 adds six flops, the registered select indexes of the RLS engine, and is
+a new layout. The share of each was not measured. r16 read 50.673 mW. r17
+had 834 more flops than r16 (the u step's pair buffer and the skip flags,
+behind clock gates) and 32 fewer on the free clock (the bus write holds are
+gone), and its u step reads the matrix memory 36 times for each update
+instead of 64.
 
 Partial load
 ------------
@@ -80,16 +82,16 @@ The ``partial`` run, two receivers enabled and adaptation frozen, from 30 to
 =================  ==========  ===========  =========  =========
 Group (mW)         Internal    Switching    Leakage    Total
 =================  ==========  ===========  =========  =========
-clock network      3.027       2.605        0.002      5.634
-registers          5.354       0.636        0.006      5.996
-combinational      2.636       5.460        0.010      8.106
+clock network      3.091       2.527        0.002      5.620
+registers          5.355       0.625        0.006      5.986
+combinational      2.632       5.467        0.010      8.109
 memories           0.076       0.000        0.001      0.077
-total              11.093      8.701        0.019      19.812
+total              11.154      8.619        0.019      19.792
 =================  ==========  ===========  =========  =========
 
-Standard cells take 19.735 mW, 39.4% of full load against a limit of 45%
-and the release target of 42%. The FIR array takes 14.604 mW of it, the
-work of the two enabled channels.
+Standard cells take 19.715 mW, 39.3% of full load against a limit of 45%
+and the release target of 42%. In r17 the FIR array took 14.604 mW of 19.735
+mW, the work of the two enabled channels.
 The multiplier inputs of the disabled channels' slots hold still: the
 assertions ``operand_live`` (FIR array), ``operand_hold`` (each FIR lane) and
 ``operands_live`` (RLS engine) check in every cycle of the RTL runs that the
@@ -104,25 +106,25 @@ The ``idle`` run, no valid samples and the bus quiet, from 10 to 110 us
 =================  ==========  ===========  =========  =========
 Group (mW)         Internal    Switching    Leakage    Total
 =================  ==========  ===========  =========  =========
-clock network      1.737       1.657        0.002      3.396
-registers          1.328       0.012        0.006      1.347
-combinational      0.006       0.010        0.009      0.025
+clock network      1.808       1.622        0.002      3.432
+registers          1.330       0.013        0.006      1.349
+combinational      0.005       0.010        0.010      0.025
 memories           0.000       0.000        0.001      0.001
-total              3.071       1.679        0.019      4.769
+total              3.143       1.645        0.019      4.807
 =================  ==========  ===========  =========  =========
 
-Standard cells take 4.768 mW, 9.5% of full load against a limit of 15% and
+Standard cells take 4.806 mW, 9.6% of full load against a limit of 15% and
 the release target of 12%.
 
 Limits
 ------
 
 =============  ==========  ==========  =========  =========
-Run            r17 (mW)    Of full     Limit      Target
+Run            r18 (mW)    Of full     Limit      Target
 =============  ==========  ==========  =========  =========
-workload       50.030      100.0%                 50.256 mW
-partial        19.735      39.4%       45%        42%
-idle           4.768       9.5%        15%        12%
+workload       50.181      100.0%                 50.256 mW
+partial        19.715      39.3%       45%        42%
+idle           4.806       9.6%        15%        12%
 =============  ==========  ==========  =========  =========
 
 Release 1.1 (r12) read 50.256, 22.282 and 7.336 mW, so 44.3% and 14.6%.
@@ -134,8 +136,8 @@ read 50.092 mW, 40.0% and 9.7%. In r15 the padding step also finds the
 stages of the 16 gates whose names hold brackets, which moves 35 more stages
 below their gates, and idle falls by 0.120 mW to 4.742 mW. r16 read
 50.673 mW, 40.9% and 10.7%, over the full-load target, with the bus write
-holds and the other registers that r16 put on the free clock. r17 reads
-50.030 mW, 39.4% and 9.5%.
+holds and the other registers that r16 put on the free clock. r17 read
+50.030 mW, 39.4% and 9.5%, and r18 reads 50.181 mW, 39.3% and 9.6%.
 
 ``make check-power`` holds these release targets beside the limits. The
 breakdowns of r12 and r13 by kind are in runs/r13_power.rst. On r09, before
@@ -207,5 +209,5 @@ Clock gating
 ------------
 
 ``make check-gating`` counts the flops whose clock comes from the ``GCLK`` of
-a clock gate: 97.61% (9,098 of 9,321 behind 93 gates) on the synthesized
-netlist and the placed database of r17, against at least 90%.
+a clock gate: 97.61% (9,104 of 9,327 behind 93 gates) on the synthesized
+netlist and the placed database of r18, against at least 90%.

@@ -752,7 +752,9 @@ Path                                           Budget at the slow corner
 memory read to capture register                5.62 ns derated, 0.22 ns
                                                uncertainty, about 0.1 ns setup,
                                                so about 1.4 ns of wire and skew
-capture register to engine operand register    one cycle, with mux and isolation
+capture register to engine operand register    one cycle, with mux and isolation,
+                                               the select's bank indexes
+                                               registered a stage ahead
 16 by 16 and 24 by 24 multiplies               two and three registered stages
 RX input                                       3.0 ns outside, 4.2 ns inside
 replica input                                  3.8 ns outside, 3.4 ns inside

@@ -725,8 +725,9 @@ Mutants and known gaps
 ----------------------
 
 The mutants check of the sign-off command catches 30 of 30 mutants over all
-modules and 15 of 20 in control logic at ``LANES`` = 2 on commit b20e780 (a
-CI dry run), above both bars, and proves nine more equivalent, among them
+modules and 15 of 20 in control logic at ``LANES`` = 2 on commit 68ff605 (a
+run of the lock, design, bench, mutants and coverage checks), above both
+bars, and proves nine more equivalent, among them
 ``reset_seen`` of two matrix wrappers stuck at 0, which acts only inside the
 setup window of a reset (Known misses below), and the enable of one slot gate
 of the pair buffer stuck at 1, since the slot loads only on its write.

@@ -95,6 +95,17 @@ r17   clock tree       2       +0.010       0           +0.160     n/a       n/a
 r17   global route     2       -0.623       -53.90      +0.177     0         n/a  1,210,276            r17_release.rst
 r17   ECO              2       +0.078       0           +0.177     0         n/a  1,210,276            r17_release.rst
 r17   sign-off         2       +0.078       0           met        0         0    1,210,276            r17_release.rst
+r18a  global place     2       +0.035       0           -0.527     n/a       n/a  1,211,206            r18_release.rst
+r18a  detailed place   2       -0.085       -0.085      -0.486     n/a       n/a  1,211,206            r18_release.rst
+r18a  clock tree       2       +0.002       0           +0.157     n/a       n/a  1,211,206            r18_release.rst
+r18a  global route     2       -0.619       -74.16      +0.207     0         n/a  1,211,206            r18_release.rst
+r18a  ECO              2       -0.055       -0.055      +0.137     0         n/a  1,211,206            r18_release.rst
+r18   global place     2       -0.331       -2.831      -0.522     n/a       n/a  1,212,224            r18_release.rst
+r18   detailed place   2       +0.039       0           -0.483     n/a       n/a  1,212,224            r18_release.rst
+r18   clock tree       2       +0.003       0           +0.171     n/a       n/a  1,212,224            r18_release.rst
+r18   global route     2       -0.631       -55.10      +0.186     0         n/a  1,212,224            r18_release.rst
+r18   ECO              2       +0.049       0           +0.171     0         n/a  1,212,224            r18_release.rst
+r18   sign-off, part   2       +0.049       0           met        0         n/a  1,212,224            r18_release.rst
 ====  ===============  ======  ===========  ==========  =========  ========  ===  ===================  ============================
 
 r09a placed the RTL with only the MAC change (db31a4e) on the r08 scripts.
@@ -132,6 +143,10 @@ Release  Commit    Run      Sign-off
                             ``signoff run --release``, from an empty build
                             folder; ``check-utilization`` misses by 0.50
                             point
+1.6      68ff605   r18      whole run with ``--record``, from an empty build
+                            folder, every check that had ended passed, DRC
+                            not ended; ``check-utilization`` misses by 0.56
+                            point
 =======  ========  =======  ==================================================
 
 Releases are named by commit. r10 on 83ec937 closed setup but is not a
@@ -154,3 +169,8 @@ same build with the third round of 09b7c6c, which swaps weak buffers on the
 paths within its margin, and everything after it run again. r17 is the build of 0d12b2c (the read-once u step of
 design review R33 and the shared ties) from an empty build folder in a fresh
 clone.
+r18a is the build of 731ac89 from an empty build folder in a fresh clone. Its
+third ECO round ended at -0.055 ns, the miss that sign-off reads on that
+commit, and it was not signed off here. r18 is the build of 68ff605 (the
+bank indexes of the operand select registered a stage ahead) in the same
+way.

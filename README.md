@@ -6,76 +6,67 @@ complex FIR filter on the delayed transmit replica and adapts the taps by
 recursive least squares. The block `slc` is hardened flat on IHP SG13G2 at
 133 MHz, with six SRAM macros and an AHB-Lite settings port, at `LANES` = 2.
 
-Release 1.5 is run r17 on commit 0d12b2c, a new layout for the RTL change of
-design review rows R26 and R33: a bus write to a word of an update in flight
-is no longer held, so every transfer completes within 40 `hclk` cycles.
-`make signoff SIGNOFF_FLAGS=--record` on that build ended `SIGNOFF PASS`
-for `slc-l2` (runs/r17_release.rst), and `signoff run --release` on the same
-build ended `SIGNOFF PASS` with record 20 of 20. Every own check passed but one:
-utilization after scan replacement is 53.50% against 52% within one point
-(signoff/pending), so release 1.5 is not signed off. The commits after
-0d12b2c change the RTL only in logic that exists at `LANES` = 4 and in
-registers that only assertions read; the sign-off command's equivalence
-check proves the RTL of 78abbc6, the last change of RTL logic, equal to
-r17's final netlist at `LANES` = 2 (later RTL edits are comments, and its
-`rtl` check passes on them). They also bring the bench runs `latefetch`,
-`earlysame`, `earlywrite`, `earlyfollow` and `earlyskip`, the new
-`heldwrite`, an `hresetn` pulse sweep in `resets`, documents, records and
-runs/signoff.csv. `LANES` = 4 is not delivered and misses the
+Release 1.6 is run r18 on commit 68ff605, built from an empty build folder
+in a fresh clone (runs/r18_release.rst). In `make signoff SIGNOFF_FLAGS=--record` on that
+build every check of the sign-off command that had ended passed (27 checks,
+setup +0.049 ns at slow), while DRC with the kit's extra decks was still
+running when these documents were written, so the whole run's verdict is
+not on record. Every own check passed but one: utilization after scan
+replacement is 53.56% against 52% within one point (signoff/pending), so
+release 1.6 is not signed off. `LANES` = 4 is not delivered and misses the
 repeated-profile rule.
 
-![routed layout](runs/r17_routed.png)
+![routed layout](runs/r18_routed.png)
 
 ## Targets and results
 
-Figures at `LANES` = 2 from run r17 (runs/r17_release.rst) on commit
-0d12b2c, from the sign-off command's whole run and the project's own checks
-on the same build. The bench, mutant and coverage figures are from the
-design and bench checks of commit b20e780, whose RTL is proved equal to
-r17's netlist at `LANES` = 2.
+Figures at `LANES` = 2 from run r18 (runs/r18_release.rst) on commit
+68ff605, from the sign-off command's whole run and the project's own checks
+on the same build.
 
 | Target | Limit | Measured |
 | --- | --- | --- |
 | sample-set interval x lanes | at most 32 cycles | 16 x 2 = 32 |
 | latency over the interval | at most 12 cycles | 21 - 16 = 5 |
-| bench runs, RTL and both netlists | every run passes | 16 of 16 at LANES 2, 12 of 12 at LANES 1; at LANES 4 `boundary` fails (15 of 16); netlists of r17 in its sign-off run |
+| bench runs, RTL and both netlists | every run passes | 16 of 16 at LANES 2, 12 of 12 at LANES 1; at LANES 4 `boundary` fails (15 of 16); netlists of r18 in its sign-off run |
 | every bus transfer | within 40 `hclk` cycles of its address phase | checked by the bench on every transfer of every run at `LANES` 1, 2 and 4 |
 | mutants | 85% and 70% | 30 of 30 and 15 of 20 |
-| coverage | 90% of lines and branches | 99.3% and 91.7% |
-| func setup, slow, extracted | at least 0 | +0.078 ns |
-| hold, both modes, slow and fast | at least 0 | met, worst +0.044 ns (fast) |
-| shift setup | at least 0 | met, +3.09 ns |
-| recovery and removal of `hresetn` at the response registers | at least 0 | timed by both; removal +0.228 ns at fast in sign-off (own check +0.227 ns) |
+| coverage | 90% of lines and branches | 99.3% and 91.7% (sign-off run of r18) |
+| func setup, slow, extracted | at least 0 | +0.049 ns |
+| hold, both modes, slow and fast | at least 0 | met, worst +0.053 ns (fast) |
+| shift setup | at least 0 | met, +4.44 ns |
+| recovery and removal of `hresetn` at the response registers | at least 0 | timed by both; removal +0.154 ns at fast in sign-off (own check +0.155 ns) |
 | slew, capacitance, fanout | the kit's limits | none over |
-| clock slew at register clock pins, typical | at most 150 ps | 92.7 ps |
+| clock slew at register clock pins, typical | at most 150 ps | met (clocks check passed) |
 | routing, antennas | none | no router violation, no antenna |
-| DRC, the kit's deck with its extra rules | no marker | no marker (density not checked by the deck) |
+| DRC, the kit's deck with its extra rules | no marker | not finished in r18's run (r17: no marker) |
 | LVS | clean | clean |
-| static IR drop, full-load window | 3% per rail | 0.078% (VDD), 0.079% (VSS) |
+| static IR drop, full-load window | 3% per rail | 0.077% (VDD), 0.079% (VSS) |
 | equivalence, crossings, structure | pass | pass |
 | memory pins behind no asynchronous reset | none | none |
-| standard cells | 32,000 planned, at most 96,000 | 74,403 without buffers and ties (80,344 synthesized) |
-| utilization | 52% | 53.50% after scan replacement, over by 0.50 point (signoff/pending) |
+| standard cells | 32,000 planned, at most 96,000 | 75,068 without buffers and ties (81,073 synthesized) |
+| utilization | 52% | 53.56% after scan replacement, over by 0.56 point (signoff/pending) |
 | die | 3:2, fixed at RTL freeze | 2,154.60 x 1,436.40 um |
-| flops behind clock gates | at least 90% | 97.61% (9,098 of 9,321) |
-| core_clk insertion delay | at most 2.7 ns | 2.522 ns |
-| core_clk skew over the registers | at most 0.6 ns | 0.406 ns |
-| power, full load (typical) | none; release target not above 50.256 mW | 50.03 mW of standard cells from gate-level activity; the sign-off command reads 50.56 mW with the macros |
-| partial power, of full load | at most 45%; release target 42% | 39.4% (19.735 mW) |
-| idle power, of full load | at most 15%; release target 12% | 9.5% (4.768 mW) |
-| scan shift, eight chains | every chain shifts | pass, 96 bits through each (1,319 x 6, 1,314 and 93 flops) |
+| flops behind clock gates | at least 90% | 97.61% (9,104 of 9,327) |
+| core_clk insertion delay | at most 2.7 ns | 2.537 ns |
+| core_clk skew over the registers | at most 0.6 ns | 0.359 ns |
+| power, full load (typical) | none; release target not above 50.256 mW | 50.181 mW of standard cells from gate-level activity; the sign-off command reads 50.71 mW with the macros |
+| partial power, of full load | at most 45%; release target 42% | 39.3% (19.715 mW) |
+| idle power, of full load | at most 15%; release target 12% | 9.6% (4.806 mW) |
+| scan shift, eight chains | every chain shifts | pass, 96 bits through each (1,320 x 6, 1,314 and 93 flops) |
 | four-state run after reset | no control output unknown | pass |
 
-Release 1.4 (r16) read 50.673 mW, 40.9% and 10.7% for the three power
-figures and 51.98% for utilization. Release 1.5 reads each stored matrix
-entry once in the u step, through a pair buffer of 16 words, and the commits
-leave a word that the bus wrote after the update read it, in place of the
-holds. The pair buffer and the skip flags add 834 flops; ties shared by up
-to six pins take back 33,800 um2, but utilization stays 0.50 point over.
+Release 1.5 (r17) read 50.030 mW, 39.4% and 9.5% for the three power
+figures and 53.50% for utilization, and release 1.4 (r16) 50.673 mW, 40.9%,
+10.7% and 51.98%. Since release 1.5 the u step reads each stored matrix
+entry once, through a pair buffer of 16 words, and the commits leave a word
+that the bus wrote after the update read it. The pair buffer and the skip
+flags add 834 flops. Ties shared by up to six pins take back 33,800 um2, but
+utilization stays over.
 
 The skew is over the registers. The SRAM clock pins are fed ahead of their
-capture registers by design (1.399 to 1.623 ns in r17, against 2.116 to
-2.522 ns at the registers), so that the read paths gain the time that their
+capture registers by design (1.411 to 1.696 ns in r18, against 2.178 to
+2.537 ns at the registers), so that the read paths gain the time that their
 address paths can give, and they are reported apart.
 
 ## Status
@@ -87,20 +78,22 @@ flow to GDS with scan stitching, the designed clock tree with its clock slew
 repair, routing, the three ECO rounds on the routed database, the hand-off
 views with their read-back, the power reports from gate-level activity of
 the routed netlist, the own checks, CI through global placement, and the
-power targets. Design review rows R21 to R36 have their runs. Release 1.5
-closes R33 to R35: bus writes that meet an update are no longer held, an
-early chirp on the profile of a late update at `LANES` = 4 gets its next
-update at its commit point (`earlysame`), and the matrix write of a late
-update at `LANES` 1 and 2 has a bound that its assertion checks
-(`latefetch`). After it, R36 closes the same early chirp at `LANES` = 4 with
-a bus write to the late matrix, and with bus slots that had cost the matrix
-commit a cycle at each later write (`earlywrite`, `earlyfollow`,
-`earlyskip`). At `LANES` 1 and 2 a chirp that repeats the profile of the
-one before starts from the taps of its last update (design review R16).
+power targets. Design review rows R21 to R36 have their runs. Bus writes
+that meet an update are not held (R33). At `LANES` = 4 an early chirp on the
+profile of a late update gets its next update at its commit point, also with
+a bus write to the late matrix and with bus slots during the matrix commit
+(R34, R36: `earlysame`, `earlywrite`, `earlyfollow`, `earlyskip`). At
+`LANES` 1 and 2 the matrix write of a late update has a bound that its
+assertion checks (R35, `latefetch`), and a chirp that repeats the profile of
+the one before starts from the taps of its last update (R16).
 
 Open, each with its figure in signoff/pending or in the run records:
 
-- Utilization after scan replacement is 53.50% against 52% within one point.
+- The sign-off run of r18 had not ended DRC with the kit's extra decks when
+  release 1.6 was recorded, so its verdict, its record (runs/signoff.csv
+  still holds r17's) and its DRC figure are not on record. Every other check
+  of it passed.
+- Utilization after scan replacement is 53.56% against 52% within one point.
   The read-once u step needs its pair buffer of 16 words and the skip flags
   of the commits (834 flops), and the outline is fixed at RTL freeze.
 - At `LANES` = 4 the `boundary` run fails: a late update reaches the next
@@ -153,12 +146,14 @@ Verilator, Icarus Verilog and Python 3.
 | `make check-negative`, `make check-negative-power-scan` | the own checks on bad inputs |
 
 `build/` is a scratch folder and is not committed. The flow runs at 6
-threads (`FLOW_THREADS`). In r17 its stages from synthesis to GDS took 109
-minutes on this machine, with bench simulations beside them, most of it in
-detailed routing and the three ECO rounds, and the whole sign-off run 104
-minutes, set by two of the kit's extra DRC decks (DRC 5,833 s; extra0 and
-extra4 run about two hours each on one core, runs/r13_power.rst). The own
-checks took about 32 minutes alongside it. The
+threads (`FLOW_THREADS`). In r18 its stages from synthesis to GDS took 215
+minutes on this machine with a second build of the flow beside them (r17,
+with bench simulations beside it, took 109), most of it in detailed routing
+(77 minutes) and the three ECO rounds (about 30 minutes each). In r17 the
+whole sign-off run took 104 minutes, set by two of the kit's extra DRC decks
+(DRC 5,833 s; extra0 and extra4 run about two hours each on one core,
+runs/r13_power.rst), and in r18 they had run for more than 108 minutes. The own
+checks took about 70 minutes alongside it. The
 sign-off configuration triples every time-out, and the own power check's
 time-outs leave the same room, so that both should finish on a machine
 about half as fast.
