@@ -74,21 +74,27 @@ extractions (reports 5_3 to 5_5). Global-route overflow was 0 in both.
 Sign-off
 --------
 
-``make signoff SIGNOFF_FLAGS=--record`` on the r18 build ran the sign-off
-command on the flow's results; the project's own checks ran beside it in
-the same build folder, as separate make targets, once the flow had ended.
-Every check of the sign-off run that had ended passed, 27 in all, among
-them bench, gatesim, equiv, rtl, slack, electrical, clocks, ir, power and
-lvs. DRC with the kit's extra decks (extra0 and extra4 on one core each) had
-run for more than 108 minutes and had not ended when this record was
-written, and the goals check comes after it, so the run's verdict is not on
-record here. The last lines of the run were::
+``make signoff SIGNOFF_FLAGS=--record`` ran the sign-off command on the r18
+build. The first run, with the own checks beside it, was stopped before
+DRC had ended, after release 1.6 was first recorded. The second run used the same build folder from a new clone of 3c551eb, whose
+RTL, scripts and configuration are those of 68ff605. Every flow stage was
+kept by its stamp, and the sign-off command and then the own checks ran
+again from the start. The sign-off command ends::
 
-  PASS  slack        39 of 39 items passed, 535 s
-  PASS  rtl          7 of 7 items passed, 1350 s
-  PASS  ir           2 of 2 items passed, 1548 s
-  PASS  mutants      2 of 2 items passed, 1674 s
-  PASS  lvs          11 of 11 items passed, 1705 s
+  PASS  lvs          11 of 11 items passed, 1494 s
+  PASS  drc          3 of 3 items passed, 11318 s
+          note: density was not checked
+  PASS  goals        4 of 4 items passed, 0 s
+  SIGNOFF PASS slc-l2: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+DRC ran 862 rules of the kit's deck with its extra rules and found no
+marker. Each extra deck runs on one core, and two of them set the run's
+length::
+
+  extra0  KLayout DRC run for maximum ruleSet completed in 9830.18 seconds
+  extra4  KLayout DRC run for maximum ruleSet completed in 10564.57 seconds
+
+extra4 came within 236 s of its time-out of 10,800 s.
 
 ==========================================  ==============  ==============
 Figure                                      r17             r18
@@ -97,13 +103,13 @@ setup at slow, func                         +0.078 ns       +0.049 ns
 hold, worst (fast)                          +0.044 ns       +0.053 ns
 shift setup at slow                         +3.09 ns        +4.44 ns
 removal of ``hresetn`` at fast              +0.228 ns       +0.154 ns
-clock slew at register pins, typical        92.7 ps         met
+clock slew at register pins, typical        92.7 ps         74.6 ps
 IR drop, VDD and VSS                        0.078, 0.079%   0.077, 0.079%
 power with the macros (sign-off)            50.56 mW        50.71 mW
 synthesized cells                           80,344          81,073
 mutants, all and control                    29/30, 14/20    30/30, 15/20
 coverage, lines and branches                99.24, 91.22%   99.31, 91.69%
-DRC with the extra decks                    5,833 s, clean  not ended
+DRC with the extra decks                    5,833 s, clean  11,318 s, clean
 ==========================================  ==============  ==============
 
 The worst setup path of r18 is ``u_fir/g_lane[1].u_lane/tap_q[1]`` to
@@ -134,11 +140,14 @@ xprop                      pass
 views                      read back, ``out0_tdata`` 2.97 ns at slow
 =========================  =========================================
 
+Both runs of the own checks gave these figures. The second ended ``make
+signoff`` with ``10 passed, 1 failed``, the miss being ``check-utilization``.
+
 CI dry runs with an empty HOME on clean clones passed 8 of 8 steps in 26
 minutes each, with this build beside them: one of 68ff605, and one of
 68ff605 with the utilization row of signoff/pending as it now reads.
-runs/signoff.csv still holds r17's record, since ``--record`` writes it at
-the end of the whole run.
+runs/signoff.csv is the record of the second run. Setup, hold and power
+read the same as in the first run.
 
 Notes
 -----

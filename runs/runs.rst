@@ -105,7 +105,7 @@ r18   detailed place   2       +0.039       0           -0.483     n/a       n/a
 r18   clock tree       2       +0.003       0           +0.171     n/a       n/a  1,212,224            r18_release.rst
 r18   global route     2       -0.631       -55.10      +0.186     0         n/a  1,212,224            r18_release.rst
 r18   ECO              2       +0.049       0           +0.171     0         n/a  1,212,224            r18_release.rst
-r18   sign-off, part   2       +0.049       0           met        0         n/a  1,212,224            r18_release.rst
+r18   sign-off         2       +0.049       0           met        0         0    1,212,224            r18_release.rst
 ====  ===============  ======  ===========  ==========  =========  ========  ===  ===================  ============================
 
 r09a placed the RTL with only the MAC change (db31a4e) on the r08 scripts.
@@ -143,10 +143,9 @@ Release  Commit    Run      Sign-off
                             ``signoff run --release``, from an empty build
                             folder; ``check-utilization`` misses by 0.50
                             point
-1.6      68ff605   r18      whole run with ``--record``, from an empty build
-                            folder, every check that had ended passed, DRC
-                            not ended; ``check-utilization`` misses by 0.56
-                            point
+1.6      68ff605   r18      ``SIGNOFF PASS``, whole run with ``--record``,
+                            from an empty build folder; ``check-utilization``
+                            misses by 0.56 point
 =======  ========  =======  ==================================================
 
 Releases are named by commit. r10 on 83ec937 closed setup but is not a

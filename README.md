@@ -7,14 +7,12 @@ recursive least squares. The block `slc` is hardened flat on IHP SG13G2 at
 133 MHz, with six SRAM macros and an AHB-Lite settings port, at `LANES` = 2.
 
 Release 1.6 is run r18 on commit 68ff605, built from an empty build folder
-in a fresh clone (runs/r18_release.rst). In `make signoff SIGNOFF_FLAGS=--record` on that
-build every check of the sign-off command that had ended passed (27 checks,
-setup +0.049 ns at slow), while DRC with the kit's extra decks was still
-running when these documents were written, so the whole run's verdict is
-not on record. Every own check passed but one: utilization after scan
-replacement is 53.56% against 52% within one point (signoff/pending), so
-release 1.6 is not signed off. `LANES` = 4 is not delivered and misses the
-repeated-profile rule.
+in a fresh clone (runs/r18_release.rst). `make signoff SIGNOFF_FLAGS=--record`
+on that build ends `SIGNOFF PASS slc-l2: 29 passed`, with setup +0.049 ns at
+slow and no DRC marker. Every own check passed but one: utilization after
+scan replacement is 53.56% against 52% within one point (signoff/pending),
+so release 1.6 is not signed off. `LANES` = 4 is not delivered and misses
+the repeated-profile rule.
 
 ![routed layout](runs/r18_routed.png)
 
@@ -37,9 +35,9 @@ on the same build.
 | shift setup | at least 0 | met, +4.44 ns |
 | recovery and removal of `hresetn` at the response registers | at least 0 | timed by both; removal +0.154 ns at fast in sign-off (own check +0.155 ns) |
 | slew, capacitance, fanout | the kit's limits | none over |
-| clock slew at register clock pins, typical | at most 150 ps | met (clocks check passed) |
+| clock slew at register clock pins, typical | at most 150 ps | 74.6 ps |
 | routing, antennas | none | no router violation, no antenna |
-| DRC, the kit's deck with its extra rules | no marker | not finished in r18's run (r17: no marker) |
+| DRC, the kit's deck with its extra rules | no marker | no marker (862 rules) |
 | LVS | clean | clean |
 | static IR drop, full-load window | 3% per rail | 0.077% (VDD), 0.079% (VSS) |
 | equivalence, crossings, structure | pass | pass |
@@ -89,10 +87,6 @@ the one before starts from the taps of its last update (R16).
 
 Open, each with its figure in signoff/pending or in the run records:
 
-- The sign-off run of r18 had not ended DRC with the kit's extra decks when
-  release 1.6 was recorded, so its verdict, its record (runs/signoff.csv
-  still holds r17's) and its DRC figure are not on record. Every other check
-  of it passed.
 - Utilization after scan replacement is 53.56% against 52% within one point.
   The read-once u step needs its pair buffer of 16 words and the skip flags
   of the commits (834 flops), and the outline is fixed at RTL freeze.
@@ -107,8 +101,11 @@ Open, each with its figure in signoff/pending or in the run records:
   reaches the wrappers' copies and the strobes' clear before any change from
   an asynchronously cleared register reaches the pin registers, which rests
   on the reset tree and is not timed (doc/verification.rst, Known misses).
-- No release has been repeated on a machine about half as fast. The
-  time-outs were tripled for release 1.2.
+- The kit's extra DRC decks run on one core each and end close to their
+  time-out on this machine. In the sign-off run of r18 extra4 took 10,565 s
+  and extra0 9,830 s of the 10,800 s that each is given, and the DRC check
+  ended 11,318 s into the run (r17, on an earlier machine, 5,833 s). A
+  slower machine can fail DRC on the time-out.
 - Five mutants survive. No legal stimulus at `LANES` = 2 tells them apart
   (doc/verification.rst), but the reason for `kind != OP_MATRIX` rests in
   part on margins measured in the runs, and that for `pf_start` on reading
@@ -149,14 +146,12 @@ Verilator, Icarus Verilog and Python 3.
 threads (`FLOW_THREADS`). In r18 its stages from synthesis to GDS took 215
 minutes on this machine with a second build of the flow beside them (r17,
 with bench simulations beside it, took 109), most of it in detailed routing
-(77 minutes) and the three ECO rounds (about 30 minutes each). In r17 the
-whole sign-off run took 104 minutes, set by two of the kit's extra DRC decks
-(DRC 5,833 s; extra0 and extra4 run about two hours each on one core,
-runs/r13_power.rst), and in r18 they had run for more than 108 minutes. The own
-checks took about 70 minutes alongside it. The
-sign-off configuration triples every time-out, and the own power check's
-time-outs leave the same room, so that both should finish on a machine
-about half as fast.
+(77 minutes) and the three ECO rounds (about 30 minutes each). The whole
+sign-off run of r18 took 189 minutes, set by two of the kit's extra DRC
+decks that run on one core each (runs/r13_power.rst), and the own checks
+took 40 minutes after it. The sign-off configuration triples every
+time-out, and the own power check's time-outs leave the same room, but the
+extra4 deck of r18 came within 4 minutes of its time-out (see Status).
 
 ## Documents
 
